@@ -25,9 +25,9 @@ numbered ``k * C + c`` for comparator c of channel k.
 2. Top-level ports
 ==================
 
-All ports are on the south edge. The following table lists them from west
-to east in groups; inputs of a clock domain are sampled on the rising edge
-of that clock.
+All ports are on the south edge, in the order that the specification's
+floorplan section gives. The following table lists them by interface.
+Inputs of a clock domain are sampled on the rising edge of that clock.
 
 +------------------------+-----+-------+--------------+------------------------------------------+
 | port                   | dir | width | clock        | function                                 |
@@ -151,8 +151,9 @@ cycle in which ``cfg_valid`` reaches the channel's input register.
 ``stream_done`` follows the last ``stream_valid`` of the window, and a window
 of length 0 gives ``stream_done`` alone. Between ``stream_start`` and
 ``stream_done`` the channel never has more staging words outstanding than
-its credits allow: credits start at 1,024 on ``stream_start``, each word sent
-takes one and each ``stream_credit`` returns one.
+its credits allow. Credits start at 1,024 on ``stream_start``, each word
+sent takes one and each ``stream_credit`` returns one, so the top starts a
+channel only when staging is empty.
 
 4. Operation
 ============
@@ -226,7 +227,7 @@ counter and ``L`` its limit.
 |      |           | fails in the cycle in which N becomes equal to L                 |
 +------+-----------+------------------------------------------------------------------+
 
-To advance is to move to ``NEXT`` and, when ``FIRE`` is set, to fire. To
+Mode 3 behaves as mode 0. To advance is to move to ``NEXT`` and, when ``FIRE`` is set, to fire. To
 fail is to move to ``FAIL``, which never fires. Every advance and fail,
 including one into the same state, is an entry into the new state, and an
 entry into a state with ``CLEAR`` set clears that state's counter in the
@@ -282,7 +283,8 @@ capture that are still in the ring:
   ``P - 1024``, where A is the number of frames captured before T;
 * written: up to offset ``P - 1``.
 
-The window is the intersection of the three. Its first offset is the
+The window is the intersection of the three. For an empty window the start
+offset is the lower bound of the first two. Otherwise its first offset is the
 *start offset* (a signed number, negative or zero unless the trigger frame
 was overwritten) and its size is the *window length* (0 to 1,024). Both are
 reported in every trace packet header and in ``CH_STATUS``. ``POST_COUNT``
@@ -369,7 +371,8 @@ given in the following table.
 +--------+-----------------------------+---------------------------------------+
 | 23:12  | start offset (signed)       | 0                                     |
 +--------+-----------------------------+---------------------------------------+
-| 11:0   | packet number in the window | 7:0 address                           |
+| 11:0   | packet number in the window,| 7:0 address                           |
+|        | from 0                      |                                       |
 +--------+-----------------------------+---------------------------------------+
 
 A read response's header is followed by exactly one data word. A window of
@@ -413,8 +416,8 @@ dropped, and ``STATUS.CFG_IGNORED`` is set, unless the unit is ``IDLE`` or
 An arm written while the unit is ``ARMED``, ``FIRED`` or ``READOUT`` is
 dropped and sets ``ARM_IGNORED``; so a re-arm during readout never disturbs
 the readout. An arm in ``IDLE`` or ``DONE`` is carried out even when no
-channel is enabled; the unit then fires, freezes and reaches ``DONE`` with
-no trace packet. A write to ``CONTROL`` sets ``ENABLE`` first, then carries
+channel is enabled; when it fires (by a condition or ``FORCE_FIRE``), it
+freezes and reaches ``DONE`` with no trace packet. A write to ``CONTROL`` sets ``ENABLE`` first, then carries
 out ``ARM``, then ``FORCE_FIRE``. Outside ``IDLE`` and ``DONE`` such a write
 leaves ``ENABLE`` unchanged and does not set ``CFG_IGNORED``.
 

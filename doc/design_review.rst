@@ -1,0 +1,173 @@
+.. ==========================================================================
+.. design_review.rst  Review findings, fixes and covering tests
+.. ==========================================================================
+
+==============================
+Llanberis-TRB design review
+==============================
+
+1. Plan review
+==============
+
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. Each finding was shown with a failing case, and the
+design carries its fix. Tests are runs of the top-level testbench, named by
+their plusargs, and flow reports. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A window of frames that all miss codes to 136 bits a frame. With one
+       64-bit staging bank per channel only one word a cycle is stored, so
+       the compressor reaches about 47% of a frame per cycle while staging
+       still has room.
+     - high
+     - Windows are compressed one channel at a time. The compressor emits up
+       to three words a cycle, the merge stripes them over all four staging
+       banks, and credits count free words across the banks.
+     - ``+test=compress`` (all-miss window, ``compress_rate_pct`` at 100),
+       ``+test=workload``
+   * - R2
+     - With 200 frames before the trigger and a post-trigger count of 300,
+       the freeze falls near frame T + 289. A window taken back from the
+       freeze pointer then starts after the trigger frame, and channels with
+       slower probe clocks line up differently.
+     - high
+     - A fire pulse reaches every channel with the freeze's latency. Each
+       channel latches its trigger pointer on it and anchors the window
+       there.
+     - ``+test=window`` (long post-trigger count, unequal probe rates, the
+       trigger frame's place in every window), ``+test=sequencer``
+   * - R3
+     - The gate enables reset to closed, so during the core reset no
+       partition flop sees a clock edge and none is reset. A configuration
+       write to a channel whose gate is closed is lost.
+     - high
+     - Every gate is open from the first stage of the reset pipeline until
+       two cycles after the last and while an access is pending. The decoder
+       waits two cycles after opening a gate. The minimum reset length
+       covers the pipeline.
+     - four-state reset simulation, ``+test=registers``,
+       ``+test=reset_core``, ``+test=reset_all``
+   * - R4
+     - While a channel is idle its FIFO fills with 64 old frames. After the
+       next arm they reach the ring ahead of live frames and can fire the
+       trigger.
+     - high
+     - Frames are written only while the synchronized capture enable is set,
+       and the read side discards the FIFO's contents at the arm.
+     - ``+test=rearm`` (probe traffic while idle, first frames in the ring
+       checked)
+   * - R5
+     - A core reset with the probe clock stopped leaves a stale write
+       pointer. A probe reset moves the Gray write pointer from 37 to 0 in
+       one edge, so the core side can read frames that were never written.
+     - high
+     - Every two-clock FIFO has a reset handshake. The side in reset holds
+       off until its partner acknowledges, and the port accepts nothing
+       meanwhile.
+     - ``+test=reset_probe``, ``+test=reset_core``, ``+test=reset_all``
+       (each reset alone, in every cycle of a transfer, partner clock
+       stopped)
+   * - R6
+     - A host reset arrives in the middle of an inbound and an outbound
+       packet. The decoder keeps its packet state and the merge goes on
+       sending a packet whose header was flushed, so framing never recovers
+       on either link.
+     - high
+     - The synchronized host reset returns the decoder to a packet boundary
+       and makes the merge abandon its packet.
+     - ``+test=reset_host`` (reset in mid-packet both ways, then a first
+       access)
+   * - R7
+     - A gate-enable register clocked from a trunk tap sees the clock at
+       about 250 ps against 540 ps for every other core flop, a skew of
+       290 ps against the 100 ps limit.
+     - high
+     - Enables come from registers on the balanced tree, and the gate's own
+       latch holds them. The path keeps about 400 ps of setup slack at the
+       slow corner.
+     - flat timing across both levels, cross-level skew report, gate-enable
+       slack report at the slow and fast corners
+   * - R8
+     - The SRAMs alone load a partition with about 1.7 W/mm\ :sup:`2`. With
+       point feeds at 50 um, the top's drop is about 2.9% against a share
+       of 2%.
+     - medium
+     - The 3% limit is split into 0.5% in each partition and 2.5% in the
+       top. The top is fed on M9 over each bump on a pitch of 40 um or
+       less, and its drop is analysed from the first floorplan.
+     - ``signoff`` IR-drop check at both levels
+   * - R9
+     - The platform's RAM models OR new data into old, so the ring is
+       corrupt after its first wrap. The register file model has the wrong
+       ports.
+     - medium
+     - The project writes overwrite models of both RAMs and the register
+       file from their LEF and Liberty pins.
+     - ``+test=workload`` (wraps the 1,024-frame ring), ``+test=compress``
+       (an all-miss window wraps the staging banks)
+
+2. Second review
+================
+
+A second review of the plan found the cases in the following table. Each
+held, and its fix is part of the Llanberis-TRB interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The window can contain frames of an earlier capture, or frames
+       already overwritten in the ring.
+     - high
+     - The window is clipped to frames of this capture that are still held,
+       from the frame counts since the arm and since the trigger. The start
+       offset and length are reported (interface specification, section
+       4.5).
+     - ``+test=window``
+   * - S2
+     - A core reset alone in the middle of a packet misframes both host
+       links, because the host cannot see that the core side restarted.
+     - high
+     - After a core reset both host ports stay closed until a host reset
+       (interface specification, section 9).
+     - ``+test=reset_core``
+   * - S3
+     - A host reset during readout leaves the channel's stream undecodable,
+       because the words that filled its dictionaries were flushed.
+     - high
+     - A host reset restarts the readout from the first enabled channel,
+       with dictionaries, staging and credits cleared.
+     - ``+test=reset_host``
+   * - S4
+     - The FIFO reset handshake cannot finish while the regional gate is
+       closed, so the port stays in hold-off.
+     - high
+     - The top synchronizes each probe reset and the host reset on the
+       ungated core clock and holds the gate open until the handshake ends.
+     - ``+test=reset_probe``
+   * - S5
+     - The end of a host-out packet is undefined, and a word count in the
+       header would deadlock when the packet is longer than staging can
+       hold.
+     - high
+     - Packets carry at most 128 data words, each header gives the word
+       count and the last flag, and the header is sent once the packet is
+       complete in staging.
+     - ``+test=workload``, ``+test=compress``

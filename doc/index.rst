@@ -1,0 +1,18 @@
+.. ==========================================================================
+.. index.rst  Llanberis-TRB documentation index
+.. ==========================================================================
+
+=====================
+Llanberis-TRB
+=====================
+
+Llanberis-TRB is the four-channel trigger-gated trace buffer of the emulation
+processor die, in ASAP7 at 1.06 GHz. Its documents are listed below.
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   design_review
+   integration

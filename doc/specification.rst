@@ -1,0 +1,542 @@
+.. ==========================================================================
+.. specification.rst  Llanberis-TRB datasheet, floorplan and clocking
+.. ==========================================================================
+
+==============================
+Llanberis-TRB specification
+==============================
+
+1. Design
+=========
+
+Llanberis-TRB is the trace unit of the emulation processor die. Each of its
+four channels takes one 128-bit probe frame per probe clock from its cluster
+of emulation processors, compares the frame against twelve value-and-mask
+comparators and writes it into a 1,024-frame ring. An eight-state trigger
+sequencer in the top watches the 48 matches. When it fires, a post-trigger
+count runs and then every ring is frozen. The window around the trigger in
+each ring is compressed and sent to the host over a 64-bit valid/ready link.
+The core clock runs at 1.06 GHz in the ASAP7 PDK. Ports, registers, packets
+and resets are defined in the Llanberis-TRB interface specification.
+
+In a channel, a frame is registered beside the ``probe_clk`` pin and written
+into the frame FIFO, two 64x64 two-clock register files that carry it into
+the core clock. Each comparator tests one selectable 64-bit half of the frame
+under a mask, and the matches are registered and sent to the top. The ring
+writer stores one frame per core cycle into four interleaved 256x128 banks
+(bank = frame index mod 4). After the freeze, the window reader reads the
+window from a registered start address, and the compressor codes the eight
+16-bit groups of each frame against eight-entry dictionaries into at most
+three 64-bit words per cycle.
+
+In the top, inbound words cross from the host clock through the host-in FIFO,
+and the packet decoder carries out register accesses, reaching the channels
+over the configuration bus. The sequencer with its four 32-bit counters and
+the post-trigger counter produce the fire and the freeze. During readout the
+merge writes the active channel's words into four 256x64 staging banks, forms
+packets and passes them through the host-out FIFO to the link. Five regional
+clock gates stop the core clock of idle logic, one for each channel and one
+for readout.
+
+The units, their clocks and their regional gates are listed in the following
+table.
+
+================================================  =======  =====  =========
+unit                                              level    clock  gate
+================================================  =======  =====  =========
+probe capture, frame FIFO write side              channel  probe  none
+frame FIFO read side, comparators                 channel  core   channel K
+ring writer, window reader, compressor            channel  core   channel K
+channel registers, freeze and fire boundary       channel  core   channel K
+host-in FIFO write side, host-out FIFO read side  top      host   none
+host-in FIFO read side, decoder, config bus       top      core   ungated
+sequencer, counters, post-trigger count           top      core   ungated
+reset pipeline, gate-enable logic                 top      core   ungated
+merge, staging, host-out FIFO write side          top      core   readout
+================================================  =======  =====  =========
+
+2. Levels and sizes
+===================
+
+The design has two levels. The channel partition is hardened once and placed
+four times. The following table gives the estimated cell counts and the
+SRAMs of each level.
+
+===============  ===================  =========  ===============  ============
+level            instances            cells      SRAMs            total SRAMs
+===============  ===================  =========  ===============  ============
+``trb``          1                    15,000     4 x 256x64,      6
+                                      (own)      2 x 64x64
+``trb_channel``  ``u_channel0`` to    24,000     4 x 256x128,     24
+                 ``u_channel3``       each       2 x 64x64
+design                                111,000                     30
+===============  ===================  =========  ===============  ============
+
+The comparator count per channel (``COMPARATORS`` in ``trb_pkg``) sets the
+size of a channel most. It is 12, may lie between 8 and 16, and is fixed
+after the first synthesis to come nearest 24,000 cells per channel.
+Throughput does not depend on it.
+
+Every SRAM is an ASAP7 platform macro behind a wrapper, as the following
+table shows.
+
+=================  ======================  ==============  =====  ================
+wrapper            macro                   size (um)       count  place
+=================  ======================  ==============  =====  ================
+``trb_ring_ram``   ``fakeram_256x128``     16.72 x 84      16     partition sides
+``trb_fifo_ram``   ``fakeregfile_64x64``   8.36 x 28       10     partition south,
+                                                                  top centre
+``trb_stage_ram``  ``fakeram_256x64``      16.72 x 42      4      top centre
+=================  ======================  ==============  =====  ================
+
+The platform's simulation models are replaced by the project's own models,
+which overwrite on a write. Every SRAM has a typical Liberty view only, so
+timing through it carries a 10% derate and every timing figure through an
+SRAM is an estimate.
+
+3. Clocks, resets and modes
+===========================
+
+The block has six clock inputs, all on the south edge and asynchronous to
+one another. Every crossing goes through a two-clock FIFO or a synchronizer
+wrapper. The clocks are given in the following table.
+
+=============================  ===========  ========  ============  ======
+SDC clock                      frequency    period    uncertainty   mode
+                                            (ns)      setup / hold
+                                                      (ps)
+=============================  ===========  ========  ============  ======
+``core_clk``                   1.06 GHz     0.943     28 / 8        func
+``probeK_clk`` (K = 0 to 3)    up to 1 GHz  1.000     30 / 8        func
+``host_clk``                   600 MHz      1.666     50 / 8        func
+``scan_clk``                   100 MHz      10.0      50 / 8        shift
+=============================  ===========  ========  ============  ======
+
+In the partition the clocks are ``core_clk``, ``probe_clk`` and
+``scan_clk``. Two modes are signed off, as listed below. No capture mode is
+signed off.
+
+=========  =======================================  ========  ===============
+mode       clocks                                   scan_en   regional gates
+=========  =======================================  ========  ===============
+``func``   core, probe and host at their rates      0         own enables
+``shift``  ``scan_clk`` on every clock port         1         open (test
+                                                              enable)
+=========  =======================================  ========  ===============
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous reset. Each domain's reset is synchronized in its own
+domain. The core reset is then sent to every unit and partition through a
+register pipeline of equal depth, so all core logic leaves reset in the same
+cycle. What each reset does and its minimum length are given in the
+Llanberis-TRB interface specification, section 9.
+
+4. Floorplan
+============
+
+4.1 Outline
+-----------
+
+The die is a rectangle of about 460 x 230 um with its long side south. The
+four partitions stand in a row along the south edge, numbered 0 to 3 from
+west to east, and are separated by plain channels of 10 um, which hold only
+top wiring, repeaters and the clock trunk. A top band 50 um high runs along
+the north edge over the whole width.
+
+The partition is sized at 53% starting utilization, counting standard cells
+and macros against the core area. The standard-cell area is estimated at
+0.13 um\ :sup:`2` a cell. In the 7.5-track ASAP7 library a NAND2 takes
+0.058 um\ :sup:`2` and a scan flop 0.36 um\ :sup:`2`, and about 15% of the
+cells are flops (17,000 core flops in 111,000 cells). The first synthesis'
+cell area replaces this estimate in the row left for it below. The
+derivation is given in the following table (areas in um\ :sup:`2`).
+
+================================================  =============  ============
+item                                              channel        top
+================================================  =============  ============
+256x128 ring banks, 4 x 1,404.5                   5,617.9
+256x64 staging banks, 4 x 702.2                                  2,809.0
+64x64 register files, 2 x 234.1                   468.2          468.2
+standard cells at 0.13 um\ :sup:`2` (estimate)    3,120.0        1,950.0
+standard cells, first synthesis                   (open)         (open)
+instance area                                     9,206.1        5,227.2
+core area at 53%                                  17,370
+outline                                           100 x 175      460 x 50
+                                                                 band
+utilization of the outline                        52.6%          22.7%
+================================================  =============  ============
+
+The partition's height follows from the two ring banks stacked on each side
+(2 x 84 um = 168 um) with room for the rows above and below them, and its
+width from the two bank columns and the data path between them. The row of
+partitions and channels is 4 x 100 + 3 x 10 = 430 um wide, which leaves
+15 um at the east and west ends of a 460 um die. The partitions and the band
+take 175 + 50 = 225 um, which leaves 5 um between the south pins and the
+partitions. The die is therefore 460 x 230 um, exactly 2:1. The widest plain
+channel is 10 um, against the specification's limit of 12 um.
+
+The top band is not sized by its area. Its height is set by the 42 um
+staging banks and by the buses that run along it to the centre. Each
+partition has 384 pins on its north edge, so the cut just west or east of
+the centre is crossed by the buses of two partitions, 768 wires. In 50 um
+the band has about 1,040 M4 tracks and 780 M6 tracks, so these buses take
+about 42% of the horizontal tracks before power straps (an estimate).
+
+4.2 Partitions
+--------------
+
+In each partition the four ring banks are stacked two high on the west and
+east edges, flush with the core edge, with their pin edges facing the centre.
+The banks on the west side are placed ``MY`` and those on the east side
+``R0``, because the macro's pins lie on its west edge. The centre column,
+about 66 um wide (100 - 2 x 16.72), holds the data path from south to north:
+probe capture and the two register files at the south edge beside the probe
+pins, then the comparators and the ring writer, then the window reader and
+the compressor at the north edge. The ``core_clk`` pin is at the middle of
+the north edge.
+
+The partition's pins are on two edges, as the following table shows (C = 12).
+
+======  ==================================================  =====
+edge    pins                                                count
+======  ==================================================  =====
+south   ``probe_clk``, ``probe_rst_n``, ``probe_valid``,    131
+        ``probe_data[127:0]``
+north   ``core_``, ``cfg_``, ``trig_``, ``stream_`` and     384
+        ``scan_`` pins
+======  ==================================================  =====
+
+The south pins are in the same order as the die's probe pins below them.
+Every partition output comes from a register and every input goes into one,
+clocks and ``scan_en`` aside.
+
+4.3 Top band and pins
+---------------------
+
+In the top band, the regional gate of each partition sits directly above
+that partition's ``core_clk`` pin, at 65, 175, 285 and 395 um from the west
+edge. The decoder, the sequencer, the merge, the staging banks and both host
+FIFOs sit at the centre, 230 um from the west edge. The host link and the
+clock trunk reach the band up the middle channel, between partitions 1 and
+2, over about 185 um.
+
+Every top port is on the south edge, in the processor array's order. Probe
+K's pins lie under partition K, and the core, host and scan pins lie at the
+mouth of the middle channel. The following table lists the groups from west
+to east.
+
++-------------------------------------------------+-------+-------------------+
+| group                                           | pins  | place             |
++=================================================+=======+===================+
+| ``probe0_clk``, ``probe0_rst_n``,               | 131   | under partition 0 |
+| ``probe0_valid``, ``probe0_data[127:0]``        |       |                   |
++-------------------------------------------------+-------+-------------------+
+| probe 1, as probe 0                             | 131   | under partition 1 |
++-------------------------------------------------+-------+-------------------+
+| ``core_clk``, ``core_rst_n``                    | 2     | middle channel    |
++-------------------------------------------------+-------+-------------------+
+| ``host_in_valid``, ``host_in_ready``,           | 66    | middle channel    |
+| ``host_in_data[63:0]``                          |       |                   |
++-------------------------------------------------+-------+-------------------+
+| ``host_out_valid``, ``host_out_ready``,         | 66    | middle channel    |
+| ``host_out_data[63:0]``                         |       |                   |
++-------------------------------------------------+-------+-------------------+
+| ``host_clk``, ``host_rst_n``                    | 2     | middle channel    |
++-------------------------------------------------+-------+-------------------+
+| ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``| 21    | middle channel    |
++-------------------------------------------------+-------+-------------------+
+| probe 2, as probe 0                             | 131   | under partition 2 |
++-------------------------------------------------+-------+-------------------+
+| probe 3, as probe 0                             | 131   | under partition 3 |
++-------------------------------------------------+-------+-------------------+
+| total                                           | 681   |                   |
++-------------------------------------------------+-------+-------------------+
+
+The 157 pins of the middle group are centred on the channel and may spread
+onto the inner ends of partitions 1 and 2. Over the whole edge the average
+pin pitch is 0.68 um.
+
+4.4 Routing layers
+------------------
+
+Partitions route signals and supply on M1 to M5. The top routes signals on M1
+to M7 and crosses the partitions on M6 and M7. M8 and M9 carry only supply.
+
+5. Clocking
+===========
+
+5.1 Core clock trunk and regional gates
+---------------------------------------
+
+The core clock trunk is built by the project's own script, not by the tree
+builder. It runs from the ``core_clk`` pin up the middle channel on M7 for
+about 185 um to a centre tap in the band. From there an H-tree on M6 reaches
+four taps at equal wire length, one above each partition's ``core_clk`` pin.
+The first branch runs 110 um to points at 120 and 340 um, the second 55 um to
+the taps, so every tap is 165 um of wire from the centre. Trunk buffers stand
+at a fixed pitch, with wires at double width and double spacing.
+
+Each channel tap drives that partition's regional gate alone. The readout
+gate, the ungated top logic and the top's SRAMs hang on the centre tap behind
+a delay matched to the H-tree and the gate. The tree builder then builds the
+leaf trees inside the partitions and behind each top gate. The four
+partitions are one hardened layout, so their leaf trees have equal latency,
+and the skew budget is spent between the top's leaf trees, the partition's
+tree and the mismatch of the trunk taps.
+
+A regional gate is open while its unit is enabled, during the core reset
+pipeline, and while an access to its unit is pending. Channel gates are also
+held open while a probe reset or a FIFO reset handshake is pending, and the
+readout gate while a host reset or the host-out FIFO handshake is pending.
+In ``shift`` mode ``scan_en`` opens every gate through its test enable.
+
+5.2 Insertion delay and skew
+----------------------------
+
+The specification limits the core clock insertion delay to 595 ps to any core
+flop at the slow corner, because the clock root is shared with the host
+interface block, and the skew across partitions and top to 100 ps. The
+insertion delay is shared out as in the following table (slow corner,
+estimates).
+
+===================================================  ===========
+segment                                              delay (ps)
+===================================================  ===========
+trunk, pin to tap (185 um on M7 and 165 um on M6)    250
+regional gate                                        40
+partition leaf tree                                  250
+planned insertion delay                              540
+limit                                                595
+margin                                               55
+===================================================  ===========
+
+5.3 Gate enable path
+--------------------
+
+The gate's enable comes from a register on the balanced tree at the centre,
+and the gate's own latch holds it. To the gates of partitions 0 and 3 the
+path is about 165 um long. The enable register sees the clock at the balanced
+latency of about 540 ps, while the gate sees it at the tap, about 250 ps
+after the pin. The setup check of that path is given in the following table
+(slow corner, estimates).
+
+===================================================  ===========
+item                                                 time (ps)
+===================================================  ===========
+capture: tap arrival 250 plus one period 943         1,193
+launch: clock at the enable register                 540
+clock-to-output and 165 um of repeated wire          about 140
+enable setup of the gate's latch                     85
+setup uncertainty                                    28
+setup slack                                          about 400
+===================================================  ===========
+
+For hold, the launch is about 290 ps later than the gate's clock, which adds
+to the hold margin in the same way. At the fast corner this difference
+shrinks with the trunk delay but keeps its sign. No register may be clocked
+directly from a trunk tap, ahead of a gate or the matched delay. Such a
+register would be a core flop about 290 ps ahead of all others, against a
+skew limit of 100 ps, and its paths to balanced flops would need that much
+hold repair.
+
+5.4 Probe and host trees
+------------------------
+
+Probe and host clocks are built by the tree builder as short trees, each
+within the specification's limits of 350 ps insertion delay and 80 ps skew.
+A probe clock runs from its die pin to the partition's ``probe_clk`` pin
+directly above it. Inside the partition the probe capture registers stand in
+one cluster beside that pin. The host clock runs up the middle channel with
+the host link to the host FIFOs at the band centre.
+
+The port budgets that these trees serve are given in the following table. Probe
+inputs are timed against the forwarded clock at its pin, host ports against
+the mean clock arrival at their registers.
+
+==============  ===========  =============  ============  ===================
+ports           period (ps)  delay max/min  uncertainty   time left for the
+                             (ps)           setup (ps)    path (ps)
+==============  ===========  =============  ============  ===================
+probe inputs    1,000        450 / 40       30            520
+host inputs     1,666        880 / 0        50            736
+host outputs    1,666        880 / 0        50            736
+==============  ===========  =============  ============  ===================
+
+At the probe inputs, hold is met only while the 40 ps minimum input delay,
+less 8 ps of uncertainty, plus the data path's minimum delay covers the
+capture clock's latency from the pin and the hold time. That is why the probe
+tree must stay short and the capture registers stay beside the pin. The
+setup margin leaves ample room for hold repair on the probe data inputs. The
+host link gives no minimum delay, so its hold is judged from 0.
+
+5.5 Flops behind the regional gates
+-----------------------------------
+
+At least 90% of the core flops must sit behind one of the five regional
+gates. Of about 17,000 core flops (an estimate), 1,700 may therefore be
+ungated, and the budget is 1,400. The ungated units are the packet decoder
+and configuration bus, the sequencer with its counters and post-trigger
+count, the reset pipeline and gate-enable logic, and the read side of the
+host-in FIFO. The channel registers sit behind their channel's gate, so the
+decoder opens that gate and waits two cycles before an access, and a
+register read opens the readout gate for its response. The following table
+estimates the ungated flops. The sequencer's rows follow from the register
+map of the interface specification, and the others are estimates.
+
+===================================================  ========
+ungated group                                        flops
+===================================================  ========
+``STATE_MATCH``, 8 x 48                              384
+``STATE_CONTROL``, 8 x 13                            104
+``COUNTER_LIMIT``, 4 x 32                            128
+counters, 4 x 32, and their four limit flags         132
+sequencer state and match boundary register, 3 + 48  51
+post-trigger count, unit state, enables, flags       30
+decoder and configuration bus (estimate)             350
+host-in FIFO read side (estimate)                    100
+reset pipeline and gate enables (estimate)           50
+total                                                about 1,330
+budget                                               1,400
+===================================================  ========
+
+The count at the first synthesis replaces these estimates.
+
+6. Trigger loop and sequencer
+=============================
+
+From a registered match in any channel to the write enable of every ring
+bank, the trigger-to-freeze loop takes six core clock edges with a
+post-trigger count of 0. Every channel has the same depth, so a condition
+such as B within N cycles of A keeps its cycle distance across channels. The
+registers of the loop are listed in the following table.
+
+=====  ============================================  ===========================
+edge   register                                      place
+=====  ============================================  ===========================
+0      match                                         channel, by the comparators
+1      match boundary                                top band, by the sequencer
+2      sequencer state and fire                      top band, centre
+3      freeze (post-trigger count 0)                 top band, centre
+4      freeze and fire boundary                      channel, north edge
+5      ring write enable, off                        channel, at the banks
+=====  ============================================  ===========================
+
+The two crossings, from edge 0 to edge 1 and from edge 3 to edge 4, carry
+only repeated wire, up to about 250 um for partitions 0 and 3 (an estimate).
+The fire reaches every channel through the same boundary registers as the
+freeze. Each channel keeps a short delay line of its ring write pointer and
+latches, on the fire, the pointer of the frame that was in its compare stage
+when the sequencer fired. The window is anchored on that trigger frame, so
+the four windows line up on the trigger whatever the post-trigger count and
+the probe clock rates.
+
+The sequencer's next state, with its counter compare, is decided in one
+cycle. The critical path runs from the match boundary register through the
+condition of the current state (an AND or OR over the selected matches) and
+the counter mode to the state register. The 32-bit counter compare is not on
+it. Each counter keeps a registered flag that its next count will reach the
+limit. Because the limits are fixed while the unit is armed, the compares
+for a counted and an uncounted cycle are formed from the registered count in
+parallel with the condition, and the count decision only selects the flag's
+next value. The increment itself is in parallel with the next-state logic.
+
+7. Throughput
+=============
+
+Throughput in the core domain is one frame per core cycle everywhere. The
+figures of the capture and readout paths are given in the following table,
+with ``host_out_ready`` held at 1.
+
+=====================================================  ============================
+quantity                                               value
+=====================================================  ============================
+probe frames, at most                                  1.0 G frames/s per channel
+frames taken by the core side                          1.06 G frames/s per channel
+compressed frame                                       32 to 136 bits
+compressor output                                      at most 3 words per cycle
+staging write                                          at most 4 words per cycle
+host link, 64 bits x 600 MHz / 1.06 GHz                36.2 bits per core cycle
+staging, 4 x 256 words                                 1,024 words
+all-miss window, 1,024 x 136 bits                      2,176 data words, 17 packets
+readout of an all-miss window with headers             2,193 words, 3.66 us
+readout of four all-miss windows                       14.6 us
+=====================================================  ============================
+
+The frame FIFO is written at most once per probe cycle and read once per
+core cycle whenever a frame is visible, so frames arrive at no more than 94%
+of the rate at which they leave. Its occupancy is bounded by the round trip
+of the Gray pointer synchronizers, a few cycles, and the 64 entries never
+fill while the rings capture.
+
+A frame codes to at most 136 bits, and the bits carried over from the
+previous frame are fewer than 64, so at most 199 bits and three whole words
+are ready in a cycle. Striped over four single-ported staging banks (word n
+into bank n mod 4), three writes leave at least one bank free in every cycle
+for the staging read. With one bank per channel, the compressor could store
+only 64 bits a cycle, 47% of an all-miss frame.
+
+The host link drains 36.2 bits per core cycle, so during readout the link
+sets the pace. On an all-miss window, staging fills at 2.125 - 0.566 words
+per cycle and is full after about 660 frames. From then on credits hold the
+compressor to the link rate, and the compressor still consumes one frame in
+every cycle in which a window frame and staging room are both present. The
+channels are read out one after another, which costs no readout time because
+the link is busy throughout. Credits start at the full 1,024 words on
+``stream_start``, so the next channel's stream is started once staging has
+drained. The host-out FIFO's 64 words then keep the link busy while the first
+packet of the next window is compressed.
+
+8. Power
+========
+
+8.1 Grid
+--------
+
+The supply grid of each level is listed in the following table.
+
+=========  =========  =========================================================
+level      layers     use
+=========  =========  =========================================================
+channel    M1, M2     rails along the rows
+channel    M5         straps, which are the partition's supply pins
+top        M1, M2     rails along the top's own rows
+top        M6         straps, joined to the partitions' M5 straps
+top        M8, M9     straps over the whole die, M9 fed over each bump
+=========  =========  =========================================================
+
+The top's M9 straps are fed over the footprint of each bump, with the bumps
+of each rail on a pitch of 40 um or less. On a 460 x 230 um die that gives at
+least 12 x 6 feed points per rail.
+
+8.2 Static IR drop
+------------------
+
+For IR analysis the SRAMs are taken at the power given in the following
+table. These powers are estimates.
+
+==========================  =====  ===========  ==========
+macro                       count  power (mW)   total (mW)
+==========================  =====  ===========  ==========
+``fakeram_256x128``         16     6            96
+``fakeram_256x64``          4      4            16
+``fakeregfile_64x64``       10     3            30
+total                       30                  142
+==========================  =====  ===========  ==========
+
+A partition holds 30 mW of SRAM power (4 x 6 + 2 x 3) in 0.0175 mm\ :sup:`2`,
+about 1.7 W/mm\ :sup:`2` before any logic. The drops of the two levels add,
+so the specification's 3% per rail is split into 0.5% inside each partition,
+measured from its M5 supply pins, and 2.5% in the top, measured from the
+bumps to the partition pins and the top's own cells. At the slow corner's
+0.63 V these are 3.2 mV and 15.8 mV. The top's drop is analysed from the
+first floorplan with the SRAM powers above. Logic power is taken from the
+activity of the workload run.
+
+9. Basis of the figures
+=======================
+
+The cell counts, cell areas, delays, flop counts and powers in this document
+are estimates made before synthesis and layout, and are marked so where they
+appear. Figures for the same quantities from synthesis, layout and sign-off
+runs replace them as the runs are made. Timing through any SRAM remains an
+estimate, because each SRAM has a typical Liberty view only.
