@@ -262,6 +262,11 @@ core cycles, equal for all channels, as the following table gives.
 | 5    | ring write enable, off                   |
 +------+------------------------------------------+
 
+The ring write enable register loads from the compare stage, at the same
+edge as the match register. So with ``POST_COUNT`` at N the trigger frame
+and the frames that reach the compare stage in the next N + 4 core cycles
+are written, and with a frame in every cycle P (section 4.5) is N + 5.
+
 The trigger frame T of channel k is the frame that was in that channel's
 compare stage in the cycle whose matches fired the sequencer (or in the
 cycle of a forced fire). If the stage held no frame then, T is the next
@@ -529,8 +534,11 @@ A reset of at least its minimum length completes its FIFO handshakes before
 it ends, so a transfer presented in the first cycle after the release is
 accepted: a probe frame is captured if capture is enabled, and an inbound
 word is taken once ``host_in_ready`` rises, which it does in the first host
-cycle after a host reset ends. Where a partner clock is stopped, that FIFO
-stays in hold-off until the clock runs again.
+cycle after a host reset ends. The probe frame path is one register deeper
+than the reset synchronizer for this purpose. A release that falls inside a
+synchronizer's setup window can take effect one cycle later, and a transfer
+in that cycle is then refused or discarded. Where a partner clock is stopped,
+that FIFO stays in hold-off until the clock runs again.
 
 Every regional clock gate is held open from the first stage of the core
 reset pipeline until two cycles after its last, while its channel's probe

@@ -207,18 +207,18 @@ class SequencerTest(unittest.TestCase):
 
 class CaptureTest(unittest.TestCase):
 
-    def test_post_count_zero_writes_six_frames_from_trigger(self):
+    def test_post_count_zero_writes_five_frames_from_trigger(self):
         frames = [(cycle, cycle) for cycle in range(100)]
         written, trigger = model.capture(frames, 40, 0)
-        self.assertEqual((len(written), trigger), (46, 40))
+        self.assertEqual((len(written), trigger), (45, 40))
         written, trigger = model.capture(frames, 40, 10)
-        self.assertEqual((len(written) - trigger), 16)
+        self.assertEqual((len(written) - trigger), 15)
 
     def test_trigger_is_next_frame_when_stage_empty(self):
         frames = [(cycle, cycle) for cycle in range(0, 100, 3)]
         written, trigger = model.capture(frames, 40, 0)
         self.assertEqual(written[trigger], 42)
-        self.assertEqual(written[-1], 45)
+        self.assertEqual(written[-1], 42)
 
     def test_no_frame_after_fire(self):
         frames = [(cycle, cycle) for cycle in range(10)]
@@ -486,9 +486,9 @@ class RunTest(unittest.TestCase):
         frames[9] = frame_of([0xABCD] + [0x2222] * 7)
         result = model.run(trigger_writes(pre=512, length=1024), {0: frames})
         channel = result.channels[0]
-        self.assertEqual((channel.trigger, channel.after), (9, 6))
-        self.assertEqual((channel.start, channel.length), (-9, 15))
-        self.assertEqual(channel.window, frames[:15])
+        self.assertEqual((channel.trigger, channel.after), (9, 5))
+        self.assertEqual((channel.start, channel.length), (-9, 14))
+        self.assertEqual(channel.window, frames[:14])
 
     def test_long_post_trigger_example(self):
         frames = unique_frames(1500)

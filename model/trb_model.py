@@ -28,10 +28,10 @@ TOP_TARGET         = 4
 ID_CODE            = 0x5452
 VERSION            = 1
 
-# With POST_COUNT at 0 the frames compared in the fire cycle and in the five
-# cycles after it still reach the ring, one per edge of the six-edge
-# trigger-to-freeze loop.
-FREEZE_FRAMES = 6
+# With POST_COUNT at 0 the trigger frame and the frames compared in the four
+# cycles after it still reach the ring: the ring write enable register that
+# takes the compare stage at edge 5 of the loop is the first one held off.
+FREEZE_FRAMES = 5
 
 # Unit states
 IDLE    = 0
