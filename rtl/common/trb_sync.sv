@@ -1,0 +1,18 @@
+// ============================================================================
+// trb_sync.sv  Two-stage synchronizer wrapper
+// ============================================================================
+
+module trb_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
