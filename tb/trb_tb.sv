@@ -1,0 +1,2621 @@
+// ============================================================================
+// trb_tb.sv  Self-checking top-level testbench of trb
+// ============================================================================
+`timescale 1ns/1ps
+
+module trb_tb;
+  import trb_tb_pkg::*;
+
+  // ==========================================================================
+  // Bench limits
+  // ==========================================================================
+
+  localparam real WATCHDOG_NS           = 100000.0;
+  localparam int  HOST_TIMEOUT          = 30000;
+  localparam int  HOST_CLOSE_CYCLES     = 4;
+  localparam int  CORE_CLOSE_CYCLES     = 12;
+  localparam int  READY_CYCLES          = 4;
+  localparam int  MOST_COMPARATORS      = 16;
+
+  // The specification gives no latency from the host link to a forced fire,
+  // and the bench allows this much.
+  localparam real FORCE_LATENCY_NS      = 100.0;
+  localparam int  COMMAND_SETTLE_CYCLES = 10;
+
+  // The comparator count is read from ID, because a netlist run has no
+  // package to take it from.
+  int comparators = MOST_COMPARATORS;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real  core_period_ns      = 0.943;
+  real  host_period_ns      = 1.666;
+  real  probe_period_ns [4] = '{1.0, 1.0, 1.0, 1.0};
+  bit   core_running        = 1'b1;
+  bit   probe_running   [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+
+  logic core_clk;
+  logic host_clk;
+  logic probe_clk [4];
+
+  function automatic real high_time(real period);
+    return $floor(period * 500.0) / 1000.0;
+  endfunction
+
+  initial begin
+    core_clk = 1'b0;
+    forever begin
+      #(core_period_ns - high_time(core_period_ns));
+      if (core_running)
+        core_clk = 1'b1;
+      #(high_time(core_period_ns));
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    host_clk = 1'b0;
+    #0.311;
+    forever begin
+      #(host_period_ns - high_time(host_period_ns));
+      host_clk = 1'b1;
+      #(high_time(host_period_ns));
+      host_clk = 1'b0;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_probe_clock
+    initial begin
+      probe_clk[k] = 1'b0;
+      #(0.137 + 0.229 * k);
+      forever begin
+        #(probe_period_ns[k] - high_time(probe_period_ns[k]));
+        if (probe_running[k])
+          probe_clk[k] = 1'b1;
+        #(high_time(probe_period_ns[k]));
+        probe_clk[k] = 1'b0;
+      end
+    end
+  end
+
+  function automatic real slowest_period();
+    real period;
+    period = (core_period_ns > host_period_ns) ? core_period_ns : host_period_ns;
+    for (int k = 0; k < 4; k++)
+      if (probe_period_ns[k] > period)
+        period = probe_period_ns[k];
+    return period;
+  endfunction
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         core_rst_n;
+  logic         host_rst_n;
+  logic [3:0]   probe_rst_n;
+  logic         probe_valid [4];
+  logic [127:0] probe_data  [4];
+  logic         host_in_valid;
+  logic         host_in_ready;
+  logic [63:0]  host_in_data;
+  logic         host_out_valid;
+  logic         host_out_ready;
+  logic [63:0]  host_out_data;
+  logic [9:0]   scan_out;
+
+  trb dut (
+    .probe0_clk     (probe_clk[0]),
+    .probe0_rst_n   (probe_rst_n[0]),
+    .probe0_valid   (probe_valid[0]),
+    .probe0_data    (probe_data[0]),
+    .probe1_clk     (probe_clk[1]),
+    .probe1_rst_n   (probe_rst_n[1]),
+    .probe1_valid   (probe_valid[1]),
+    .probe1_data    (probe_data[1]),
+    .probe2_clk     (probe_clk[2]),
+    .probe2_rst_n   (probe_rst_n[2]),
+    .probe2_valid   (probe_valid[2]),
+    .probe2_data    (probe_data[2]),
+    .probe3_clk     (probe_clk[3]),
+    .probe3_rst_n   (probe_rst_n[3]),
+    .probe3_valid   (probe_valid[3]),
+    .probe3_data    (probe_data[3]),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .host_in_valid  (host_in_valid),
+    .host_in_ready  (host_in_ready),
+    .host_in_data   (host_in_data),
+    .host_out_valid (host_out_valid),
+    .host_out_ready (host_out_ready),
+    .host_out_data  (host_out_data),
+    .host_clk       (host_clk),
+    .host_rst_n     (host_rst_n),
+    .scan_en        (1'b0),
+    .scan_in        (10'h000),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Probe drivers
+  // ==========================================================================
+
+  int unsigned seed = 1;
+  int          valid_percent   [4] = '{100, 100, 100, 100};
+  int          pattern         [4] = '{PATTERN_MISS, PATTERN_MISS, PATTERN_MISS, PATTERN_MISS};
+  int          marker_first    [4] = '{-1, -1, -1, -1};
+  int          marker_count    [4] = '{0, 0, 0, 0};
+  int          marker_stride   [4] = '{1, 1, 1, 1};
+  logic [1:0]  marker_halves   [4] = '{2'b10, 2'b10, 2'b10, 2'b10};
+  logic [14:0] marker_identity [4] = '{15'h0, 15'h0, 15'h0, 15'h0};
+
+  trb_tb_probe u_probe0 (
+    .probe_clk       (probe_clk[0]),
+    .channel         (2'd0),
+    .seed            (seed),
+    .valid_percent   (valid_percent[0]),
+    .pattern         (pattern[0]),
+    .marker_first    (marker_first[0]),
+    .marker_count    (marker_count[0]),
+    .marker_stride   (marker_stride[0]),
+    .marker_halves   (marker_halves[0]),
+    .marker_identity (marker_identity[0]),
+    .probe_valid     (probe_valid[0]),
+    .probe_data      (probe_data[0])
+  );
+
+  trb_tb_probe u_probe1 (
+    .probe_clk       (probe_clk[1]),
+    .channel         (2'd1),
+    .seed            (seed),
+    .valid_percent   (valid_percent[1]),
+    .pattern         (pattern[1]),
+    .marker_first    (marker_first[1]),
+    .marker_count    (marker_count[1]),
+    .marker_stride   (marker_stride[1]),
+    .marker_halves   (marker_halves[1]),
+    .marker_identity (marker_identity[1]),
+    .probe_valid     (probe_valid[1]),
+    .probe_data      (probe_data[1])
+  );
+
+  trb_tb_probe u_probe2 (
+    .probe_clk       (probe_clk[2]),
+    .channel         (2'd2),
+    .seed            (seed),
+    .valid_percent   (valid_percent[2]),
+    .pattern         (pattern[2]),
+    .marker_first    (marker_first[2]),
+    .marker_count    (marker_count[2]),
+    .marker_stride   (marker_stride[2]),
+    .marker_halves   (marker_halves[2]),
+    .marker_identity (marker_identity[2]),
+    .probe_valid     (probe_valid[2]),
+    .probe_data      (probe_data[2])
+  );
+
+  trb_tb_probe u_probe3 (
+    .probe_clk       (probe_clk[3]),
+    .channel         (2'd3),
+    .seed            (seed),
+    .valid_percent   (valid_percent[3]),
+    .pattern         (pattern[3]),
+    .marker_first    (marker_first[3]),
+    .marker_count    (marker_count[3]),
+    .marker_stride   (marker_stride[3]),
+    .marker_halves   (marker_halves[3]),
+    .marker_identity (marker_identity[3]),
+    .probe_valid     (probe_valid[3]),
+    .probe_data      (probe_data[3])
+  );
+
+  function automatic logic [127:0] sent_frame(int k, int index);
+    case (k)
+      0:       return u_probe0.sent_frame[index % FRAME_LOG];
+      1:       return u_probe1.sent_frame[index % FRAME_LOG];
+      2:       return u_probe2.sent_frame[index % FRAME_LOG];
+      default: return u_probe3.sent_frame[index % FRAME_LOG];
+    endcase
+  endfunction
+
+  function automatic realtime sent_time(int k, int index);
+    case (k)
+      0:       return u_probe0.sent_time[index % FRAME_LOG];
+      1:       return u_probe1.sent_time[index % FRAME_LOG];
+      2:       return u_probe2.sent_time[index % FRAME_LOG];
+      default: return u_probe3.sent_time[index % FRAME_LOG];
+    endcase
+  endfunction
+
+  function automatic int sent_count(int k);
+    case (k)
+      0:       return u_probe0.sent_count;
+      1:       return u_probe1.sent_count;
+      2:       return u_probe2.sent_count;
+      default: return u_probe3.sent_count;
+    endcase
+  endfunction
+
+  // oldest frame still in the log
+  function automatic int oldest_frame(int k);
+    return (sent_count(k) > FRAME_LOG) ? sent_count(k) - FRAME_LOG : 0;
+  endfunction
+
+  // first frame sampled at or after a time
+  function automatic int frame_at(int k, realtime moment);
+    int low;
+    int high;
+    int middle;
+    low  = oldest_frame(k);
+    high = sent_count(k);
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (sent_time(k, middle) < moment)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  // ==========================================================================
+  // Host link monitor and port checks
+  // ==========================================================================
+
+  bit          link_closed       = 1'b0;
+  bit          port_checks       = 1'b0;
+  realtime     core_release_time = 0.0;
+  int          host_reset_cycles = 0;
+  int          closed_cycles     = 0;
+  int          ready_percent     = 100;
+  int unsigned ready_state       = 32'h1357_9BDF;
+
+  trb_tb_monitor u_monitor (
+    .host_clk       (host_clk),
+    .host_rst_n     (host_rst_n),
+    .hold_check     (port_checks && !link_closed && core_rst_n),
+    .host_out_valid (host_out_valid),
+    .host_out_ready (host_out_ready),
+    .host_out_data  (host_out_data)
+  );
+
+  always @(posedge host_clk) begin
+    if (ready_percent >= 100)
+      host_out_ready <= 1'b1;
+    else
+      host_out_ready <= (next_random(ready_state) % 100) < 32'(ready_percent);
+  end
+
+  // After a core reset both host ports stay closed until a host reset that
+  // ends after the core reset has ended.
+  always @(negedge core_rst_n)
+    link_closed = 1'b1;
+
+  always @(posedge core_rst_n)
+    core_release_time = $realtime;
+
+  always @(posedge host_rst_n)
+    if (core_rst_n === 1'b1 && $realtime > core_release_time)
+      link_closed = 1'b0;
+
+  always @(posedge host_clk) begin
+    host_reset_cycles = (host_rst_n === 1'b0) ? host_reset_cycles + 1 : 0;
+    closed_cycles     = link_closed ? closed_cycles + 1 : 0;
+    if (port_checks && (host_reset_cycles > HOST_CLOSE_CYCLES || closed_cycles > CORE_CLOSE_CYCLES)) begin
+      if (host_in_ready !== 1'b0)
+        fail("host_in_ready is high while the host link must be closed");
+      if (host_out_valid !== 1'b0)
+        fail("host_out_valid is high while the host link must be closed");
+    end
+  end
+
+  // ==========================================================================
+  // Host link driver
+  // ==========================================================================
+
+  realtime     last_accept_time    = 0.0;
+  int          host_gap_percent    = 0;
+  int unsigned host_gap_state      = 32'h2468_ACE1;
+
+  int          expected_target  [$];
+  int          expected_address [$];
+  int          expected_headers [$];
+  int          responses_taken     = 0;
+
+  // Transfers are counted where the design samples them. The driver changes
+  // its outputs on the falling edge, away from every sampling edge.
+  int          host_in_accepted    = 0;
+  realtime     host_in_accept_time = 0.0;
+  realtime     host_drive_time     = -1.0;
+
+  always @(posedge host_clk)
+    if (host_in_valid === 1'b1 && host_in_ready === 1'b1) begin
+      host_in_accepted    <= host_in_accepted + 1;
+      host_in_accept_time <= $realtime;
+    end
+
+  task automatic run_host_send(logic [63:0] word);
+    int          waited;
+    int          accepted;
+    if ($realtime != host_drive_time)
+      @(negedge host_clk);
+    // idle cycles between words
+    while (host_gap_percent > 0) begin
+      host_gap_state = random_step(host_gap_state);
+      if (host_gap_state % 100 >= 32'(host_gap_percent))
+        break;
+      @(negedge host_clk);
+    end
+    host_in_data  = word;
+    host_in_valid = 1'b1;
+    accepted      = host_in_accepted + 1;
+    waited        = 0;
+    while (host_in_accepted < accepted) begin
+      @(negedge host_clk);
+      waited = waited + 1;
+      if (waited > HOST_TIMEOUT)
+        fail($sformatf("host_in_ready stayed low for %0d cycles with word %h", HOST_TIMEOUT, word));
+    end
+    host_in_valid    = 1'b0;
+    last_accept_time = host_in_accept_time;
+    host_drive_time  = $realtime;
+  endtask
+
+  // A response may wait for the trace packet in progress, and for one more
+  // that the host-out FIFO already holds, but not longer.
+  task automatic run_take_response(output logic [63:0] data);
+    int waited;
+    int index;
+    int target;
+    int address;
+    int headers;
+    waited = 0;
+    while (u_monitor.response_count <= responses_taken) begin
+      @(posedge host_clk);
+      waited = waited + 1;
+      if (waited > HOST_TIMEOUT)
+        fail($sformatf("no response to the read of target %0d address %02h", expected_target[0], expected_address[0]));
+    end
+    if (expected_target.size() == 0)
+      fail("a read response arrived with no read outstanding");
+    index   = responses_taken % 1024;
+    target  = expected_target.pop_front();
+    address = expected_address.pop_front();
+    headers = expected_headers.pop_front();
+    if (u_monitor.response_target[index] != target || u_monitor.response_address[index] != address)
+      fail($sformatf("response for target %0d address %02h, expected target %0d address %02h",
+                     u_monitor.response_target[index], u_monitor.response_address[index], target, address));
+    if (u_monitor.response_trace_headers[index] - headers > 2)
+      fail($sformatf("response to target %0d address %02h came after %0d trace packets",
+                     target, address, u_monitor.response_trace_headers[index] - headers));
+    data            = u_monitor.response_data[index];
+    responses_taken = responses_taken + 1;
+  endtask
+
+  task automatic run_send_read(int target, int address);
+    run_host_send(read_header(target, address));
+    expected_target.push_back(target);
+    expected_address.push_back(address);
+    expected_headers.push_back(u_monitor.trace_headers);
+  endtask
+
+  // ==========================================================================
+  // Bench services
+  // ==========================================================================
+
+  // The simulator inlines every task at each call site. The long bodies run
+  // in one service process instead, and call sites post a request and wait.
+  localparam int SERVICE_SEND      = 0;
+  localparam int SERVICE_TAKE      = 1;
+  localparam int SERVICE_WRITE     = 2;
+  localparam int SERVICE_SEND_READ = 3;
+  localparam int SERVICE_EXPECT    = 4;
+  localparam int SERVICE_STATUS    = 5;
+  localparam int SERVICE_CHECK     = 6;
+  localparam int SERVICE_REGISTERS = 7;
+
+  int          service_kind;
+  int          service_target;
+  int          service_address;
+  logic [63:0] service_word;
+  logic [63:0] service_expected;
+  string       service_text;
+  int          service_requested = 0;
+  int          service_completed = 0;
+
+  task automatic request_service(int kind, int target, int address, logic [63:0] word,
+                                 logic [63:0] expected, string text);
+    if (service_requested != service_completed)
+      fail("a bench service was requested while another was running");
+    service_kind      = kind;
+    service_target    = target;
+    service_address   = address;
+    service_word      = word;
+    service_expected  = expected;
+    service_text      = text;
+    service_requested = service_requested + 1;
+    wait (service_completed == service_requested);
+  endtask
+
+  task automatic host_send(logic [63:0] word);
+    request_service(SERVICE_SEND, 0, 0, word, '0, "");
+  endtask
+
+  task automatic take_response(output logic [63:0] data);
+    request_service(SERVICE_TAKE, 0, 0, '0, '0, "");
+    data = service_word;
+  endtask
+
+  task automatic reg_write(int target, int address, logic [63:0] data);
+    request_service(SERVICE_WRITE, target, address, data, '0, "");
+  endtask
+
+  task automatic send_read(int target, int address);
+    request_service(SERVICE_SEND_READ, target, address, '0, '0, "");
+  endtask
+
+  task automatic reg_read(int target, int address, output logic [63:0] data);
+    send_read(target, address);
+    take_response(data);
+  endtask
+
+  task automatic expect_read(int target, int address, logic [63:0] expected, string what);
+    request_service(SERVICE_EXPECT, target, address, '0, expected, what);
+  endtask
+
+  // Unit and sequencer state, and the sticky flags unless flags is all ones.
+  // A sequencer state below 0 is not checked.
+  task automatic expect_status(int unit, int sequencer, logic [63:0] flags, string what);
+    request_service(SERVICE_STATUS, unit, sequencer, flags, '0, what);
+  endtask
+
+  task automatic check_capture(string what);
+    request_service(SERVICE_CHECK, 0, 0, '0, '0, what);
+  endtask
+
+  task automatic read_channel_registers();
+    request_service(SERVICE_REGISTERS, 0, 0, '0, '0, "");
+  endtask
+
+  task automatic run_expect_read(int target, int address, logic [63:0] expected, string what);
+    logic [63:0] data;
+    run_send_read(target, address);
+    run_take_response(data);
+    if (data !== expected)
+      fail($sformatf("%s: target %0d address %02h reads %h, expected %h", what, target, address, data, expected));
+  endtask
+
+  task automatic run_expect_status(int unit, int sequencer, logic [63:0] flags, string what);
+    logic [63:0] raw;
+    run_send_read(TARGET_TOP, REG_STATUS);
+    run_take_response(raw);
+    if (raw[63:11] != 0 || raw[7] != 0 || raw[3] != 0)
+      fail($sformatf("STATUS %h has bits set outside its fields", raw));
+    if (int'(raw[2:0]) != unit || (sequencer >= 0 && int'(raw[6:4]) != sequencer) ||
+        (flags != '1 && (raw & 64'h700) != flags))
+      fail($sformatf("%s: STATUS %h, expected unit %0d sequencer %0d flags %h", what, raw, unit, sequencer, flags));
+  endtask
+
+  initial
+    forever begin
+      wait (service_completed != service_requested);
+      case (service_kind)
+        SERVICE_SEND:
+          run_host_send(service_word);
+        SERVICE_TAKE:
+          run_take_response(service_word);
+        SERVICE_WRITE: begin
+          run_host_send(write_header(service_target, service_address));
+          run_host_send(service_word);
+        end
+        SERVICE_SEND_READ:
+          run_send_read(service_target, service_address);
+        SERVICE_EXPECT:
+          run_expect_read(service_target, service_address, service_expected, service_text);
+        SERVICE_STATUS:
+          run_expect_status(service_target, service_address, service_word, service_text);
+        SERVICE_CHECK:
+          run_check_capture(service_text);
+        default:
+          raw_read_channel_registers();
+      endcase
+      service_completed = service_completed + 1;
+    end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic real core_reset_minimum();
+    return 32.0 * slowest_period();
+  endfunction
+
+  function automatic real host_reset_minimum();
+    return 32.0 * ((host_period_ns > core_period_ns) ? host_period_ns : core_period_ns);
+  endfunction
+
+  function automatic real probe_reset_minimum(int k);
+    return 32.0 * ((probe_period_ns[k] > core_period_ns) ? probe_period_ns[k] : core_period_ns);
+  endfunction
+
+  // host_in_ready must be high after the READY_CYCLES-th host edge that
+  // follows the release
+  task automatic expect_ready_after_release();
+    for (int cycle = 0; cycle <= READY_CYCLES; cycle++) begin
+      @(negedge host_clk);
+      if (host_in_ready === 1'b1)
+        return;
+    end
+    fail($sformatf("host_in_ready did not rise within %0d host cycles of the host reset", READY_CYCLES));
+  endtask
+
+  // Release falls 0.1 ns after a host edge, so the next edge is the first
+  // host cycle after the reset.
+  task automatic pulse_host_reset(real length_ns);
+    @(posedge host_clk);
+    #0.1;
+    host_rst_n = 1'b0;
+    #(length_ns);
+    @(posedge host_clk);
+    #0.1;
+    host_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_host_reset_minimum();
+    @(posedge host_clk);
+    #0.1;
+    host_rst_n = 1'b0;
+    #(host_reset_minimum());
+    host_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset_minimum();
+    @(posedge host_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    #(core_reset_minimum());
+    core_rst_n = 1'b1;
+  endtask
+
+  // Every register reads its reset value, and the first read is presented in
+  // the first host cycle after the host reset.
+  task automatic reopen_link();
+    fork
+      begin
+        #(host_period_ns * 2.0);
+        pulse_host_reset_minimum();
+      end
+      begin
+        wait (host_rst_n === 1'b0);
+        wait (host_rst_n === 1'b1);
+        fork
+          expect_ready_after_release();
+        join_none
+        expect_read(TARGET_TOP, REG_ID, id_value(), "first read after the host reset");
+      end
+    join
+  endtask
+
+  function automatic logic [63:0] id_value();
+    return {16'h5452, 8'h01, 8'(comparators), 32'h0};
+  endfunction
+
+  // No output is judged until the resets have acted.
+  task automatic power_on();
+    logic [63:0] data;
+    port_checks = 1'b0;
+    core_rst_n  = 1'b0;
+    host_rst_n  = 1'b0;
+    probe_rst_n = 4'h0;
+    #(core_reset_minimum() + 1.0);
+    core_rst_n  = 1'b1;
+    probe_rst_n = 4'hF;
+    port_checks = 1'b1;
+    #(32.0 * host_period_ns + 1.0);
+    @(posedge host_clk);
+    #0.1;
+    fork
+      expect_ready_after_release();
+    join_none
+    host_rst_n = 1'b1;
+    reg_read(TARGET_TOP, REG_ID, data);
+    comparators = int'(data[39:32]);
+    if (data !== id_value() || comparators < 8 || comparators > MOST_COMPARATORS)
+      fail($sformatf("ID after power-on reads %h", data));
+    $display("  ID %h, %0d comparators per channel", data, comparators);
+  endtask
+
+  // ==========================================================================
+  // Configuration with shadow copies
+  // ==========================================================================
+
+  int          shadow_pre    [4];
+  int          shadow_length [4];
+  logic [63:0] shadow_half   [4];
+  int          shadow_post;
+  int          shadow_enable;
+
+  task automatic clear_shadows();
+    for (int k = 0; k < 4; k++) begin
+      shadow_pre[k]    = 0;
+      shadow_length[k] = 0;
+      shadow_half[k]   = '0;
+    end
+    shadow_post   = 0;
+    shadow_enable = 0;
+  endtask
+
+  task automatic set_window(int k, int pre, int length);
+    reg_write(k, REG_WINDOW, {37'h0, 11'(length), 6'h0, 10'(pre)});
+    shadow_pre[k]    = pre;
+    shadow_length[k] = length;
+  endtask
+
+  task automatic set_post_count(int value);
+    reg_write(TARGET_TOP, REG_POST_COUNT, 64'(value));
+    shadow_post = value;
+  endtask
+
+  task automatic set_comparator(int k, int c, logic [63:0] value, logic [63:0] mask, bit upper_half);
+    reg_write(k, REG_COMPARE_VALUE + c, value);
+    reg_write(k, REG_COMPARE_MASK + c, mask);
+    shadow_half[k][c] = upper_half;
+    reg_write(k, REG_HALF_SELECT, shadow_half[k]);
+  endtask
+
+  task automatic set_marker_comparator(int k, int c, logic [14:0] identity, bit upper_half);
+    set_comparator(k, c, marker_value(identity), MARKER_MASK, upper_half);
+  endtask
+
+  task automatic set_state(int s, logic [63:0] control, logic [63:0] match);
+    reg_write(TARGET_TOP, REG_STATE_CONTROL + s, control);
+    reg_write(TARGET_TOP, REG_STATE_MATCH + s, match);
+  endtask
+
+  // every state waits on an empty any-condition, which is never true
+  task automatic clear_states();
+    for (int s = 0; s < 8; s++)
+      set_state(s, state_control(s, s, 0, MODE_PLAIN, 1'b0, 1'b0, 1'b0), '0);
+  endtask
+
+  function automatic logic [63:0] match_bit(int k, int c);
+    return 64'h1 << (k * comparators + c);
+  endfunction
+
+  // ==========================================================================
+  // Probe traffic and markers
+  // ==========================================================================
+
+  task automatic set_traffic(int k, int traffic_pattern, int percent);
+    pattern[k]       = traffic_pattern;
+    valid_percent[k] = percent;
+  endtask
+
+  // Marks frames of one channel from a few frames ahead and waits until the
+  // last marked frame has been sampled. Returns the log index of the first.
+  task automatic inject_marker(int k, logic [1:0] halves, logic [14:0] identity, int count, int stride,
+                               output int first_index);
+    int waited;
+    first_index        = sent_count(k) + 3;
+    marker_halves[k]   = halves;
+    marker_identity[k] = identity;
+    marker_count[k]    = count;
+    marker_stride[k]   = stride;
+    marker_first[k]    = first_index;
+    waited = 0;
+    while (sent_count(k) <= first_index + (count - 1) * stride + 1) begin
+      #1.0;
+      waited = waited + 1;
+      if (waited > 20000)
+        fail($sformatf("probe %0d presents no frames for its marker", k));
+    end
+  endtask
+
+  // ==========================================================================
+  // Unit state
+  // ==========================================================================
+
+  task automatic wait_unit(int unit, real timeout_ns, string what);
+    logic [63:0] raw;
+    realtime     limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      reg_read(TARGET_TOP, REG_STATUS, raw);
+      if (int'(raw[2:0]) == unit)
+        return;
+      if ($realtime > limit)
+        fail($sformatf("%s: unit state %0d after %0.0f ns, expected %0d", what, raw[2:0], timeout_ns, unit));
+      #50.0;
+    end
+  endtask
+
+  task automatic clear_flags();
+    reg_write(TARGET_TOP, REG_STATUS, STATUS_CFG_IGNORED | STATUS_ARM_IGNORED | STATUS_BAD_OPCODE);
+  endtask
+
+  // ==========================================================================
+  // Capture bookkeeping
+  // ==========================================================================
+
+  int      cap_enable;
+  int      cap_pre         [4];
+  int      cap_length      [4];
+  int      cap_post;
+  realtime cap_arm_time;
+  realtime cap_force_time;
+  int      cap_trigger_channel;
+  int      cap_trigger_index;
+  int      cap_window_base;
+  int      cap_align;
+  int      cap_expect_lost [4];
+  bit      cap_check_post;
+
+  // frames of one channel whose capture is uncertain or forbidden
+  realtime zone_first [4][64];
+  realtime zone_last  [4][64];
+  int      zone_class [4][64];
+  int      zone_count [4];
+
+  task automatic add_zone(int k, realtime first, realtime last, int frame_class_value);
+    if (zone_count[k] >= 64)
+      fail("too many capture zones");
+    zone_first[k][zone_count[k]] = first;
+    zone_last[k][zone_count[k]]  = last;
+    zone_class[k][zone_count[k]] = frame_class_value;
+    zone_count[k] = zone_count[k] + 1;
+  endtask
+
+  function automatic int frame_class(int k, int index);
+    realtime moment;
+    int      result;
+    moment = sent_time(k, index);
+    result = FRAME_MUST;
+    for (int z = 0; z < zone_count[k]; z++)
+      if (moment >= zone_first[k][z] && moment < zone_last[k][z] && zone_class[k][z] > result)
+        result = zone_class[k][z];
+    return result;
+  endfunction
+
+  // Records a capture whose arm the design carries out. A STATUS read sent
+  // behind the arm is answered after the arm, and capture must have started
+  // four probe cycles after that, allowing a few core cycles of registers.
+  task automatic start_capture(int enable);
+    logic [63:0] status;
+    realtime     armed_by;
+    cap_arm_time        = last_accept_time;
+    reg_read(TARGET_TOP, REG_STATUS, status);
+    armed_by            = u_monitor.response_time[(responses_taken - 1) % 1024];
+    if (status[2:0] == 3'(UNIT_IDLE))
+      fail($sformatf("STATUS %h after an arm", status));
+    cap_enable          = enable;
+    cap_force_time      = -1.0;
+    cap_trigger_channel = -1;
+    cap_trigger_index   = -1;
+    cap_window_base     = u_monitor.window_count;
+    cap_post            = shadow_post;
+    cap_check_post      = 1'b1;
+    cap_align           = 0;
+    for (int k = 0; k < 4; k++) begin
+      cap_pre[k]         = shadow_pre[k];
+      cap_length[k]      = shadow_length[k];
+      cap_expect_lost[k] = 0;
+      zone_count[k]      = 0;
+      add_zone(k, -1.0, cap_arm_time, FRAME_NEVER);
+      add_zone(k, cap_arm_time, armed_by + 4.0 * probe_period_ns[k] + 4.0 * core_period_ns, FRAME_MAYBE);
+      if (enable[k] && valid_percent[k] >= 100)
+        cap_align[k] = 1'b1;
+    end
+  endtask
+
+  task automatic arm(int enable);
+    reg_write(TARGET_TOP, REG_CONTROL, 64'(enable) | CONTROL_ARM);
+    shadow_enable = enable;
+    start_capture(enable);
+  endtask
+
+  // The specification does not say that the next read already sees the
+  // fire in STATUS, so the bench lets a command settle for a few core cycles.
+  task automatic force_fire();
+    reg_write(TARGET_TOP, REG_CONTROL, 64'(shadow_enable) | CONTROL_FORCE_FIRE);
+    cap_force_time = last_accept_time;
+    #(COMMAND_SETTLE_CYCLES * core_period_ns);
+  endtask
+
+  task automatic trigger_marker(int k, logic [1:0] halves, logic [14:0] identity);
+    int index;
+    inject_marker(k, halves, identity, 1, 1, index);
+    cap_trigger_channel = k;
+    cap_trigger_index   = index;
+  endtask
+
+  function automatic int enabled_count(int enable);
+    int count;
+    count = 0;
+    for (int k = 0; k < 4; k++)
+      count = count + enable[k];
+    return count;
+  endfunction
+
+  task automatic wait_windows(real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (u_monitor.window_count - cap_window_base < enabled_count(cap_enable)) begin
+      @(posedge host_clk);
+      if ($realtime > limit)
+        fail($sformatf("%0d of %0d windows arrived within %0.0f ns",
+                       u_monitor.window_count - cap_window_base, enabled_count(cap_enable), timeout_ns));
+    end
+  endtask
+
+  // ==========================================================================
+  // Stream decoder
+  // ==========================================================================
+
+  logic [63:0]  stream_word [4096];
+  logic [127:0] decoded     [RING_FRAMES];
+  int           window_index [4][RING_FRAMES];
+  int           stream_bits;
+
+  function automatic logic [15:0] stream_take(inout int position, input int width, input int words);
+    logic [15:0] value;
+    value = '0;
+    for (int b = 0; b < width; b++) begin
+      if (position >= words * 64)
+        fail($sformatf("compressed stream of %0d words ends inside a frame", words));
+      value[b] = stream_word[position / 64][position % 64];
+      position = position + 1;
+    end
+    return value;
+  endfunction
+
+  // Decodes a window and requires the canonical code: a literal only for a
+  // value missing from the dictionary, and zero padding in the last word.
+  task automatic decode_window(int k, int frames);
+    logic [15:0] dictionary [8][8];
+    int          filled  [8];
+    int          replace [8];
+    int          words;
+    int          position;
+    logic [15:0] value;
+    int          entry;
+    words = u_monitor.slot_words[k];
+    for (int i = 0; i < words; i++)
+      stream_word[i] = u_monitor.slot_word[k][i];
+    for (int g = 0; g < 8; g++) begin
+      filled[g]  = 0;
+      replace[g] = 0;
+    end
+    position = 0;
+    for (int f = 0; f < frames; f++) begin
+      for (int g = 0; g < 8; g++) begin
+        if (stream_take(position, 1, words) == 1) begin
+          entry = int'(stream_take(position, 3, words));
+          if (entry >= filled[g])
+            fail($sformatf("channel %0d frame %0d group %0d hits empty entry %0d", k, f, g, entry));
+          value = dictionary[g][entry];
+        end
+        else begin
+          value = stream_take(position, 16, words);
+          for (int e = 0; e < filled[g]; e++)
+            if (dictionary[g][e] == value)
+              fail($sformatf("channel %0d frame %0d group %0d sends literal %h held in entry %0d",
+                             k, f, g, value, e));
+          dictionary[g][replace[g]] = value;
+          if (filled[g] < 8)
+            filled[g] = filled[g] + 1;
+          replace[g] = (replace[g] + 1) % 8;
+        end
+        decoded[f][16*g +: 16] = value;
+      end
+    end
+    if (words != (position + 63) / 64)
+      fail($sformatf("channel %0d window of %0d frames takes %0d bits but was sent in %0d words",
+                     k, frames, position, words));
+    for (int b = position; b < words * 64; b++)
+      if (stream_word[b / 64][b % 64] != 1'b0)
+        fail($sformatf("channel %0d stream padding bit %0d is not zero", k, b));
+    stream_bits = position;
+  endtask
+
+  // ==========================================================================
+  // Window check
+  // ==========================================================================
+
+  logic [63:0] ch_status      [4];
+  logic [63:0] capture_frames [4];
+  logic [63:0] lost_frames    [4];
+  logic [63:0] readout_cycles [4];
+  logic [63:0] readout_frames [4];
+  logic [63:0] capture_status;
+  int          trigger_frame  [4];
+  int          window_frames  [4];
+  int          frames_before  [4];
+
+  // Runs inside the service process, so it calls the bodies directly.
+  task automatic raw_read_channel_registers();
+    for (int k = 0; k < 4; k++)
+      for (int address = REG_CH_STATUS; address <= REG_READOUT_FRAMES; address++)
+        if (address != REG_WINDOW && address != REG_HALF_SELECT)
+          run_send_read(k, address);
+    run_send_read(TARGET_TOP, REG_STATUS);
+    for (int k = 0; k < 4; k++) begin
+      run_take_response(ch_status[k]);
+      run_take_response(capture_frames[k]);
+      run_take_response(lost_frames[k]);
+      run_take_response(readout_cycles[k]);
+      run_take_response(readout_frames[k]);
+    end
+    run_take_response(capture_status);
+  endtask
+
+
+  // Finds the decoded frames in the channel's log in order. Frames skipped
+  // between two window frames must not be ones that had to be captured.
+  task automatic locate_window(int k, int frames);
+    int j;
+    int count;
+    count = sent_count(k);
+    if (frames == 0)
+      return;
+    j = oldest_frame(k);
+    j = j + ((int'(decoded[0][15:0]) - j) % FRAME_LOG + FRAME_LOG) % FRAME_LOG;
+    if (j >= count || sent_frame(k, j) != decoded[0])
+      fail($sformatf("channel %0d window frame 0 (%h) was never presented", k, decoded[0]));
+    window_index[k][0] = j;
+    for (int i = 1; i < frames; i++) begin
+      j = j + 1;
+      while (j < count && sent_frame(k, j) != decoded[i]) begin
+        if (frame_class(k, j) == FRAME_MUST)
+          fail($sformatf("channel %0d frame %0d sampled at %0.3f ns is missing between window frames %0d and %0d",
+                         k, j, sent_time(k, j), i - 1, i));
+        j = j + 1;
+      end
+      if (j >= count)
+        fail($sformatf("channel %0d window frame %0d (%h) was not presented after frame %0d",
+                       k, i, decoded[i], window_index[k][i - 1]));
+      window_index[k][i] = j;
+    end
+    for (int i = 0; i < frames; i++)
+      if (frame_class(k, window_index[k][i]) == FRAME_NEVER)
+        fail($sformatf("channel %0d window frame %0d was sampled at %0.3f ns, before the arm or in a probe reset",
+                       k, i, sent_time(k, window_index[k][i])));
+  endtask
+
+  function automatic bit all_must(int k, int first, int last);
+    for (int j = first; j <= last; j++)
+      if (frame_class(k, j) != FRAME_MUST)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic real trigger_skew(int k, int reference);
+    real slower;
+    slower = (probe_period_ns[k] > probe_period_ns[reference]) ? probe_period_ns[k] : probe_period_ns[reference];
+    return 2.0 * core_period_ns + 3.0 * slower;
+  endfunction
+
+  // Checks one channel's window against its log and its registers.
+  task automatic check_channel(int k);
+    int length;
+    int offset;
+    int status_length;
+    int status_offset;
+    int trigger_address;
+    int write_pointer;
+    int total;
+    int before_low;
+    int before_high;
+    int captured_before;
+    int written;
+    int expected_first;
+    int expected_frames;
+    int t;
+    int found;
+    realtime span;
+    realtime nominal;
+    real     margin;
+
+    length          = u_monitor.slot_length[k];
+    offset          = u_monitor.slot_offset[k];
+    status_length   = int'(ch_status[k][10:0]);
+    status_offset   = signed_offset(ch_status[k][27:16]);
+    trigger_address = int'(ch_status[k][41:32]);
+    write_pointer   = int'(ch_status[k][57:48]);
+    total           = int'(capture_frames[k][31:0]);
+
+    if (ch_status[k][63:58] != 0 || ch_status[k][47:42] != 0 || ch_status[k][31:28] != 0 || ch_status[k][15:11] != 0)
+      fail($sformatf("channel %0d CH_STATUS %h has bits set outside its fields", k, ch_status[k]));
+    if (capture_frames[k][63:32] != 0 || lost_frames[k][63:16] != 0 ||
+        readout_cycles[k][63:32] != 0 || readout_frames[k][63:32] != 0)
+      fail($sformatf("channel %0d counter registers have bits set above their fields", k));
+    if (status_length != length || (length > 0 && status_offset != offset))
+      fail($sformatf("channel %0d CH_STATUS gives length %0d offset %0d, the packets %0d and %0d",
+                     k, status_length, status_offset, length, offset));
+    if (write_pointer != total % RING_FRAMES)
+      fail($sformatf("channel %0d ring write pointer %0d after %0d frames", k, write_pointer, total));
+    if (cap_expect_lost[k] >= 0 && lost_frames[k] != 64'(cap_expect_lost[k]))
+      fail($sformatf("channel %0d LOST_FRAMES %0d, expected %0d", k, lost_frames[k], cap_expect_lost[k]));
+    if (readout_frames[k] != 64'(length))
+      fail($sformatf("channel %0d READOUT_FRAMES %0d for a window of %0d frames", k, readout_frames[k], length));
+    if (readout_cycles[k] != readout_frames[k])
+      fail($sformatf("channel %0d consumed %0d frames in %0d cycles with a frame and staging room",
+                     k, readout_frames[k], readout_cycles[k]));
+    if (cap_length[k] == 0 && length != 0)
+      fail($sformatf("channel %0d window of %0d frames with LENGTH 0", k, length));
+    if (total == 0 && length != 0)
+      fail($sformatf("channel %0d window of %0d frames with no frame captured", k, length));
+
+    decode_window(k, length);
+    locate_window(k, length);
+    window_frames[k] = length;
+
+    // trigger frame
+    t = -1;
+    if (k == cap_trigger_channel)
+      t = cap_trigger_index;
+    else if (length > 0 && offset <= 0 && -offset < length)
+      t = window_index[k][-offset];
+    else if (length > 0 && window_index[k][0] - offset < sent_count(k) &&
+             all_must(k, window_index[k][0], window_index[k][0] - offset))
+      t = window_index[k][0] - offset;
+    trigger_frame[k] = t;
+
+    if (t >= 0 && length > 0 && offset <= 0 && -offset < length && window_index[k][-offset] != t)
+      fail($sformatf("channel %0d frame at offset 0 is frame %0d, the trigger frame is %0d",
+                     k, window_index[k][-offset], t));
+    if (t >= 0 && length > 0 && offset > 0 && all_must(k, t, window_index[k][0]) &&
+        window_index[k][0] != t + offset)
+      fail($sformatf("channel %0d window starts at frame %0d, %0d after trigger frame %0d",
+                     k, window_index[k][0], offset, t));
+    if (t >= 0 && length > 0 && offset + length <= 0 && window_index[k][length - 1] < t &&
+        all_must(k, window_index[k][length - 1], t) && window_index[k][length - 1] != t + offset + length - 1)
+      fail($sformatf("channel %0d window ends at frame %0d, trigger frame %0d, offset %0d",
+                     k, window_index[k][length - 1], t, offset));
+
+    if (t < 0) begin
+      if (total == 0 && length != 0)
+        fail($sformatf("channel %0d captured nothing but sent %0d frames", k, length));
+      return;
+    end
+
+    // frames captured before the trigger frame, placed by its ring address
+    before_low  = 0;
+    before_high = 0;
+    for (int j = oldest_frame(k); j < t; j++) begin
+      case (frame_class(k, j))
+        FRAME_MUST: begin
+          before_low  = before_low + 1;
+          before_high = before_high + 1;
+        end
+        FRAME_MAYBE:
+          before_high = before_high + 1;
+        default: ;
+      endcase
+    end
+    found = 0;
+    captured_before = -1;
+    for (int a = before_low; a <= before_high; a++)
+      if (a % RING_FRAMES == trigger_address) begin
+        captured_before = a;
+        found  = found + 1;
+      end
+    if (found == 0)
+      fail($sformatf("channel %0d trigger frame address %0d fits no count of frames before it (%0d to %0d, trigger frame %0d sampled at %0.3f ns, arm at %0.3f ns)",
+                     k, trigger_address, before_low, before_high, t, sent_time(k, t), cap_arm_time));
+    written = total - captured_before;
+    frames_before[k] = captured_before;
+    if (written < 0)
+      fail($sformatf("channel %0d CAPTURE_FRAMES %0d is below the %0d frames before the trigger", k, total, captured_before));
+
+    window_bounds(cap_pre[k], cap_length[k], captured_before, written, expected_first, expected_frames);
+    if (length != expected_frames || (length > 0 && offset != expected_first))
+      fail($sformatf("channel %0d window length %0d offset %0d, expected %0d and %0d (PRE %0d LENGTH %0d A %0d P %0d)",
+                     k, length, offset, expected_frames, expected_first, cap_pre[k], cap_length[k], captured_before, written));
+
+    // A window that reaches back to the first frame of the capture leaves
+    // out no frame that had to be captured.
+    if (length > 0 && offset == -captured_before)
+      for (int j = oldest_frame(k); j < window_index[k][0]; j++)
+        if (frame_class(k, j) == FRAME_MUST)
+          fail($sformatf("channel %0d frame %0d sampled at %0.3f ns is missing before the window",
+                         k, j, sent_time(k, j)));
+
+    // frames written after the trigger against POST_COUNT
+    if (cap_check_post && written > 0 && t + written < sent_count(k) && all_must(k, t, t + written)) begin
+      nominal = (cap_post + 5) * core_period_ns;
+      margin  = 5.0 * core_period_ns + 2.0 * probe_period_ns[k];
+      span    = sent_time(k, t + written - 1) - sent_time(k, t);
+      if (span > nominal + margin)
+        fail($sformatf("channel %0d wrote frames for %0.1f ns after the trigger with POST_COUNT %0d",
+                       k, span, cap_post));
+      span = sent_time(k, t + written) - sent_time(k, t);
+      if (span < nominal - margin)
+        fail($sformatf("channel %0d stopped writing %0.1f ns after the trigger with POST_COUNT %0d",
+                       k, span, cap_post));
+    end
+  endtask
+
+  // Trigger frames of all channels line up within the bench's skew.
+  task automatic check_alignment();
+    int      reference;
+    realtime moment;
+    real     skew;
+    int      upper;
+    reference = -1;
+    if (cap_trigger_channel >= 0)
+      reference = cap_trigger_channel;
+    else
+      for (int k = 3; k >= 0; k--)
+        if (cap_align[k] && trigger_frame[k] >= 0)
+          reference = k;
+    if (reference < 0 || trigger_frame[reference] < 0)
+      return;
+    moment = sent_time(reference, trigger_frame[reference]);
+    if (cap_force_time >= 0.0 && cap_trigger_channel < 0 &&
+        (moment < cap_force_time - 30.0 || moment > cap_force_time + FORCE_LATENCY_NS))
+      fail($sformatf("forced fire at %0.3f ns took channel %0d frame sampled at %0.3f ns",
+                     cap_force_time, reference, moment));
+    for (int k = 0; k < 4; k++) begin
+      if (!cap_enable[k] || !cap_align[k] || k == reference || trigger_frame[k] < 0)
+        continue;
+      skew  = trigger_skew(k, reference);
+      upper = frame_at(k, moment + skew);
+      if (sent_time(k, trigger_frame[k]) < moment - skew || trigger_frame[k] > upper)
+        fail($sformatf("channel %0d trigger frame sampled at %0.3f ns, channel %0d at %0.3f ns",
+                       k, sent_time(k, trigger_frame[k]), reference, moment));
+    end
+  endtask
+
+  // Reads back every channel and checks the capture as a whole.
+  task automatic run_check_capture(string what);
+    int expected_channels [$];
+    int channel;
+    for (int k = 0; k < 4; k++)
+      if (cap_enable[k])
+        expected_channels.push_back(k);
+    if (u_monitor.window_count - cap_window_base != expected_channels.size())
+      fail($sformatf("%s: %0d windows for %0d enabled channels", what,
+                     u_monitor.window_count - cap_window_base, expected_channels.size()));
+    foreach (expected_channels[i]) begin
+      channel = u_monitor.window_channel[(cap_window_base + i) % 1024];
+      if (channel != expected_channels[i])
+        fail($sformatf("%s: window %0d came from channel %0d, expected channel %0d",
+                       what, i, channel, expected_channels[i]));
+    end
+    raw_read_channel_registers();
+    if (capture_status[2:0] != 3'(UNIT_DONE))
+      fail($sformatf("%s: STATUS %h after the last window, expected unit DONE", what, capture_status));
+    for (int k = 0; k < 4; k++) begin
+      trigger_frame[k] = -1;
+      window_frames[k] = 0;
+      frames_before[k] = -1;
+      if (cap_enable[k])
+        check_channel(k);
+      else if (capture_frames[k] != 0)
+        fail($sformatf("%s: disabled channel %0d captured %0d frames", what, k, capture_frames[k]));
+    end
+    check_alignment();
+    $display("  %s: windows %0d %0d %0d %0d frames", what,
+             window_frames[0], window_frames[1], window_frames[2], window_frames[3]);
+  endtask
+
+  task automatic finish_capture(string what, real timeout_ns);
+    wait_windows(timeout_ns);
+    check_capture(what);
+  endtask
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  int unsigned random_state;
+
+  function automatic int random_range(int low, int high);
+    random_state = random_step(random_state);
+    return low + int'(random_state % 32'(high - low + 1));
+  endfunction
+
+  function automatic logic [63:0] random_word();
+    logic [63:0] value;
+    random_state = random_step(random_state);
+    value[31:0]  = random_state;
+    random_state = random_step(random_state);
+    value[63:32] = random_state;
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Register map walk
+  // ==========================================================================
+
+  logic [63:0] expect_control;
+  logic [63:0] expect_post;
+  logic [63:0] expect_limit   [4];
+  logic [63:0] expect_scontrol[8];
+  logic [63:0] expect_smatch  [8];
+  logic [63:0] expect_window  [4];
+  logic [63:0] expect_half    [4];
+  logic [63:0] expect_value   [4][MOST_COMPARATORS];
+  logic [63:0] expect_mask    [4][MOST_COMPARATORS];
+
+  function automatic logic [63:0] field_mask(int width);
+    return (width >= 64) ? '1 : ((64'h1 << width) - 1);
+  endfunction
+
+  task automatic expect_reset_values();
+    for (int k = 0; k < 4; k++) begin
+      expect_window[k] = '0;
+      expect_half[k]   = '0;
+      for (int c = 0; c < comparators; c++) begin
+        expect_value[k][c] = '0;
+        expect_mask[k][c]  = '0;
+      end
+    end
+    for (int n = 0; n < 4; n++)
+      expect_limit[n] = '0;
+    for (int s = 0; s < 8; s++) begin
+      expect_scontrol[s] = '0;
+      expect_smatch[s]   = '0;
+    end
+    expect_control = '0;
+    expect_post    = '0;
+  endtask
+
+  task automatic write_all_random();
+    logic [63:0] value;
+    value = random_word() & ~(CONTROL_ARM | CONTROL_FORCE_FIRE);
+    reg_write(TARGET_TOP, REG_CONTROL, value);
+    expect_control = value & 64'hF;
+    value = random_word();
+    reg_write(TARGET_TOP, REG_POST_COUNT, value);
+    expect_post = value & 64'h3FF;
+    for (int n = 0; n < 4; n++) begin
+      value = random_word();
+      reg_write(TARGET_TOP, REG_COUNTER_LIMIT + n, value);
+      expect_limit[n] = value & 64'hFFFF_FFFF;
+    end
+    for (int s = 0; s < 8; s++) begin
+      value = random_word();
+      reg_write(TARGET_TOP, REG_STATE_CONTROL + s, value);
+      expect_scontrol[s] = value & 64'h1FFF;
+      value = random_word();
+      reg_write(TARGET_TOP, REG_STATE_MATCH + s, value);
+      expect_smatch[s] = value & field_mask(4 * comparators);
+    end
+    for (int k = 0; k < 4; k++) begin
+      value = random_word();
+      reg_write(k, REG_WINDOW, value);
+      expect_window[k] = value & 64'h07FF_03FF;
+      value = random_word();
+      reg_write(k, REG_HALF_SELECT, value);
+      expect_half[k] = value & field_mask(comparators);
+      for (int c = 0; c < comparators; c++) begin
+        value = random_word();
+        reg_write(k, REG_COMPARE_VALUE + c, value);
+        expect_value[k][c] = value;
+        value = random_word();
+        reg_write(k, REG_COMPARE_MASK + c, value);
+        expect_mask[k][c] = value;
+      end
+    end
+  endtask
+
+  // Reads every register, requests pipelined, and compares with the
+  // expected copies. Counters and status must read 0 in IDLE after a reset.
+  task automatic verify_all(bit counters_zero, string what);
+    logic [63:0] data;
+    send_read(TARGET_TOP, REG_ID);
+    send_read(TARGET_TOP, REG_CONTROL);
+    send_read(TARGET_TOP, REG_POST_COUNT);
+    for (int n = 0; n < 4; n++)
+      send_read(TARGET_TOP, REG_COUNTER_LIMIT + n);
+    for (int s = 0; s < 8; s++) begin
+      send_read(TARGET_TOP, REG_STATE_CONTROL + s);
+      send_read(TARGET_TOP, REG_STATE_MATCH + s);
+    end
+    take_response(data);
+    if (data !== id_value())
+      fail($sformatf("%s: ID reads %h", what, data));
+    take_response(data);
+    if (data !== expect_control)
+      fail($sformatf("%s: CONTROL reads %h, expected %h", what, data, expect_control));
+    take_response(data);
+    if (data !== expect_post)
+      fail($sformatf("%s: POST_COUNT reads %h, expected %h", what, data, expect_post));
+    for (int n = 0; n < 4; n++) begin
+      take_response(data);
+      if (data !== expect_limit[n])
+        fail($sformatf("%s: COUNTER_LIMIT %0d reads %h, expected %h", what, n, data, expect_limit[n]));
+    end
+    for (int s = 0; s < 8; s++) begin
+      take_response(data);
+      if (data !== expect_scontrol[s])
+        fail($sformatf("%s: STATE_CONTROL %0d reads %h, expected %h", what, s, data, expect_scontrol[s]));
+      take_response(data);
+      if (data !== expect_smatch[s])
+        fail($sformatf("%s: STATE_MATCH %0d reads %h, expected %h", what, s, data, expect_smatch[s]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      send_read(k, REG_WINDOW);
+      send_read(k, REG_HALF_SELECT);
+      for (int c = 0; c < comparators; c++) begin
+        send_read(k, REG_COMPARE_VALUE + c);
+        send_read(k, REG_COMPARE_MASK + c);
+      end
+      take_response(data);
+      if (data !== expect_window[k])
+        fail($sformatf("%s: channel %0d WINDOW reads %h, expected %h", what, k, data, expect_window[k]));
+      take_response(data);
+      if (data !== expect_half[k])
+        fail($sformatf("%s: channel %0d HALF_SELECT reads %h, expected %h", what, k, data, expect_half[k]));
+      for (int c = 0; c < comparators; c++) begin
+        take_response(data);
+        if (data !== expect_value[k][c])
+          fail($sformatf("%s: channel %0d COMPARE_VALUE %0d reads %h, expected %h", what, k, c, data, expect_value[k][c]));
+        take_response(data);
+        if (data !== expect_mask[k][c])
+          fail($sformatf("%s: channel %0d COMPARE_MASK %0d reads %h, expected %h", what, k, c, data, expect_mask[k][c]));
+      end
+    end
+    if (counters_zero) begin
+      expect_read(TARGET_TOP, REG_STATUS, '0, what);
+      for (int n = 0; n < 4; n++)
+        expect_read(TARGET_TOP, REG_COUNTER_VALUE + n, '0, what);
+      for (int k = 0; k < 4; k++)
+        for (int address = REG_CH_STATUS; address <= REG_READOUT_FRAMES; address++)
+          if (address != REG_WINDOW && address != REG_HALF_SELECT)
+            expect_read(k, address, '0, what);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int     pre;
+    longint frames_sum;
+    longint lost_sum;
+    longint cycles_sum;
+    longint consumed_sum;
+    $display("workload: four channels at their own clock rates, all-miss frames, windows near 1024 frames");
+    power_on();
+    for (int k = 0; k < 4; k++)
+      set_traffic(k, PATTERN_MISS, 100);
+
+    // PRE is set to 1024 less the frames expected after the trigger, so the
+    // window holds within a few frames of the whole ring.
+    set_post_count(200);
+    pre = RING_FRAMES - int'((200 + 5) * core_period_ns / probe_period_ns[0]);
+    for (int k = 0; k < 4; k++)
+      set_window(k, pre, RING_FRAMES);
+    set_marker_comparator(0, 0, 15'h0101, 1'b1);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(0, 0));
+    arm(4'hF);
+    #1300.0;
+    trigger_marker(0, 2'b10, 15'h0101);
+    finish_capture("workload", 60000.0);
+
+    frames_sum   = 0;
+    lost_sum     = 0;
+    cycles_sum   = 0;
+    consumed_sum = 0;
+    for (int k = 0; k < 4; k++) begin
+      frames_sum   = frames_sum + longint'(capture_frames[k]);
+      lost_sum     = lost_sum + longint'(lost_frames[k]);
+      cycles_sum   = cycles_sum + longint'(readout_cycles[k]);
+      consumed_sum = consumed_sum + longint'(readout_frames[k]);
+    end
+    if (cycles_sum == 0)
+      fail("no readout cycles were counted");
+    $display("FIGURE capture_frames %0d", frames_sum);
+    $display("FIGURE capture_lost_frames %0d", lost_sum);
+    $display("FIGURE compress_rate_pct %0.3f", 100.0 * real'(consumed_sum) / real'(cycles_sum));
+  endtask
+
+  // ==========================================================================
+  // Test: registers and configuration
+  // ==========================================================================
+
+  task automatic test_registers();
+    logic [63:0] data;
+    int          headers;
+    random_state = seed_state(seed, 11);
+    $display("registers: reset values, every register type, ignored writes and arms, bad packets, read order");
+    power_on();
+    expect_reset_values();
+    verify_all(1'b1, "reset value");
+
+    $display("  FORCE_FIRE in IDLE is ignored");
+    reg_write(TARGET_TOP, REG_CONTROL, CONTROL_FORCE_FIRE);
+    #50.0;
+    expect_status(UNIT_IDLE, 0, '0, "FORCE_FIRE in IDLE");
+
+    $display("  write and read back every register");
+    write_all_random();
+    verify_all(1'b1, "read-back");
+    write_all_random();
+    verify_all(1'b1, "second read-back");
+
+    $display("  read-only and unmapped addresses ignore writes");
+    reg_write(TARGET_TOP, REG_ID, random_word());
+    reg_write(TARGET_TOP, REG_STATUS, 64'hFFFF_FFFF_FFFF_F8FF);
+    for (int n = 0; n < 4; n++)
+      reg_write(TARGET_TOP, REG_COUNTER_VALUE + n, random_word());
+    foreach (unmapped_top[i])
+      reg_write(TARGET_TOP, unmapped_top[i], random_word());
+    for (int k = 0; k < 4; k++) begin
+      for (int address = REG_CH_STATUS; address <= REG_READOUT_FRAMES; address++)
+        if (address != REG_WINDOW && address != REG_HALF_SELECT)
+          reg_write(k, address, random_word());
+      foreach (unmapped_channel[i])
+        reg_write(k, unmapped_channel[i], random_word());
+    end
+    verify_all(1'b1, "after writes to read-only addresses");
+    foreach (unmapped_top[i])
+      expect_read(TARGET_TOP, unmapped_top[i], '0, "unmapped top address");
+    for (int k = 0; k < 4; k++)
+      foreach (unmapped_channel[i])
+        expect_read(k, unmapped_channel[i], '0, "unmapped channel address");
+
+    $display("  bad opcodes are dropped one word at a time");
+    host_send({8'h00, 4'h0, 4'(TARGET_TOP), 40'h0, 8'(REG_POST_COUNT)});
+    host_send({8'h81, 4'h0, 4'(TARGET_TOP), 40'h0, 8'(REG_POST_COUNT)});
+    host_send({8'h03, 4'h0, 4'(TARGET_TOP), 40'h0, 8'(REG_POST_COUNT)});
+    host_send({8'hFF, 4'h0, 4'h1, 40'h0, 8'(REG_WINDOW)});
+    expect_read(TARGET_TOP, REG_ID, id_value(), "read after bad opcodes");
+    expect_read(TARGET_TOP, REG_POST_COUNT, expect_post, "POST_COUNT after bad opcodes");
+    expect_status(UNIT_IDLE, 0, STATUS_BAD_OPCODE, "after bad opcodes");
+    reg_write(TARGET_TOP, REG_STATUS, STATUS_CFG_IGNORED | STATUS_ARM_IGNORED);
+    expect_status(UNIT_IDLE, 0, STATUS_BAD_OPCODE, "BAD_OPCODE stays after clearing other flags");
+    reg_write(TARGET_TOP, REG_STATUS, STATUS_BAD_OPCODE);
+    expect_status(UNIT_IDLE, 0, '0, "BAD_OPCODE cleared");
+
+    $display("  bad targets: writes dropped with their data word, reads return 0");
+    reg_write(5, REG_WINDOW, write_header(TARGET_TOP, REG_POST_COUNT));
+    reg_write(12, REG_POST_COUNT, {8'hFF, 56'h3});
+    reg_write(TARGET_TOP, REG_POST_COUNT, {8'hEE, 46'h0, 10'h155});
+    expect_post = 64'h155;
+    foreach (bad_targets[i]) begin
+      send_read(bad_targets[i], REG_POST_COUNT);
+      take_response(data);
+      if (data !== '0)
+        fail($sformatf("read of bad target %0d returns %h", bad_targets[i], data));
+    end
+    verify_all(1'b1, "after bad targets");
+
+    $display("  reads in a row are answered in order");
+    send_read(TARGET_TOP, REG_ID);
+    send_read(2, REG_WINDOW);
+    send_read(TARGET_TOP, REG_POST_COUNT);
+    send_read(3, REG_COMPARE_MASK + 1);
+    send_read(TARGET_TOP, REG_STATE_CONTROL + 6);
+    take_response(data);
+    if (data !== id_value()) fail("first of five reads");
+    take_response(data);
+    if (data !== expect_window[2]) fail("second of five reads");
+    take_response(data);
+    if (data !== expect_post) fail("third of five reads");
+    take_response(data);
+    if (data !== expect_mask[3][1]) fail("fourth of five reads");
+    take_response(data);
+    if (data !== expect_scontrol[6]) fail("fifth of five reads");
+
+    $display("  configuration and arms outside IDLE and DONE");
+    clear_shadows();
+    for (int k = 0; k < 4; k++)
+      set_traffic(k, PATTERN_MISS, 100);
+    set_window(0, 100, RING_FRAMES);
+    set_window(1, 100, RING_FRAMES);
+    set_post_count(1023);
+    clear_states();
+    reg_write(TARGET_TOP, REG_CONTROL, 64'h0);
+    arm(4'h3);
+    expect_status(UNIT_ARMED, 0, '0, "after the arm");
+    check_ignored_configuration(UNIT_ARMED);
+    reg_write(TARGET_TOP, REG_CONTROL, 64'hF);
+    expect_read(TARGET_TOP, REG_CONTROL, 64'h3, "ENABLE written while ARMED");
+    expect_status(UNIT_ARMED, 0, '0, "ENABLE written while ARMED");
+    reg_write(TARGET_TOP, REG_CONTROL, 64'h3 | CONTROL_ARM);
+    expect_status(UNIT_ARMED, 0, STATUS_ARM_IGNORED, "arm while ARMED");
+    clear_flags();
+    #300.0;
+    force_fire();
+    expect_status(UNIT_FIRED, -1, '0, "forced fire with POST_COUNT 1023");
+    check_ignored_configuration(UNIT_FIRED);
+    reg_write(TARGET_TOP, REG_CONTROL, 64'h1 | CONTROL_ARM);
+    expect_status(UNIT_FIRED, -1, STATUS_ARM_IGNORED, "arm while FIRED");
+    clear_flags();
+    wait_unit(UNIT_READOUT, 2000.0, "freeze after POST_COUNT");
+    reg_write(TARGET_TOP, REG_CONTROL, 64'h1 | CONTROL_ARM);
+    expect_status(UNIT_READOUT, -1, STATUS_ARM_IGNORED, "arm during readout");
+    clear_flags();
+    check_ignored_configuration(UNIT_READOUT);
+
+    $display("  a read during a trace packet waits for the packet end");
+    while (!(u_monitor.window_open && u_monitor.in_trace))
+      @(posedge host_clk);
+    send_read(TARGET_TOP, REG_POST_COUNT);
+    take_response(data);
+    if (data !== 64'd1023)
+      fail("POST_COUNT read during a trace packet");
+    finish_capture("readout with ignored requests", 30000.0);
+
+    $display("  configuration in DONE, FORCE_FIRE in DONE ignored");
+    set_post_count(17);
+    expect_read(TARGET_TOP, REG_POST_COUNT, 64'd17, "POST_COUNT written in DONE");
+    headers = u_monitor.trace_headers;
+    reg_write(TARGET_TOP, REG_CONTROL, 64'h1 | CONTROL_FORCE_FIRE);
+    #200.0;
+    expect_status(UNIT_DONE, -1, '0, "FORCE_FIRE in DONE");
+    if (u_monitor.trace_headers != headers)
+      fail("FORCE_FIRE in DONE sent trace packets");
+
+    $display("  arm with no channel enabled");
+    reg_write(TARGET_TOP, REG_CONTROL, 64'h0);
+    arm(4'h0);
+    expect_status(UNIT_ARMED, 0, '0, "armed with no channel");
+    force_fire();
+    wait_unit(UNIT_DONE, 3000.0, "forced fire with no channel");
+    set_post_count(3);
+    set_state(0, state_control(2, 0, 0, MODE_PLAIN, 1'b1, 1'b1, 1'b0), '0);
+    arm(4'h0);
+    wait_unit(UNIT_DONE, 3000.0, "all-condition over no match with no channel");
+    expect_status(UNIT_DONE, 2, '0, "sequencer state after the fire");
+    if (u_monitor.trace_headers != headers)
+      fail("a capture with no channel enabled sent trace packets");
+
+    $display("  configuration written in IDLE drives a capture");
+    pulse_core_reset_minimum();
+    reopen_link();
+    clear_shadows();
+    set_window(1, 20, 40);
+    set_window(2, 30, 45);
+    set_post_count(12);
+    set_marker_comparator(2, 5, 15'h2255, 1'b1);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(2, 5));
+    arm(4'h6);
+    #200.0;
+    trigger_marker(2, 2'b10, 15'h2255);
+    finish_capture("configured in IDLE", 20000.0);
+
+    $display("  one CONTROL write enables, arms and fires");
+    set_window(3, 10, 30);
+    reg_write(TARGET_TOP, REG_CONTROL, 64'h8 | CONTROL_ARM | CONTROL_FORCE_FIRE);
+    shadow_enable = 8;
+    start_capture(4'h8);
+    cap_force_time = last_accept_time;
+    finish_capture("enable, arm and fire in one write", 20000.0);
+    expect_read(TARGET_TOP, REG_CONTROL, 64'h8, "CONTROL after the combined write");
+  endtask
+
+  int unmapped_top     [] = '{8'h04, 8'h07, 8'h20, 8'h3F, 8'h80, 8'hFF};
+  int unmapped_channel [] = '{8'h07, 8'h3F, 8'h5F, 8'h7F, 8'h80, 8'hFF};
+  int bad_targets      [] = '{5, 7, 8, 12, 15};
+
+  // Every configuration register drops its write outside IDLE and DONE.
+  task automatic check_ignored_configuration(int unit);
+    string what;
+    what = $sformatf("configuration write in unit state %0d", unit);
+    reg_write(TARGET_TOP, REG_POST_COUNT, 64'd77);
+    expect_read(TARGET_TOP, REG_POST_COUNT, 64'(shadow_post), what);
+    expect_status(unit, -1, STATUS_CFG_IGNORED, what);
+    clear_flags();
+    reg_write(0, REG_WINDOW, 64'h0003_0003);
+    expect_read(0, REG_WINDOW, {37'h0, 11'(shadow_length[0]), 6'h0, 10'(shadow_pre[0])}, what);
+    expect_status(unit, -1, STATUS_CFG_IGNORED, what);
+    clear_flags();
+    reg_write(TARGET_TOP, REG_STATE_MATCH + 3, 64'h5);
+    expect_status(unit, -1, STATUS_CFG_IGNORED, what);
+    clear_flags();
+    reg_write(TARGET_TOP, REG_STATE_CONTROL + 0, 64'h805);
+    expect_status(unit, -1, STATUS_CFG_IGNORED, what);
+    clear_flags();
+    reg_write(TARGET_TOP, REG_COUNTER_LIMIT + 2, 64'h9);
+    expect_status(unit, -1, STATUS_CFG_IGNORED, what);
+    clear_flags();
+    reg_write(2, REG_COMPARE_MASK + 1, 64'h1);
+    expect_status(unit, -1, STATUS_CFG_IGNORED, what);
+    clear_flags();
+    reg_write(1, REG_HALF_SELECT, 64'h1);
+    expect_status(unit, -1, STATUS_CFG_IGNORED, what);
+    clear_flags();
+    reg_write(3, REG_COMPARE_VALUE + 0, 64'h1);
+    expect_status(unit, -1, STATUS_CFG_IGNORED, what);
+    clear_flags();
+    expect_read(TARGET_TOP, REG_STATE_MATCH + 3, 64'h0, what);
+    expect_read(TARGET_TOP, REG_STATE_CONTROL + 0, state_control(0, 0, 0, MODE_PLAIN, 1'b0, 1'b0, 1'b0), what);
+    expect_read(TARGET_TOP, REG_COUNTER_LIMIT + 2, expect_limit[2], what);
+    expect_read(2, REG_COMPARE_MASK + 1, expect_mask[2][1], what);
+    expect_read(1, REG_HALF_SELECT, expect_half[1], what);
+    expect_read(3, REG_COMPARE_VALUE + 0, expect_value[3][0], what);
+  endtask
+
+  // ==========================================================================
+  // Test: trigger sequencer
+  // ==========================================================================
+
+  // marker comparators: channel, comparator, identity, upper half
+  task automatic sequencer_comparators();
+    set_marker_comparator(0, 0, 15'h00A0, 1'b1);
+    set_marker_comparator(0, 3, 15'h00A3, 1'b0);
+    set_marker_comparator(0, 4, 15'h00A3, 1'b1);
+    set_marker_comparator(1, 0, 15'h01B0, 1'b1);
+    set_marker_comparator(1, 2, 15'h01B2, 1'b0);
+    set_marker_comparator(2, 0, 15'h02C0, 1'b1);
+    set_marker_comparator(2, 1, 15'h02C1, 1'b1);
+    set_marker_comparator(3, 0, 15'h03D0, 1'b1);
+    set_marker_comparator(3, 5, 15'h03D5, 1'b0);
+  endtask
+
+  task automatic expect_counter(int n, int low, int high, string what);
+    logic [63:0] data;
+    reg_read(TARGET_TOP, REG_COUNTER_VALUE + n, data);
+    if (data < 64'(low) || data > 64'(high))
+      fail($sformatf("%s: COUNTER_VALUE %0d is %0d, expected %0d to %0d", what, n, data, low, high));
+  endtask
+
+  task automatic test_sequencer();
+    int index;
+    int first0;
+    int first1;
+    int limit;
+    $display("sequencer: plain, events, timeout across channels, any and all, empty selections, CLEAR, FORCE_FIRE");
+    power_on();
+    for (int k = 0; k < 4; k++) begin
+      set_traffic(k, PATTERN_MISS, 100);
+      set_window(k, 4, 8);
+    end
+    set_post_count(8);
+    sequencer_comparators();
+
+    $display("  plain condition, comparator on the lower half");
+    clear_states();
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(1, 2));
+    arm(4'hF);
+    inject_marker(1, 2'b10, 15'h01B2, 1, 1, index);
+    #60.0;
+    expect_status(UNIT_ARMED, 0, '0, "marker in the unselected half");
+    trigger_marker(1, 2'b01, 15'h01B2);
+    finish_capture("plain", 10000.0);
+    expect_status(UNIT_DONE, 1, '0, "sequencer state after a plain fire");
+
+    $display("  two states across channels");
+    clear_states();
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b0, 1'b0), match_bit(0, 0));
+    set_state(1, state_control(2, 1, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(2, 1));
+    arm(4'hF);
+    inject_marker(2, 2'b10, 15'h02C1, 1, 1, index);
+    #60.0;
+    expect_status(UNIT_ARMED, 0, '0, "second condition first");
+    inject_marker(0, 2'b10, 15'h00A0, 1, 1, index);
+    #60.0;
+    expect_status(UNIT_ARMED, 1, '0, "first condition");
+    trigger_marker(2, 2'b10, 15'h02C1);
+    finish_capture("two states", 10000.0);
+    expect_status(UNIT_DONE, 2, '0, "sequencer state after two states");
+
+    $display("  events counter reaching its limit");
+    clear_states();
+    reg_write(TARGET_TOP, REG_COUNTER_LIMIT + 1, 64'd3);
+    set_state(0, state_control(4, 0, 1, MODE_EVENTS, 1'b0, 1'b1, 1'b0), match_bit(3, 5));
+    arm(4'hF);
+    inject_marker(3, 2'b01, 15'h03D5, 2, 5, index);
+    #60.0;
+    expect_status(UNIT_ARMED, 0, '0, "two of three events");
+    expect_counter(1, 2, 2, "two events");
+    trigger_marker(3, 2'b01, 15'h03D5);
+    finish_capture("events", 10000.0);
+    expect_status(UNIT_DONE, 4, '0, "sequencer state after events");
+    expect_counter(1, 3, 3, "three events");
+
+    $display("  the arm clears counters, limit 0 advances on the first event");
+    clear_states();
+    reg_write(TARGET_TOP, REG_COUNTER_LIMIT + 2, 64'd0);
+    set_state(0, state_control(5, 0, 2, MODE_EVENTS, 1'b0, 1'b1, 1'b0), match_bit(3, 0));
+    arm(4'hF);
+    expect_counter(1, 0, 0, "counter after the arm");
+    trigger_marker(3, 2'b10, 15'h03D0);
+    finish_capture("events with limit 0", 10000.0);
+    expect_status(UNIT_DONE, 5, '0, "sequencer state after the first event");
+    expect_counter(2, 1, 1, "one event");
+
+    $display("  timeout: B too late after A fails");
+    clear_states();
+    limit = 40;
+    reg_write(TARGET_TOP, REG_COUNTER_LIMIT + 2, 64'(limit));
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b0, 1'b0), match_bit(0, 0));
+    set_state(1, state_control(2, 3, 2, MODE_TIMEOUT, 1'b0, 1'b1, 1'b1), match_bit(1, 0));
+    set_state(3, state_control(3, 3, 3, MODE_PLAIN, 1'b0, 1'b0, 1'b0), '0);
+    arm(4'hF);
+    inject_marker(0, 2'b10, 15'h00A0, 1, 1, index);
+    #(2.0 * limit * core_period_ns);
+    inject_marker(1, 2'b10, 15'h01B0, 1, 1, index);
+    #60.0;
+    expect_status(UNIT_ARMED, 3, '0, "B after the timeout");
+    expect_counter(2, limit, limit, "timeout counter at its limit");
+    force_fire();
+    finish_capture("timeout failed, forced fire", 10000.0);
+
+    $display("  timeout: B in time after A fires");
+    arm(4'hF);
+    inject_marker(0, 2'b10, 15'h00A0, 1, 1, index);
+    #(0.3 * limit * core_period_ns);
+    trigger_marker(1, 2'b10, 15'h01B0);
+    finish_capture("timeout met", 10000.0);
+    expect_status(UNIT_DONE, 2, '0, "sequencer state after the timeout met");
+    expect_counter(2, 4, limit - 8, "timeout counter when B came");
+
+    $display("  all-condition within one frame");
+    clear_states();
+    set_state(0, state_control(6, 0, 0, MODE_PLAIN, 1'b1, 1'b1, 1'b0), match_bit(0, 3) | match_bit(0, 4));
+    arm(4'hF);
+    inject_marker(0, 2'b01, 15'h00A3, 1, 1, index);
+    inject_marker(0, 2'b10, 15'h00A3, 1, 1, index);
+    #60.0;
+    expect_status(UNIT_ARMED, 0, '0, "one half of an all-condition");
+    trigger_marker(0, 2'b11, 15'h00A3);
+    finish_capture("all within one frame", 10000.0);
+    expect_status(UNIT_DONE, 6, '0, "sequencer state after all");
+
+    $display("  any-condition across channels");
+    clear_states();
+    set_state(0, state_control(7, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(2, 0) | match_bit(3, 0));
+    arm(4'hF);
+    trigger_marker(3, 2'b10, 15'h03D0);
+    finish_capture("any across channels", 10000.0);
+
+    $display("  all-condition across channels needs overlapping matches");
+    clear_states();
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b1, 1'b1, 1'b0), match_bit(0, 0) | match_bit(1, 0));
+    arm(4'hF);
+    inject_marker(0, 2'b10, 15'h00A0, 20, 1, index);
+    #60.0;
+    expect_status(UNIT_ARMED, 0, '0, "all-condition with one channel");
+    first0             = sent_count(0) + 3;
+    first1             = sent_count(1) + 3;
+    marker_halves[0]   = 2'b10;
+    marker_identity[0] = 15'h00A0;
+    marker_count[0]    = 30;
+    marker_stride[0]   = 1;
+    marker_first[0]    = first0;
+    marker_halves[1]   = 2'b10;
+    marker_identity[1] = 15'h01B0;
+    marker_count[1]    = 30;
+    marker_stride[1]   = 1;
+    marker_first[1]    = first1;
+    finish_capture("all across channels", 10000.0);
+    if (trigger_frame[0] < first0 || trigger_frame[0] >= first0 + 30 ||
+        trigger_frame[1] < first1 || trigger_frame[1] >= first1 + 30)
+      fail($sformatf("all-condition fired on frames %0d and %0d outside the overlapping markers %0d and %0d",
+                     trigger_frame[0], trigger_frame[1], first0, first1));
+
+    $display("  all-condition over no match fires at once");
+    clear_states();
+    set_state(0, state_control(3, 0, 0, MODE_PLAIN, 1'b1, 1'b1, 1'b0), '0);
+    arm(4'hF);
+    finish_capture("empty all-condition", 10000.0);
+    for (int k = 0; k < 4; k++)
+      if (u_monitor.slot_offset[k] != 0 || ch_status[k][41:32] != 0)
+        fail($sformatf("channel %0d trigger frame is not the first frame of the capture", k));
+
+    $display("  any-condition over no match and a disabled channel never fire");
+    clear_states();
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), '0);
+    set_state(1, state_control(2, 1, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), '0);
+    arm(4'hF);
+    inject_marker(2, 2'b10, 15'h02C0, 4, 3, index);
+    #60.0;
+    expect_status(UNIT_ARMED, 0, '0, "any over no match");
+    force_fire();
+    finish_capture("empty any-condition, forced fire", 10000.0);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(2, 0));
+    arm(4'hB);
+    inject_marker(2, 2'b10, 15'h02C0, 4, 3, index);
+    #60.0;
+    expect_status(UNIT_ARMED, 0, '0, "marker in a disabled channel");
+    force_fire();
+    finish_capture("disabled channel, forced fire", 10000.0);
+
+    $display("  CLEAR on entry wins over the increment");
+    clear_states();
+    reg_write(TARGET_TOP, REG_COUNTER_LIMIT + 0, 64'd2);
+    set_state(0, state_control(1, 0, 0, MODE_EVENTS, 1'b0, 1'b0, 1'b0), match_bit(2, 0));
+    set_state(1, state_control(2, 1, 0, MODE_EVENTS, 1'b0, 1'b1, 1'b1), match_bit(2, 0));
+    arm(4'hF);
+    inject_marker(2, 2'b10, 15'h02C0, 2, 6, index);
+    #60.0;
+    expect_status(UNIT_ARMED, 1, '0, "two events then CLEAR");
+    expect_counter(0, 0, 0, "counter cleared on entry");
+    inject_marker(2, 2'b10, 15'h02C0, 1, 1, index);
+    #60.0;
+    expect_status(UNIT_ARMED, 1, '0, "third event");
+    expect_counter(0, 1, 1, "count after the clear");
+    trigger_marker(2, 2'b10, 15'h02C0);
+    finish_capture("CLEAR", 10000.0);
+    expect_counter(0, 2, 2, "count at the fire");
+
+    $display("  FORCE_FIRE in DONE is ignored");
+    index = u_monitor.trace_headers;
+    reg_write(TARGET_TOP, REG_CONTROL, 64'hF | CONTROL_FORCE_FIRE);
+    #200.0;
+    expect_status(UNIT_DONE, 2, '0, "FORCE_FIRE in DONE");
+    if (u_monitor.trace_headers != index)
+      fail("FORCE_FIRE in DONE sent trace packets");
+  endtask
+
+  // ==========================================================================
+  // Test: trace window
+  // ==========================================================================
+
+  task automatic test_window();
+    int start0;
+    int start1;
+    $display("window: unequal probe rates with a long POST_COUNT, ring wrap, re-arm clipping, empty windows");
+    probe_period_ns[0] = 1.0;
+    probe_period_ns[1] = 1.25;
+    probe_period_ns[2] = 2.0;
+    probe_period_ns[3] = 1.6;
+    power_on();
+    ready_percent = 70;
+
+    $display("  POST_COUNT 1000 with probes at 1.0, 1.25, 2.0 and 1.6 ns");
+    set_traffic(0, PATTERN_QUIET, 100);
+    set_traffic(1, PATTERN_MIXED, 100);
+    set_traffic(2, PATTERN_MISS, 100);
+    set_traffic(3, PATTERN_QUIET, 100);
+    set_window(0, 200, 900);
+    set_window(1, 300, 500);
+    set_window(2, 100, 150);
+    set_window(3, 1023, 2047);
+    set_post_count(1000);
+    set_marker_comparator(1, 1, 15'h0777, 1'b0);
+    set_marker_comparator(0, 0, 15'h0123, 1'b1);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(1, 1));
+    arm(4'hF);
+    #700.0;
+    trigger_marker(1, 2'b01, 15'h0777);
+    finish_capture("unequal rates", 60000.0);
+
+    $display("  re-arm after a full ring with 30 new frames before the trigger");
+    for (int k = 0; k < 4; k++)
+      set_traffic(k, PATTERN_MISS, 0);
+    set_window(0, 500, 1000);
+    set_window(1, 500, 1000);
+    set_post_count(20);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(0, 0));
+    arm(4'h3);
+    #100.0;
+    start0 = sent_count(0);
+    start1 = sent_count(1);
+    set_traffic(0, PATTERN_MISS, 100);
+    set_traffic(1, PATTERN_MISS, 100);
+    while (sent_count(0) < start0 + 27)
+      #1.0;
+    trigger_marker(0, 2'b10, 15'h0123);
+    finish_capture("re-arm clipping", 20000.0);
+    if (u_monitor.slot_offset[0] != start0 - cap_trigger_index || window_index[0][0] != start0 ||
+        window_index[1][0] != start1)
+      fail($sformatf("re-armed windows start at frames %0d and %0d with offset %0d, expected %0d, %0d and %0d",
+                     window_index[0][0], window_index[1][0], u_monitor.slot_offset[0],
+                     start0, start1, start0 - cap_trigger_index));
+
+    $display("  LENGTH 0, a window before the trigger, an idle channel, POST_COUNT 0");
+    for (int k = 0; k < 4; k++)
+      probe_period_ns[k] = 1.0;
+    set_traffic(0, PATTERN_MIXED, 100);
+    set_traffic(1, PATTERN_QUIET, 100);
+    set_traffic(2, PATTERN_MISS, 0);
+    set_traffic(3, PATTERN_MIXED, 100);
+    set_window(0, 5, 0);
+    set_window(1, 50, 20);
+    set_window(2, 10, 20);
+    set_window(3, 0, 10);
+    set_post_count(0);
+    arm(4'hF);
+    #200.0;
+    force_fire();
+    finish_capture("short windows", 20000.0);
+    if (window_frames[0] != 0 || window_frames[1] != 20 || window_frames[2] != 0)
+      fail("LENGTH 0, the window before the trigger or the idle channel has the wrong size");
+    ready_percent = 100;
+  endtask
+
+  // ==========================================================================
+  // Test: compression vectors
+  // ==========================================================================
+
+  logic [63:0] vector_word [VECTOR_WORDS_MAX];
+  int          vector_words;
+
+  function automatic bit is_hex_digit(byte character);
+    return (character >= "0" && character <= "9") || (character >= "a" && character <= "f") ||
+           (character >= "A" && character <= "F");
+  endfunction
+
+  // data lines of a memory file, comments and blank lines aside
+  function automatic int count_lines(string path);
+    int    handle;
+    int    lines;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return -1;
+    lines = 0;
+    while ($fgets(line, handle) > 0)
+      if (line.len() > 0 && is_hex_digit(line[0]))
+        lines = lines + 1;
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  task automatic test_compress();
+    int frames;
+    $display("compress: channel 0 window of %0d frames against the reference model's words", VECTOR_FRAMES);
+    frames = count_lines(VECTOR_FRAME_FILE);
+    if (frames < 0)
+      fail($sformatf("%s is missing", VECTOR_FRAME_FILE));
+    if (frames != VECTOR_FRAMES)
+      fail($sformatf("%s holds %0d frames, expected %0d", VECTOR_FRAME_FILE, frames, VECTOR_FRAMES));
+    vector_words = count_lines(VECTOR_WORD_FILE);
+    if (vector_words < 0)
+      fail($sformatf("%s is missing", VECTOR_WORD_FILE));
+    if (vector_words == 0 || vector_words > VECTOR_WORDS_MAX)
+      fail($sformatf("%s holds %0d words", VECTOR_WORD_FILE, vector_words));
+    $readmemh(VECTOR_FRAME_FILE, vector_frame);
+    $readmemh(VECTOR_WORD_FILE, vector_word, 0, vector_words - 1);
+    if (vector_frame[300][63:0] != 64'hFEED_FACE_CAFE_F00D)
+      fail("frame 300 of the vectors is not the marker");
+
+    power_on();
+    for (int k = 1; k < 4; k++)
+      set_traffic(k, PATTERN_MISS, 100);
+    set_traffic(0, PATTERN_MISS, 0);
+    set_comparator(0, 0, 64'hFEED_FACE_CAFE_F00D, '1, 1'b0);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(0, 0));
+    set_window(0, 300, 600);
+    set_post_count(1023);
+    arm(4'h1);
+    #100.0;
+    set_traffic(0, PATTERN_FILE, 100);
+    wait_windows(30000.0);
+    expect_status(UNIT_DONE, 1, '0, "after the vector window");
+    read_channel_registers();
+
+    if (u_monitor.slot_length[0] != VECTOR_FRAMES || u_monitor.slot_offset[0] != -300)
+      fail($sformatf("vector window length %0d offset %0d, expected 600 and -300",
+                     u_monitor.slot_length[0], u_monitor.slot_offset[0]));
+    if (ch_status[0] != {6'h0, 10'd600, 6'h0, 10'd300, 4'h0, 12'hED4, 5'h0, 11'd600})
+      fail($sformatf("channel 0 CH_STATUS %h after the vector window", ch_status[0]));
+    if (capture_frames[0] != 600 || lost_frames[0] != 0 || readout_frames[0] != 600)
+      fail($sformatf("channel 0 captured %0d, lost %0d, consumed %0d frames",
+                     capture_frames[0], lost_frames[0], readout_frames[0]));
+    if (u_monitor.slot_words[0] != vector_words)
+      fail($sformatf("channel 0 sent %0d data words, the model %0d", u_monitor.slot_words[0], vector_words));
+    for (int i = 0; i < vector_words; i++)
+      if (u_monitor.slot_word[0][i] != vector_word[i])
+        fail($sformatf("data word %0d is %h, the model gives %h", i, u_monitor.slot_word[0][i], vector_word[i]));
+    decode_window(0, VECTOR_FRAMES);
+    for (int f = 0; f < VECTOR_FRAMES; f++)
+      if (decoded[f] != vector_frame[f])
+        fail($sformatf("decoded frame %0d is %h, presented %h", f, decoded[f], vector_frame[f]));
+    $display("  %0d frames, %0d words, %0d bits match", VECTOR_FRAMES, vector_words, stream_bits);
+  endtask
+
+  // ==========================================================================
+  // Test: re-arm
+  // ==========================================================================
+
+  task automatic test_rearm();
+    int index;
+    $display("rearm: traffic and a marker while idle, arm during readout and while armed, re-arm from DONE");
+    power_on();
+    for (int k = 0; k < 4; k++) begin
+      set_traffic(k, PATTERN_MISS, 100);
+      set_window(k, 1023, 1024);
+    end
+    set_post_count(30);
+    set_marker_comparator(0, 0, 15'h0ABC, 1'b1);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(0, 0));
+
+    $display("  a marker presented while idle does not fire after the arm");
+    #200.0;
+    inject_marker(0, 2'b10, 15'h0ABC, 2, 7, index);
+    #100.0;
+    arm(4'hF);
+    #150.0;
+    expect_status(UNIT_ARMED, 0, '0, "marker from before the arm");
+    trigger_marker(0, 2'b10, 15'h0ABC);
+
+    $display("  arm during readout is ignored");
+    while (u_monitor.window_count <= cap_window_base)
+      @(posedge host_clk);
+    reg_write(TARGET_TOP, REG_CONTROL, 64'hF | CONTROL_ARM);
+    expect_status(UNIT_READOUT, -1, STATUS_ARM_IGNORED, "arm during readout");
+    clear_flags();
+    finish_capture("first capture", 30000.0);
+
+    $display("  re-arm from DONE, arm while armed is ignored");
+    arm(4'hF);
+    #120.0;
+    reg_write(TARGET_TOP, REG_CONTROL, 64'hF | CONTROL_ARM);
+    expect_status(UNIT_ARMED, 0, STATUS_ARM_IGNORED, "arm while armed");
+    clear_flags();
+    #60.0;
+    trigger_marker(0, 2'b10, 15'h0ABC);
+    finish_capture("re-armed capture", 30000.0);
+  endtask
+
+  // ==========================================================================
+  // Reset helpers
+  // ==========================================================================
+
+  // Registers after a core reset: configuration, counters and state all 0.
+  task automatic expect_core_reset_values(string what);
+    expect_reset_values();
+    verify_all(1'b1, what);
+    clear_shadows();
+  endtask
+
+  // A small capture of every channel, checked in full.
+  task automatic full_capture(string what, int enable, int trigger_channel);
+    for (int k = 0; k < 4; k++) begin
+      set_window(k, 1023, 1024);
+      set_traffic(k, PATTERN_QUIET, 100);
+    end
+    set_post_count(25);
+    set_marker_comparator(trigger_channel, 2, 15'h0555, 1'b1);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(trigger_channel, 2));
+    arm(enable | (1 << trigger_channel));
+    #250.0;
+    trigger_marker(trigger_channel, 2'b10, 15'h0555);
+    finish_capture(what, 30000.0);
+  endtask
+
+  // Holds a read of ID from the first host cycle after the core reset ends
+  // until a host reset opens the link.
+  task automatic core_reset_with_held_read(string what);
+    int responses;
+    responses = u_monitor.response_count;
+    fork
+      pulse_core_reset_minimum();
+      begin
+        wait (core_rst_n === 1'b0);
+        wait (core_rst_n === 1'b1);
+        send_read(TARGET_TOP, REG_ID);
+      end
+      begin
+        wait (core_rst_n === 1'b0);
+        wait (core_rst_n === 1'b1);
+        #300.0;
+        if (u_monitor.response_count != responses)
+          fail($sformatf("%s: a read was answered while the link was closed", what));
+        ready_percent = 100;
+        pulse_host_reset_minimum();
+      end
+    join
+    begin
+      logic [63:0] data;
+      take_response(data);
+      if (data !== id_value())
+        fail($sformatf("%s: held read returns %h", what, data));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: core reset
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    $display("reset_core: alone in capture and in readout, minimum length, held access, link closed until a host reset");
+    probe_period_ns[3] = 2.0;
+    power_on();
+
+    $display("  core reset of %0.1f ns during capture", core_reset_minimum());
+    for (int k = 0; k < 4; k++) begin
+      set_window(k, 1023, 1024);
+      set_traffic(k, PATTERN_QUIET, 100);
+    end
+    set_post_count(25);
+    set_marker_comparator(1, 2, 15'h0555, 1'b1);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(1, 2));
+    arm(4'hF);
+    #200.0;
+    core_reset_with_held_read("core reset in capture");
+    expect_core_reset_values("after a core reset in capture");
+    full_capture("capture after a core reset", 4'hF, 1);
+
+    $display("  core reset during readout");
+    set_post_count(25);
+    arm(4'hF);
+    #400.0;
+    trigger_marker(1, 2'b10, 15'h0555);
+    while (!(u_monitor.window_count > cap_window_base && u_monitor.window_open && u_monitor.next_packet >= 1))
+      @(posedge host_clk);
+    core_reset_with_held_read("core reset in readout");
+    expect_core_reset_values("after a core reset in readout");
+    full_capture("capture after a core reset in readout", 4'hF, 3);
+
+    $display("  core reset with host_out_ready low and the host-out FIFO full");
+    set_post_count(25);
+    arm(4'h9);
+    #300.0;
+    trigger_marker(3, 2'b10, 15'h0555);
+    while (!(u_monitor.window_open && u_monitor.in_trace))
+      @(posedge host_clk);
+    ready_percent = 0;
+    #400.0;
+    core_reset_with_held_read("core reset with readout stalled");
+    expect_core_reset_values("after a core reset with readout stalled");
+    full_capture("capture after a stalled readout", 4'hA, 1);
+  endtask
+
+  // ==========================================================================
+  // Test: host reset
+  // ==========================================================================
+
+  task automatic test_reset_host();
+    $display("reset_host: inside an inbound packet, inside an outbound packet, first access after release");
+    power_on();
+
+    $display("  host reset between a write header and its data word");
+    set_window(0, 85, 102);
+    set_post_count(9);
+    host_send(write_header(0, REG_WINDOW));
+    #30.0;
+    reopen_link();
+    expect_read(0, REG_WINDOW, {37'h0, 11'd102, 6'h0, 10'd85}, "WINDOW after a dropped partial write");
+    host_send(write_header(TARGET_TOP, REG_POST_COUNT));
+    #5.0;
+    reopen_link();
+    set_post_count(677);
+    expect_read(TARGET_TOP, REG_POST_COUNT, 64'd677, "POST_COUNT written after a host reset");
+    expect_status(UNIT_IDLE, 0, '0, "after host resets inside inbound packets");
+
+    $display("  host reset inside a trace packet restarts the readout");
+    for (int k = 0; k < 4; k++)
+      set_traffic(k, PATTERN_MIXED, 100);
+    set_window(0, 200, 260);
+    set_window(2, 300, 320);
+    set_window(3, 100, 300);
+    set_traffic(2, PATTERN_MISS, 100);
+    set_post_count(40);
+    set_marker_comparator(2, 7, 15'h0C0C, 1'b1);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(2, 7));
+    arm(4'hD);
+    #400.0;
+    trigger_marker(2, 2'b10, 15'h0C0C);
+    while (!(u_monitor.window_open && u_monitor.current_channel == 2 && u_monitor.next_packet >= 2))
+      @(posedge host_clk);
+    cap_window_base = u_monitor.window_count;
+    reopen_link();
+    finish_capture("readout restarted by a host reset", 30000.0);
+
+    $display("  host reset with the readout stalled");
+    arm(4'hD);
+    #400.0;
+    trigger_marker(2, 2'b10, 15'h0C0C);
+    while (!(u_monitor.window_open && u_monitor.current_channel == 0 && u_monitor.in_trace))
+      @(posedge host_clk);
+    ready_percent = 0;
+    #300.0;
+    cap_window_base = u_monitor.window_count;
+    ready_percent = 60;
+    reopen_link();
+    finish_capture("stalled readout restarted", 30000.0);
+    ready_percent = 100;
+
+    $display("  host reset after DONE sends nothing again");
+    cap_window_base = u_monitor.window_count;
+    reopen_link();
+    #500.0;
+    if (u_monitor.window_count != cap_window_base)
+      fail("a host reset after DONE resent windows");
+    expect_status(UNIT_DONE, -1, '0, "host reset after DONE");
+  endtask
+
+  // ==========================================================================
+  // Test: probe reset
+  // ==========================================================================
+
+  // Frames sampled shortly before the reset may be in the FIFO when it is
+  // cleared, and the first few after it may pass its synchronizer.
+  task automatic pulse_probe_reset(int k, real release_delay, bit exact);
+    realtime asserted;
+    @(posedge probe_clk[k]);
+    #0.1;
+    probe_rst_n[k] = 1'b0;
+    asserted       = $realtime;
+    #(probe_reset_minimum(k));
+    if (!exact) begin
+      @(posedge core_clk);
+      #(release_delay);
+    end
+    probe_rst_n[k] = 1'b1;
+    add_zone(k, asserted - 12.0 * probe_period_ns[k], asserted + 3.0 * probe_period_ns[k], FRAME_MAYBE);
+    add_zone(k, asserted + 3.0 * probe_period_ns[k], $realtime, FRAME_NEVER);
+  endtask
+
+  // Every frame sampled in an interval is captured or counted lost.
+  task automatic check_conservation(int k, realtime first, realtime last, int lost, int slack, string what);
+    int presented;
+    int captured;
+    presented = frame_at(k, last) - frame_at(k, first);
+    captured  = 0;
+    if (window_frames[k] == 0 ||
+        (sent_time(k, window_index[k][0]) >= first && u_monitor.slot_offset[k] != -frames_before[k]) ||
+        sent_time(k, window_index[k][window_frames[k] - 1]) < last)
+      fail($sformatf("%s: channel %0d window does not span %0.1f to %0.1f ns", what, k, first, last));
+    for (int i = 0; i < window_frames[k]; i++)
+      if (sent_time(k, window_index[k][i]) >= first && sent_time(k, window_index[k][i]) < last)
+        captured = captured + 1;
+    if (captured + lost > presented || captured + lost < presented - slack)
+      fail($sformatf("%s: channel %0d presented %0d frames, captured %0d and lost %0d",
+                     what, k, presented, captured, lost));
+  endtask
+
+  task automatic test_reset_probe();
+    realtime stop_time;
+    realtime restart_time;
+    realtime release_time;
+    $display("reset_probe: each channel alone, release swept over the core phase, idle channel, stopped partner clocks");
+    power_on();
+    for (int k = 0; k < 4; k++) begin
+      set_traffic(k, PATTERN_QUIET, 100);
+      set_window(k, 1023, 1024);
+    end
+    set_post_count(10);
+    for (int k = 0; k < 4; k++)
+      set_marker_comparator(k, 1, 15'h0606, 1'b1);
+
+    $display("  channel 1 reset seven times in capture, release swept over the core cycle");
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(2, 1));
+    arm(4'h6);
+    #100.0;
+    for (int i = 0; i < 6; i++) begin
+      pulse_probe_reset(1, 0.05 + 0.15 * i, 1'b0);
+      #40.0;
+    end
+    pulse_probe_reset(1, 0.0, 1'b1);
+    #40.0;
+    trigger_marker(2, 2'b10, 15'h0606);
+    finish_capture("channel 1 resets", 30000.0);
+
+    $display("  channels 0, 2 and 3 reset alone in one capture");
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(1, 1));
+    arm(4'hF);
+    #100.0;
+    pulse_probe_reset(0, 0.3, 1'b0);
+    #30.0;
+    pulse_probe_reset(2, 0.0, 1'b1);
+    #30.0;
+    pulse_probe_reset(3, 0.7, 1'b0);
+    #30.0;
+    pulse_probe_reset(0, 0.0, 1'b1);
+    #40.0;
+    trigger_marker(1, 2'b10, 15'h0606);
+    finish_capture("channels 0, 2 and 3 resets", 30000.0);
+
+    $display("  channel 3 reset while idle with its gate closed");
+    reg_write(TARGET_TOP, REG_CONTROL, 64'h0);
+    #50.0;
+    pulse_probe_reset(3, 0.0, 1'b1);
+    #100.0;
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(3, 1));
+    arm(4'h8);
+    #200.0;
+    trigger_marker(3, 2'b10, 15'h0606);
+    finish_capture("channel 3 after an idle reset", 30000.0);
+
+    $display("  channel 1 reset while the core clock is stopped");
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(0, 1));
+    arm(4'h3);
+    #100.0;
+    @(posedge core_clk);
+    #0.2;
+    core_running = 1'b0;
+    stop_time    = $realtime;
+    #20.0;
+    pulse_probe_reset(1, 0.0, 1'b1);
+    release_time = $realtime;
+    #60.0;
+    core_running = 1'b1;
+    restart_time = $realtime;
+    for (int k = 0; k < 2; k++) begin
+      add_zone(k, stop_time - 5.0, restart_time + 40.0, FRAME_MAYBE);
+      cap_expect_lost[k] = -1;
+    end
+
+    // Channel 0 drains a full FIFO for about a microsecond after the core
+    // clock restarts, and channel 1 does not, so their trigger frames differ.
+    cap_align = 0;
+    #100.0;
+    trigger_marker(0, 2'b10, 15'h0606);
+    finish_capture("core clock stopped", 30000.0);
+    check_conservation(0, stop_time - 5.0, restart_time + 40.0, int'(lost_frames[0]), 0, "core clock stopped");
+    check_conservation(1, release_time, restart_time + 40.0, int'(lost_frames[1]), 0,
+                       "probe reset with the core clock stopped");
+    if (lost_frames[0] == 0 || lost_frames[1] == 0)
+      fail("no frame was counted lost while the core clock was stopped");
+
+    $display("  core reset with probe clock 0 stopped, arm before it runs again");
+    probe_running[0] = 1'b0;
+    #20.0;
+    core_rst_n = 1'b0;
+    #(3.0 * core_reset_minimum());
+    core_rst_n = 1'b1;
+    #50.0;
+    reopen_link();
+    clear_shadows();
+    set_window(0, 1023, 1024);
+    set_window(1, 1023, 1024);
+    set_post_count(10);
+    set_marker_comparator(1, 1, 15'h0606, 1'b1);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(1, 1));
+    arm(4'h3);
+    #80.0;
+    probe_running[0] = 1'b1;
+    restart_time     = $realtime;
+    add_zone(0, restart_time, restart_time + 40.0, FRAME_MAYBE);
+    cap_expect_lost[0] = -1;
+    #200.0;
+    trigger_marker(1, 2'b10, 15'h0606);
+    finish_capture("probe clock 0 restarted", 30000.0);
+    // The capture enable crosses into the restarted probe domain within four
+    // of its cycles, and frames before that are discarded uncounted.
+    check_conservation(0, restart_time, restart_time + 40.0, int'(lost_frames[0]), 4, "probe clock restarted");
+  endtask
+
+  // ==========================================================================
+  // Random configuration and traffic
+  // ==========================================================================
+
+
+  // Random windows, comparators, sequencer and traffic, armed and left to run.
+  task automatic random_start(int enable);
+    int          budget;
+    logic [63:0] control;
+    for (int k = 0; k < 4; k++) begin
+      set_traffic(k, random_range(0, 2), (random_range(0, 3) == 0) ? random_range(40, 99) : 100);
+      budget = (pattern[k] == PATTERN_MISS) ? 500 : 1100;
+      set_window(k, random_range(0, 1023), random_range(0, budget));
+      for (int c = 0; c < 3; c++)
+        set_comparator(k, random_range(0, comparators - 1), random_word(),
+                       random_word(), 1'(random_range(0, 1)));
+    end
+    set_post_count(random_range(0, 600));
+    for (int s = 0; s < 8; s++) begin
+      control = state_control(random_range(0, 7), random_range(0, 7), random_range(0, 3), random_range(0, 2),
+                              1'(random_range(0, 1)), 1'(random_range(0, 1)), 1'(random_range(0, 1)));
+      set_state(s, control, random_word() & field_mask(4 * comparators));
+    end
+    for (int n = 0; n < 4; n++)
+      reg_write(TARGET_TOP, REG_COUNTER_LIMIT + n, 64'(random_range(0, 60)));
+    arm(enable);
+  endtask
+
+  // ==========================================================================
+  // Test: all resets together
+  // ==========================================================================
+
+  task automatic test_reset_all();
+    real length;
+    $display("reset_all: every reset at its minimum length together, from a random state, then a full capture");
+    random_state = seed_state(seed, 23);
+    power_on();
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      ready_percent = random_range(30, 100);
+      random_start(random_range(1, 15));
+      for (int step = random_range(1, 6); step > 0; step--) begin
+        #(random_range(20, 900));
+        case (random_range(0, 3))
+          0: force_fire();
+          1: expect_read(TARGET_TOP, REG_ID, id_value(), "read in the random phase");
+          default: ;
+        endcase
+      end
+      #(random_range(1, 3000) * 0.37);
+      length = core_reset_minimum();
+      $display("  iteration %0d: resets of %0.1f ns at %0.1f ns", iteration, length, $realtime);
+      core_rst_n  = 1'b0;
+      host_rst_n  = 1'b0;
+      probe_rst_n = 4'h0;
+      #(length);
+      core_rst_n  = 1'b1;
+      host_rst_n  = 1'b1;
+      probe_rst_n = 4'hF;
+      #200.0;
+      if (!link_closed)
+        fail("the host link opened after resets released together");
+      ready_percent = 100;
+      reopen_link();
+      expect_core_reset_values("after all resets");
+      full_capture($sformatf("capture after all resets, iteration %0d", iteration), random_range(1, 15),
+                   random_range(0, 3));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: random captures
+  // ==========================================================================
+
+  task automatic test_random();
+    int          pre;
+    int          length;
+    int          trigger_channel;
+    int          comparator;
+    int          enable;
+    bit          upper;
+    logic [14:0] identity;
+    random_state = seed_state(seed, 31);
+    $display("random: captures with random rates, traffic, windows, trigger and back-pressure, seed %0d", seed);
+    power_on();
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      for (int k = 0; k < 4; k++) begin
+        probe_period_ns[k] = 1.0 + 0.1 * random_range(0, 12);
+        set_traffic(k, random_range(0, 2), (random_range(0, 2) == 0) ? random_range(50, 99) : 100);
+        pre    = random_range(0, 700);
+        length = pre + random_range(-20, (pattern[k] == PATTERN_MISS) ? 300 : 700);
+        set_window(k, pre, (length < 0) ? 0 : length);
+      end
+      ready_percent    = (random_range(0, 2) == 0) ? random_range(20, 90) : 100;
+      host_gap_percent = random_range(0, 40);
+      set_post_count(random_range(0, 500));
+      enable          = random_range(1, 15);
+      trigger_channel = random_range(0, 3);
+      while (!enable[trigger_channel])
+        trigger_channel = (trigger_channel + 1) % 4;
+      comparator = random_range(0, comparators - 1);
+      upper      = 1'(random_range(0, 1));
+      identity   = 15'(random_range(1, 32767));
+      clear_states();
+      set_marker_comparator(trigger_channel, comparator, identity, upper);
+      set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(trigger_channel, comparator));
+      arm(enable);
+      #(random_range(300, 1200));
+      if (random_range(0, 3) == 0 || valid_percent[trigger_channel] == 0)
+        force_fire();
+      else
+        trigger_marker(trigger_channel, upper ? 2'b10 : 2'b01, identity);
+      if (random_range(0, 1) == 0) begin
+        #(random_range(50, 400));
+        expect_read(TARGET_TOP, REG_POST_COUNT, 64'(shadow_post), "read during readout");
+      end
+      finish_capture($sformatf("random capture %0d", iteration), 60000.0);
+    end
+    host_gap_percent = 0;
+    ready_percent    = 100;
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    host_in_valid  = 1'b0;
+    host_in_data   = '0;
+    host_out_ready = 1'b1;
+    core_rst_n     = 1'b0;
+    host_rst_n     = 1'b0;
+    probe_rst_n    = 4'h0;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: the run did not finish within %0.0f ns", WATCHDOG_NS));
+  end
+
+  // Each test runs in its own process, which keeps every generated
+  // coroutine small.
+  string test_name;
+  bit    test_known;
+
+  task automatic pass();
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    $display("trb_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+    clear_shadows();
+    test_known = test_name inside {"workload", "registers", "sequencer", "window", "compress", "rearm",
+                                   "reset_core", "reset_host", "reset_probe", "reset_all", "random"};
+    if (!test_known)
+      fail($sformatf("unknown test %s", test_name));
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "workload") begin
+      test_workload();
+      pass();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "registers") begin
+      test_registers();
+      pass();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "sequencer") begin
+      test_sequencer();
+      pass();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "window") begin
+      test_window();
+      pass();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "compress") begin
+      test_compress();
+      pass();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "rearm") begin
+      test_rearm();
+      pass();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      pass();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "reset_host") begin
+      test_reset_host();
+      pass();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "reset_probe") begin
+      test_reset_probe();
+      pass();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "reset_all") begin
+      test_reset_all();
+      pass();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "random") begin
+      test_random();
+      pass();
+    end
+  end
+
+endmodule
