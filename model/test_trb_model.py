@@ -435,9 +435,9 @@ class RegisterTest(unittest.TestCase):
         model.write_register(registers, model.IDLE, 0, model.HALF_SELECT, model.WORD_MASK)
         model.write_register(registers, model.IDLE, 9, model.POST_COUNT, 5)
         self.assertEqual(registers.state_control[3], 0x1FFF)
-        self.assertEqual(registers.state_match[0], (1 << 48) - 1)
+        self.assertEqual(registers.state_match[0], (1 << (model.CHANNELS * model.COMPARATORS)) - 1)
         self.assertEqual(registers.channels[0].window, 0x07FF03FF)
-        self.assertEqual(registers.channels[0].half_select, 0xFFF)
+        self.assertEqual(registers.channels[0].half_select, (1 << model.COMPARATORS) - 1)
         self.assertEqual(registers.post_count, 0)
 
     def test_decode_inbound(self):
@@ -595,7 +595,7 @@ class RunTest(unittest.TestCase):
         result = model.run(make_cases.compress_writes(), {0: frames}, reads=reads,
                            armed_writes=armed)
         self.assertEqual([packet.data[0] for packet in result.responses], [
-            0x5452010C00000000,
+            0x5452010000000000 | model.COMPARATORS << 32,
             0x1,
             model.DONE | model.CFG_IGNORED | model.ARM_IGNORED,
             1023,

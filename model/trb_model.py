@@ -13,7 +13,7 @@ import unittest
 # Sizes
 # ============================================================================
 
-COMPARATORS        = 12
+COMPARATORS        = 8
 CHANNELS           = 4
 STATES             = 8
 COUNTERS           = 4

@@ -10,7 +10,7 @@ package trb_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int COMPARATORS        = 12;
+  localparam int COMPARATORS        = 8;
   localparam int CHANNELS           = 4;
   localparam int MATCHES            = CHANNELS * COMPARATORS;
 

@@ -49,3 +49,51 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after synthesis; the RTL ties scan_out low"
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Probe buses are source-synchronous and timed against the forwarded clock's pin
+[[timing.port]]
+name     = "probe_data*"
+input_ns = [0.040, 0.450]
+against  = "pin"
+driver   = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name     = "probe_valid"
+input_ns = [0.040, 0.450]
+against  = "pin"
+driver   = "BUFx4_ASAP7_75t_L"
+
+# Core-side ports leave 60% of the period to the top's wires and registers
+[[timing.port]]
+name      = "*"
+input_ns  = [0.020, 0.566]
+output_ns = [0.0, 0.566]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["capture", "u_capture.lost_count[15]", "u_capture.lost_gray", "u_fifo.arm_acknowledge", "u_fifo.arm_toggle",
+          "u_fifo.u_read.read_gray", "u_fifo.u_read.u_handshake.acknowledge", "u_fifo.u_read.u_handshake.hold",
+          "u_fifo.u_write.u_handshake.acknowledge", "u_fifo.u_write.u_handshake.hold", "u_fifo.u_write.write_gray"]
+reason = "Gray pointers, lost-frame count, capture enable and FIFO handshakes, each into a trb_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["probe_rst_n"]
+to     = ["u_capture.u_sync_reset.meta"]
+reason = "raw probe reset into its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.flush_pointer"]
+to     = ["u_fifo.flush_target"]
+reason = "flush pointer held while the arm handshake completes"
