@@ -32,10 +32,10 @@ module trb_tb_monitor
   int          window_channel [HISTORY];
 
   int          response_count;
-  int          response_target  [HISTORY];
-  int          response_address [HISTORY];
-  logic [63:0] response_data    [HISTORY];
-  realtime     response_time    [HISTORY];
+  int          response_target        [HISTORY];
+  int          response_address       [HISTORY];
+  logic [63:0] response_data          [HISTORY];
+  realtime     response_time          [HISTORY];
   int          response_trace_headers [HISTORY];
 
   int          trace_headers;
@@ -79,11 +79,11 @@ module trb_tb_monitor
       HEADER_RESPONSE: begin
         if (word[57:54] != 0 || word[47:40] != 0 || word[34:12] != 0)
           fail($sformatf("read response header %h has nonzero fields", word));
-        response_index                    = response_count % HISTORY;
-        response_target[response_index]   = int'(word[51:48]);
-        response_address[response_index]  = int'(word[7:0]);
+        response_index                         = response_count % HISTORY;
+        response_target[response_index]        = int'(word[51:48]);
+        response_address[response_index]       = int'(word[7:0]);
         response_trace_headers[response_index] = trace_headers;
-        in_response                       = 1'b1;
+        in_response                            = 1'b1;
       end
       HEADER_TRACE: begin
         channel = int'(word[57:56]);
@@ -138,11 +138,11 @@ module trb_tb_monitor
   endtask
 
   task automatic close_window();
-    slot_packets[current_channel]        = next_packet;
-    slot_time[current_channel]           = $realtime;
+    slot_packets[current_channel]          = next_packet;
+    slot_time[current_channel]             = $realtime;
     window_channel[window_count % HISTORY] = current_channel;
-    window_count                         = window_count + 1;
-    window_open                          = 1'b0;
+    window_count                           = window_count + 1;
+    window_open                            = 1'b0;
   endtask
 
   // ==========================================================================

@@ -1,5 +1,5 @@
 // ============================================================================
-// trb_tb_pkg.sv  Testbench constants, frame patterns and helpers
+// trb_tb_pkg.sv  Testbench constants, frame patterns and packet fields
 // ============================================================================
 `timescale 1ns/1ps
 
