@@ -1,0 +1,34 @@
+.. ==========================================================================
+.. README.rst  Table of runs
+.. ==========================================================================
+
+====
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Figures are at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty, before any clock tree (ideal clocks), unless a column says
+otherwise. A record of each run that decided something is linked in the last
+column.
+
+.. table:: Runs
+   :widths: auto
+
+   ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
+   run   level        commit       stage        WNS (ps)    TNS (ps)   hold   overflow  DRC    cell area um2   record
+   ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
+   P1    trb_channel  be75cc0      place        +90.8       0          n/r    n/r       n/r    4,274           `p1_channel_first_pass`_
+   P2    trb_channel  c495182      place        +106.5      0          n/r    n/r       n/r    3,766           `p2_channel_eight_comparators`_
+   B1    trb          15035b4      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   M1    trb          15035b4      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   B2    trb          275cd67      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   M2    trb          275cd67      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   E1    trb_channel  c495182      early        n/a         n/a        n/a    n/a       n/a    n/a             `p2_channel_eight_comparators`_
+   ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
+
+n/r: not reached at that stage. n/a: the run has no such figure.
+
+.. _p1_channel_first_pass: p1_channel_first_pass.rst
+.. _p2_channel_eight_comparators: p2_channel_eight_comparators.rst
+.. _b_bench_and_mutants: b_bench_and_mutants.rst
