@@ -347,7 +347,10 @@ one data word. The header fields are listed below.
 +--------+---------+--------------------------------------------------------------+
 
 Accesses are carried out in arrival order. A read's response is queued
-before the next inbound packet is decoded.
+before the next inbound packet is decoded. When no trace packet is in
+progress and ``host_out_ready`` is 1, the response header is presented on
+``host_out`` at most 23 host cycles after the host edge that takes the read
+header.
 
 6.2 Outbound
 ------------
@@ -490,6 +493,10 @@ address or resource.
 | fires                                       |                                                   |
 +---------------------------------------------+---------------------------------------------------+
 | host reset in mid-packet, inbound           | the partial packet is dropped                     |
++---------------------------------------------+---------------------------------------------------+
+| host reset with whole packets still in the  | each is carried out or dropped, never in part; a  |
+| host-in FIFO or the decoder                 | read's response may be lost, never sent after the |
+|                                             | release                                           |
 +---------------------------------------------+---------------------------------------------------+
 | host reset in mid-packet, outbound          | see section 9                                     |
 +---------------------------------------------+---------------------------------------------------+

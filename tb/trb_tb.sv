@@ -17,6 +17,10 @@ module trb_tb;
   localparam int  READY_CYCLES          = 4;
   localparam int  MOST_COMPARATORS      = 16;
 
+  // Read-response latency allowed in host cycles. It is the largest value
+  // measured over all runs (19, on a channel read) with a margin of 4.
+  localparam int  READ_LATENCY_LIMIT    = 23;
+
   // The specification gives no latency from the host link to a forced fire,
   // and the bench allows this much.
   localparam real FORCE_LATENCY_NS      = 100.0;
@@ -324,6 +328,22 @@ module trb_tb;
   int          expected_headers [$];
   int          responses_taken     = 0;
 
+  // Read-response latency, counted in host cycles from the edge that takes
+  // the read header to the edge that presents the response header. Only a
+  // read sent with nothing else outstanding on an open, unstalled link and
+  // outside trace packets is measured.
+  realtime     expected_sent_time   [$];
+  bit          expected_measured    [$];
+  int          expected_stalls      [$];
+  int          expected_resets      [$];
+  int          reset_events         = 0;
+  int          latency_reads        = 0;
+  int          latency_top_most     = 0;
+  int          latency_channel_most = 0;
+
+  always @(negedge host_rst_n or negedge core_rst_n)
+    reset_events = reset_events + 1;
+
   // Transfers are counted where the design samples them. The driver changes
   // its outputs on the falling edge, away from every sampling edge.
   int          host_in_accepted    = 0;
@@ -366,11 +386,16 @@ module trb_tb;
   // A response may wait for the trace packet in progress, and for one more
   // that the host-out FIFO already holds, but not longer.
   task automatic run_take_response(output logic [63:0] data);
-    int waited;
-    int index;
-    int target;
-    int address;
-    int headers;
+    int      waited;
+    int      index;
+    int      target;
+    int      address;
+    int      headers;
+    realtime sent;
+    bit      measured;
+    int      stalls;
+    int      resets;
+    int      latency;
     waited = 0;
     while (u_monitor.response_count <= responses_taken) begin
       @(posedge host_clk);
@@ -380,25 +405,60 @@ module trb_tb;
     end
     if (expected_target.size() == 0)
       fail("a read response arrived with no read outstanding");
-    index   = responses_taken % 1024;
-    target  = expected_target.pop_front();
-    address = expected_address.pop_front();
-    headers = expected_headers.pop_front();
+    index    = responses_taken % 1024;
+    target   = expected_target.pop_front();
+    address  = expected_address.pop_front();
+    headers  = expected_headers.pop_front();
+    sent     = expected_sent_time.pop_front();
+    measured = expected_measured.pop_front();
+    stalls   = expected_stalls.pop_front();
+    resets   = expected_resets.pop_front();
     if (u_monitor.response_target[index] != target || u_monitor.response_address[index] != address)
       fail($sformatf("response for target %0d address %02h, expected target %0d address %02h",
                      u_monitor.response_target[index], u_monitor.response_address[index], target, address));
     if (u_monitor.response_trace_headers[index] - headers > 2)
       fail($sformatf("response to target %0d address %02h came after %0d trace packets",
                      target, address, u_monitor.response_trace_headers[index] - headers));
+    if (measured && u_monitor.response_trace_headers[index] == headers &&
+        u_monitor.response_stalls[index] == stalls && reset_events == resets) begin
+      latency = int'((u_monitor.response_header_time[index] - sent) / host_period_ns + 0.5);
+      latency_reads = latency_reads + 1;
+      if (target < TARGET_TOP && latency > latency_channel_most)
+        latency_channel_most = latency;
+      if (target >= TARGET_TOP && latency > latency_top_most)
+        latency_top_most = latency;
+      if (latency > READ_LATENCY_LIMIT)
+        fail($sformatf("response to target %0d address %02h took %0d host cycles, at most %0d allowed",
+                       target, address, latency, READ_LATENCY_LIMIT));
+    end
     data            = u_monitor.response_data[index];
     responses_taken = responses_taken + 1;
   endtask
 
   task automatic run_send_read(int target, int address);
+    bit quiet;
+    quiet = expected_target.size() == 0 && !u_monitor.window_open && !u_monitor.in_response &&
+            !link_closed && host_rst_n === 1'b1 && core_rst_n === 1'b1;
     run_host_send(read_header(target, address));
     expected_target.push_back(target);
     expected_address.push_back(address);
     expected_headers.push_back(u_monitor.trace_headers);
+    expected_sent_time.push_back(last_accept_time);
+    expected_measured.push_back(quiet);
+    expected_stalls.push_back(u_monitor.stall_cycles);
+    expected_resets.push_back(reset_events);
+  endtask
+
+  // Reads lost in a host reset leave the queue of expected responses.
+  task automatic forget_reads();
+    expected_target.delete();
+    expected_address.delete();
+    expected_headers.delete();
+    expected_sent_time.delete();
+    expected_measured.delete();
+    expected_stalls.delete();
+    expected_resets.delete();
+    responses_taken = u_monitor.response_count;
   endtask
 
   // ==========================================================================
@@ -1511,6 +1571,20 @@ module trb_tb;
     if (data !== expect_scontrol[6])
       fail("fifth of five reads");
 
+    // More responses than the host-out FIFO holds, so the last ones wait
+    // inside the design until the host takes words again.
+    $display("  responses held back by host_out_ready arrive once it returns");
+    ready_percent = 0;
+    for (int i = 0; i < 40; i++)
+      send_read(TARGET_TOP, REG_STATE_CONTROL + i % 8);
+    #300.0;
+    ready_percent = 100;
+    for (int i = 0; i < 40; i++) begin
+      take_response(data);
+      if (data !== expect_scontrol[i % 8])
+        fail($sformatf("response %0d of 40 held back reads %h, expected %h", i, data, expect_scontrol[i % 8]));
+    end
+
     $display("  configuration and arms outside IDLE and DONE");
     clear_shadows();
     for (int k = 0; k < 4; k++)
@@ -1665,12 +1739,65 @@ module trb_tb;
       fail($sformatf("%s: COUNTER_VALUE %0d is %0d, expected %0d to %0d", what, n, data, low, high));
   endtask
 
+  // ==========================================================================
+  // Comparator sweep
+  // ==========================================================================
+
+  function automatic logic [14:0] sweep_identity(int k, int c, bit upper_half);
+    return 15'(16'h4000 | (int'(upper_half) << 12) | (k << 8) | c);
+  endfunction
+
+  // Every match is selected alone by one state of a chain. A marker on the
+  // other half leaves that state where it is, and the marker on the compared
+  // half advances it, the last state by a fire. Each STATUS read follows the
+  // other-half marker, so it also shows that the state before advanced.
+  task automatic sweep_comparators(bit upper_half);
+    logic [1:0] compared;
+    logic [1:0] other;
+    int         match_count;
+    int         states;
+    int         k;
+    int         c;
+    int         index;
+    compared    = upper_half ? 2'b10 : 2'b01;
+    other       = upper_half ? 2'b01 : 2'b10;
+    match_count = 4 * comparators;
+    for (int m = 0; m < match_count; m++) begin
+      k = m / comparators;
+      c = m % comparators;
+      set_marker_comparator(k, c, sweep_identity(k, c, upper_half), upper_half);
+    end
+
+    for (int first = 0; first < match_count; first += 8) begin
+      states = (match_count - first < 8) ? match_count - first : 8;
+      for (int s = 0; s < states; s++)
+        set_state(s, state_control((s + 1) % 8, s, 0, MODE_PLAIN, 1'b0, s == states - 1, 1'b0),
+                  match_bit((first + s) / comparators, (first + s) % comparators));
+      arm(4'hF);
+      for (int s = 0; s < states; s++) begin
+        k = (first + s) / comparators;
+        c = (first + s) % comparators;
+        inject_marker(k, other, sweep_identity(k, c, upper_half), 1, 1, index);
+        #60.0;
+        expect_status(UNIT_ARMED, s, '0,
+                      $sformatf("state %0d on match %0d (channel %0d comparator %0d), marker on the other half",
+                                s, first + s, k, c));
+        if (s < states - 1)
+          inject_marker(k, compared, sweep_identity(k, c, upper_half), 1, 1, index);
+        else
+          trigger_marker(k, compared, sweep_identity(k, c, upper_half));
+      end
+      finish_capture($sformatf("matches %0d to %0d, %s half", first, first + states - 1,
+                               upper_half ? "upper" : "lower"), 10000.0);
+    end
+  endtask
+
   task automatic test_sequencer();
     int index;
     int first0;
     int first1;
     int limit;
-    $display("sequencer: plain, events, timeout across channels, any and all, empty selections, CLEAR, FORCE_FIRE");
+    $display("sequencer: plain, events, timeout across channels, any and all, empty selections, CLEAR, FORCE_FIRE, every comparator");
     power_on();
     for (int k = 0; k < 4; k++) begin
       set_traffic(k, PATTERN_MISS, 100);
@@ -1852,6 +1979,10 @@ module trb_tb;
     expect_status(UNIT_DONE, 2, '0, "FORCE_FIRE in DONE");
     if (u_monitor.trace_headers != index)
       fail("FORCE_FIRE in DONE sent trace packets");
+
+    $display("  every comparator alone, lower and upper half");
+    sweep_comparators(1'b0);
+    sweep_comparators(1'b1);
   endtask
 
   // ==========================================================================
@@ -1961,7 +2092,7 @@ module trb_tb;
 
   task automatic test_compress();
     int frames;
-    $display("compress: channel 0 window of %0d frames against the reference model's words", VECTOR_FRAMES);
+    $display("compress: a window of %0d frames on every channel against the reference model's words", VECTOR_FRAMES);
     frames = count_lines(VECTOR_FRAME_FILE);
     if (frames < 0)
       fail($sformatf("%s is missing", VECTOR_FRAME_FILE));
@@ -1977,39 +2108,59 @@ module trb_tb;
     if (vector_frame[300][63:0] != 64'hFEED_FACE_CAFE_F00D)
       fail("frame 300 of the vectors is not the marker");
 
+    // Channel 0 fires on its marker and keeps 300 frames on either side of
+    // it. The other channels request 512 frames on either side, so their
+    // windows hold the same 600 frames whichever frame was their trigger.
     power_on();
-    for (int k = 1; k < 4; k++)
-      set_traffic(k, PATTERN_MISS, 100);
-    set_traffic(0, PATTERN_MISS, 0);
+    for (int k = 0; k < 4; k++)
+      set_traffic(k, PATTERN_MISS, 0);
     set_comparator(0, 0, 64'hFEED_FACE_CAFE_F00D, '1, 1'b0);
     set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(0, 0));
     set_window(0, 300, 600);
+    for (int k = 1; k < 4; k++)
+      set_window(k, 512, 1024);
     set_post_count(1023);
-    arm(4'h1);
+    arm(4'hF);
     #100.0;
-    set_traffic(0, PATTERN_FILE, 100);
-    wait_windows(30000.0);
-    expect_status(UNIT_DONE, 1, '0, "after the vector window");
+    for (int k = 0; k < 4; k++)
+      set_traffic(k, PATTERN_FILE, 100);
+    wait_windows(60000.0);
+    expect_status(UNIT_DONE, 1, '0, "after the vector windows");
     read_channel_registers();
+    for (int k = 0; k < 4; k++) begin
+      if (u_monitor.window_channel[(cap_window_base + k) % 1024] != k)
+        fail($sformatf("vector window %0d came from channel %0d", k, u_monitor.window_channel[(cap_window_base + k) % 1024]));
+      check_vector_window(k);
+    end
+    $display("  %0d frames, %0d words, %0d bits match on every channel", VECTOR_FRAMES, vector_words, stream_bits);
+  endtask
 
-    if (u_monitor.slot_length[0] != VECTOR_FRAMES || u_monitor.slot_offset[0] != -300)
-      fail($sformatf("vector window length %0d offset %0d, expected 600 and -300",
-                     u_monitor.slot_length[0], u_monitor.slot_offset[0]));
-    if (ch_status[0] != {6'h0, 10'd600, 6'h0, 10'd300, 4'h0, 12'hED4, 5'h0, 11'd600})
-      fail($sformatf("channel 0 CH_STATUS %h after the vector window", ch_status[0]));
-    if (capture_frames[0] != 600 || lost_frames[0] != 0 || readout_frames[0] != 600)
-      fail($sformatf("channel 0 captured %0d, lost %0d, consumed %0d frames",
-                     capture_frames[0], lost_frames[0], readout_frames[0]));
-    if (u_monitor.slot_words[0] != vector_words)
-      fail($sformatf("channel 0 sent %0d data words, the model %0d", u_monitor.slot_words[0], vector_words));
+  task automatic check_vector_window(int k);
+    int trigger;
+    int skew;
+    trigger = int'(ch_status[k][41:32]);
+    skew    = int'(trigger_skew(k, 0) / probe_period_ns[k]);
+    if (k == 0 && trigger != 300)
+      fail($sformatf("channel 0 trigger frame address %0d, the marker is frame 300", trigger));
+    if (trigger < 300 - skew || trigger > 300 + skew)
+      fail($sformatf("channel %0d trigger frame address %0d, channel 0 fired on frame 300", k, trigger));
+    if (u_monitor.slot_length[k] != VECTOR_FRAMES || u_monitor.slot_offset[k] != -trigger)
+      fail($sformatf("channel %0d vector window length %0d offset %0d, expected %0d and %0d",
+                     k, u_monitor.slot_length[k], u_monitor.slot_offset[k], VECTOR_FRAMES, -trigger));
+    if (ch_status[k] != {6'h0, 10'd600, 6'h0, 10'(trigger), 4'h0, 12'(-trigger), 5'h0, 11'd600})
+      fail($sformatf("channel %0d CH_STATUS %h after the vector window", k, ch_status[k]));
+    if (capture_frames[k] != 600 || lost_frames[k] != 0 || readout_frames[k] != 600)
+      fail($sformatf("channel %0d captured %0d, lost %0d, consumed %0d frames",
+                     k, capture_frames[k], lost_frames[k], readout_frames[k]));
+    if (u_monitor.slot_words[k] != vector_words)
+      fail($sformatf("channel %0d sent %0d data words, the model %0d", k, u_monitor.slot_words[k], vector_words));
     for (int i = 0; i < vector_words; i++)
-      if (u_monitor.slot_word[0][i] != vector_word[i])
-        fail($sformatf("data word %0d is %h, the model gives %h", i, u_monitor.slot_word[0][i], vector_word[i]));
-    decode_window(0, VECTOR_FRAMES);
+      if (u_monitor.slot_word[k][i] != vector_word[i])
+        fail($sformatf("channel %0d data word %0d is %h, the model gives %h", k, i, u_monitor.slot_word[k][i], vector_word[i]));
+    decode_window(k, VECTOR_FRAMES);
     for (int f = 0; f < VECTOR_FRAMES; f++)
       if (decoded[f] != vector_frame[f])
-        fail($sformatf("decoded frame %0d is %h, presented %h", f, decoded[f], vector_frame[f]));
-    $display("  %0d frames, %0d words, %0d bits match", VECTOR_FRAMES, vector_words, stream_bits);
+        fail($sformatf("channel %0d decoded frame %0d is %h, presented %h", k, f, decoded[f], vector_frame[f]));
   endtask
 
   // ==========================================================================
@@ -2164,8 +2315,50 @@ module trb_tb;
   // Test: host reset
   // ==========================================================================
 
+  logic [63:0] access_value [4];
+
+  // The host reset is asserted a number of host cycles after the access was
+  // taken on host_in, and the channel is read in the first cycle after it.
+  task automatic host_reset_in_access(int k, int delay, bit write);
+    logic [63:0] data;
+    logic [63:0] written;
+    int          responses;
+    string       kind;
+    string       what;
+    if (write)
+      kind = "write";
+    else
+      kind = "read";
+    what      = $sformatf("host reset %0d host cycles after a %s of channel %0d", delay, kind, k);
+    written   = access_value[k] ^ 64'h5A00_0000_0000_0000 ^ 64'(delay << 8);
+    responses = u_monitor.response_count;
+    if (write)
+      reg_write(k, REG_COMPARE_VALUE + 2, written);
+    else
+      send_read(k, REG_COMPARE_VALUE + 2);
+    repeat (delay)
+      @(posedge host_clk);
+    pulse_host_reset_minimum();
+    if (!write && u_monitor.response_count > responses) begin
+      take_response(data);
+      if (data !== access_value[k])
+        fail($sformatf("%s: the read returned %h, expected %h", what, data, access_value[k]));
+    end
+    forget_reads();
+    fork
+      expect_ready_after_release();
+    join_none
+    expect_read(k, REG_WINDOW, {37'h0, 11'(shadow_length[k]), 6'h0, 10'(shadow_pre[k])}, what);
+    reg_read(k, REG_COMPARE_VALUE + 2, data);
+    if (write && data !== access_value[k] && data !== written)
+      fail($sformatf("%s: COMPARE_VALUE 2 reads %h, expected %h or %h", what, data, access_value[k], written));
+    if (!write && data !== access_value[k])
+      fail($sformatf("%s: COMPARE_VALUE 2 reads %h, expected %h", what, data, access_value[k]));
+    access_value[k] = data;
+  endtask
+
   task automatic test_reset_host();
-    $display("reset_host: inside an inbound packet, inside an outbound packet, first access after release");
+    $display("reset_host: inside an inbound packet, in a channel access, inside an outbound packet, first access after release");
     power_on();
 
     $display("  host reset between a write header and its data word");
@@ -2181,6 +2374,35 @@ module trb_tb;
     set_post_count(677);
     expect_read(TARGET_TOP, REG_POST_COUNT, 64'd677, "POST_COUNT written after a host reset");
     expect_status(UNIT_IDLE, 0, '0, "after host resets inside inbound packets");
+
+    // A read or write that reached a channel is completed or dropped as a
+    // whole, and the next access to that channel returns its own data.
+    $display("  host reset in each host cycle of a channel read or write");
+    for (int k = 0; k < 4; k++) begin
+      access_value[k] = 64'h0123_4567_89AB_CDE0 + 64'(k);
+      reg_write(k, REG_COMPARE_VALUE + 2, access_value[k]);
+      set_window(k, 10 + k, 40 + k);
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int delay = 0; delay < 23; delay++)
+        host_reset_in_access(k, delay, 1'b0);
+      for (int delay = 0; delay < 12; delay++)
+        host_reset_in_access(k, delay, 1'b1);
+    end
+
+    $display("  host reset with every gate closed, then a first read of the top and of a channel");
+    #200.0;
+    reopen_link();
+    #200.0;
+    fork
+      pulse_host_reset_minimum();
+      begin
+        wait (host_rst_n === 1'b0);
+        wait (host_rst_n === 1'b1);
+        expect_read(1, REG_WINDOW, {37'h0, 11'(shadow_length[1]), 6'h0, 10'(shadow_pre[1])},
+                    "channel read in the first host cycle after a host reset");
+      end
+    join
 
     $display("  host reset inside a trace packet restarts the readout");
     for (int k = 0; k < 4; k++)
@@ -2246,6 +2468,34 @@ module trb_tb;
     add_zone(k, asserted + 3.0 * probe_period_ns[k], $realtime, FRAME_NEVER);
   endtask
 
+  // A probe reset of exactly the minimum length, with the arm's data word
+  // taken on host_in about lead_ns before the release.
+  task automatic probe_reset_with_arm(int k, real lead_ns);
+    realtime asserted;
+    realtime released;
+    fork
+      begin
+        @(posedge probe_clk[k]);
+        #0.1;
+        probe_rst_n[k] = 1'b0;
+        asserted       = $realtime;
+        #(probe_reset_minimum(k));
+        probe_rst_n[k] = 1'b1;
+        released       = $realtime;
+      end
+      begin
+        wait (probe_rst_n[k] === 1'b0);
+        #(probe_reset_minimum(k) - lead_ns - 2.0 * host_period_ns);
+        reg_write(TARGET_TOP, REG_CONTROL, 64'(1 << k) | CONTROL_ARM);
+      end
+    join
+    shadow_enable = 1 << k;
+    start_capture(1 << k);
+    add_zone(k, asserted - 12.0 * probe_period_ns[k], asserted + 3.0 * probe_period_ns[k], FRAME_MAYBE);
+    add_zone(k, asserted + 3.0 * probe_period_ns[k], released, FRAME_NEVER);
+    add_zone(k, released, released + probe_period_ns[k], FRAME_MAYBE);
+  endtask
+
   // Every frame sampled in an interval is captured or counted lost.
   task automatic check_conservation(int k, realtime first, realtime last, int lost, int slack, string what);
     int presented;
@@ -2268,7 +2518,7 @@ module trb_tb;
     realtime stop_time;
     realtime restart_time;
     realtime release_time;
-    $display("reset_probe: each channel alone, release swept over the core phase, idle channel, stopped partner clocks");
+    $display("reset_probe: each channel alone, release swept over the core phase, idle channels armed at the release, stopped partner clocks");
     power_on();
     for (int k = 0; k < 4; k++) begin
       set_traffic(k, PATTERN_QUIET, 100);
@@ -2316,6 +2566,21 @@ module trb_tb;
     #200.0;
     trigger_marker(3, 2'b10, 15'h0606);
     finish_capture("channel 3 after an idle reset", 30000.0);
+
+    // The gate of the channel is closed when its reset starts, and capture
+    // starts near the release, so frames right after the release must find
+    // the frame FIFO out of hold-off.
+    $display("  each channel reset while idle at the minimum length, armed close to the release");
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), '0);
+    for (int k = 0; k < 4; k++)
+      for (int lead = 16; lead >= -2; lead -= 6) begin
+        reg_write(TARGET_TOP, REG_CONTROL, 64'h0);
+        #100.0;
+        probe_reset_with_arm(k, real'(lead));
+        #150.0;
+        force_fire();
+        finish_capture($sformatf("channel %0d with the arm %0d ns ahead of its release", k, lead), 30000.0);
+      end
 
     $display("  channel 1 reset while the core clock is stopped");
     set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(0, 1));
@@ -2519,6 +2784,8 @@ module trb_tb;
   bit    test_known;
 
   task automatic pass();
+    $display("  read response latency: top at most %0d, channel at most %0d host cycles, %0d reads measured",
+             latency_top_most, latency_channel_most, latency_reads);
     $display("BENCH PASS");
     $finish;
   endtask

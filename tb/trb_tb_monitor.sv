@@ -36,10 +36,13 @@ module trb_tb_monitor
   int          response_address       [HISTORY];
   logic [63:0] response_data          [HISTORY];
   realtime     response_time          [HISTORY];
+  realtime     response_header_time   [HISTORY];
+  int          response_stalls        [HISTORY];
   int          response_trace_headers [HISTORY];
 
   int          trace_headers;
   int          words_seen;
+  int          stall_cycles;
 
   // ==========================================================================
   // Parser state
@@ -64,6 +67,7 @@ module trb_tb_monitor
     response_count   = 0;
     trace_headers    = 0;
     words_seen       = 0;
+    stall_cycles     = 0;
     in_response      = 1'b0;
     in_trace         = 1'b0;
     window_open      = 1'b0;
@@ -82,6 +86,8 @@ module trb_tb_monitor
         response_index                         = response_count % HISTORY;
         response_target[response_index]        = int'(word[51:48]);
         response_address[response_index]       = int'(word[7:0]);
+        response_header_time[response_index]   = $realtime;
+        response_stalls[response_index]        = stall_cycles;
         response_trace_headers[response_index] = trace_headers;
         in_response                            = 1'b1;
       end
@@ -190,6 +196,8 @@ module trb_tb_monitor
 
       previous_stalled = (host_out_valid === 1'b1) && (host_out_ready !== 1'b1);
       previous_data    = host_out_data;
+      if (previous_stalled)
+        stall_cycles = stall_cycles + 1;
     end
   end
 
