@@ -92,9 +92,10 @@ module trb_channel
   // Core boundary registers
   // ==========================================================================
 
-  // The capture enable is held off for the cycle of the arm, so it changes
-  // at least one cycle after the arm toggle inside the frame FIFO and the
-  // probe domain never sees a new capture before the arm.
+  // The capture enable is held off for the two cycles after the arm reaches
+  // the port, so it changes at least one cycle after the arm toggle inside
+  // the frame FIFO and the probe domain never sees a new capture before the
+  // arm.
   always_ff @(posedge core_clk) begin
     rst <= core_rst;
     if (rst) begin
@@ -105,7 +106,7 @@ module trb_channel
       start   <= 1'b0;
       credit  <= 1'b0;
     end else begin
-      capture <= trig_capture & !trig_arm;
+      capture <= trig_capture & !trig_arm & !arm;
       arm     <= trig_arm;
       fire    <= trig_fire;
       freeze  <= trig_freeze;
@@ -141,9 +142,8 @@ module trb_channel
   // Frame FIFO
   // ==========================================================================
 
-  // The FIFO takes the arm straight from its port, so its arm toggle changes
-  // on the same edge as the other boundary registers. The probe clock is
-  // never gated, so the write side's busy flag has no use here.
+  // The probe clock is never gated, so the write side's busy flag has no
+  // use here.
   /* verilator lint_off PINCONNECTEMPTY */
   trb_frame_fifo u_fifo (
     .write_clk    (probe_clk),
@@ -156,7 +156,7 @@ module trb_channel
     .write_mark   (write_mark),
     .read_clk     (core_clk),
     .read_rst     (rst),
-    .arm          (trig_arm),
+    .arm          (arm),
     .read_valid   (fifo_valid),
     .read_data    (fifo_frame),
     .read_busy    (core_busy),
