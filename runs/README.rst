@@ -25,6 +25,8 @@ column.
    B2    trb          275cd67      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
    M2    trb          275cd67      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
    E1    trb_channel  c495182      early        n/a         n/a        n/a    n/a       n/a    n/a             `p2_channel_eight_comparators`_
+   B3    trb          92c545b      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   M3    trb          92c545b      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure.

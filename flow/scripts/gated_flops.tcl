@@ -2,6 +2,7 @@
 # gated_flops.tcl  Core flops behind the regional clock gates
 # ============================================================================
 
+# Targets of the specification
 set min_gated_percent 90.0
 set max_ungated       1400
 set regional_gates    5

@@ -1,0 +1,136 @@
+# ============================================================================
+# Makefile  Trace unit top flow from synthesis to placement
+# ============================================================================
+
+TOP_FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR      := $(abspath $(TOP_FLOW_DIR)/../..)
+SCRIPTS_DIR      := $(PROJECT_DIR)/flow/scripts
+BUILD_DIR        ?= $(PROJECT_DIR)/build/trb
+CHANNEL_BUILD    ?= $(PROJECT_DIR)/build/trb_channel
+CHANNEL_VIEWS    ?= $(CHANNEL_BUILD)/views
+NUM_CORES        ?= 4
+FLOW_HOME        ?= /opt/orfs/flow
+OPENROAD         ?= openroad
+PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
+
+export PROJECT_DIR BUILD_DIR CHANNEL_VIEWS NUM_CORES FLOW_HOME TOP_FLOW_DIR
+export FLOW_SETTINGS := $(TOP_FLOW_DIR)/settings.tcl
+export QT_QPA_PLATFORM ?= offscreen
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+.PHONY: synth gated_flops views floorplan scan place check clean
+.DEFAULT_GOAL := place
+
+# ----------------------------------------------------------------------------
+# Synthesis (ORFS), partition as a black box
+# ----------------------------------------------------------------------------
+
+ORFS_WORK := $(BUILD_DIR)/orfs
+ORFS_OUT  := $(ORFS_WORK)/results/asap7/trb/base
+RTL       := $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/rtl/common/*.sv \
+                        $(PROJECT_DIR)/rtl/channel/*.sv $(PROJECT_DIR)/rtl/top/*.sv)
+SDC       := $(PROJECT_DIR)/constraints/trb.sdc $(PROJECT_DIR)/constraints/trb_shift.sdc
+
+include $(TOP_FLOW_DIR)/config.mk
+
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.v: $(RTL) $(TOP_FLOW_DIR)/config.mk
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	rm -f $(ORFS_OUT)/1_2_yosys.v
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) \
+	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	    OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys) \
+	    $(ORFS_OUT)/1_2_yosys.v
+	cp $(ORFS_WORK)/reports/asap7/trb/base/synth_stat.txt $(BUILD_DIR)/reports/synth_stat.txt
+	cp $(ORFS_WORK)/logs/asap7/trb/base/1_2_yosys.log $(BUILD_DIR)/logs/synth.log
+	cp $(ORFS_OUT)/1_2_yosys.v $@
+
+# Flops behind the regional gates, over the top and the four partitions
+gated_flops: $(BUILD_DIR)/synth.v $(CHANNEL_BUILD)/synth.v
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	TOP_NETLIST=$(BUILD_DIR)/synth.v CHANNEL_NETLIST=$(CHANNEL_BUILD)/synth.v \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
+	    -log $(BUILD_DIR)/logs/gated_flops.log $(SCRIPTS_DIR)/gated_flops.tcl \
+	    | grep -v '^\[INFO' | tee $(BUILD_DIR)/reports/gated_flops.txt
+
+# ----------------------------------------------------------------------------
+# Partition views from the placed partition
+# ----------------------------------------------------------------------------
+
+# One openroad session a corner. With several corners loaded, every view
+# would carry the slow clock-to-output.
+VIEW_LIBS_slow := $(sort $(wildcard $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*)))
+VIEW_LIBS_fast := $(sort $(wildcard $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*)))
+VIEW_LIBS_typ  := $(sort $(wildcard $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*)))
+CHANNEL_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+define write_views
+	cd $(PROJECT_DIR) && VIEW_CORNER=$(1) VIEWS_DIR=$(CHANNEL_VIEWS) \
+	    CHANNEL_DB=$(CHANNEL_BUILD)/place.odb \
+	    CHANNEL_SDC=$(PROJECT_DIR)/constraints/trb_channel.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$(VIEW_LIBS_$(1)) $(CHANNEL_MACRO_LIBS)" \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
+	    -log $(BUILD_DIR)/logs/views_$(1).log $(TOP_FLOW_DIR)/channel_views.tcl
+endef
+
+views: $(CHANNEL_VIEWS)/trb_channel.lef
+
+$(CHANNEL_VIEWS)/trb_channel.lef: $(CHANNEL_BUILD)/place.odb $(TOP_FLOW_DIR)/channel_views.tcl \
+                                  $(PROJECT_DIR)/constraints/trb_channel.sdc
+	mkdir -p $(CHANNEL_VIEWS) $(BUILD_DIR)/logs
+	$(call write_views,fast)
+	$(call write_views,typ)
+	$(call write_views,slow)
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan and placement (own Tcl stages)
+# ----------------------------------------------------------------------------
+
+VIEWS         := $(CHANNEL_VIEWS)/trb_channel.lef
+STAGE_SCRIPTS := $(FLOW_SETTINGS) $(SCRIPTS_DIR)/flow_util.tcl $(SDC)
+
+define run_stage
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	cd $(PROJECT_DIR) && $(3) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) \
+	    -exit -log $(BUILD_DIR)/logs/$(1).log $(2)
+endef
+
+define save_image
+	cd $(PROJECT_DIR) && IMAGE_STAGE=$(1) $(OPENROAD) -no_init -no_splash \
+	    -exit -log $(BUILD_DIR)/logs/$(1)_image.log $(SCRIPTS_DIR)/save_image.tcl
+endef
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+scan:      $(BUILD_DIR)/scan.odb
+place:     $(BUILD_DIR)/place.odb
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEWS) $(TOP_FLOW_DIR)/floorplan.tcl \
+                            $(TOP_FLOW_DIR)/pdn.tcl $(STAGE_SCRIPTS)
+	$(call run_stage,floorplan,$(TOP_FLOW_DIR)/floorplan.tcl)
+	$(call save_image,floorplan)
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb $(SCRIPTS_DIR)/scan.tcl $(STAGE_SCRIPTS)
+	$(call run_stage,scan,$(SCRIPTS_DIR)/scan.tcl)
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/scan.odb $(TOP_FLOW_DIR)/place.tcl $(STAGE_SCRIPTS)
+	$(call run_stage,place,$(TOP_FLOW_DIR)/place.tcl)
+	$(call save_image,place)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Stops on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or placement, or an unconnected supply. Functional mode only:
+# with scan_en held at 1, OpenSTA passes no clock edge through the regional
+# gates, so in shift mode every register behind them reads as unconstrained
+# here. The sign-off tool's early run judges the shift constraints.
+check: $(BUILD_DIR)/place.odb $(SCRIPTS_DIR)/check_flow.tcl
+	$(call run_stage,check_func,$(SCRIPTS_DIR)/check_flow.tcl,CHECK_STAGE=place CHECK_MODE=func)
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,132 @@
+# ============================================================================
+# settings.tcl  Trace unit top settings for the Tcl stages
+# ============================================================================
+
+set design       trb
+set build_dir    $::env(BUILD_DIR)
+set reports_dir  $build_dir/reports
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set netlist      $build_dir/synth.v
+set views_dir    $::env(CHANNEL_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list \
+    $platform_dir/lef/fakeram_256x64.lef \
+    $platform_dir/lef/fakeregfile_64x64.lef \
+    $views_dir/trb_channel.lef]
+
+# LVT is the first threshold and SLVT is left to repair, within the 32%
+# share of the specification. The RVT sequential view holds the clock gates.
+set vt_flavours {LVT SLVT}
+set macro_libs [list \
+    $platform_dir/lib/NLDM/fakeram_256x64.lib \
+    $platform_dir/lib/NLDM/fakeregfile_64x64.lib]
+set corner_libs [dict create]
+foreach {corner tag} {slow SS fast FF} {
+    set files {}
+    foreach vt $vt_flavours {
+        lappend files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]]
+    }
+    lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+    dict set corner_libs $corner [concat $files $macro_libs $views_dir/trb_channel_$corner.lib]
+}
+set report_corner slow
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set sdc_modes [dict create \
+    func  $::env(PROJECT_DIR)/constraints/trb.sdc \
+    shift $::env(PROJECT_DIR)/constraints/trb_shift.sdc]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site             asap7sc7p5t
+set channel_master   trb_channel
+set stage_master     fakeram_256x64
+set fifo_master      fakeregfile_64x64
+set gate_master      ICG*
+
+# Die: partitions in a row on the south edge, the band above them. The band
+# grows past band_min_height only if the top's cells would fill it beyond
+# band_utilization.
+set plain_channel    10.0
+set edge_margin      15.0
+set south_margin     4.32
+set core_margin      1.08
+set band_min_height  50.0
+set band_utilization 0.30
+set macro_halo       2.0
+
+# Staging banks and host FIFOs at the centre of the band
+set stage_gap        6.0
+set centre_gap       36.0
+set band_gap         8.64
+
+# South-edge pins
+set pin_layer        M5
+set pin_depth        0.30
+set middle_pitch     0.192
+set middle_order {
+    core_clk core_rst_n
+    host_in_valid host_in_ready host_in_data
+    host_out_valid host_out_ready host_out_data
+    host_clk host_rst_n
+    scan_en scan_in scan_out
+}
+
+# Signals route on M2 to M7 (M1 holds the cell pins). M8 and M9 carry only
+# the supply.
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set top_layer        M7
+
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     25
+
+# A row must cross a VDD and a VSS strap on M5 (pitch 5.4 um), or its rails
+# are left unconnected. Narrower rows, as between the staging banks, go.
+set row_min_width    5.8
+
+# Supply straps: layer, width, spacing within the pair, pitch, offset. M9
+# runs over the bump columns on the bump pitch, so each bump feeds its strap
+# directly. The partitions are joined from M6 to their M5 pins.
+set bump_pitch       40.0
+set straps {
+    M5 0.120  0.072  5.400 0.300
+    M6 0.288  0.096  5.400 0.513
+    M7 0.544  4.856 10.800 2.000
+    M8 1.600 18.400 40.000 10.000
+    M9 1.600 18.400 40.000 10.000
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chain index, clock port: chain 8 through the top's core_clk flops, chain 9
+# through its host_clk flops. Chains 0 to 7 pass through the partitions.
+set scan_chains  {8 core_clk 9 host_clk}
+set scan_enable  scan_en
+set scan_input   scan_in
+set scan_output  scan_out
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.55
+set setup_margin  10
