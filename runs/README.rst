@@ -27,6 +27,7 @@ column.
    E1    trb_channel  c495182      early        n/a         n/a        n/a    n/a       n/a    n/a             `p2_channel_eight_comparators`_
    B3    trb          92c545b      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
    M3    trb          92c545b      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   T1    trb          ce2554c      place        +116.1      0          n/r    n/r       n/r    2,518           `t1_top_first_pass`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure.
@@ -34,3 +35,4 @@ n/r: not reached at that stage. n/a: the run has no such figure.
 .. _p1_channel_first_pass: p1_channel_first_pass.rst
 .. _p2_channel_eight_comparators: p2_channel_eight_comparators.rst
 .. _b_bench_and_mutants: b_bench_and_mutants.rst
+.. _t1_top_first_pass: t1_top_first_pass.rst

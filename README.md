@@ -13,7 +13,8 @@ clock gates stop the core clock of idle logic.
 
 The picture is the placed channel partition (run P2 below): ring banks on the
 west and east edges with their pins facing the centre, the two frame-FIFO
-register files at the south edge beside the probe pins.
+register files at the south edge beside the probe pins. The top's floorplan
+(run T1) is in `doc/images/trb_place.png`.
 
 Test command: `make -j3 ci`
 
@@ -28,31 +29,35 @@ has been run only with `--only` and `--early`. The RTL is not frozen.
 |---|---|---|---|
 | cells per channel (plan) | about 24,000 | 27,197 at synthesis, 26,249 placed | P2 |
 | channel outline at 53% start | about 100 x 175 um | core 101.8 x 178.2 um, 53.4% | P2 |
+| die outline | near 2:1, long side south | 476.1 x 241.9 um (1.97:1) | T1 |
+| plain channels between partitions | at most 12 um | 10.04 um | T1 |
 | channel placed setup WNS, slow corner, OCV | within 5% of 943 ps | +106.5 ps | P2 |
-| top placed setup WNS, slow corner, OCV | within 5% of 943 ps | see runs table | T1 |
-| captured frames, workload | at least 4,096 | 6,045 | B2 |
-| lost frames, workload | 0 | 0 | B2 |
-| compress rate while staging has room | 100% | 100% | B2 |
-| testbench coverage, lines and branches | 90% | passes | M2 |
-| mutants caught, all modules / control | 85% / 70% | 80% / 80% | M2 |
-| SLVT share of cells | at most 32% | 0% at the channel's placement | P2 |
+| top placed setup WNS, slow corner, OCV | within 5% of 943 ps | +116.1 ps | T1 |
+| core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | T1 |
+| SLVT share of cells | at most 32% | 0% at placement, both levels | P2, T1 |
+| captured frames, workload | at least 4,096 | 6,041 | B3 |
+| lost frames, workload | 0 | 0 | B3 |
+| compress rate while staging has room | 100% | 100% | B3 |
+| testbench coverage, lines / branches | 90% / 90% | 99.4% / 98.5% | M3 |
+| mutants caught, all modules / control | 85% / 70% | 27 of 30 / 18 of 20 | M3 |
 | setup and hold in both modes, SS and FF, routed | met | not run | |
 | core insertion delay / skew | 595 ps / 100 ps | not run | |
 | probe and host insertion delay / skew | 350 ps / 80 ps | not run | |
-| core flops behind the five gates | at least 90% | not yet measured on netlists | |
 | static IR drop | 0.5% partition, 2.5% top | not run | |
-| plain channels between partitions | at most 12 um | 10 um by construction | T1 |
 
 All figures above come from the runs listed in [runs/](runs/README.rst),
-from commit 275cd67 unless the runs table says otherwise.
+at the commit that the runs table gives for each run.
 
 ## What is open
 
-The open items stand in `signoff/pending` with their figures. In short: the
-back end (clock trunk, trees, routing, GDS, partition views) has not run, so
-timing, clocks, IR, DRC and LVS are not judged; four of the thirty mutants
-drawn over all modules survive (the bar is 26 of 30), and the survivors are
-being answered with better tests.
+The open items stand in `signoff/pending` with their figures. The back end
+(clock trunk, trees, routing, GDS, partition views at a routed state) has not
+run, so timing with propagated clocks, hold, clock latency and skew, IR, DRC
+and LVS are not judged at either level, and the scan shift and four-state
+reset simulations are not yet part of `make`. Five drawn mutants survive
+without a port-visible difference; `runs/b_bench_and_mutants.rst` gives each
+one and its reason. The channel's `probe_valid` passes one AND gate before its
+first register.
 
 ## Layout of the repository
 
