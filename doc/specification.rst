@@ -11,9 +11,9 @@ Llanberis-TRB specification
 
 Llanberis-TRB is the trace unit of the emulation processor die. Each of its
 four channels takes one 128-bit probe frame per probe clock from its cluster
-of emulation processors, compares the frame against twelve value-and-mask
+of emulation processors, compares the frame against eight value-and-mask
 comparators and writes it into a 1,024-frame ring. An eight-state trigger
-sequencer in the top watches the 48 matches. When it fires, a post-trigger
+sequencer in the top watches the 32 matches. When it fires, a post-trigger
 count runs and then every ring is frozen. The window around the trigger in
 each ring is compressed and sent to the host over a 64-bit valid/ready link.
 The core clock runs at 1.06 GHz in the ASAP7 PDK. Ports, registers, packets
@@ -73,9 +73,12 @@ design                                111,000                     30
 ===============  ===================  =========  ===============  ============
 
 The comparator count per channel (``COMPARATORS`` in ``trb_pkg``) sets the
-size of a channel most. It is 12, may lie between 8 and 16, and is fixed
-after the first synthesis to come nearest 24,000 cells per channel.
-Throughput does not depend on it.
+size of a channel most. The plan set it at 12, within a range of 8 to 16,
+to be fixed after the first synthesis to come nearest 24,000 cells per
+channel. At 12 the first synthesis gave 32,412 cells (about 28,000 without
+synthesis buffers), and each comparator with its registers costs about 800
+cells, so it is set to 8, which gave 27,197 cells (runs P1 and P2 of the runs
+table). Throughput does not depend on it.
 
 Every SRAM is an ASAP7 platform macro behind a wrapper, as the following
 table shows.
@@ -158,13 +161,17 @@ item                                              channel        top
 256x64 staging banks, 4 x 702.2                                  2,809.0
 64x64 register files, 2 x 234.1                   468.2          468.2
 standard cells at 0.13 um\ :sup:`2` (estimate)    3,120.0        1,950.0
-standard cells, first synthesis                   (open)         (open)
+standard cells, first synthesis (runs P2, T1)     3,525.1        2,268.0
 instance area                                     9,206.1        5,227.2
 core area at 53%                                  17,370
 outline                                           100 x 175      460 x 50
                                                                  band
 utilization of the outline                        52.6%          22.7%
 ================================================  =============  ============
+
+With the synthesized cell area the partition's core came out at
+101.8 x 178.2 um at 53.4% (run P2), and the die at 476.1 x 241.9 um, 1.97 to
+1, with plain channels of 10.04 um (run T1).
 
 The partition's height follows from the two ring banks stacked on each side
 (2 x 84 um = 168 um) with room for the rows above and below them, and its
@@ -195,15 +202,15 @@ pins, then the comparators and the ring writer, then the window reader and
 the compressor at the north edge. The ``core_clk`` pin is at the middle of
 the north edge.
 
-The partition's pins are on two edges, as the following table shows (C = 12).
+The partition's pins are on two edges, as the following table shows (C = 8).
 
 ======  ==================================================  =====
 edge    pins                                                count
 ======  ==================================================  =====
-south   ``probe_clk``, ``probe_rst_n``, ``probe_valid``,    131
-        ``probe_data[127:0]``
-north   ``core_``, ``cfg_``, ``trig_``, ``stream_`` and     384
-        ``scan_`` pins
+south   ``probe_clk``, ``probe_rst_n``, ``probe_valid``,    133
+        ``probe_data[127:0]``, probe chain's ``scan_``
+north   ``core_``, ``cfg_``, ``trig_``, ``stream_`` and     378
+        the other ``scan_`` pins
 ======  ==================================================  =====
 
 The south pins are in the same order as the die's probe pins below them.
@@ -386,20 +393,21 @@ map of the interface specification, and the others are estimates.
 ===================================================  ========
 ungated group                                        flops
 ===================================================  ========
-``STATE_MATCH``, 8 x 48                              384
+``STATE_MATCH``, 8 x 32                              256
 ``STATE_CONTROL``, 8 x 13                            104
 ``COUNTER_LIMIT``, 4 x 32                            128
 counters, 4 x 32, and their four limit flags         132
-sequencer state and match boundary register, 3 + 48  51
+sequencer state and match boundary register, 3 + 32  35
 post-trigger count, unit state, enables, flags       30
 decoder and configuration bus (estimate)             350
 host-in FIFO read side (estimate)                    100
 reset pipeline and gate enables (estimate)           50
-total                                                about 1,330
+total                                                about 1,190
 budget                                               1,400
 ===================================================  ========
 
-The count at the first synthesis replaces these estimates.
+The count over the synthesized netlists of both levels is 1,059 ungated core
+flops of 20,566, so 94.9% are behind the gates (run T1).
 
 6. Trigger loop and sequencer
 =============================

@@ -55,12 +55,15 @@ module trb_ring_writer
     end
   end
 
+  // The data register loads in every cycle. It is written only with
+  // ram_write, and an enable would put frame_valid on 128 loads (the worst
+  // placed path of the partition).
   always_ff @(posedge clk) begin
+    ram_data <= frame;
     if (frame_valid) begin
-      ram_row  <= frame_count[RING_ADDRESS_BITS-1:2];
-      ram_data <= frame;
+      ram_row <= frame_count[RING_ADDRESS_BITS-1:2];
     end else if (read_enable) begin
-      ram_row  <= read_address[RING_ADDRESS_BITS-1:2];
+      ram_row <= read_address[RING_ADDRESS_BITS-1:2];
     end
   end
 
