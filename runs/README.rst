@@ -28,6 +28,7 @@ column.
    B3    trb          92c545b      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
    M3    trb          92c545b      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
    T1    trb          ce2554c      place        +116.1      0          n/r    n/r       n/r    2,518           `t1_top_first_pass`_
+   P4    trb_channel  a4902c7      place        +112.3      0          n/r    n/r       n/r    3,754           `p4_channel_ring_data`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure.
@@ -36,3 +37,4 @@ n/r: not reached at that stage. n/a: the run has no such figure.
 .. _p2_channel_eight_comparators: p2_channel_eight_comparators.rst
 .. _b_bench_and_mutants: b_bench_and_mutants.rst
 .. _t1_top_first_pass: t1_top_first_pass.rst
+.. _p4_channel_ring_data: p4_channel_ring_data.rst

@@ -27,11 +27,11 @@ has been run only with `--only` and `--early`. The RTL is not frozen.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| cells per channel (plan) | about 24,000 | 27,197 at synthesis, 26,249 placed | P2 |
+| cells per channel (plan) | about 24,000 | 27,017 at synthesis, 26,018 placed | P4 |
 | channel outline at 53% start | about 100 x 175 um | core 101.8 x 178.2 um, 53.4% | P2 |
 | die outline | near 2:1, long side south | 476.1 x 241.9 um (1.97:1) | T1 |
 | plain channels between partitions | at most 12 um | 10.04 um | T1 |
-| channel placed setup WNS, slow corner, OCV | within 5% of 943 ps | +106.5 ps | P2 |
+| channel placed setup WNS, slow corner, OCV | within 5% of 943 ps | +112.3 ps | P4 |
 | top placed setup WNS, slow corner, OCV | within 5% of 943 ps | +116.1 ps | T1 |
 | core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | T1 |
 | SLVT share of cells | at most 32% | 0% at placement, both levels | P2, T1 |
