@@ -111,6 +111,16 @@ foreach inst $channels {
     set x [expr {$x + $channel_width + $plain_channel}]
 }
 
+# Plain channels hold only top wiring, repeaters and the clock trunk. A soft
+# blockage keeps the placer's logic out of them and lets repair buffers in.
+set block [ord::get_db_block]
+foreach west [lrange $channel_x 0 end-1] east [lrange $channel_x 1 end] {
+    set blockage [odb::dbBlockage_create $block \
+        [ord::microns_to_dbu [expr {$west + $channel_width}]] 0 \
+        [ord::microns_to_dbu $east] [ord::microns_to_dbu $band_bottom]]
+    $blockage setSoft
+}
+
 # The middle of the die is the mouth of the plain channel between partitions
 # 1 and 2, where the core clock and the host link come in.
 set west_middle [expr {[lindex $channel_x 1] + $channel_width}]
