@@ -29,6 +29,7 @@ column.
    M3    trb          92c545b      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
    T1    trb          ce2554c      place        +116.1      0          n/r    n/r       n/r    2,518           `t1_top_first_pass`_
    P4    trb_channel  a4902c7      place        +112.3      0          n/r    n/r       n/r    3,754           `p4_channel_ring_data`_
+   T2    trb          2aa1b3e      place        +42.5       0          n/r    n/r       n/r    2,585           `t2_top_channel_blockages`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure.
@@ -38,3 +39,4 @@ n/r: not reached at that stage. n/a: the run has no such figure.
 .. _b_bench_and_mutants: b_bench_and_mutants.rst
 .. _t1_top_first_pass: t1_top_first_pass.rst
 .. _p4_channel_ring_data: p4_channel_ring_data.rst
+.. _t2_top_channel_blockages: t2_top_channel_blockages.rst

@@ -30,9 +30,9 @@ has been run only with `--only` and `--early`. The RTL is not frozen.
 | cells per channel (plan) | about 24,000 | 27,017 at synthesis, 26,018 placed | P4 |
 | channel outline at 53% start | about 100 x 175 um | core 101.8 x 178.2 um, 53.4% | P2 |
 | die outline | near 2:1, long side south | 476.1 x 241.9 um (1.97:1) | T1 |
-| plain channels between partitions | at most 12 um | 10.04 um | T1 |
+| plain channels between partitions | at most 12 um | 9.72 to 10.15 um | T2 |
 | channel placed setup WNS, slow corner, OCV | within 5% of 943 ps | +112.3 ps | P4 |
-| top placed setup WNS, slow corner, OCV | within 5% of 943 ps | +116.1 ps | T1 |
+| top placed setup WNS, slow corner, OCV | within 5% of 943 ps | +42.5 ps | T2 |
 | core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | T1 |
 | SLVT share of cells | at most 32% | 0% at placement, both levels | P2, T1 |
 | captured frames, workload | at least 4,096 | 6,041 | B3 |
@@ -52,12 +52,14 @@ at the commit that the runs table gives for each run.
 
 The open items stand in `signoff/pending` with their figures. The back end
 (clock trunk, trees, routing, GDS, partition views at a routed state) has not
-run, so timing with propagated clocks, hold, clock latency and skew, IR, DRC
-and LVS are not judged at either level, and the scan shift and four-state
-reset simulations are not yet part of `make`. Five drawn mutants survive
-without a port-visible difference; `runs/b_bench_and_mutants.rst` gives each
-one and its reason. The channel's `probe_valid` passes one AND gate before its
-first register.
+landed, so timing with propagated clocks, hold, clock latency and skew, IR,
+DRC and LVS are not judged at either level. The project's own checks (scan
+shift through every chain, four-state reset simulation, SLVT share and
+geometry) run from `make checks`, outside CI, on the placed databases; three
+top flops still stand in the plain channels (run T2). Five drawn
+mutants survive without a port-visible difference, and
+`runs/b_bench_and_mutants.rst` gives each one with its reason. The channel's
+`probe_valid` passes one AND gate before its first register.
 
 ## Layout of the repository
 
@@ -90,4 +92,5 @@ Debian packages that the scripts call besides them.
 | `make bench` | the testbench's twelve runs under `signoff` |
 | `make channel` | channel synthesis, floorplan, scan, placement and the floorplan and flow checks |
 | `make top-place` | top synthesis, partition views, floorplan, scan and placement |
+| `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, SLVT share, partition geometry and plain-channel widths |
 | `make pictures` | copies the placed layouts, scaled, to `doc/images/` |
