@@ -30,9 +30,11 @@ column.
    T1    trb          ce2554c      place        +116.1      0          n/r    n/r       n/r    2,518           `t1_top_first_pass`_
    P4    trb_channel  a4902c7      place        +112.3      0          n/r    n/r       n/r    3,754           `p4_channel_ring_data`_
    T2    trb          2aa1b3e      place        +42.5       0          n/r    n/r       n/r    2,585           `t2_top_channel_blockages`_
+   R1    trb_channel  a4902c7      route        +75.1       0          +10.1  0         2      n/r             `r1_channel_first_route`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
-n/r: not reached at that stage. n/a: the run has no such figure.
+n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
+worst hold slack at the fast corner.
 
 .. _p1_channel_first_pass: p1_channel_first_pass.rst
 .. _p2_channel_eight_comparators: p2_channel_eight_comparators.rst
@@ -40,3 +42,4 @@ n/r: not reached at that stage. n/a: the run has no such figure.
 .. _t1_top_first_pass: t1_top_first_pass.rst
 .. _p4_channel_ring_data: p4_channel_ring_data.rst
 .. _t2_top_channel_blockages: t2_top_channel_blockages.rst
+.. _r1_channel_first_route: r1_channel_first_route.rst

@@ -74,6 +74,43 @@ $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb $(SCRIPTS_DIR)/save_image.tcl
 	    -exit -log $(BUILD_DIR)/logs/$*_image.log $(SCRIPTS_DIR)/save_image.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing, fill, GDS and views (own Tcl stages)
+# ----------------------------------------------------------------------------
+
+.PHONY: cts route final views backend
+
+ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(SCRIPTS_DIR)/route_util.tcl
+VIEWS_DIR     := $(BUILD_DIR)/views
+VIEWS         := $(VIEWS_DIR)/trb_channel.lef \
+                 $(foreach corner,slow typ fast,$(VIEWS_DIR)/trb_channel_$(corner).lib)
+
+cts:     place $(BUILD_DIR)/cts.odb
+route:   cts $(BUILD_DIR)/route.odb $(BUILD_DIR)/reports/route.png
+final:   route $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/final.png
+views:   final $(VIEWS)
+backend: views
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(SCRIPTS_DIR)/cts.tcl $(ROUTE_SCRIPTS)
+	$(call run_stage,cts,$(SCRIPTS_DIR)/cts.tcl)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(SCRIPTS_DIR)/route.tcl $(ROUTE_SCRIPTS)
+	$(call run_stage,route,$(SCRIPTS_DIR)/route.tcl)
+
+# The GDS is written last, after final.odb, final.def, final.v and final.spef
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS)
+	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds
+	test -f $@
+
+# One session for each corner. The slow one writes the abstract as well.
+$(VIEWS_DIR)/trb_channel_%.lib: $(BUILD_DIR)/final.gds $(SCRIPTS_DIR)/views.tcl $(STAGE_SCRIPTS)
+	$(call run_stage,views_$*,$(SCRIPTS_DIR)/views.tcl,VIEW_CORNER=$*)
+
+$(VIEWS_DIR)/trb_channel.lef: $(VIEWS_DIR)/trb_channel_slow.lib
+	test -f $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

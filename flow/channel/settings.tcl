@@ -90,3 +90,39 @@ set scan_output    scan_out
 
 set place_density 0.60
 set setup_margin  10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaf trees of core_clk and probe_clk in LVT buffers. The clock wires are
+# estimated as M5, where the tree is routed. The hold margin in ps covers the
+# hold lost from the estimated to the extracted parasitics, and the few ps by
+# which flat timing of the die reads hold inside the partition worse than the
+# partition alone.
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer       M5
+set hold_margin            20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing keeps free for the
+# detailed router
+set routing_adjustments    {M2 0.50 M3 0.35 M4 0.25 M5 0.25}
+set antenna_iterations     3
+
+# ----------------------------------------------------------------------------
+# Finishing and views
+# ----------------------------------------------------------------------------
+
+# Fill without decaps, whose M1 shapes can break spacing to routed wires
+set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules              $platform_dir/rcx_patterns.rules
+set layout_tech            $platform_dir/KLayout/asap7.lyt
+set cell_gds               [list \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set view_corners           {slow SS fast FF typ TT}

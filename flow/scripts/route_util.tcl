@@ -1,0 +1,178 @@
+# ============================================================================
+# route_util.tcl  Shared procedures of the clock tree and routing stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Opening a stage
+# ----------------------------------------------------------------------------
+
+# The clock wires are estimated on the layer that carries the tree, instead of
+# the platform's mean over all layers. The SDC is read by the caller once the
+# parasitics are in place, so that its port delays find their reference pins.
+proc open_routing_stage {odb} {
+    global dont_use signal_layers clock_layers clock_wire_layer
+    read_db $odb
+    read_corner_libraries
+    set_layer_parasitics
+    set_wire_rc -clock -layer $clock_wire_layer
+    set_dont_use $dont_use
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc read_built_clock_sdc {} {
+    set ::clock_tree_built 1
+    read_mode_sdc func
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# Clock pins of every macro, as a list of {instance pin net}.
+proc macro_clock_pins {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isOutputSignal]} {
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "" && [llength [get_property $pin clocks]]} {
+                lappend found [list $inst [[$iterm getMTerm] getName] $net]
+            }
+        }
+    }
+    return $found
+}
+
+# Nets of the tree below a root net that drive register clock pins, each as
+# {net x y} with the location of its driver.
+proc leaf_clock_nets {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set drives_flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_flop $inst]} {
+                set drives_flops 1
+            } elseif {[is_repeater $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+        if {!$drives_flops} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+    return $leaves
+}
+
+proc nearest_leaf {leaves x y} {
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Earliest and latest clock arrival at the sinks of one clock at one corner,
+# and their difference, from report_clock_latency (rising edge).
+proc clock_latency_figures {clock scene} {
+    tee -variable text -quiet [list report_clock_latency -clocks $clock -scenes $scene -digits 1]
+    set early ""
+    set late  ""
+    set skew  ""
+    foreach line [split $text \n] {
+        if {$early eq "" && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> early late]} {
+            continue
+        }
+        if {$early ne "" && $skew eq "" && [regexp {^\s*(-?[\d.]+)\s+skew\s*$} $line -> skew]} {
+            break
+        }
+    }
+    if {$early eq "" || $skew eq ""} {
+        error "no clock latency of $clock at $scene:\n$text"
+    }
+    return [list $early $late $skew]
+}
+
+proc worst_slack_ps {scene side} {
+    return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}]
+}
+
+proc total_negative_slack_ps {scene side} {
+    return [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]}]
+}
+
+# Appends hold, clock and routing figures to the stage report that
+# report_stage has written. Extra lines come as {label value} pairs.
+proc report_routing_stage {stage {extra {}}} {
+    global reports_dir
+    set file $reports_dir/$stage.rpt
+    set summary {}
+
+    lappend summary [format "%-34s %10.1f" "setup WNS slow (ps)" [worst_slack_ps slow max]]
+    lappend summary [format "%-34s %10.1f" "setup TNS slow (ps)" [total_negative_slack_ps slow max]]
+    lappend summary [format "%-34s %10.1f" "setup WNS fast (ps)" [worst_slack_ps fast max]]
+    lappend summary [format "%-34s %10.1f" "hold WNS fast (ps)" [worst_slack_ps fast min]]
+    lappend summary [format "%-34s %10.1f" "hold TNS fast (ps)" [total_negative_slack_ps fast min]]
+    lappend summary [format "%-34s %10.1f" "hold WNS slow (ps)" [worst_slack_ps slow min]]
+    lappend summary [format "%-34s %10d" "hold violations" [sta::endpoint_violation_count min]]
+    foreach clock {core_clk probe_clk} {
+        foreach scene {slow fast} {
+            lassign [clock_latency_figures $clock $scene] early late skew
+            lappend summary [format "%-34s %10s" "$clock insertion $scene (ps)" "$early - $late"]
+            lappend summary [format "%-34s %10.1f" "$clock latency spread $scene (ps)" $skew]
+        }
+    }
+    foreach {label value} $extra {
+        lappend summary [format "%-34s %10s" $label $value]
+    }
+
+    set out [open $file a]
+    puts $out "Clock trees, hold and routing"
+    puts $out ""
+    puts $out [join $summary \n]
+    puts $out ""
+    close $out
+
+    foreach scene {slow fast} {
+        tee -file $file -append -quiet [list report_clock_skew -scenes $scene -digits 1]
+        foreach clock {core_clk probe_clk} {
+            tee -file $file -append -quiet [list report_clock_latency -clocks $clock -scenes $scene -digits 1]
+        }
+    }
+    tee -file $file -append -quiet [list report_checks -path_delay min -group_path_count 5 \
+        -scenes fast -fields {slew capacitance fanout} -digits 1]
+
+    puts "$stage: [join [lmap line $summary {regsub -all {\s+} [string trim $line] { }}] {, }]"
+}
