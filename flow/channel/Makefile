@@ -90,8 +90,11 @@ final:   route $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/final.png
 views:   final $(VIEWS)
 backend: views
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(SCRIPTS_DIR)/cts.tcl $(ROUTE_SCRIPTS)
+# The trees are built and repaired in functional mode, then hold is repaired
+# again in shift mode, in a session of its own.
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(SCRIPTS_DIR)/cts.tcl $(SCRIPTS_DIR)/cts_shift.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,cts,$(SCRIPTS_DIR)/cts.tcl)
+	$(call run_stage,cts_shift,$(SCRIPTS_DIR)/cts_shift.tcl)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(SCRIPTS_DIR)/route.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,route,$(SCRIPTS_DIR)/route.tcl)

@@ -70,17 +70,20 @@ set core_right  [expr {$margin_x + $width}]
 set centre      [expr {$die_w / 2}]
 
 # Ring banks stand two high on the west and east edges, flush with the core
-# edge, with their pin edges turned to the centre column.
+# edge, with their pin edges turned to the centre column. The upper bank
+# stands one M4 grid step (2.16 um) above the lower one. Abutted, the pin
+# shapes at the two banks' facing corners broke the M4 spacing rule.
 puts "[$ring_cell getName] has its signal pins on side [pin_side $ring_cell] in R0"
 puts "[$fifo_cell getName] has its signal pins on side [pin_side $fifo_cell] in R0"
 
+set bank_gap    2.16
 set west_orient [orientation_facing $ring_cell E]
 set east_orient [orientation_facing $ring_cell W]
 set bank_sites [list \
     [list $core_left                        $core_bottom                       $west_orient] \
-    [list $core_left                        [expr {$core_bottom + $bank_h}]    $west_orient] \
+    [list $core_left                        [expr {$core_bottom + $bank_h + $bank_gap}] $west_orient] \
     [list [expr {$core_right - $bank_w}]    $core_bottom                       $east_orient] \
-    [list [expr {$core_right - $bank_w}]    [expr {$core_bottom + $bank_h}]    $east_orient]]
+    [list [expr {$core_right - $bank_w}]    [expr {$core_bottom + $bank_h + $bank_gap}] $east_orient]]
 
 foreach bank $banks place $bank_sites {
     lassign $place x y orient

@@ -99,11 +99,13 @@ set setup_margin  10
 # estimated as M5, where the tree is routed. The hold margin in ps covers the
 # hold lost from the estimated to the extracted parasitics, and the few ps by
 # which flat timing of the die reads hold inside the partition worse than the
-# partition alone.
+# partition alone. Shift paths, one from every scan flop, get a smaller one.
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer       M5
-set hold_margin            20
+set macro_clock_buffer     BUFx8_ASAP7_75t_L
+set hold_margin            14
+set shift_hold_margin      10
 
 # ----------------------------------------------------------------------------
 # Routing

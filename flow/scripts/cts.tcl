@@ -38,18 +38,34 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
-# Each macro clock pin joins the leaf net whose driver is nearest to it.
+# Each macro clock pin gets a buffer of its own beside the pin, fed from the
+# net one level above the nearest leaf. The macro is then clocked with the
+# flops around it instead of at the far end of a long leaf wire, which at the
+# fast corner cost 40 ps of hold on every SRAM input.
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster $macro_clock_buffer]
 foreach entry $macro_clocks {
     lassign $entry inst pin net
     set iterm [$inst findITerm $pin]
     set box [$iterm getBBox]
-    set leaf [nearest_leaf [leaf_clock_nets $net] \
-        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf [nearest_leaf [leaf_clock_nets $net] $x $y]
     if {$leaf eq ""} {
         error "no leaf of [$net getName] for [$inst getName]/$pin"
     }
-    $iterm connect $leaf
-    puts "[$inst getName]/$pin on [$leaf getName]"
+    set parent [[repeater_input [lindex $leaf 3]] getNet]
+
+    set name   "macro_clock_[$inst getId]_$pin"
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    puts "[$inst getName]/$pin on $name from [$parent getName]"
 }
 
 estimate_parasitics -placement
@@ -63,11 +79,12 @@ report_routing_stage cts_tree
 
 repair_timing -setup -setup_margin $setup_margin -sequence unbuffer,sizeup,swap,buffer,vt_swap
 
-# The scan enable is freed for hold repair, so that the shift paths from each
-# scan output to the next scan input are repaired with the functional trees,
-# which are the trees that the scan clock drives.
-unset_case_analysis [get_ports $scan_enable]
+# Functional paths get the full hold margin. The scan enable is then freed,
+# so that the shift paths from each scan output to the next scan input are
+# repaired as well, on the functional trees, which the scan clock drives.
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $shift_hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
 
 # ----------------------------------------------------------------------------
@@ -84,4 +101,4 @@ estimate_parasitics -placement
 
 report_stage cts
 report_routing_stage cts
-write_stage cts
+write_stage cts_func

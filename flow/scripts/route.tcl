@@ -31,16 +31,12 @@ if {$failed} {
 }
 
 # Overflow of the last congestion table, one figure per layer and the total
-proc overflow_table {log} {
-    set table {}
-    foreach line [split $log \n] {
-        if {[regexp {^(M\d+|Total)\s.*\s(\d+)\s*$} $line -> layer overflow]} {
-            dict set table $layer $overflow
-        }
+set overflow {}
+foreach line [split $global_log \n] {
+    if {[regexp {^(M\d+|Total)\s.*\s(\d+)\s*$} $line -> layer count]} {
+        dict set overflow $layer $count
     }
-    return $table
 }
-set overflow [overflow_table $global_log]
 if {![dict exists $overflow Total]} {
     error "no congestion table in the global routing log"
 }
@@ -56,8 +52,9 @@ report_routing_stage global_route [concat {*}[lmap {layer count} $overflow {list
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -sequence unbuffer,sizeup,swap,buffer,vt_swap
-unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $shift_hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 check_placement -verbose
@@ -84,6 +81,7 @@ report_routing_stage global_repair [list "antenna nets" $antenna_nets]
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+file delete -force $reports_dir/route_drc.rpt
 detailed_route \
     -output_drc $reports_dir/route_drc.rpt \
     -drc_report_iter_step 10 \

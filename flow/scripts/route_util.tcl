@@ -50,7 +50,7 @@ proc macro_clock_pins {} {
 }
 
 # Nets of the tree below a root net that drive register clock pins, each as
-# {net x y} with the location of its driver.
+# {net x y driver} with the driving instance and its location.
 proc leaf_clock_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -78,8 +78,9 @@ proc leaf_clock_nets {root} {
         }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                set box [[$iterm getInst] getBBox]
-                lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                set driver [$iterm getInst]
+                set box [$driver getBBox]
+                lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $driver]
             }
         }
     }
@@ -93,7 +94,7 @@ proc nearest_leaf {leaves x y} {
         lassign $leaf net leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $leaf
             set best_distance $distance
         }
     }
@@ -104,25 +105,29 @@ proc nearest_leaf {leaves x y} {
 # Reports
 # ----------------------------------------------------------------------------
 
-# Earliest and latest clock arrival at the sinks of one clock at one corner,
-# and their difference, from report_clock_latency (rising edge).
-proc clock_latency_figures {clock scene} {
-    tee -variable text -quiet [list report_clock_latency -clocks $clock -scenes $scene -digits 1]
-    set early ""
-    set late  ""
-    set skew  ""
-    foreach line [split $text \n] {
-        if {$early eq "" && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> early late]} {
+# Late arrival of the rising clock edge at the clock pin of every flop of one
+# clock at one corner, in ps. Macros are left out.
+proc flop_clock_latencies {clock scene} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        if {[[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock]} {
             continue
         }
-        if {$early ne "" && $skew eq "" && [regexp {^\s*(-?[\d.]+)\s+skew\s*$} $line -> skew]} {
-            break
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\S+ $scene \\S+ $clock \\^ \\(clock prop" [$path tag]]} {
+                lappend found [expr {1e12 * [$path arrival]}]
+                break
+            }
         }
+        $paths finish
     }
-    if {$early eq "" || $skew eq ""} {
-        error "no clock latency of $clock at $scene:\n$text"
+    if {![llength $found]} {
+        error "no propagated arrival of $clock at $scene"
     }
-    return [list $early $late $skew]
+    return [lsort -real $found]
 }
 
 proc worst_slack_ps {scene side} {
@@ -149,9 +154,11 @@ proc report_routing_stage {stage {extra {}}} {
     lappend summary [format "%-34s %10d" "hold violations" [sta::endpoint_violation_count min]]
     foreach clock {core_clk probe_clk} {
         foreach scene {slow fast} {
-            lassign [clock_latency_figures $clock $scene] early late skew
-            lappend summary [format "%-34s %10s" "$clock insertion $scene (ps)" "$early - $late"]
-            lappend summary [format "%-34s %10.1f" "$clock latency spread $scene (ps)" $skew]
+            set latencies [flop_clock_latencies $clock $scene]
+            set first [lindex $latencies 0]
+            set last  [lindex $latencies end]
+            lappend summary [format "%-34s %10s" "$clock insertion $scene (ps)" [format "%.1f - %.1f" $first $last]]
+            lappend summary [format "%-34s %10.1f" "$clock skew $scene (ps)" [expr {$last - $first}]]
         }
     }
     foreach {label value} $extra {
