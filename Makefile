@@ -8,7 +8,8 @@ SIGNOFF_OUT := build/signoff
 
 export NUM_CORES
 
-.PHONY: ci model bench mutants channel top-synth top-place early early-channel early-top pictures clean
+.PHONY: ci model bench mutants channel top-synth top-place early early-channel early-top \
+        channel-backend top-backend signoff pictures clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -44,6 +45,13 @@ top-synth:
 top-place: channel
 	$(MAKE) -f flow/top/Makefile place
 
+# Both levels to GDS and views. The top takes the routed partition's views.
+channel-backend:
+	$(MAKE) -f flow/channel/Makefile backend
+
+top-backend: channel-backend
+	$(MAKE) -f flow/top/Makefile backend
+
 # ----------------------------------------------------------------------------
 # Constraints before routing
 # ----------------------------------------------------------------------------
@@ -57,7 +65,30 @@ early-top: top-synth
 	signoff run signoff/trb.toml --early build/trb/synth.v -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early_trb
 
 clean:
-	rm -rf build/trb_channel build/trb $(SIGNOFF_OUT)
+	rm -rf build/trb_channel build/trb $(SIGNOFF_OUT) $(CHECKS_OUT)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds both levels to GDS, then runs the sign-off command on each level
+# and the project's own checks. Every step runs, and the target fails at the
+# end if any of them failed.
+SIGNOFF_STEPS := signoff-channel signoff-top checks
+
+signoff: top-backend
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-channel:
+	signoff run signoff/trb_channel.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/trb_channel
+
+signoff-top:
+	signoff run signoff/trb.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/trb
 
 # ----------------------------------------------------------------------------
 # Own checks: scan shift, four-state reset, SLVT share, geometry
@@ -69,8 +100,10 @@ include checks/checks.mk
 # Pictures for the documents
 # ----------------------------------------------------------------------------
 
-# Scaled copies of the placed layouts that flow/scripts/save_image.tcl draws
+# Scaled copies of the layouts that flow/scripts/save_image.tcl draws
 pictures:
 	mkdir -p doc/images
 	convert build/trb_channel/reports/place.png -resize 400x -colors 32 doc/images/trb_channel_place.png
 	test ! -f build/trb/reports/place.png || convert build/trb/reports/place.png -resize 800x -colors 32 doc/images/trb_place.png
+	test ! -f build/trb_channel/reports/final.png || convert build/trb_channel/reports/final.png -resize 400x -colors 64 doc/images/trb_channel_final.png
+	test ! -f build/trb/reports/final.png || convert build/trb/reports/final.png -resize 800x -colors 64 doc/images/trb_final.png

@@ -49,7 +49,7 @@ def main():
         raise CheckError(f"the testbench drives trb, not {design['top']}")
     sources = [root / name for name in design["files"]]
     sources += sorted((root / "sim").glob("*.v"))
-    sources += [CHECKS_DIR / "ICGx1_ASAP7_75t_R.sv",
+    sources += [CHECKS_DIR / "ICGx4_ASAP7_75t_L.sv",
                 CHECKS_DIR / "reset_four_state_channel.sv",
                 CHECKS_DIR / "reset_four_state.sv"]
     for source in sources:

@@ -2,7 +2,7 @@
 # trb.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/trb.limits.toml"
+include = ["signoff/trb.limits.toml", "signoff/trb_bumps.toml"]
 design  = "design.json"
 
 [files]

@@ -106,6 +106,9 @@ set clock_wire_layer       M5
 set macro_clock_buffer     BUFx8_ASAP7_75t_L
 set hold_margin            14
 set shift_hold_margin      10
+set shift_core_latency     200
+set report_clocks          {core_clk probe_clk}
+set report_flop_clocks     {core_clk probe_clk}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -128,3 +131,4 @@ set cell_gds               [list \
     $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
     $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 set view_corners           {slow SS fast FF typ TT}
+set partition_masters      {}

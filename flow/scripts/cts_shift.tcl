@@ -16,6 +16,16 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_mode_sdc shift
 
+# In the die, a partition's core_clk pin sees the clock through the top's
+# trunk and regional gate, while its probe_clk pin sees it straight from the
+# die pin. The repair holds the core clock back by that latency, so that
+# shift paths from probe flops into core flops keep their hold at the top.
+# The figure lies between the trunk's latency at the fast and the slow
+# corner, since one session holds both and hold binds at the fast one.
+if {$shift_core_latency > 0} {
+    set_clock_latency -source $shift_core_latency [get_ports core_clk]
+}
+
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------

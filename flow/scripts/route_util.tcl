@@ -105,27 +105,37 @@ proc nearest_leaf {leaves x y} {
 # Reports
 # ----------------------------------------------------------------------------
 
-# Late arrival of the rising clock edge at the clock pin of every flop of one
-# clock at one corner, in ps. Macros are left out.
-proc flop_clock_latencies {clock scene} {
+# Late arrival of the rising clock edge of one clock at a pin at one corner,
+# in ps, propagated through the tree
+proc clock_arrival {pin clock scene} {
     sta::worst_slack_cmd max
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    set arrival ""
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ $scene \\S+ $clock \\^ \\(clock prop" [$path tag]]} {
+            set arrival [expr {1e12 * [$path arrival]}]
+            break
+        }
+    }
+    $paths finish
+    if {$arrival eq ""} {
+        error "no propagated arrival of $clock at [get_full_name $pin] at $scene"
+    }
+    return $arrival
+}
+
+# The same at the clock pin of every flop of one clock, sorted. Macros are
+# left out.
+proc flop_clock_latencies {clock scene} {
     set found {}
     foreach pin [all_registers -clock_pins -clock $clock] {
-        if {[[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock]} {
-            continue
+        if {![[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock]} {
+            lappend found [clock_arrival $pin $clock $scene]
         }
-        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp "^\\S+ $scene \\S+ $clock \\^ \\(clock prop" [$path tag]]} {
-                lappend found [expr {1e12 * [$path arrival]}]
-                break
-            }
-        }
-        $paths finish
     }
     if {![llength $found]} {
-        error "no propagated arrival of $clock at $scene"
+        error "no flops of $clock"
     }
     return [lsort -real $found]
 }
@@ -152,7 +162,7 @@ proc report_routing_stage {stage {extra {}}} {
     lappend summary [format "%-34s %10.1f" "hold TNS fast (ps)" [total_negative_slack_ps fast min]]
     lappend summary [format "%-34s %10.1f" "hold WNS slow (ps)" [worst_slack_ps slow min]]
     lappend summary [format "%-34s %10d" "hold violations" [sta::endpoint_violation_count min]]
-    foreach clock {core_clk probe_clk} {
+    foreach clock $::report_flop_clocks {
         foreach scene {slow fast} {
             set latencies [flop_clock_latencies $clock $scene]
             set first [lindex $latencies 0]
@@ -174,7 +184,7 @@ proc report_routing_stage {stage {extra {}}} {
 
     foreach scene {slow fast} {
         tee -file $file -append -quiet [list report_clock_skew -scenes $scene -digits 1]
-        foreach clock {core_clk probe_clk} {
+        foreach clock $::report_clocks {
             tee -file $file -append -quiet [list report_clock_latency -clocks $clock -scenes $scene -digits 1]
         }
     }

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Abstract and timing model of the routed partition
+# views.tcl  Abstract and timing model of a routed level
 # ============================================================================
 
 source $::env(FLOW_SETTINGS)
@@ -9,8 +9,8 @@ source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
 # corner's clock-to-output, which hides hold misses at the top.
 set corner    $::env(VIEW_CORNER)
 set tag       [dict get $view_corners $corner]
-set views_dir $build_dir/views
-file mkdir $views_dir
+set out_dir   $build_dir/views
+file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
 # Libraries and layout
@@ -25,6 +25,9 @@ foreach vt $vt_flavours {
 }
 foreach file $macro_libs {
     read_liberty $file
+}
+foreach partition $partition_masters {
+    read_liberty $views_dir/${partition}_$corner.lib
 }
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
@@ -43,7 +46,7 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] != [llength $lines] - 1} {
     error "expected one set_driving_cell in [dict get $sdc_modes func]"
 }
-set model_sdc $views_dir/trb_channel_model.sdc
+set model_sdc $out_dir/${design}_model.sdc
 set channel [open $model_sdc w]
 puts -nonewline $channel [join $kept \n]
 close $channel
@@ -56,8 +59,8 @@ read_sdc $model_sdc
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
-    $views_dir/${design}_$corner.lib
+    $out_dir/${design}_$corner.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }

@@ -13,14 +13,14 @@ FLOW_HOME        ?= /opt/orfs/flow
 OPENROAD         ?= openroad
 PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
 
-export PROJECT_DIR BUILD_DIR CHANNEL_VIEWS NUM_CORES FLOW_HOME TOP_FLOW_DIR
+export PROJECT_DIR BUILD_DIR CHANNEL_BUILD CHANNEL_VIEWS NUM_CORES FLOW_HOME TOP_FLOW_DIR
 export FLOW_SETTINGS := $(TOP_FLOW_DIR)/settings.tcl
 export QT_QPA_PLATFORM ?= offscreen
 
 SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: synth gated_flops views floorplan scan place check clean
+.PHONY: synth gated_flops views floorplan scan place bumps cts route final top_views backend check clean
 .DEFAULT_GOAL := place
 
 # ----------------------------------------------------------------------------
@@ -58,33 +58,15 @@ gated_flops: $(BUILD_DIR)/synth.v $(CHANNEL_BUILD)/synth.v
 	    | grep -v '^\[INFO' | tee $(BUILD_DIR)/reports/gated_flops.txt
 
 # ----------------------------------------------------------------------------
-# Partition views from the placed partition
+# Partition views
 # ----------------------------------------------------------------------------
 
-# One openroad session a corner. With several corners loaded, every view
-# would carry the slow clock-to-output.
-VIEW_LIBS_slow := $(sort $(wildcard $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*)))
-VIEW_LIBS_fast := $(sort $(wildcard $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*)))
-VIEW_LIBS_typ  := $(sort $(wildcard $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*)))
-CHANNEL_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-
-define write_views
-	cd $(PROJECT_DIR) && VIEW_CORNER=$(1) VIEWS_DIR=$(CHANNEL_VIEWS) \
-	    CHANNEL_DB=$(CHANNEL_BUILD)/place.odb \
-	    CHANNEL_SDC=$(PROJECT_DIR)/constraints/trb_channel.sdc \
-	    PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$(VIEW_LIBS_$(1)) $(CHANNEL_MACRO_LIBS)" \
-	    $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
-	    -log $(BUILD_DIR)/logs/views_$(1).log $(TOP_FLOW_DIR)/channel_views.tcl
-endef
-
+# The routed partition's abstract and timing views, one per corner, come
+# from the partition's own flow.
 views: $(CHANNEL_VIEWS)/trb_channel.lef
 
-$(CHANNEL_VIEWS)/trb_channel.lef: $(CHANNEL_BUILD)/place.odb $(TOP_FLOW_DIR)/channel_views.tcl \
-                                  $(PROJECT_DIR)/constraints/trb_channel.sdc
-	mkdir -p $(CHANNEL_VIEWS) $(BUILD_DIR)/logs
-	$(call write_views,fast)
-	$(call write_views,typ)
-	$(call write_views,slow)
+$(CHANNEL_VIEWS)/trb_channel.lef:
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/channel/Makefile views BUILD_DIR=$(CHANNEL_BUILD)
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan and placement (own Tcl stages)
@@ -113,12 +95,58 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEWS) $(TOP_FLOW_DIR)/floorp
 	$(call run_stage,floorplan,$(TOP_FLOW_DIR)/floorplan.tcl)
 	$(call save_image,floorplan)
 
+# The bumps that the floorplan sets go into the sign-off configuration
+bumps: $(BUILD_DIR)/floorplan.odb
+	cp $(BUILD_DIR)/reports/bumps.toml $(PROJECT_DIR)/signoff/trb_bumps.toml
+
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb $(SCRIPTS_DIR)/scan.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,scan,$(SCRIPTS_DIR)/scan.tcl)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/scan.odb $(TOP_FLOW_DIR)/place.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,place,$(TOP_FLOW_DIR)/place.tcl)
 	$(call save_image,place)
+
+# ----------------------------------------------------------------------------
+# Clock trunk, leaf trees, routing, fill, GDS and views (own Tcl stages)
+# ----------------------------------------------------------------------------
+
+ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(SCRIPTS_DIR)/route_util.tcl
+TOP_VIEWS_DIR := $(BUILD_DIR)/views
+TOP_VIEWS     := $(TOP_VIEWS_DIR)/trb.lef \
+                 $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/trb_$(corner).lib)
+
+cts:       place $(BUILD_DIR)/cts.odb
+route:     cts $(BUILD_DIR)/route.odb $(BUILD_DIR)/reports/route.png
+final:     route $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/final.png
+top_views: final $(TOP_VIEWS)
+backend:   top_views
+
+# The trunk and the leaf trees are built and repaired in functional mode,
+# then hold is repaired again in shift mode, in a session of its own.
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/trunk.tcl \
+                      $(SCRIPTS_DIR)/cts_shift.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/reports/final.rpt
+	$(call run_stage,cts,$(TOP_FLOW_DIR)/cts.tcl)
+	$(call run_stage,cts_shift,$(SCRIPTS_DIR)/cts_shift.tcl)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(SCRIPTS_DIR)/route.tcl $(ROUTE_SCRIPTS)
+	$(call run_stage,route,$(SCRIPTS_DIR)/route.tcl)
+
+# The partition's GDS is merged into the top's
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
+	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds
+	test -f $@
+
+$(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb $(SCRIPTS_DIR)/save_image.tcl
+	$(call save_image,$*)
+
+# One session for each corner. The slow one writes the abstract as well.
+$(TOP_VIEWS_DIR)/trb_%.lib: $(BUILD_DIR)/final.gds $(SCRIPTS_DIR)/views.tcl $(STAGE_SCRIPTS)
+	$(call run_stage,views_$*,$(SCRIPTS_DIR)/views.tcl,VIEW_CORNER=$*)
+
+$(TOP_VIEWS_DIR)/trb.lef: $(TOP_VIEWS_DIR)/trb_slow.lib
+	test -f $@
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -29,13 +29,11 @@ export SYNTH_BLACKBOXES   = trb_channel
 # Macros
 # ----------------------------------------------------------------------------
 
-# The regional clock gates are RVT ICG cells instantiated in the RTL, so the
-# RVT sequential view is read beside the LVT libraries. The ring RAM view
-# only lets the partition's RTL elaborate around the black box.
+# The ring RAM view only lets the partition's RTL elaborate around the
+# black box.
 export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -53,6 +51,6 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # The platform assigns DONT_USE_CELLS itself, so the Makefile passes this list
-# on make's command line. DFFHQx4 has no scan twin, and RVT cells are read
-# only for the clock gates.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+# on make's command line. DFFHQx4 has no scan twin, and the clock gates are
+# instantiated in the RTL.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

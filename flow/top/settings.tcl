@@ -16,15 +16,14 @@ set views_dir    $::env(CHANNEL_VIEWS)
 set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list \
     $platform_dir/lef/fakeram_256x64.lef \
     $platform_dir/lef/fakeregfile_64x64.lef \
     $views_dir/trb_channel.lef]
 
 # LVT is the first threshold and SLVT is left to repair, within the 32%
-# share of the specification. The RVT sequential view holds the clock gates.
+# share of the specification.
 set vt_flavours {LVT SLVT}
 set macro_libs [list \
     $platform_dir/lib/NLDM/fakeram_256x64.lib \
@@ -35,12 +34,11 @@ foreach {corner tag} {slow SS fast FF} {
     foreach vt $vt_flavours {
         lappend files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]]
     }
-    lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
     dict set corner_libs $corner [concat $files $macro_libs $views_dir/trb_channel_$corner.lib]
 }
 set report_corner slow
 
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -71,10 +69,13 @@ set band_min_height  50.0
 set band_utilization 0.30
 set macro_halo       2.0
 
-# Staging banks and host FIFOs at the centre of the band
-set stage_gap        6.0
+# Staging banks and host FIFOs at the centre of the band. The gap between
+# the banks of one side holds the pins of the outer bank. The strip under
+# the banks carries every wire between the centre and the partitions' north
+# pins, since over the banks only M6 runs east to west.
+set stage_gap        14.0
 set centre_gap       36.0
-set band_gap         8.64
+set band_gap         12.96
 
 # South-edge pins
 set pin_layer        M5
@@ -130,3 +131,56 @@ set scan_output  scan_out
 
 set place_density 0.55
 set setup_margin  10
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+# The core clock runs from its pin up the middle channel to the centre tap,
+# then as an H-tree to one tap beside each partition gate. Repeaters stand at
+# most trunk_pitch apart. The top's own core flops hang on the centre tap
+# behind two delay chains (ungated flops, readout gate), whose length the
+# clock tree stage sets so that the top's flops are clocked with the
+# partitions' flops. The partition tree's latency is read from the routed
+# partition's report.
+set trunk_buffer           BUFx16f_ASAP7_75t_L
+set trunk_pitch            120.0
+set trunk_ndr              clock_trunk
+set delay_buffer           BUFx4_ASAP7_75t_L
+set partition_report       $::env(CHANNEL_BUILD)/reports/final.rpt
+set balance_tolerance      8.0
+
+# Leaf trees in LVT buffers, estimated as M5, where they are mostly routed
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer       M5
+set macro_clock_buffer     BUFx8_ASAP7_75t_L
+set clock_cluster_size     16
+set clock_cluster_diameter 30
+set clock_buffer_distance  40
+set hold_margin            10
+set shift_hold_margin      10
+set shift_core_latency     0
+set report_clocks          {core_clk probe0_clk probe1_clk probe2_clk probe3_clk host_clk}
+set report_flop_clocks     {core_clk host_clk}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set routing_adjustments    {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
+set antenna_iterations     3
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules              $platform_dir/rcx_patterns.rules
+set layout_tech            $platform_dir/KLayout/asap7.lyt
+set cell_gds               [list \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
+    $::env(CHANNEL_BUILD)/final.gds]
+set view_corners           {slow SS fast FF typ TT}
+set partition_masters      [list $channel_master]

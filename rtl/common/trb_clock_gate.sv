@@ -9,7 +9,7 @@ module trb_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_gate (
+  ICGx4_ASAP7_75t_L u_gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -1,8 +1,8 @@
 // ============================================================================
-// ICGx1_ASAP7_75t_R.sv  Four-state model of the kit clock gate
+// ICGx4_ASAP7_75t_L.sv  Four-state model of the kit clock gate
 // ============================================================================
 
-module ICGx1_ASAP7_75t_R (
+module ICGx4_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,

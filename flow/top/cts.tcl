@@ -1,0 +1,172 @@
+# ============================================================================
+# cts.tcl  Top clock trunk, leaf trees, balance and timing repair
+# ============================================================================
+
+source $::env(FLOW_SETTINGS)
+source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
+source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
+source $::env(TOP_FLOW_DIR)/trunk.tcl
+
+open_routing_stage $build_dir/place.odb
+read_mode_sdc func
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+build_trunk
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# SRAM clock pins come off before the leaf trees are built and go back on
+# beside the flops afterwards, as in the partition. The partitions' own
+# clock pins stay where they are.
+set macro_clocks {}
+foreach entry [macro_clock_pins] {
+    lassign $entry inst pin net
+    if {[[$inst getMaster] getName] ne $channel_master} {
+        lappend macro_clocks $entry
+        [$inst findITerm $pin] disconnect
+    }
+}
+puts "Took [llength $macro_clocks] macro clock pins off the clock nets"
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+
+# Trees are built below the two chains, the readout gate and the host clock
+# only, so that the trunk stays as built. Their flops spread over the whole
+# band, so clusters are kept small and long branches get repeaters.
+set ungated_net [chain_last_net core_clk_top_delay]
+set readout_net [[$trunk_readout_gate findITerm GCLK] getNet]
+set leaf_roots [list [$ungated_net getName] [$readout_net getName] host_clk]
+repair_clock_inverters
+clock_tree_synthesis \
+    -clk_nets $leaf_roots \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+set master [[ord::get_db] findMaster $macro_clock_buffer]
+foreach entry $macro_clocks {
+    lassign $entry inst pin net
+    set iterm [$inst findITerm $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf [nearest_leaf [leaf_clock_nets $net] $x $y]
+    if {$leaf eq ""} {
+        error "no leaf of [$net getName] for [$inst getName]/$pin"
+    }
+    set parent [[repeater_input [lindex $leaf 3]] getNet]
+    set name   "macro_clock_[$inst getId]_$pin"
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    puts "[$inst getName]/$pin on $name from [$parent getName]"
+}
+
+estimate_parasitics -placement
+read_built_clock_sdc
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# The partition's flops see the clock at its core_clk pin plus the latency
+# of its own tree, whose range the routed partition reports. Each chain is
+# grown or shrunk until the middle of its flops' latency range meets the
+# middle of the partitions' range at the slow corner.
+set channel [open $partition_report]
+set text [read $channel]
+close $channel
+if {![regexp -line {^core_clk insertion slow \(ps\)\s+([\d.]+) - ([\d.]+)\s*$} $text -> inner_first inner_last]} {
+    error "no core_clk insertion figure in $partition_report"
+}
+set pin_arrivals {}
+foreach inst [instances_of $channel_master] {
+    lappend pin_arrivals [clock_arrival [get_pins [$inst getName]/core_clk] core_clk slow]
+}
+set pin_arrivals [lsort -real $pin_arrivals]
+set target [expr {([lindex $pin_arrivals 0] + $inner_first + [lindex $pin_arrivals end] + $inner_last) / 2}]
+puts [format "Partition pins at %.1f - %.1f ps, partition trees %.1f - %.1f ps, target middle %.1f ps" \
+    [lindex $pin_arrivals 0] [lindex $pin_arrivals end] $inner_first $inner_last $target]
+
+foreach {chain root} [list core_clk_top_delay $ungated_net core_clk_readout_delay $readout_net] {
+    set pins [tree_flop_clock_pins $root]
+    set previous ""
+    for {set round 0} {$round < 40} {incr round} {
+        set latencies [lsort -real [lmap pin $pins {clock_arrival $pin core_clk slow}]]
+        set middle [expr {([lindex $latencies 0] + [lindex $latencies end]) / 2}]
+        set error [expr {$middle - $target}]
+        puts [format "%s: %d buffers, flops at %.1f - %.1f ps, middle %+.1f ps from target" \
+            $chain [llength [dict get $trunk_chains $chain]] [lindex $latencies 0] [lindex $latencies end] $error]
+        if {abs($error) <= $balance_tolerance} {
+            break
+        }
+        # A step of one buffer that crosses the target ends the search on
+        # the nearer side
+        if {$previous ne "" && $previous * $error < 0} {
+            if {abs($previous) < abs($error)} {
+                if {$error > 0} {
+                    chain_shrink $chain
+                } else {
+                    chain_grow $chain
+                }
+                estimate_parasitics -placement
+            }
+            break
+        }
+        set previous $error
+        if {$error < 0} {
+            chain_grow $chain
+        } elseif {![chain_shrink $chain]} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+}
+
+report_stage cts_tree
+report_routing_stage cts_tree
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin -sequence unbuffer,sizeup,swap,buffer,vt_swap
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $shift_hold_margin
+set_case_analysis 0 [get_ports $scan_enable]
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_stage cts
+report_routing_stage cts
+write_stage cts_func

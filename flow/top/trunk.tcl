@@ -1,0 +1,305 @@
+# ============================================================================
+# trunk.tcl  Core clock trunk, H-tree and partition taps
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Placement on rows
+# ----------------------------------------------------------------------------
+
+proc fixed_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc overlaps_fixed {xmin ymin xmax ymax} {
+    foreach box $::trunk_fixed {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 < $xmax && $bx1 > $xmin && $by0 < $ymax && $by1 > $ymin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Places an instance on the free site nearest to (x, y) in microns, on the
+# nearest row that spans x, and fixes it there.
+proc place_fixed {inst x y} {
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set want_x [expr {round($x * [dbu])}]
+    set want_y [expr {round($y * [dbu])}]
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $want_x - $width && [$box xMax] >= $want_x + $width} {
+            lappend rows [list [expr {abs([$box yMin] - $want_y)}] $row]
+        }
+    }
+    foreach entry [lsort -integer -index 0 $rows] {
+        set row [lindex $entry 1]
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set base [expr {[$box xMin] + round(double($want_x - $width / 2 - [$box xMin]) / $site) * $site}]
+        for {set step 0} {$step < 40} {incr step} {
+            foreach sign {1 -1} {
+                set origin [expr {$base + $sign * $step * $site}]
+                if {$origin < [$box xMin] || $origin + $width > [$box xMax]} {
+                    continue
+                }
+                if {![overlaps_fixed $origin [$box yMin] [expr {$origin + $width}] [expr {[$box yMin] + $height}]]} {
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $origin [$box yMin]
+                    $inst setPlacementStatus FIRM
+                    lappend ::trunk_fixed [list $origin [$box yMin] [expr {$origin + $width}] [expr {[$box yMin] + $height}]]
+                    return
+                }
+            }
+        }
+    }
+    error "no free site for [$inst getName] near ($x, $y)"
+}
+
+# ----------------------------------------------------------------------------
+# Buffers and nets
+# ----------------------------------------------------------------------------
+
+# A buffer named NAME driving a new net of the same name, fed from INPUT
+proc trunk_buffer {name master input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net  [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    lappend ::trunk_nets $net
+    return $inst
+}
+
+proc output_net {inst} {
+    return [[$inst findITerm Y] getNet]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Clock pins of the flops below a net, through repeaters and clock gates
+proc tree_flop_clock_pins {root} {
+    set pins {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_flop $inst]} {
+                lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            } elseif {[is_repeater $inst] || [string match $::gate_master [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "no flops below [$root getName]"
+    }
+    return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Delay chains
+# ----------------------------------------------------------------------------
+
+# A chain runs from the centre tap to a root net. Its buffers are movable,
+# beside the centre tap, and a buffer is added or removed at the root end.
+proc chain_create {name loads} {
+    global delay_buffer
+    set first [trunk_buffer ${name}_1 $delay_buffer [output_net $::trunk_centre]]
+    $first setLocation {*}$::trunk_centre_location
+    $first setPlacementStatus PLACED
+    foreach iterm $loads {
+        $iterm connect [output_net $first]
+    }
+    dict set ::trunk_chains $name [list $first]
+}
+
+proc chain_last_net {name} {
+    return [output_net [lindex [dict get $::trunk_chains $name] end]]
+}
+
+proc chain_grow {name} {
+    global delay_buffer
+    set chain [dict get $::trunk_chains $name]
+    set last  [lindex $chain end]
+    set root  [output_net $last]
+    set index [expr {[llength $chain] + 1}]
+    set block [ord::get_db_block]
+    set inner [odb::dbNet_create $block ${name}_net_$index]
+    $inner setSigType CLOCK
+    [$last findITerm Y] connect $inner
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] ${name}_$index]
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $root
+    $inst setLocation {*}$::trunk_centre_location
+    $inst setPlacementStatus PLACED
+    dict lappend ::trunk_chains $name $inst
+}
+
+proc chain_shrink {name} {
+    set chain [dict get $::trunk_chains $name]
+    if {[llength $chain] < 2} {
+        return 0
+    }
+    set last   [lindex $chain end]
+    set before [lindex $chain end-1]
+    set root   [output_net $last]
+    set inner  [output_net $before]
+    [$last findITerm A] disconnect
+    [$last findITerm Y] disconnect
+    odb::dbInst_destroy $last
+    [$before findITerm Y] connect $root
+    odb::dbNet_destroy $inner
+    dict set ::trunk_chains $name [lrange $chain 0 end-1]
+    return 1
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# Builds the trunk on the core clock net. Returns the root nets of the two
+# delay chains: the top's ungated flops and the readout gate.
+proc build_trunk {} {
+    global trunk_buffer trunk_pitch trunk_ndr channel_master gate_master
+    set block [ord::get_db_block]
+    set ::trunk_nets   {}
+    set ::trunk_chains [dict create]
+    set ::trunk_fixed  [fixed_boxes]
+
+    set clock_net [$block findNet core_clk]
+    set port [$block findBTerm core_clk]
+    lappend ::trunk_nets $clock_net
+
+    # Partitions from west to east, the middle channel between the second
+    # and the third, and the band above them
+    set channels [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+        [instances_of $channel_master]]
+    set west_middle [to_um [[[lindex $channels 1] getBBox] xMax]]
+    set east_middle [to_um [[[lindex $channels 2] getBBox] xMin]]
+    set centre_x    [expr {($west_middle + $east_middle) / 2}]
+    set band_bottom [to_um [[[lindex $channels 0] getBBox] yMax]]
+
+    # Gates: each partition gate by the partition that its clock feeds
+    set partition_gates [dict create]
+    set readout_gate ""
+    foreach inst [$block getInsts] {
+        if {![string match $gate_master [[$inst getMaster] getName]]} {
+            continue
+        }
+        set fed ""
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $channel_master} {
+                set fed [$iterm getInst]
+            }
+        }
+        if {$fed eq ""} {
+            set readout_gate $inst
+        } else {
+            dict set partition_gates [lsearch -exact $channels $fed] $inst
+        }
+    }
+    if {[dict size $partition_gates] != 4 || $readout_gate eq ""} {
+        error "expected four partition gates and a readout gate"
+    }
+    set ::trunk_readout_gate $readout_gate
+    set gate_y [to_um [[[dict get $partition_gates 0] getBBox] yMin]]
+    set tree_y [expr {$gate_y + 0.27}]
+
+    # Sinks that stay on the ungated clock: every core_clk load but the gates
+    set ungated {}
+    foreach iterm [$clock_net getITerms] {
+        if {![string match $gate_master [[[$iterm getInst] getMaster] getName]]} {
+            lappend ungated $iterm
+        }
+    }
+
+    # Run up the middle channel: a root buffer at the channel mouth and
+    # repeaters at equal steps up to the centre tap above the partitions
+    set root_y   [to_um [[$block getCoreArea] yMin]]
+    set centre_y [expr {$tree_y + 0.27}]
+    set run      [expr {$centre_y - $root_y}]
+    set steps    [expr {int(ceil($run / $trunk_pitch))}]
+    set previous $clock_net
+    for {set step 0} {$step < $steps} {incr step} {
+        set inst [trunk_buffer core_clk_trunk_$step $trunk_buffer $previous]
+        place_fixed $inst $centre_x [expr {$root_y + $step * $run / $steps}]
+        set previous [output_net $inst]
+    }
+    set ::trunk_centre [trunk_buffer core_clk_centre $trunk_buffer $previous]
+    place_fixed $::trunk_centre $centre_x $centre_y
+    set ::trunk_centre_location [list [[$::trunk_centre getBBox] xMin] [[$::trunk_centre getBBox] yMin]]
+
+    # H-tree: the centre tap feeds a node midway between each pair of gates,
+    # each node feeds a tap beside each of its two gates. The spine from the
+    # centre to a node gets the same number of repeaters on both sides.
+    set gate_x {}
+    foreach index {0 1 2 3} {
+        lappend gate_x [lindex [pin_centre [[dict get $partition_gates $index] findITerm CLK]] 0]
+    }
+    set nodes [dict create \
+        west [list [expr {([lindex $gate_x 0] + [lindex $gate_x 1]) / 2}] {0 1}] \
+        east [list [expr {([lindex $gate_x 2] + [lindex $gate_x 3]) / 2}] {2 3}]]
+    set spine 0.0
+    dict for {side node} $nodes {
+        set spine [expr {max($spine, abs([lindex $node 0] - $centre_x))}]
+    }
+    set spine_steps [expr {int(ceil($spine / $trunk_pitch))}]
+    set lengths {}
+    dict for {side node} $nodes {
+        lassign $node node_x gates
+        set previous [output_net $::trunk_centre]
+        for {set step 1} {$step < $spine_steps} {incr step} {
+            set inst [trunk_buffer core_clk_spine_${side}_$step $trunk_buffer $previous]
+            place_fixed $inst [expr {$centre_x + ($node_x - $centre_x) * $step / $spine_steps}] $tree_y
+            set previous [output_net $inst]
+        }
+        set inst [trunk_buffer core_clk_node_$side $trunk_buffer $previous]
+        place_fixed $inst $node_x $tree_y
+        set node_net [output_net $inst]
+        foreach index $gates {
+            set gate [dict get $partition_gates $index]
+            set tap [trunk_buffer core_clk_tap_$index $trunk_buffer $node_net]
+            lassign [pin_centre [$gate findITerm CLK]] x y
+            place_fixed $tap $x $tree_y
+            [$gate findITerm CLK] connect [output_net $tap]
+            lappend lengths [expr {abs($node_x - $centre_x) + abs($x - $node_x)}]
+        }
+    }
+
+    # Every net of the trunk gets double width and double spacing
+    create_ndr -name $trunk_ndr -spacing {*2} -width {*2}
+    foreach net $::trunk_nets {
+        $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule $trunk_ndr]
+    }
+
+    # The top's own loads hang on the centre tap behind the two chains
+    chain_create core_clk_top_delay $ungated
+    chain_create core_clk_readout_delay [list [$readout_gate findITerm CLK]]
+
+    puts [format "Trunk: %d repeaters over %.1f um up the middle channel, spine %d steps of %.1f um, tap wire lengths %s um" \
+        $steps $run $spine_steps [expr {$spine / $spine_steps}] [lmap length $lengths {format %.1f $length}]]
+    return [list [chain_last_net core_clk_top_delay] [chain_last_net core_clk_readout_delay]]
+}
