@@ -74,21 +74,22 @@ clean:
 # Rebuilds both levels to GDS, then runs the sign-off command on each level
 # and the project's own checks. Every step runs, and the target fails at the
 # end if any of them failed.
-SIGNOFF_STEPS := signoff-channel signoff-top checks
+SIGNOFF_STEPS     := signoff-channel signoff-top checks
+SIGNOFF_DATABASES := CHANNEL_DATABASE=build/trb_channel/final.odb TOP_DATABASE=build/trb/final.odb
 
 signoff: top-backend
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    $(MAKE) --no-print-directory -k $$step $(SIGNOFF_DATABASES) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 signoff-channel:
-	signoff run signoff/trb_channel.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/trb_channel
+	signoff run signoff/trb_channel.toml --record -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/trb_channel
 
 signoff-top:
-	signoff run signoff/trb.toml -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/trb
+	signoff run signoff/trb.toml --record -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/trb
 
 # ----------------------------------------------------------------------------
 # Own checks: scan shift, four-state reset, SLVT share, geometry

@@ -9,9 +9,9 @@ TOP_DATABASE     ?= build/trb/place.odb
 TOP_CHAINS       ?= build/trb/scan_chains.txt
 CHECKS_OPENROAD  := openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: checks scan-shift four-state slvt-share geometry
+.PHONY: checks scan-shift four-state slvt-share geometry gated-flops
 
-checks: scan-shift four-state slvt-share geometry
+checks: scan-shift four-state slvt-share geometry gated-flops
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -42,7 +42,50 @@ slvt-share:
 	SLVT_DATABASES="$(TOP_DATABASE) $(CHANNEL_DATABASE)" \
 	    $(CHECKS_OPENROAD) -log $(CHECKS_OUT)/slvt_share_trb.log checks/slvt_share.tcl
 
+# Core flops behind the regional gates, counted in the synthesized netlists
+gated-flops:
+	$(MAKE) --no-print-directory -f flow/top/Makefile gated_flops
+
 geometry:
 	mkdir -p $(CHECKS_OUT)
 	GEOMETRY_PARTITION_DB=$(CHANNEL_DATABASE) GEOMETRY_TOP_DB=$(TOP_DATABASE) \
 	    $(CHECKS_OPENROAD) -log $(CHECKS_OUT)/geometry.log checks/partition_geometry.tcl
+
+# ----------------------------------------------------------------------------
+# Timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+# Both levels are read flat in sta, one session for each mode and corner.
+CHANNEL_FINAL ?= build/trb_channel
+TOP_FINAL     ?= build/trb
+FLOW_HOME     ?= /opt/orfs/flow
+TIMING_OUT    := $(CHECKS_OUT)/timing
+CHECKS_STA    := sta -no_init -no_splash -threads 1 -exit
+FLAT_INPUTS   := FLOW_HOME=$(FLOW_HOME) TIMING_OUT=$(TIMING_OUT) \
+                 TOP_NETLIST=$(TOP_FINAL)/final.v TOP_SPEF=$(TOP_FINAL)/final.spef \
+                 CHANNEL_NETLIST=$(CHANNEL_FINAL)/final.v CHANNEL_SPEF=$(CHANNEL_FINAL)/final.spef
+
+.PHONY: flat-timing clock-report gate-enable
+
+checks: flat-timing clock-report gate-enable
+
+flat-timing: flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
+clock-report: clock-report-slow clock-report-fast
+gate-enable: gate-enable-slow gate-enable-fast
+
+# The log keeps the whole session. Only the verdict is shown, and the
+# session's exit status is kept.
+define timing_session
+	mkdir -p $(TIMING_OUT)
+	$(FLAT_INPUTS) $(2) $(CHECKS_STA) checks/$(1).tcl > $(TIMING_OUT)/$(3).log 2>&1; \
+	    status=$$?; grep -E "PASS|FAIL|Error" $(TIMING_OUT)/$(3).log; exit $$status
+endef
+
+flat-timing-%:
+	$(call timing_session,flat_timing,FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)),flat_timing_$(subst -,_,$*))
+
+clock-report-%:
+	$(call timing_session,clock_report,FLAT_CORNER=$*,clock_report_$*)
+
+gate-enable-%:
+	$(call timing_session,gate_enable,FLAT_CORNER=$*,gate_enable_$*)

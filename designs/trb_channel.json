@@ -2,15 +2,12 @@
   "top": "trb_channel",
   "files": [
     "rtl/trb_pkg.sv",
-    "rtl/common/trb_clock_gate.sv",
     "rtl/common/trb_fifo_handshake.sv",
     "rtl/common/trb_fifo_ram.sv",
     "rtl/common/trb_fifo_read.sv",
     "rtl/common/trb_fifo_write.sv",
     "rtl/common/trb_frame_fifo.sv",
-    "rtl/common/trb_link_fifo.sv",
     "rtl/common/trb_ring_ram.sv",
-    "rtl/common/trb_stage_ram.sv",
     "rtl/common/trb_sync.sv",
     "rtl/channel/trb_channel.sv",
     "rtl/channel/trb_channel_registers.sv",

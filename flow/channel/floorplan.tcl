@@ -139,7 +139,10 @@ tapcell -distance $tap_distance \
 # ----------------------------------------------------------------------------
 
 # M1 and M2 follow the rows, M5 straps cross the core and the macros. The M5
-# straps are the block's supply pins, which the top joins from M6.
+# straps are the block's supply pins, which the top joins from M6. Their
+# pitch of 2.7 um puts three pairs over each register file, whose M4 supply
+# pins take their current only where a strap crosses them; at 5.4 um the
+# drop reached 0.94% there against the partition's 0.5%.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -148,7 +151,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
