@@ -28,11 +28,38 @@ set vt_flavours {LVT SLVT}
 set macro_libs [list \
     $platform_dir/lib/NLDM/fakeram_256x64.lib \
     $platform_dir/lib/NLDM/fakeregfile_64x64.lib]
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, because the gate's conditional falling arc then disables its
+# other arcs. In shift mode every flop behind the regional gates would go
+# untimed, and its hold unrepaired. A run-time copy of the LVT sequential
+# view without that condition stands in for the kit's.
+proc gate_liberty {file} {
+    global build_dir
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+        error "$file: no conditional clock gate arc"
+    }
+    file mkdir $build_dir/liberty
+    set copy $build_dir/liberty/[file tail $file]
+    set channel [open $copy.[pid] w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $copy.[pid] $copy
+    return $copy
+}
+
 set corner_libs [dict create]
 foreach {corner tag} {slow SS fast FF} {
     set files {}
     foreach vt $vt_flavours {
-        lappend files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]]
+        foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
+            if {[string match *_SEQ_LVT_* $file]} {
+                set file [gate_liberty $file]
+            }
+            lappend files $file
+        }
     }
     dict set corner_libs $corner [concat $files $macro_libs $views_dir/trb_channel_$corner.lib]
 }

@@ -27,6 +27,7 @@ module trb_probe_capture
 
   logic                  probe_rst_n_sync;
   logic                  capture_sync;
+  logic                  capture_delayed;
   logic                  sample_valid;
   logic [FRAME_BITS-1:0] sample_data;
   logic                  frame_valid;
@@ -63,12 +64,15 @@ module trb_probe_capture
   // The frame path is one register deeper than the reset synchronizer, so a
   // frame presented in the first cycle after the release of probe_rst_n
   // reaches the FIFO in the first cycle in which its write side is open.
-  // The capture enable qualifies a frame as it is sampled.
+  // probe_valid enters a register straight from its pin. The capture enable
+  // is delayed with it, so it still qualifies the frame of the cycle in
+  // which the frame was sampled.
   always_ff @(posedge probe_clk) begin
-    sample_valid <= probe_valid & capture_sync;
-    sample_data  <= probe_data;
-    frame_valid  <= sample_valid;
-    write_data   <= sample_data;
+    sample_valid    <= probe_valid;
+    sample_data     <= probe_data;
+    capture_delayed <= capture_sync;
+    frame_valid     <= sample_valid & capture_delayed;
+    write_data      <= sample_data;
   end
 
   assign write_valid = frame_valid & !probe_rst;
