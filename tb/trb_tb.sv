@@ -38,6 +38,7 @@ module trb_tb;
   real  host_period_ns      = 1.666;
   real  probe_period_ns [4] = '{1.0, 1.0, 1.0, 1.0};
   bit   core_running        = 1'b1;
+  int   core_skip           = 0;
   bit   probe_running   [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
 
   logic core_clk;
@@ -48,11 +49,15 @@ module trb_tb;
     return $floor(period * 500.0) / 1000.0;
   endfunction
 
+  // every core_skip-th pulse is left out while core_skip is above 0
   initial begin
+    int pulse;
     core_clk = 1'b0;
+    pulse    = 0;
     forever begin
       #(core_period_ns - high_time(core_period_ns));
-      if (core_running)
+      pulse = pulse + 1;
+      if (core_running && !(core_skip > 0 && pulse % core_skip == 0))
         core_clk = 1'b1;
       #(high_time(core_period_ns));
       core_clk = 1'b0;
@@ -154,6 +159,8 @@ module trb_tb;
   int          marker_stride   [4] = '{1, 1, 1, 1};
   logic [1:0]  marker_halves   [4] = '{2'b10, 2'b10, 2'b10, 2'b10};
   logic [14:0] marker_identity [4] = '{15'h0, 15'h0, 15'h0, 15'h0};
+  logic        marker_filled   [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic [47:0] marker_fill     [4] = '{48'h0, 48'h0, 48'h0, 48'h0};
 
   trb_tb_probe u_probe0 (
     .probe_clk       (probe_clk[0]),
@@ -166,6 +173,8 @@ module trb_tb;
     .marker_stride   (marker_stride[0]),
     .marker_halves   (marker_halves[0]),
     .marker_identity (marker_identity[0]),
+    .marker_filled   (marker_filled[0]),
+    .marker_fill     (marker_fill[0]),
     .probe_valid     (probe_valid[0]),
     .probe_data      (probe_data[0])
   );
@@ -181,6 +190,8 @@ module trb_tb;
     .marker_stride   (marker_stride[1]),
     .marker_halves   (marker_halves[1]),
     .marker_identity (marker_identity[1]),
+    .marker_filled   (marker_filled[1]),
+    .marker_fill     (marker_fill[1]),
     .probe_valid     (probe_valid[1]),
     .probe_data      (probe_data[1])
   );
@@ -196,6 +207,8 @@ module trb_tb;
     .marker_stride   (marker_stride[2]),
     .marker_halves   (marker_halves[2]),
     .marker_identity (marker_identity[2]),
+    .marker_filled   (marker_filled[2]),
+    .marker_fill     (marker_fill[2]),
     .probe_valid     (probe_valid[2]),
     .probe_data      (probe_data[2])
   );
@@ -211,6 +224,8 @@ module trb_tb;
     .marker_stride   (marker_stride[3]),
     .marker_halves   (marker_halves[3]),
     .marker_identity (marker_identity[3]),
+    .marker_filled   (marker_filled[3]),
+    .marker_fill     (marker_fill[3]),
     .probe_valid     (probe_valid[3]),
     .probe_data      (probe_data[3])
   );
@@ -1743,6 +1758,8 @@ module trb_tb;
   // Comparator sweep
   // ==========================================================================
 
+  localparam logic [47:0] SWEEP_FILL = 48'h5555_5555_5555;
+
   function automatic logic [14:0] sweep_identity(int k, int c, bit upper_half);
     return 15'(16'h4000 | (int'(upper_half) << 12) | (k << 8) | c);
   endfunction
@@ -1751,7 +1768,9 @@ module trb_tb;
   // other half leaves that state where it is, and the marker on the compared
   // half advances it, the last state by a fire. Each STATUS read follows the
   // other-half marker, so it also shows that the state before advanced.
-  task automatic sweep_comparators(bit upper_half);
+  // Markers fill the rest of their half, and the comparators compare all 64
+  // bits, so every bit of the selected half must reach the compare.
+  task automatic sweep_comparators(bit upper_half, logic [47:0] fill);
     logic [1:0] compared;
     logic [1:0] other;
     int         match_count;
@@ -1765,7 +1784,11 @@ module trb_tb;
     for (int m = 0; m < match_count; m++) begin
       k = m / comparators;
       c = m % comparators;
-      set_marker_comparator(k, c, sweep_identity(k, c, upper_half), upper_half);
+      set_comparator(k, c, {1'b1, sweep_identity(k, c, upper_half), fill}, '1, upper_half);
+    end
+    for (k = 0; k < 4; k++) begin
+      marker_fill[k]   = fill;
+      marker_filled[k] = 1'b1;
     end
 
     for (int first = 0; first < match_count; first += 8) begin
@@ -1787,9 +1810,11 @@ module trb_tb;
         else
           trigger_marker(k, compared, sweep_identity(k, c, upper_half));
       end
-      finish_capture($sformatf("matches %0d to %0d, %s half", first, first + states - 1,
-                               upper_half ? "upper" : "lower"), 10000.0);
+      finish_capture($sformatf("matches %0d to %0d, %s half, fill %h", first, first + states - 1,
+                               upper_half ? "upper" : "lower", fill), 10000.0);
     end
+    for (k = 0; k < 4; k++)
+      marker_filled[k] = 1'b0;
   endtask
 
   task automatic test_sequencer();
@@ -1980,9 +2005,11 @@ module trb_tb;
     if (u_monitor.trace_headers != index)
       fail("FORCE_FIRE in DONE sent trace packets");
 
-    $display("  every comparator alone, lower and upper half");
-    sweep_comparators(1'b0);
-    sweep_comparators(1'b1);
+    $display("  every comparator alone over every bit of the lower and upper half, in both polarities");
+    sweep_comparators(1'b0, SWEEP_FILL);
+    sweep_comparators(1'b1, SWEEP_FILL);
+    sweep_comparators(1'b0, ~SWEEP_FILL);
+    sweep_comparators(1'b1, ~SWEEP_FILL);
   endtask
 
   // ==========================================================================
@@ -2514,11 +2541,19 @@ module trb_tb;
                      what, k, presented, captured, lost));
   endtask
 
+  localparam int  FULL_SEGMENTS   = 3;
+  localparam real FULL_SEGMENT_NS = 180.0;
+
   task automatic test_reset_probe();
-    realtime stop_time;
-    realtime restart_time;
-    realtime release_time;
-    $display("reset_probe: each channel alone, release swept over the core phase, idle channels armed at the release, stopped partner clocks");
+    realtime     stop_time;
+    realtime     restart_time;
+    realtime     release_time;
+    realtime     segment_first [FULL_SEGMENTS];
+    realtime     segment_last  [FULL_SEGMENTS];
+    int          segment_lost  [FULL_SEGMENTS][4];
+    int          lost;
+    logic [63:0] data;
+    $display("reset_probe: each channel alone, release swept over the core phase, idle channels armed at the release, stopped partner clocks, frame FIFOs held full");
     power_on();
     for (int k = 0; k < 4; k++) begin
       set_traffic(k, PATTERN_QUIET, 100);
@@ -2639,6 +2674,63 @@ module trb_tb;
     // The capture enable crosses into the restarted probe domain within four
     // of its cycles, and frames before that are discarded uncounted.
     check_conservation(0, restart_time, restart_time + 40.0, int'(lost_frames[0]), 4, "probe clock restarted");
+
+    // The core clock leaves out every other pulse while every probe presents
+    // a frame in each cycle, so the frame FIFOs fill and stay full while the
+    // core side reads. The probes then go idle until the FIFOs have drained,
+    // and LOST_FRAMES is read once it has settled. Every frame presented in a
+    // segment must reach the ring in order or be counted in that segment's
+    // growth of LOST_FRAMES.
+    $display("  frame FIFOs held full by a core clock that leaves out every other pulse");
+    for (int k = 0; k < 4; k++) begin
+      set_window(k, 1023, 1024);
+      set_traffic(k, PATTERN_QUIET, 100);
+    end
+    set_post_count(10);
+    set_marker_comparator(0, 1, 15'h0606, 1'b1);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(0, 1));
+    arm(4'hF);
+    #100.0;
+    for (int segment = 0; segment < FULL_SEGMENTS; segment++) begin
+      @(posedge core_clk);
+      #0.2;
+      segment_first[segment] = $realtime;
+      core_skip = 2;
+      #(FULL_SEGMENT_NS);
+      for (int k = 0; k < 4; k++)
+        set_traffic(k, PATTERN_QUIET, 0);
+      core_skip = 0;
+      segment_last[segment] = $realtime + 3.0;
+      for (int k = 0; k < 4; k++)
+        add_zone(k, segment_first[segment], segment_last[segment], FRAME_MAYBE);
+
+      #100.0;
+      for (int k = 0; k < 4; k++)
+        send_read(k, REG_LOST_FRAMES);
+      for (int k = 0; k < 4; k++) begin
+        take_response(data);
+        segment_lost[segment][k] = int'(data);
+      end
+      $display("  segment %0d: LOST_FRAMES %0d %0d %0d %0d", segment,
+               segment_lost[segment][0], segment_lost[segment][1], segment_lost[segment][2], segment_lost[segment][3]);
+
+      // a few frames between segments move the FIFO pointers on
+      for (int k = 0; k < 4; k++)
+        set_traffic(k, PATTERN_QUIET, 100);
+      #(20.0 + 7.0 * segment);
+    end
+    for (int k = 0; k < 4; k++)
+      cap_expect_lost[k] = segment_lost[FULL_SEGMENTS - 1][k];
+    trigger_marker(0, 2'b10, 15'h0606);
+    finish_capture("frame FIFOs held full", 30000.0);
+    for (int segment = 0; segment < FULL_SEGMENTS; segment++)
+      for (int k = 0; k < 4; k++) begin
+        lost = segment_lost[segment][k] - ((segment > 0) ? segment_lost[segment - 1][k] : 0);
+        if (lost <= 0)
+          fail($sformatf("channel %0d lost no frame in segment %0d, so its frame FIFO never filled", k, segment));
+        check_conservation(k, segment_first[segment], segment_last[segment], lost, 0,
+                           $sformatf("frame FIFO full, segment %0d", segment));
+      end
   endtask
 
   // ==========================================================================

@@ -16,6 +16,8 @@ module trb_tb_probe
   input  int           marker_stride,
   input  logic [1:0]   marker_halves,
   input  logic [14:0]  marker_identity,
+  input  logic         marker_filled,
+  input  logic [47:0]  marker_fill,
   output logic         probe_valid,
   output logic [127:0] probe_data
 );
@@ -94,6 +96,10 @@ module trb_tb_probe
             frame[63:48] = {1'b1, marker_identity};
           if (marker_halves[1])
             frame[127:112] = {1'b1, marker_identity};
+          if (marker_halves[0] && marker_filled)
+            frame[47:0] = marker_fill;
+          if (marker_halves[1] && marker_filled)
+            frame[111:64] = marker_fill;
         end
       end
       sent_frame[sent_count % FRAME_LOG] = frame;
