@@ -9,7 +9,7 @@ SIGNOFF_OUT := build/signoff
 export NUM_CORES
 
 .PHONY: ci model bench mutants channel top-synth top-place early early-channel early-top \
-        channel-backend top-backend signoff pictures clean
+        channel-backend top-backend handoff signoff pictures clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -66,6 +66,25 @@ early-top: top-synth
 
 clean:
 	rm -rf build/trb_channel build/trb $(SIGNOFF_OUT) $(CHECKS_OUT)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, and the
+# clock latency reports, gathered in one folder
+HANDOFF := build/handoff
+
+handoff: top-backend clock-report
+	mkdir -p $(HANDOFF)
+	for level in trb_channel trb; do \
+	    cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	    cp build/$$level/final.v $(HANDOFF)/$$level.v; \
+	    cp build/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	    cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/; \
+	done
+	cp constraints/trb_channel.sdc constraints/trb_channel_shift.sdc constraints/trb.sdc constraints/trb_shift.sdc $(HANDOFF)/
+	cp $(CHECKS_OUT)/timing/clock_report_*.rpt $(HANDOFF)/
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -275,21 +275,36 @@ to M7 and crosses the partitions on M6 and M7. M8 and M9 carry only supply.
 5.1 Core clock trunk and regional gates
 ---------------------------------------
 
-The core clock trunk is built by the project's own script, not by the tree
-builder. It runs from the ``core_clk`` pin up the middle channel on M7 for
-about 185 um to a centre tap in the band. From there an H-tree on M6 reaches
-four taps at equal wire length, one above each partition's ``core_clk`` pin.
-The first branch runs 110 um to points at 120 and 340 um, the second 55 um to
-the taps, so every tap is 165 um of wire from the centre. Trunk buffers stand
-at a fixed pitch, with wires at double width and double spacing.
+The core clock trunk is built by the project's own script
+(``flow/top/trunk.tcl``), not by the tree builder. A root buffer stands at
+the mouth of the middle channel, and repeaters stand at equal steps of at
+most 120 um up the channel to the centre tap, which sits in the band's first
+rows above the readout gate. From the centre tap an H-tree reaches one node
+midway between each pair of partition gates (114 um), and each node feeds a
+tap beside each of its two gates (57 um), so every tap is 171 um of wire from
+the centre. Every trunk buffer is a ``BUFx16f`` and every trunk net is
+routed at double width and double spacing. The router chooses the layers of
+these nets within the top's M2 to M7. The plan's M7 for the run up the
+channel and M6 for the H-tree are not imposed, because the flow has no
+per-net layer range.
 
-Each channel tap drives that partition's regional gate alone. The readout
-gate, the ungated top logic and the top's SRAMs hang on the centre tap behind
-a delay matched to the H-tree and the gate. The tree builder then builds the
-leaf trees inside the partitions and behind each top gate. The four
-partitions are one hardened layout, so their leaf trees have equal latency,
-and the skew budget is spent between the top's leaf trees, the partition's
-tree and the mismatch of the trunk taps.
+Each channel tap drives that partition's regional gate alone, and the
+gate's output drives the partition's ``core_clk`` pin. The gate is an
+``ICGx4`` LVT cell. An ``ICGx1`` RVT cell, the first choice, drove the
+partition pin (10.4 fF, most of it the partition's own wire to its root
+buffer) with 166 ps of slew.
+
+The top's own core flops hang on the centre tap behind two delay chains of
+``BUFx4`` cells, one for the ungated flops and the top's SRAMs, one for the
+readout gate. The tree builder then builds the leaf trees below the two
+chains and below the readout gate, and the partitions bring their own trees.
+The clock-tree stage sets the length of each chain so that the middle of the
+range of its flops' latencies meets the middle of the partitions' range,
+which is the arrival at the partition pins plus the routed partition's own
+tree latency (from the partition's final report). In run T3 the chains came
+out at four and two buffers, and before routing the partition pins saw the
+clock at 251 ps and the top's core flops at 438 to 500 ps at the slow
+corner.
 
 A regional gate is open while its unit is enabled, during the core reset
 pipeline, and while an access to its unit is pending. Channel gates are also

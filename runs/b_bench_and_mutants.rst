@@ -59,3 +59,41 @@ difference:
   reset;
 * survivor 105, a configuration hold count shortened: the gate's own tail
   still covers the access that a host reset cancels.
+
+Partition-level mutants
+=======================
+
+The first full sign-off run of the partition (R3, commit f08312e) drew its
+own mutants from the partition's RTL and caught 25 of 30 in all modules
+(85% needed) and all shown in control logic. Three survivors had a port
+effect that no run provoked: frame bit 104 stuck at 0 where a comparator
+selects the upper half (the sweeps set only 16 bits of the compared half),
+and bit 2 of the frame FIFO writer's synchronized read pointer and bit 4 of
+the synchronized lost-frame count stuck at 0 (no run filled a frame FIFO).
+The bench of commit cf47e64 sweeps every comparator over all 64 bits of both
+halves with two fill patterns, and the probe reset run drops core clock
+pulses so that every frame FIFO fills and stays full for three segments,
+checking that each frame sent reached the ring in order or was counted in
+``LOST_FRAMES`` (28, 57 and 85 lost). With it, ``signoff run
+signoff/trb_channel.toml --only coverage,mutants`` caught 28 of 30 in all
+modules, with 99.6% of lines and 98.9% of branches covered. The top-level
+draw caught 26 of 30 in all modules and 18 of 20 in control logic. The
+bench's twelve runs took 8.7 to 11.0 s of wall time on a loaded machine.
+
+Two partition survivors and two control survivors remain, each without a
+port-visible difference in a zero-delay simulation:
+
+* survivor 15, the frame FIFO register file written on the falling edge: its
+  write inputs come from rising-edge registers, and the entry it writes half
+  a cycle early has been read already, since the writer's copy of the read
+  pointer lags by at least three probe edges;
+* survivor 16, every ring bank enabled on a window read: each read takes its
+  data from the addressed bank only, and the other banks' outputs are
+  reloaded by their own reads before use;
+* control survivor 99, the frame FIFO's output register reloaded while the
+  consumer stalls: the consumer stalls only during the arm's flush
+  handshake, when no second frame waits in any run; provoking it needs core
+  clock stops swept across that handshake, which was not done;
+* control survivor 103, the compressor's last-frame flag not cleared on a
+  stream start: it shows only if a host reset lands in the one cycle in
+  which a window's last frame is in that stage, which no run does.

@@ -118,13 +118,15 @@ set report_flop_clocks     {core_clk probe_clk}
 # detailed router
 set routing_adjustments    {M2 0.50 M3 0.35 M4 0.25 M5 0.25}
 set antenna_iterations     3
+set route_iterations       64
 
 # ----------------------------------------------------------------------------
 # Finishing and views
 # ----------------------------------------------------------------------------
 
-# Fill without decaps, whose M1 shapes can break spacing to routed wires
-set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill without decaps, whose M1 shapes can break spacing to routed wires.
+# Both thresholds, since each implant region takes fill of its own.
+set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rcx_rules              $platform_dir/rcx_patterns.rules
 set layout_tech            $platform_dir/KLayout/asap7.lyt
 set cell_gds               [list \

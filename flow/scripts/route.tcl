@@ -83,6 +83,7 @@ report_routing_stage global_repair [list "antenna nets" $antenna_nets]
 
 file delete -force $reports_dir/route_drc.rpt
 detailed_route \
+    -droute_end_iter $route_iterations \
     -output_drc $reports_dir/route_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1

@@ -198,11 +198,15 @@ set report_flop_clocks     {core_clk host_clk}
 set routing_adjustments    {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 set antenna_iterations     3
 
+# Markers that the router has not cleared by then are left to the ECO stage
+set route_iterations       24
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
-set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill in both thresholds, since each implant region takes fill of its own
+set fill_masters           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rcx_rules              $platform_dir/rcx_patterns.rules
 set layout_tech            $platform_dir/KLayout/asap7.lyt
 set cell_gds               [list \

@@ -289,8 +289,11 @@ proc build_trunk {} {
         }
     }
 
-    # Every net of the trunk gets double width and double spacing
-    create_ndr -name $trunk_ndr -spacing {*2} -width {*2}
+    # Every net of the trunk gets double spacing, and double width on M6 and
+    # M7. A double-width wire on M1 to M5 breaks their rectangle-only rule
+    # wherever it jogs or meets a via, which the detailed router could not
+    # clear on the trunk of run T3.
+    create_ndr -name $trunk_ndr -spacing {*2} -width {M1:M5 *1 M6:M9 *2}
     foreach net $::trunk_nets {
         $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule $trunk_ndr]
     }
