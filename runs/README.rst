@@ -31,10 +31,19 @@ column.
    P4    trb_channel  a4902c7      place        +112.3      0          n/r    n/r       n/r    3,754           `p4_channel_ring_data`_
    T2    trb          2aa1b3e      place        +42.5       0          n/r    n/r       n/r    2,585           `t2_top_channel_blockages`_
    R1    trb_channel  a4902c7      route        +75.1       0          +10.1  0         2      n/r             `r1_channel_first_route`_
+   R2    trb_channel  9778c36      final        +99.3       0          +4.0   0         0      4,115           `r2_channel_bank_gap`_
+   R3    trb_channel  f08312e      final        +12.2       0          +5.6   0         0      4,183           `r3_channel_signoff`_
+   S3    trb_channel  f08312e      sign-off     +12.2       0          +5.6   n/a       0      4,183           `r3_channel_signoff`_
+   T3    trb          f08312e      route        +11.7       0          -11.4  0         24     n/r             `t3_top_trunk_route`_
+   M4    trb_channel  cf47e64      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   R5    trb_channel  f630b80      final        +18.4       0          +3.0   0         0      4,159           `r5_channel_grid_eco`_
+   S5    trb_channel  f630b80      sign-off     +18.4       0          +3.0   n/a       0      4,159           `r5_channel_grid_eco`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
-worst hold slack at the fast corner.
+worst hold slack at the fast corner. From run R1 on, WNS and hold are with
+propagated clocks, on extracted parasitics from the final stage on; T3's are
+on global routes after repair, since its detailed routing was stopped.
 
 .. _p1_channel_first_pass: p1_channel_first_pass.rst
 .. _p2_channel_eight_comparators: p2_channel_eight_comparators.rst
@@ -43,3 +52,7 @@ worst hold slack at the fast corner.
 .. _p4_channel_ring_data: p4_channel_ring_data.rst
 .. _t2_top_channel_blockages: t2_top_channel_blockages.rst
 .. _r1_channel_first_route: r1_channel_first_route.rst
+.. _r2_channel_bank_gap: r2_channel_bank_gap.rst
+.. _r3_channel_signoff: r3_channel_signoff.rst
+.. _t3_top_trunk_route: t3_top_trunk_route.rst
+.. _r5_channel_grid_eco: r5_channel_grid_eco.rst

@@ -100,7 +100,12 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(SCRIPTS_DIR)/route.tcl $(ROUTE_SC
 	$(call run_stage,route,$(SCRIPTS_DIR)/route.tcl)
 
 # The GDS is written last, after final.odb, final.def, final.v and final.spef
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS)
+# Slew and capacitance left after extraction are repaired on the routed
+# database, and the touched nets routed again
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_SCRIPTS)
+	$(call run_stage,eco,$(SCRIPTS_DIR)/eco.tcl)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds

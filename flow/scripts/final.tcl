@@ -6,7 +6,7 @@ source $::env(FLOW_SETTINGS)
 source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
 source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
 
-open_routing_stage $build_dir/route.odb
+open_routing_stage $build_dir/eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

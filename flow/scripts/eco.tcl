@@ -1,0 +1,102 @@
+# ============================================================================
+# eco.tcl  Repair of the routed database on extracted parasitics
+# ============================================================================
+
+source $::env(FLOW_SETTINGS)
+source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
+source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
+
+open_routing_stage $build_dir/route.odb
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $build_dir/route.spef
+}
+read_built_clock_sdc
+set block [ord::get_db_block]
+
+proc instance_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $places
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance are judged on the extracted wires, which the repair
+# on global routes could only estimate. Nets that the repair adds are
+# estimated until they are routed.
+set before [instance_places]
+set slew_before [sta::max_slew_violation_count]
+set cap_before  [sta::max_capacitance_violation_count]
+
+global_route -start_incremental
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, moved or resized instance loses its wires and is
+# routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts [format "eco: %d slew and %d capacitance violations before, %d nets rerouted" \
+    $slew_before $cap_before [dict size $touched]]
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+file delete -force $reports_dir/eco_drc.rpt
+detailed_route \
+    -droute_end_iter $route_iterations \
+    -output_drc $reports_dir/eco_drc.rpt \
+    -verbose 1
+
+set markers 0
+if {[file exists $reports_dir/eco_drc.rpt]} {
+    set channel [open $reports_dir/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+set open_nets [expr {[design_is_routed] ? 0 : 1}]
+if {$markers || $open_nets} {
+    write_db $build_dir/eco_failed.odb
+    error "the ECO's routing left $markers DRC markers, unrouted nets $open_nets"
+}
+write_stage eco
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/eco.spef
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+report_stage eco
+report_routing_stage eco [list \
+    "slew violations before" $slew_before \
+    "capacitance violations before" $cap_before \
+    "nets rerouted" [dict size $touched] \
+    "routing DRC markers" $markers]
