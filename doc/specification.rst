@@ -170,8 +170,11 @@ utilization of the outline                        52.6%          22.7%
 ================================================  =============  ============
 
 With the synthesized cell area the partition's core came out at
-101.8 x 178.2 um at 53.4% (run P2), and the die at 476.1 x 241.9 um, 1.97 to
-1, with plain channels of 10.04 um (run T1).
+101.8 x 178.2 um at 53.4% (run P2), and its outline at 103.9 x 182.5 um.
+The die came out at 475.6 x 246.2 um, 1.93 to 1, with plain channels of
+10.0 um (runs T3 and T4). The band is 59.4 um high, taller than planned,
+because the staging banks stand 13 um above the partitions to leave a strip
+for the wires between the centre and the partitions' north pins (run T3).
 
 The partition's height follows from the two ring banks stacked on each side
 (2 x 84 um = 168 um) with room for the rows above and below them, and its
@@ -521,7 +524,8 @@ The supply grid of each level is listed in the following table.
 level      layers     use
 =========  =========  =========================================================
 channel    M1, M2     rails along the rows
-channel    M5         straps, which are the partition's supply pins
+channel    M5         straps at a 2.7 um pitch, which are the partition's
+                      supply pins
 top        M1, M2     rails along the top's own rows
 top        M6         straps, joined to the partitions' M5 straps
 top        M8, M9     straps over the whole die, M9 fed over each bump

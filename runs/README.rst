@@ -38,6 +38,7 @@ column.
    M4    trb_channel  cf47e64      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
    R5    trb_channel  f630b80      final        +18.4       0          +3.0   0         0      4,159           `r5_channel_grid_eco`_
    S5    trb_channel  f630b80      sign-off     +18.4       0          +3.0   n/a       0      4,159           `r5_channel_grid_eco`_
+   S6    trb_channel  c63c648      sign-off     +18.4       0          +3.0   n/a       0      4,159           `r5_channel_grid_eco`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

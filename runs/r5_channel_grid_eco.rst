@@ -45,3 +45,19 @@ parasitics, runs ``repair_design`` under an incremental global route,
 legalizes, destroys the wires of every net on a new, moved or resized
 instance and routes again. On R5 it found 23 slew violations and rerouted
 24 nets.
+
+Run S6 is R5's routed database after that ECO (commit c63c648), with fill,
+GDS and views written again. The views' abstract is identical to R5's. The
+full sign-off run (``--record -j 6``, 19 min 3 s) passed every check::
+
+    SIGNOFF PASS trb_channel: 27 passed; not applicable: frozen, antenna, rebuilt,
+      levels, goals, faults, record
+    figures: synth_cells=27031 cell_area_um2=4159.3 power_mw=64.381
+      setup_slack_ns=0.018414 hold_slack_ns=0.002991
+
+The ECO's figures, from its report::
+
+    slew violations before     23
+    nets rerouted              24
+    slew violations            0
+    eco: WNS 18.4 ps, hold WNS fast (ps) 3.0, core_clk insertion slow (ps) 199.2 - 229.6

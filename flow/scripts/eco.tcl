@@ -65,11 +65,15 @@ puts [format "eco: %d slew and %d capacitance violations before, %d nets reroute
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# The router goes over the whole block again even for a few nets, so it
+# runs only when the repair changed something.
 file delete -force $reports_dir/eco_drc.rpt
-detailed_route \
-    -droute_end_iter $route_iterations \
-    -output_drc $reports_dir/eco_drc.rpt \
-    -verbose 1
+if {[dict size $touched]} {
+    detailed_route \
+        -droute_end_iter $route_iterations \
+        -output_drc $reports_dir/eco_drc.rpt \
+        -verbose 1
+}
 
 set markers 0
 if {[file exists $reports_dir/eco_drc.rpt]} {
