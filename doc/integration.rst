@@ -11,15 +11,16 @@ Llanberis-TRB integration notes
 
 Llanberis-TRB is handed to chip integration as two levels, the top ``trb``
 and the channel partition ``trb_channel``, which the top places four times.
-The Makefile builds every view from a clean checkout, and the views of each
-level are listed in the following table.
+The Makefile builds every view from a clean checkout (``make handoff``
+gathers them in ``build/handoff``), and the views of each level are listed in
+the following table.
 
 ================  ===============================================  ==========
 view              content                                          levels
 ================  ===============================================  ==========
 GDS               final layout                                     both
 LEF               abstract with pins, blockages and supply pins    both
-Liberty           timing model, one file each for SS and FF        both
+Liberty           timing model, one file each for SS, TT and FF    both
 netlist           gate-level Verilog with scan chains stitched     both
 SPEF              parasitics of the final layout, per corner       both
 SDC               constraints of the ``func`` and ``shift`` modes  both

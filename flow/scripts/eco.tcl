@@ -25,15 +25,23 @@ proc instance_places {} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Slew and capacitance are judged on the extracted wires, which the repair
-# on global routes could only estimate. Nets that the repair adds are
-# estimated until they are routed.
+# Slew, capacitance and hold are judged on the extracted wires, which the
+# repair on global routes could only estimate. Nets that the repair adds
+# are estimated until they are routed.
 set before [instance_places]
 set slew_before [sta::max_slew_violation_count]
 set cap_before  [sta::max_capacitance_violation_count]
 
 global_route -start_incremental
 repair_design
+
+# Hold read on the extracted wires, in functional mode and, with the scan
+# enable freed, on the shift paths that the functional trees clock
+set hold_before [sta::endpoint_violation_count min]
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $shift_hold_margin
+set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 check_placement -verbose
 
@@ -58,8 +66,8 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-puts [format "eco: %d slew and %d capacitance violations before, %d nets rerouted" \
-    $slew_before $cap_before [dict size $touched]]
+puts [format "eco: %d slew, %d capacitance and %d hold violations before, %d nets rerouted" \
+    $slew_before $cap_before $hold_before [dict size $touched]]
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -102,5 +110,6 @@ report_stage eco
 report_routing_stage eco [list \
     "slew violations before" $slew_before \
     "capacitance violations before" $cap_before \
+    "hold violations before" $hold_before \
     "nets rerouted" [dict size $touched] \
     "routing DRC markers" $markers]
