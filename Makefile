@@ -126,4 +126,5 @@ pictures:
 	convert build/trb_channel/reports/place.png -resize 400x -colors 32 doc/images/trb_channel_place.png
 	test ! -f build/trb/reports/place.png || convert build/trb/reports/place.png -resize 800x -colors 32 doc/images/trb_place.png
 	test ! -f build/trb_channel/reports/final.png || convert build/trb_channel/reports/final.png -resize 400x -colors 64 doc/images/trb_channel_final.png
+	test ! -f build/trb/reports/route.png || convert build/trb/reports/route.png -resize 800x -colors 64 doc/images/trb_route.png
 	test ! -f build/trb/reports/final.png || convert build/trb/reports/final.png -resize 800x -colors 64 doc/images/trb_final.png

@@ -39,6 +39,7 @@ column.
    R5    trb_channel  f630b80      final        +18.4       0          +3.0   0         0      4,159           `r5_channel_grid_eco`_
    S5    trb_channel  f630b80      sign-off     +18.4       0          +3.0   n/a       0      4,159           `r5_channel_grid_eco`_
    S6    trb_channel  c63c648      sign-off     +18.4       0          +3.0   n/a       0      4,159           `r5_channel_grid_eco`_
+   T4    trb          c7502c0      route        +13.2       0          -22.0  0         0      n/r             `t4_top_route`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -57,3 +58,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _r3_channel_signoff: r3_channel_signoff.rst
 .. _t3_top_trunk_route: t3_top_trunk_route.rst
 .. _r5_channel_grid_eco: r5_channel_grid_eco.rst
+.. _t4_top_route: t4_top_route.rst

@@ -56,3 +56,35 @@ inserted 1,699 hold buffers.
 
 The host tree's skew of 84.9 ps at the slow corner is over the
 specification's 80 ps.
+
+ECO and what was not reached
+============================
+
+The ECO stage found 39 slew and 484 hold violations on the extracted wires,
+inserted 1,699 hold buffers and rerouted 4,962 nets. Its detailed routing
+was still in its first pass (2,280 markers at 30%) when the session's time
+ran out, and it was stopped. The top therefore has no ECO database, fill,
+GDS or views, and neither the sign-off command nor the flat checks have run
+on a final top.
+
+The clock report was tried on the routed database instead (netlist written
+from ``route.odb``, the route stage's SPEF). It refused to run::
+
+    Error: clock_report.tcl, 5 27 loaded drivers lack parasitics and 11 are
+      partially annotated, such as core_clk_centre/Y, core_clk_node_east/A,
+      core_clk_node_west/A, core_clk_readout_delay_1/A, core_clk_top_delay_1/A
+
+The route stage's SPEF gives no parasitics for the trunk's nets, the only
+ones with the double-width rule, and the cause was not found in the time
+left. The route stage's latency
+figures above (386 to 481 ps) therefore leave out the trunk's wires and are
+too low. The next run checks the SPEF for every trunk net and, if the rule's
+wires are what the extractor skips, keeps double spacing only.
+
+``checks/slvt_share.tcl`` on the routed top with the four partitions of S6
+counted 37 SLVT cells of 145,217 (0.0%, at most 32%).
+
+Not run on T4: the ECO's routing, fill, GDS, views, ``signoff run
+signoff/trb.toml``, flat timing, the clock and gate-enable reports, scan
+shift through the top's chains on the routed netlist and geometry on the
+routed top.

@@ -9,60 +9,75 @@ sequencer over the matches, freezes every ring, and sends each channel's
 compressed window to the host over a 64-bit valid/ready link. Five regional
 clock gates stop the core clock of idle logic.
 
-<img src="doc/images/trb_channel_place.png" width="160" alt="placed trb_channel">
+<img src="doc/images/trb_channel_final.png" width="160" alt="routed trb_channel">
 
-The picture is the placed channel partition (run P2 below): ring banks on the
-west and east edges with their pins facing the centre, the two frame-FIFO
-register files at the south edge beside the probe pins. The top's floorplan
-(run T1) is in `doc/images/trb_place.png`.
+The picture is the routed channel partition (run S6): ring banks on the west
+and east edges with their pins facing the centre, the two frame-FIFO
+register files at the south edge beside the probe pins. The routed top
+before its ECO (run T4) is in `doc/images/trb_route.png`.
 
 Test command: `make -j3 ci`
 
 ## Status
 
-The RTL, the reference model and the testbench are complete at full size,
-and both levels go through synthesis, floorplan, scan stitching and
-placement. The channel partition has been through its clock tree and routing
-once (run R1), with two routing markers left; the top is not routed. No level
-is signed off: `signoff run` has been run only with `--only` and `--early`.
-The RTL is not frozen.
+The channel partition is signed off: run S6 gave `SIGNOFF PASS trb_channel`
+with every check of the command, including DRC, LVS, IR drop, equivalence,
+gate-level simulation and mutants. The top has been built through its own
+core clock trunk and leaf trees and routed without DRC markers (run T4), but
+its ECO stage, fill, GDS, views and sign-off run have not been reached. The
+design is therefore not signed off.
+The RTL is frozen at commit f630b80 (see below).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| cells per channel (plan) | about 24,000 | 27,017 at synthesis, 26,018 placed | P4 |
-| channel outline at 53% start | about 100 x 175 um | core 101.8 x 178.2 um, 53.4% | P2 |
-| die outline | near 2:1, long side south | 476.1 x 241.9 um (1.97:1) | T1 |
-| plain channels between partitions | at most 12 um | 9.72 to 10.15 um | T2 |
-| channel placed setup WNS, slow corner, OCV | within 5% of 943 ps | +112.3 ps | P4 |
-| top placed setup WNS, slow corner, OCV | within 5% of 943 ps | +42.5 ps | T2 |
+| cells per channel (plan) | 8 to 16 comparators, about 24,000 cells | 8 comparators, 27,031 at synthesis | S6 |
+| channel outline at 53% start | about 100 x 175 um | core 101.7 x 178.2 um, 53.3% at floorplan | R5 |
+| die outline | near 2:1, long side south | 475.6 x 246.2 um (1.93:1) | T4 |
+| plain channels between partitions | at most 12 um | 10.0 um | T4 |
+| channel setup and hold, both modes, SS and FF | met | +18.4 ps setup, +3.0 ps hold, sign-off | S6 |
+| channel IR drop | 0.5% (partition share) | passes | S6 |
+| channel DRC, LVS, equivalence, gate-level bench | pass | pass | S6 |
+| top setup and hold, flat, both modes, SS and FF | met | not run (route stage of the top alone: setup +13.2 ps at SS, hold -22.0 ps at FF before its ECO) | T4 |
+| core insertion delay / skew | 595 ps / 100 ps | not measured across the hierarchy (see `signoff/pending`) | T4 |
+| probe insertion delay / skew | 350 ps / 80 ps | partition trees 125.4 to 155.3 ps, 29.9 ps; the top adds a direct wire | T4 |
+| host insertion delay / skew | 350 ps / 80 ps | 193.7 to 278.6 ps, 84.9 ps at SS: skew over | T4 |
+| gate enable setup and hold, SS and FF | met | not run on a routed top | T4 |
 | core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | T1 |
-| SLVT share of cells | at most 32% | 0% at placement, both levels | P2, T1 |
-| captured frames, workload | at least 4,096 | 6,041 | B3 |
-| lost frames, workload | 0 | 0 | B3 |
-| compress rate while staging has room | 100% | 100% | B3 |
-| testbench coverage, lines / branches | 90% / 90% | 99.4% / 98.5% | M3 |
-| mutants caught, all modules / control | 85% / 70% | 27 of 30 / 18 of 20 | M3 |
-| setup and hold, routed, func mode, own report | met | channel: setup +75.1 ps (SS), hold +10.1 ps (FF); top not routed | R1 |
-| core insertion delay / skew | 595 ps / 100 ps | not run (channel tree alone: 207 to 286 ps at SS) | R1 |
-| probe insertion delay / spread, channel | 350 ps / 80 ps | 186.5 ps / 50.3 ps at SS | R1 |
-| host insertion delay / skew | 350 ps / 80 ps | not run | |
-| static IR drop | 0.5% partition, 2.5% top | not run | |
+| SLVT share of cells | at most 32% | 37 of 145,217 cells (0.0%), routed top before its ECO with four partitions of S6 | S6, T4 |
+| top static IR drop | 2.5% (top share) | not run | T4 |
+| captured frames, workload | at least 4,096 | 6,041 | S6 |
+| lost frames, workload | 0 | 0 | S6 |
+| compress rate while staging has room | 100% | 100% | S6 |
+| testbench coverage, lines / branches | 90% / 90% | 99.6% / 98.9% (partition) | M4 |
+| mutants caught, all modules / control | 85% / 70% | partition 28 of 30 / 18 of 20, top 26 of 30 / 18 of 20 | M4 |
 
 All figures above come from the runs listed in [runs/](runs/README.rst),
-at the commit that the runs table gives for each run.
+at the commit that the runs table gives for each run. Figures that pass
+through an SRAM rest on its typical-only Liberty view and are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit f630b80. The last two changes came from reports:
+the regional gate became an `ICGx4` LVT cell, because the `ICGx1` RVT gate
+drove the partition's clock pin with 166 ps of slew (run T3's development
+run), and the channel's `probe_valid` now enters a register at its pin, as
+the plan requires of every partition input. From here on an RTL change needs
+a reason from a report, a review or a failing test. At the partitions' 53%
+starting utilization the die is 475.6 x 246.2 um, 0.1171 mm2.
 
 ## What is open
 
-The open items stand in `signoff/pending` with their figures. The back end
-(clock trunk, trees, routing, GDS, partition views at a routed state) has not
-landed, so timing with propagated clocks, hold, clock latency and skew, IR,
-DRC and LVS are not judged at either level. The project's own checks (scan
-shift through every chain, four-state reset simulation, SLVT share and
-geometry) run from `make checks`, outside CI, on the placed databases; three
-top flops still stand in the plain channels (run T2). Five drawn
-mutants survive without a port-visible difference, and
-`runs/b_bench_and_mutants.rst` gives each one with its reason. The channel's
-`probe_valid` passes one AND gate before its first register.
+The open items stand in `signoff/pending` with their figures. The top's ECO
+stage must finish, and then its fill, GDS, views, `signoff run` and the flat
+checks. The route stage's SPEF of the top has no parasitics for the trunk's
+nets, which the clock report refuses. The host tree's skew is 4.9 ps over
+its limit. The project's own checks run from `make checks`, outside CI, on the final
+databases: flat timing across both levels, clock insertion delay and skew
+with the trunk report for the top-level owner, gate-enable slack, scan shift
+through every chain, four-state reset simulation, SLVT share, geometry and
+flops behind the gates. Two partition mutants and four top mutants survive
+without a port-visible difference, and `runs/b_bench_and_mutants.rst` gives
+each one with its reason.
 
 ## Layout of the repository
 
@@ -95,5 +110,9 @@ Debian packages that the scripts call besides them.
 | `make bench` | the testbench's twelve runs under `signoff` |
 | `make channel` | channel synthesis, floorplan, scan, placement and the floorplan and flow checks |
 | `make top-place` | top synthesis, partition views, floorplan, scan and placement |
-| `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, SLVT share, partition geometry and plain-channel widths |
-| `make pictures` | copies the placed layouts, scaled, to `doc/images/` |
+| `make channel-backend` | the channel from synthesis to GDS and its views |
+| `make top-backend` | both levels from synthesis to GDS and views |
+| `make signoff` | both levels to GDS, then `signoff run --record` on each level and every own check; fails if any step fails |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the clock reports in `build/handoff` |
+| `make checks` | the project's own checks: flat timing, clock report, gate enables, scan shift through every chain, four-state reset simulation, SLVT share, geometry, flops behind gates |
+| `make pictures` | copies the placed and routed layouts, scaled, to `doc/images/` |
