@@ -124,7 +124,8 @@ backend:   top_views
 # The trunk and the leaf trees are built and repaired in functional mode,
 # then hold is repaired again in shift mode, in a session of its own.
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/trunk.tcl \
-                      $(SCRIPTS_DIR)/cts_shift.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/reports/final.rpt
+                      $(SCRIPTS_DIR)/cts_shift.tcl $(SCRIPTS_DIR)/partition_latency.tcl \
+                      $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
 	$(call run_stage,cts,$(TOP_FLOW_DIR)/cts.tcl)
 	$(call run_stage,cts_shift,$(SCRIPTS_DIR)/cts_shift.tcl)
 

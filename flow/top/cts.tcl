@@ -88,24 +88,41 @@ read_built_clock_sdc
 # Balance
 # ----------------------------------------------------------------------------
 
+# Within each leaf tree first: early branches get delay buffers
+balance_subtrees [$block findNet host_clk] host_clk $subtree_tolerance host_clk
+balance_subtrees $ungated_net core_clk $subtree_tolerance core_clk_ungated
+balance_subtrees $readout_net core_clk $subtree_tolerance core_clk_readout
+
 # The partition's flops see the clock at its core_clk pin plus the latency
-# of its own tree, whose range the routed partition reports. Each chain is
-# grown or shrunk until the middle of its flops' latency range meets the
-# middle of the partitions' range at the slow corner.
-set channel [open $partition_report]
-set text [read $channel]
-close $channel
-if {![regexp -line {^core_clk insertion slow \(ps\)\s+([\d.]+) - ([\d.]+)\s*$} $text -> inner_first inner_last]} {
-    error "no core_clk insertion figure in $partition_report"
-}
+# of its own tree. That latency is measured on the routed partition from
+# the pin, with the transition that the top gives the pin and no driving
+# cell. Each chain is grown or shrunk until the middle of its flops'
+# latency range meets the middle of the partitions' range at the slow
+# corner.
 set pin_arrivals {}
+set pin_slews {}
 foreach inst [instances_of $channel_master] {
-    lappend pin_arrivals [clock_arrival [get_pins [$inst getName]/core_clk] core_clk slow]
+    set pin [get_pins [$inst getName]/core_clk]
+    lappend pin_arrivals [clock_arrival $pin core_clk slow]
+    lappend pin_slews [get_property $pin slew_max]
 }
 set pin_arrivals [lsort -real $pin_arrivals]
+set libraries [lsearch -all -inline -not -exact [dict get $corner_libs slow] $views_dir/trb_channel_slow.lib]
+set measured [exec env \
+    LATENCY_LIBS=$libraries \
+    LATENCY_NETLIST=$partition_netlist \
+    LATENCY_SPEF=$partition_spef \
+    LATENCY_MODULE=$channel_master \
+    LATENCY_CLOCK=core_clk \
+    LATENCY_PERIOD=[get_property [get_clocks core_clk] period] \
+    LATENCY_TRANSITION=[format %.1f [tcl::mathfunc::max {*}$pin_slews]] \
+    sta -no_init -no_splash -exit $::env(PROJECT_DIR)/flow/scripts/partition_latency.tcl 2>@1]
+if {![regexp -line {^LATENCY ([\d.]+) ([\d.]+) (\d+)$} $measured -> inner_first inner_last inner_flops]} {
+    error "no latency from partition_latency.tcl:\n$measured"
+}
 set target [expr {([lindex $pin_arrivals 0] + $inner_first + [lindex $pin_arrivals end] + $inner_last) / 2}]
-puts [format "Partition pins at %.1f - %.1f ps, partition trees %.1f - %.1f ps, target middle %.1f ps" \
-    [lindex $pin_arrivals 0] [lindex $pin_arrivals end] $inner_first $inner_last $target]
+puts [format "Partition pins at %.1f - %.1f ps (transition up to %.1f ps), partition trees %.1f - %.1f ps over %d flops, target middle %.1f ps" \
+    [lindex $pin_arrivals 0] [lindex $pin_arrivals end] [tcl::mathfunc::max {*}$pin_slews] $inner_first $inner_last $inner_flops $target]
 
 foreach {chain root} [list core_clk_top_delay $ungated_net core_clk_readout_delay $readout_net] {
     set pins [tree_flop_clock_pins $root]

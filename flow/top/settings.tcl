@@ -168,14 +168,18 @@ set setup_margin  10
 # most trunk_pitch apart. The top's own core flops hang on the centre tap
 # behind two delay chains (ungated flops, readout gate), whose length the
 # clock tree stage sets so that the top's flops are clocked with the
-# partitions' flops. The partition tree's latency is read from the routed
-# partition's report.
+# partitions' flops. The partition tree's latency is measured on the routed
+# partition from its pin (flow/scripts/partition_latency.tcl). Before that,
+# early branches of each leaf tree get delay buffers until every branch's
+# latest flop lies within subtree_tolerance ps of the tree's latest.
 set trunk_buffer           BUFx16f_ASAP7_75t_L
 set trunk_pitch            120.0
 set trunk_ndr              clock_trunk
 set delay_buffer           BUFx4_ASAP7_75t_L
-set partition_report       $::env(CHANNEL_BUILD)/reports/final.rpt
+set partition_netlist      $::env(CHANNEL_BUILD)/final.v
+set partition_spef         $::env(CHANNEL_BUILD)/final.spef
 set balance_tolerance      8.0
+set subtree_tolerance      12.0
 
 # Leaf trees in LVT buffers, estimated as M5, where they are mostly routed
 set clock_root_buffer      BUFx12_ASAP7_75t_L

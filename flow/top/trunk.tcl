@@ -69,11 +69,14 @@ proc place_fixed {inst x y} {
 # Buffers and nets
 # ----------------------------------------------------------------------------
 
-# A buffer named NAME driving a new net of the same name, fed from INPUT
+# A buffer named NAME driving a new net NAME_y, fed from INPUT. A net must
+# not share its name with an instance: the SPEF then names the net's inner
+# nodes like pins of that instance, and sta drops them (STA-1652), leaving
+# the trunk's nets partially annotated (run T4).
 proc trunk_buffer {name master input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net  [odb::dbNet_create $block $name]
+    set net  [odb::dbNet_create $block ${name}_y]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
@@ -117,6 +120,147 @@ proc tree_flop_clock_pins {root} {
         error "no flops below [$root getName]"
     }
     return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Balance of a leaf tree
+# ----------------------------------------------------------------------------
+
+# Latest arrival of CLOCK at the flops below a net at the slow corner, or ""
+# where no flop lies below. Memoized for one state of the netlist.
+proc subtree_latest {net clock} {
+    set key [$net getId]
+    if {[dict exists $::subtree_memo $key]} {
+        return [dict get $::subtree_memo $key]
+    }
+    set latest ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set arrival ""
+        if {[is_flop $inst]} {
+            set arrival [clock_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] $clock slow]
+        } elseif {[is_repeater $inst]} {
+            set output [output_net $inst]
+            if {$output ne "NULL"} {
+                set arrival [subtree_latest $output $clock]
+            }
+        }
+        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+            set latest $arrival
+        }
+    }
+    dict set ::subtree_memo $key $latest
+    return $latest
+}
+
+# A delay buffer in front of a repeater's input, beside it. Returns the
+# buffer.
+proc delay_in_front {iterm name} {
+    global delay_buffer
+    set block  [ord::get_db_block]
+    set inst   [$iterm getInst]
+    set parent [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+    set net    [odb::dbNet_create $block ${name}_y]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Takes a delay buffer out again, joining its load to its input's net
+proc delay_remove {buffer} {
+    set parent [[$buffer findITerm A] getNet]
+    set net    [[$buffer findITerm Y] getNet]
+    set loads  [lsearch -all -inline -not -exact [$net getITerms] [$buffer findITerm Y]]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $parent
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# The tree builder balances a leaf tree on its own estimate of the wires and
+# leaves whole branches early (run T4: one half of the host_clk tree 75 ps
+# before the other, after routing). Each round finds the largest subtrees
+# whose latest flop is more than TOLERANCE ps before the tree's latest flop
+# and puts one delay buffer in front of each. A buffer that would make its
+# subtree later than the tree's latest comes out again, and that subtree is
+# left as it is, so the tree's latest arrival stays where the builder put
+# it.
+proc balance_subtrees {root clock tolerance label} {
+    set ::subtree_memo [dict create]
+    set latest [subtree_latest $root $clock]
+    if {$latest eq ""} {
+        error "no flops below [$root getName]"
+    }
+    set settled {}
+    set count 0
+    set earliest $latest
+    for {set round 1} {$round <= 12} {incr round} {
+        set ::subtree_memo [dict create]
+        set early {}
+        set earliest $latest
+        set pending [list $root]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} {
+                    continue
+                }
+                set output [output_net [$iterm getInst]]
+                set below [subtree_latest $output $clock]
+                if {$below eq ""} {
+                    continue
+                }
+                set earliest [expr {min($earliest, $below)}]
+                if {$latest - $below > $tolerance && [[$iterm getInst] getName] ni $settled} {
+                    lappend early $iterm
+                } else {
+                    lappend pending $output
+                }
+            }
+        }
+        puts [format "%s balance round %d: latest %.1f ps, earliest subtree %.1f ps, %d early subtrees" \
+            $label $round $latest $earliest [llength $early]]
+        if {![llength $early]} {
+            break
+        }
+        set added {}
+        foreach iterm $early {
+            set inst [$iterm getInst]
+            lappend added [list [delay_in_front $iterm ${label}_balance_[incr count]] $inst]
+        }
+        estimate_parasitics -placement
+        set ::subtree_memo [dict create]
+        set removed 0
+        foreach entry $added {
+            lassign $entry buffer inst
+            set below [subtree_latest [output_net $buffer] $clock]
+            if {$below > $latest + 2.0} {
+                lappend settled [$inst getName]
+                delay_remove $buffer
+                incr removed
+            }
+        }
+        if {$removed} {
+            estimate_parasitics -placement
+        }
+        puts "$label balance round $round: [expr {[llength $added] - $removed}] delay buffers kept, $removed taken out again"
+    }
+    set ::subtree_memo [dict create]
+    puts [format "%s: latest %.1f ps, earliest subtree %.1f ps" $label [subtree_latest $root $clock] $earliest]
 }
 
 # ----------------------------------------------------------------------------
