@@ -189,6 +189,10 @@ set macro_clock_buffer     BUFx8_ASAP7_75t_L
 set clock_cluster_size     16
 set clock_cluster_diameter 30
 set clock_buffer_distance  40
+# The host tree is balanced again in the ECO stage, on the extracted wires
+# (run T4: 84.9 ps of skew after routing against 66 ps before)
+set eco_balance_clocks     {host_clk host_clk}
+set eco_balance_tolerance  10.0
 set hold_margin            10
 set shift_hold_margin      10
 set shift_core_latency     0
