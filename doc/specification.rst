@@ -285,9 +285,14 @@ most 120 um up the channel to the centre tap, which sits in the band's first
 rows above the readout gate. From the centre tap an H-tree reaches one node
 midway between each pair of partition gates (114 um), and each node feeds a
 tap beside each of its two gates (57 um), so every tap is 171 um of wire from
-the centre. Every trunk buffer is a ``BUFx16f`` and every trunk net is
-routed at double width and double spacing. The router chooses the layers of
-these nets within the top's M2 to M7. The plan's M7 for the run up the
+the centre. Every trunk buffer is a ``BUFx16f`` and every trunk net
+carries a rule of double spacing on every layer and double width on M6 and
+M7; a double-width wire on M1 to M5 breaks those layers' rectangle-only
+rule where it jogs or meets a via (run T3). Each trunk net is named after
+its driver with ``_y`` appended: a net that shares its name with an
+instance has its SPEF nodes read as that instance's pins, and sta drops
+them (run T4). The router chooses the layers of these nets within the
+top's M2 to M7; in run T4 it put the run up the channel on M5. The plan's M7 for the run up the
 channel and M6 for the H-tree are not imposed, because the flow has no
 per-net layer range.
 
@@ -301,13 +306,19 @@ The top's own core flops hang on the centre tap behind two delay chains of
 ``BUFx4`` cells, one for the ungated flops and the top's SRAMs, one for the
 readout gate. The tree builder then builds the leaf trees below the two
 chains and below the readout gate, and the partitions bring their own trees.
-The clock-tree stage sets the length of each chain so that the middle of the
-range of its flops' latencies meets the middle of the partitions' range,
-which is the arrival at the partition pins plus the routed partition's own
-tree latency (from the partition's final report). In run T3 the chains came
-out at four and two buffers, and before routing the partition pins saw the
-clock at 251 ps and the top's core flops at 438 to 500 ps at the slow
-corner.
+Before the chains are set, each leaf tree is balanced within itself: a
+delay buffer goes in front of each branch whose latest flop lies more than
+12 ps before the tree's latest flop, round by round, and a buffer that
+would make its branch the latest comes out again. The clock-tree stage then
+sets the length of each chain so that the middle of the range of its
+flops' latencies meets the middle of the partitions' range, which is the
+arrival at the partition pins plus the routed partition's own tree latency.
+That latency is measured on the routed partition from its pin, with the
+transition that the top gives the pin and no driving cell
+(``flow/scripts/partition_latency.tcl``); the partition's own report times
+its tree behind the SDC's driving cell, about 23 ps more. The ECO stage
+balances the host tree once more on the extracted wires, in the same way
+with a tolerance of 10 ps.
 
 A regional gate is open while its unit is enabled, during the core reset
 pipeline, and while an access to its unit is pending. Channel gates are also
