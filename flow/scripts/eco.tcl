@@ -188,6 +188,11 @@ if {[info exists eco_balance_clocks]} {
 }
 repair_design
 
+# Setup as well: on the top of run T5 the extracted clock skew between two
+# leaf trees left 37 ps of setup at the slow corner
+set setup_before [sta::endpoint_violation_count max]
+repair_timing -setup -setup_margin $setup_margin -sequence unbuffer,sizeup,swap,buffer,vt_swap
+
 # Hold read on the extracted wires, in functional mode and, with the scan
 # enable freed, on the shift paths that the functional trees clock
 set hold_before [sta::endpoint_violation_count min]
@@ -240,8 +245,8 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-puts [format "eco: %d slew, %d capacitance and %d hold violations before, %d nets rerouted" \
-    $slew_before $cap_before $hold_before [dict size $touched]]
+puts [format "eco: %d slew, %d capacitance, %d setup and %d hold violations before, %d nets rerouted" \
+    $slew_before $cap_before $setup_before $hold_before [dict size $touched]]
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -284,6 +289,7 @@ report_stage eco
 report_routing_stage eco [list \
     "slew violations before" $slew_before \
     "capacitance violations before" $cap_before \
+    "setup violations before" $setup_before \
     "hold violations before" $hold_before \
     "clock balance buffers" $balance_buffers \
     "nets rerouted" [dict size $touched] \
