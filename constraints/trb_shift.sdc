@@ -64,11 +64,13 @@ set_output_delay {*}$scan_outside -min 0    [get_ports {scan_out[*]}]
 # Functional ports (scan_clk)
 # ----------------------------------------------------------------------------
 
-# The functional ports stay timed while shifting, against the scan clock,
-# with the same windows as in functional mode.
+# The functional ports stay timed while shifting, against the scan clock at
+# its mean arrival, with the same windows as in functional mode. Against the
+# ideal edge, the probe windows lay 454 ps before the mean arrival of the
+# routed top (sign-off's sdc check on run T4b).
 set probe_inputs [get_ports {probe*_valid probe*_data[*]}]
-set_input_delay -clock scan_clk -max 450 $probe_inputs
-set_input_delay -clock scan_clk -min 40  $probe_inputs
+set_input_delay {*}$scan_outside -max 450 $probe_inputs
+set_input_delay {*}$scan_outside -min 40  $probe_inputs
 
 set host_inputs  [get_ports {host_in_valid host_in_data[*] host_out_ready}]
 set host_outputs [get_ports {host_in_ready host_out_valid host_out_data[*]}]

@@ -346,6 +346,15 @@ limit                                                595
 margin                                               55
 ===================================================  ===========
 
+Measured on the final top of run T5 (``checks/clock_report.tcl``, flat
+across both levels with extracted parasitics, slow corner): the gates see
+the clock at 243.5 to 250.3 ps and the readout gate at 171.5 ps, the
+partition pins' first loads at 285.2 to 292.4 ps, the partitions' flops at
+461.3 to 499.1 ps, the top's flops behind the readout gate at 459.6 to
+543.0 ps and its ungated flops at 475.3 to 570.4 ps. The insertion delay
+is within 595 ps; the skew of 110.8 ps is over the 100 ps limit, because
+the top's own leaf trees spread by 83 and 95 ps after routing.
+
 5.3 Gate enable path
 --------------------
 

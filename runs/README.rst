@@ -40,6 +40,9 @@ column.
    S5    trb_channel  f630b80      sign-off     +18.4       0          +3.0   n/a       0      4,159           `r5_channel_grid_eco`_
    S6    trb_channel  c63c648      sign-off     +18.4       0          +3.0   n/a       0      4,159           `r5_channel_grid_eco`_
    T4    trb          c7502c0      route        +13.2       0          -22.0  0         0      n/r             `t4_top_route`_
+   T4b   trb          b07eeb4      final        +14.7       0          -15.0  0         0      n/r             `t5_top_final`_
+   T5    trb          3f095f3      route        -37.4       -157.1     -24.1  0         0      n/r             `t5_top_final`_
+   T5    trb          3f095f3      final        -52.3       -114.6     -2.7   0         0      n/r             `t5_top_final`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -59,3 +62,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _t3_top_trunk_route: t3_top_trunk_route.rst
 .. _r5_channel_grid_eco: r5_channel_grid_eco.rst
 .. _t4_top_route: t4_top_route.rst
+.. _t5_top_final: t5_top_final.rst

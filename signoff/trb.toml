@@ -111,3 +111,49 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after synthesis; the RTL ties scan_out low"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# The partitions' own crossings are judged at their level (trb_channel.toml).
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_in_fifo.u_read.read_gray", "u_host_in_fifo.u_read.u_handshake.acknowledge",
+          "u_host_in_fifo.u_read.u_handshake.hold", "u_host_in_fifo.u_write.u_handshake.acknowledge",
+          "u_host_in_fifo.u_write.u_handshake.hold", "u_host_in_fifo.u_write.write_gray",
+          "u_host_out_fifo.u_read.read_gray", "u_host_out_fifo.u_read.u_handshake.acknowledge",
+          "u_host_out_fifo.u_read.u_handshake.hold", "u_host_out_fifo.u_write.u_handshake.acknowledge",
+          "u_host_out_fifo.u_write.u_handshake.hold", "u_host_out_fifo.u_write.write_gray"]
+reason = "Gray pointers and reset handshakes of the two host FIFOs between core_clk and host_clk, each into a trb_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset_control.u_core_reset_sync.meta"]
+reason = "raw core reset into its synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["host_rst_n"]
+to     = ["u_reset_control.u_host_reset_core_sync.meta", "u_reset_control.u_host_reset_sync.meta"]
+reason = "raw host reset into its synchronizers on core_clk and host_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_control.core_reset"]
+to     = ["u_reset_control.u_core_reset_host_sync.meta"]
+reason = "synchronized core reset into its synchronizer on host_clk, which closes the host ports (interface specification, resets)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["probe*_rst_n"]
+to     = ["u_reset_control.gen_probe_reset[*].u_probe_reset_sync.meta"]
+reason = "raw probe reset into its synchronizer on core_clk, which holds the channel's gate open during the FIFO reset handshake"
+
+[[crossing]]
+scheme = "other"
+from   = ["probe*_rst_n"]
+to     = ["u_channel*.probe_rst_n"]
+reason = "raw probe reset into the partition's pin; the partition synchronizes it on its probe clock (its reset crossing, judged at its level)"

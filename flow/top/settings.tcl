@@ -189,9 +189,12 @@ set macro_clock_buffer     BUFx8_ASAP7_75t_L
 set clock_cluster_size     16
 set clock_cluster_diameter 30
 set clock_buffer_distance  40
-# The host tree is balanced again in the ECO stage, on the extracted wires
-# (run T4: 84.9 ps of skew after routing against 66 ps before)
-set eco_balance_clocks     {host_clk host_clk}
+# No tree is balanced again in the ECO stage. On run T5 the host tree was
+# (host_clk host_clk, tolerance 10 ps): its 94 delay buffers, judged before
+# their nets had wires, raised the host flops from 221.6 - 315.3 ps to
+# 426.6 - 495.7 ps after routing, over the specification's 350 ps, and cost
+# 52 ps of setup from host_out_ready.
+set eco_balance_clocks     {}
 set eco_balance_tolerance  10.0
 set hold_margin            10
 set shift_hold_margin      10

@@ -13,8 +13,9 @@ clock gates stop the core clock of idle logic.
 
 The picture is the routed channel partition (run S6): ring banks on the west
 and east edges with their pins facing the centre, the two frame-FIFO
-register files at the south edge beside the probe pins. The routed top
-before its ECO (run T4) is in `doc/images/trb_route.png`.
+register files at the south edge beside the probe pins. The finished top of
+run T5, with fill, is in `doc/images/trb_final.png`, and its routed layout
+before the ECO stage in `doc/images/trb_route.png`.
 
 Test command: `make -j3 ci`
 
@@ -22,29 +23,36 @@ Test command: `make -j3 ci`
 
 The channel partition is signed off: run S6 gave `SIGNOFF PASS trb_channel`
 with every check of the command, including DRC, LVS, IR drop, equivalence,
-gate-level simulation and mutants. The top has been built through its own
-core clock trunk and leaf trees and routed without DRC markers (run T4), but
-its ECO stage, fill, GDS, views and sign-off run have not been reached. The
-design is therefore not signed off.
-The RTL is frozen at commit f630b80 (see below).
+gate-level simulation and mutants. The top went from its own core clock
+trunk and leaf trees through routing, an ECO stage, fill and GDS to its
+views (run T5). `signoff run signoff/trb.toml` ran on it once with every
+check but DRC (`--only`, so the verdict is PARTIAL): it fails slack, clock
+slew, electrical slew and IR drop (the last with a reason that starts with
+'tool:'), and passes the rest, LVS, equivalence, crossings and gate-level
+simulation among them. The DRC deck was started on the top's GDS and had
+not finished when the run was stopped (see `signoff/pending`). The design
+is therefore not signed off. The RTL is frozen at commit f630b80 (see below).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | cells per channel (plan) | 8 to 16 comparators, about 24,000 cells | 8 comparators, 27,031 at synthesis | S6 |
 | channel outline at 53% start | about 100 x 175 um | core 101.7 x 178.2 um, 53.3% at floorplan | R5 |
-| die outline | near 2:1, long side south | 475.6 x 246.2 um (1.93:1) | T4 |
-| plain channels between partitions | at most 12 um | 10.0 um | T4 |
+| die outline | near 2:1, long side south | 475.6 x 246.2 um (1.93:1) | T5 |
+| plain channels between partitions | at most 12 um | 9.7 to 10.2 um; 2 top flops stand in one of them | T5 |
 | channel setup and hold, both modes, SS and FF | met | +18.4 ps setup, +3.0 ps hold, sign-off | S6 |
 | channel IR drop | 0.5% (partition share) | passes | S6 |
 | channel DRC, LVS, equivalence, gate-level bench | pass | pass | S6 |
-| top setup and hold, flat, both modes, SS and FF | met | not run (route stage of the top alone: setup +13.2 ps at SS, hold -22.0 ps at FF before its ECO) | T4 |
-| core insertion delay / skew | 595 ps / 100 ps | not measured across the hierarchy (see `signoff/pending`) | T4 |
-| probe insertion delay / skew | 350 ps / 80 ps | partition trees 125.4 to 155.3 ps, 29.9 ps; the top adds a direct wire | T4 |
-| host insertion delay / skew | 350 ps / 80 ps | 193.7 to 278.6 ps, 84.9 ps at SS: skew over | T4 |
-| gate enable setup and hold, SS and FF | met | not run on a routed top | T4 |
+| top setup and hold, both modes, SS, TT and FF | met | setup -52.3 ps at SS (4 endpoints from `host_out_ready`), hold -2.7 ps at FF (1 endpoint), sign-off and flat timing | T5 |
+| top LVS, equivalence, crossings, gate-level bench | pass | pass | T5 |
+| top DRC | pass | not finished (21 of 240 windows when stopped) | T5 |
+| core insertion delay / skew | 595 ps / 100 ps | 459.6 to 570.4 ps, skew 110.8 ps at SS (partitions 461.3 to 499.1 ps): skew over | T5 |
+| probe insertion delay / skew | 350 ps / 80 ps | 126.8 to 156.8 ps, 29.9 ps at SS | T5 |
+| host insertion delay / skew | 350 ps / 80 ps | 426.6 to 495.7 ps, 69.1 ps at SS: insertion over | T5 |
+| clock slew at register pins (sign-off) | 60 ps at TT | 53 of 3,204 top pins over, worst 180.0 ps | T5 |
+| gate enable setup and hold, SS and FF | met | met at both corners | T5 |
 | core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | T1 |
-| SLVT share of cells | at most 32% | 37 of 145,217 cells (0.0%), routed top before its ECO with four partitions of S6 | S6, T4 |
-| top static IR drop | 2.5% (top share) | not run | T4 |
+| SLVT share of cells | at most 32% | 27 of 144,008 cells (0.0%), final top with four final partitions | S6, T5 |
+| top static IR drop | 2.5% (top share) | 11.5% VDD, 16.6% VSS as the sign-off command models the partitions (one point each); see `signoff/pending` | T4b |
 | captured frames, workload | at least 4,096 | 6,041 | S6 |
 | lost frames, workload | 0 | 0 | S6 |
 | compress rate while staging has room | 100% | 100% | S6 |
@@ -67,17 +75,26 @@ starting utilization the die is 475.6 x 246.2 um, 0.1171 mm2.
 
 ## What is open
 
-The open items stand in `signoff/pending` with their figures. The top's ECO
-stage must finish, and then its fill, GDS, views, `signoff run` and the flat
-checks. The route stage's SPEF of the top has no parasitics for the trunk's
-nets, which the clock report refuses. The host tree's skew is 4.9 ps over
-its limit. The project's own checks run from `make checks`, outside CI, on the final
+The open items stand in `signoff/pending` with their figures, and
+`runs/t5_top_final.rst` gives the cause of each and the next fix. At the
+top: setup from `host_out_ready` and one hold endpoint; clock slew at the
+pins of a few long leaf nets, whose routing also spreads the top's trees
+(core skew 110.8 ps against 100); the host tree's insertion delay, which
+the ECO stage's host balance raised over 350 ps (that balance is off in
+the flow since run T5; without it the host skew was over 80 ps and
+shift-mode hold missed at the host FIFOs' crossings in run T4b); 22 slew
+pins over 0.32 ns; two top flops in a plain channel; the trunk's layers;
+and the top's DRC run, which did not finish. The sign-off command's IR
+drop places each partition's current at one point; that row's reason
+starts with 'tool:', and no own check stands in for it yet.
+
+The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
-with the trunk report for the top-level owner, gate-enable slack, scan shift
-through every chain, four-state reset simulation, SLVT share, geometry and
-flops behind the gates. Two partition mutants and four top mutants survive
-without a port-visible difference, and `runs/b_bench_and_mutants.rst` gives
-each one with its reason.
+with the trunk report for the top-level owner, gate-enable slack, scan
+shift through every chain, four-state reset simulation, SLVT share,
+geometry and flops behind the gates. Two partition mutants and four top
+mutants survive without a port-visible difference, and
+`runs/b_bench_and_mutants.rst` gives each one with its reason.
 
 ## Layout of the repository
 
