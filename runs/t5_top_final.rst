@@ -169,13 +169,20 @@ Sign-off of T5
 ==============
 
 ``signoff run signoff/trb.toml --only`` every check but drc, ``--record``,
-``-j 5`` (the DRC deck ran apart with ``--only drc -j 7``):
+``-j 5`` (the DRC deck ran apart with ``--only drc -j 7``). Its last
+line: ``SIGNOFF FAIL trb (not signed off): 24 passed; failed: ir, slack,
+clocks, electrical; not applicable: frozen, antenna, rebuilt, faults,
+record; not run: drc``. The pending rows for these checks were written
+after the run had started, which is why it reads FAIL and not OPEN.
+``--record`` wrote the top's 16 figures to ``runs/signoff.csv`` (setup
+slack -0.052 ns, hold -0.0027 ns, power 308.7 mW, die 0.1171 mm2).
+
 
 - pass: lock, size, design, structure, equiv, placement, bench, grid,
   parasitics, crossings (the six entries of ``signoff/trb.toml``), corners,
   coverage, gatesim, power, exceptions, constrained, sdc (with the shift
-  SDC's probe windows against the mean arrival), lvs, routing, rtl, macros;
-  antenna N/A.
+  SDC's probe windows against the mean arrival), lvs, routing, rtl, macros,
+  mutants, levels, goals; antenna N/A.
 - slack: setup -52.3 ps at SS in func mode, ``host_out_ready`` to
   ``u_host_out_fifo/u_ram/u_ram/ren_in`` (4 endpoints). The port is timed
   against the host clock's mean arrival (464.4 ps), but the FIFO's SRAM

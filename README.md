@@ -26,10 +26,10 @@ with every check of the command, including DRC, LVS, IR drop, equivalence,
 gate-level simulation and mutants. The top went from its own core clock
 trunk and leaf trees through routing, an ECO stage, fill and GDS to its
 views (run T5). `signoff run signoff/trb.toml` ran on it once with every
-check but DRC (`--only`, so the verdict is PARTIAL): it fails slack, clock
-slew, electrical slew and IR drop (the last with a reason that starts with
-'tool:'), and passes the rest, LVS, equivalence, crossings and gate-level
-simulation among them. The DRC deck was started on the top's GDS and had
+check but DRC (`--only`): `SIGNOFF FAIL trb`, 24 checks passed, among them
+LVS, equivalence, crossings, gate-level simulation and mutants; slack,
+clock slew, electrical slew and IR drop failed (IR with a pending reason
+that starts with 'tool:'). The DRC deck was started on the top's GDS and had
 not finished when the run was stopped (see `signoff/pending`). The design
 is therefore not signed off. The RTL is frozen at commit f630b80 (see below).
 
