@@ -43,7 +43,7 @@ column.
    T4b   trb          b07eeb4      final        +14.7       0          -15.0  0         0      n/r             `t5_top_final`_
    T5    trb          3f095f3      route        -37.4       -157.1     -24.1  0         0      n/r             `t5_top_final`_
    T5    trb          3f095f3      final        -52.3       -114.6     -2.7   0         0      n/r             `t5_top_final`_
-   ST5   trb          3f095f3      sign-off     -52.3       n/a        -2.7   n/a       n/r    2,857           `t5_top_final`_
+   ST5   trb          3f095f3      sign-off     -52.3       n/a        -2.7   n/a       0      2,857           `t5_top_final`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

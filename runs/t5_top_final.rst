@@ -200,8 +200,10 @@ slack -0.052 ns, hold -0.0027 ns, power 308.7 mW, die 0.1171 mm2).
   tree).
 - ir: 11.481% on VDD and 16.634% on VSS, at the same single node per
   partition as in T4b (``signoff/pending``, reason starting with 'tool:').
-- drc: the deck's windows were still running when the session's time for
-  runs ended (24 of 240 windows after 25 minutes); no verdict.
+- drc (``signoff run signoff/trb.toml --only drc -j 7``, 62 minutes):
+  PASS, 3 of 3 items, on 240 of the die's 1,200 windows that the command
+  draws; 96,785 markers lie in 17 rules that stock blocks break too and
+  are not judged.
 
 The worst failing paths are in ``t5_reports/``, with the clock, flat
 timing and gate-enable reports.
@@ -221,6 +223,9 @@ Own checks on the final top (``make checks`` targets, ``CHECKS_OUT=build/checks`
   ``u_merge/data_boundary[755]``) in the plain channel between
   ``u_channel2`` and ``u_channel3``; channels 9.72, 10.15 and 10.15 um wide.
 - four-state: PASS in three reset orders.
+- scan shift: PASS on all ten chains of the final top, through the final
+  partition netlist (4,658 cycles; chains of 4,402, 360, 2,958 and 246
+  flops).
 
 Next
 ====

@@ -29,8 +29,8 @@ views (run T5). `signoff run signoff/trb.toml` ran on it once with every
 check but DRC (`--only`): `SIGNOFF FAIL trb`, 24 checks passed, among them
 LVS, equivalence, crossings, gate-level simulation and mutants; slack,
 clock slew, electrical slew and IR drop failed (IR with a pending reason
-that starts with 'tool:'). The DRC deck was started on the top's GDS and had
-not finished when the run was stopped (see `signoff/pending`). The design
+that starts with 'tool:'). The DRC deck ran apart (`--only drc`) and passed
+on the 240 windows of the die's 1,200 that the command draws. The design
 is therefore not signed off. The RTL is frozen at commit f630b80 (see below).
 
 | target (specification) | limit | measured | run |
@@ -44,7 +44,7 @@ is therefore not signed off. The RTL is frozen at commit f630b80 (see below).
 | channel DRC, LVS, equivalence, gate-level bench | pass | pass | S6 |
 | top setup and hold, both modes, SS, TT and FF | met | setup -52.3 ps at SS (4 endpoints from `host_out_ready`), hold -2.7 ps at FF (1 endpoint), sign-off and flat timing | T5 |
 | top LVS, equivalence, crossings, gate-level bench | pass | pass | T5 |
-| top DRC | pass | not finished (21 of 240 windows when stopped) | T5 |
+| top DRC | pass | pass, on the 240 of 1,200 windows that the command draws | T5 |
 | core insertion delay / skew | 595 ps / 100 ps | 459.6 to 570.4 ps, skew 110.8 ps at SS (partitions 461.3 to 499.1 ps): skew over | T5 |
 | probe insertion delay / skew | 350 ps / 80 ps | 126.8 to 156.8 ps, 29.9 ps at SS | T5 |
 | host insertion delay / skew | 350 ps / 80 ps | 426.6 to 495.7 ps, 69.1 ps at SS: insertion over | T5 |
@@ -83,8 +83,8 @@ pins of a few long leaf nets, whose routing also spreads the top's trees
 the ECO stage's host balance raised over 350 ps (that balance is off in
 the flow since run T5; without it the host skew was over 80 ps and
 shift-mode hold missed at the host FIFOs' crossings in run T4b); 22 slew
-pins over 0.32 ns; two top flops in a plain channel; the trunk's layers;
-and the top's DRC run, which did not finish. The sign-off command's IR
+pins over 0.32 ns; two top flops in a plain channel; the trunk's layers.
+The sign-off command's IR
 drop places each partition's current at one point; that row's reason
 starts with 'tool:', and no own check stands in for it yet.
 
