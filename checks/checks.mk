@@ -65,9 +65,9 @@ FLAT_INPUTS   := FLOW_HOME=$(FLOW_HOME) TIMING_OUT=$(TIMING_OUT) \
                  TOP_NETLIST=$(TOP_FINAL)/final.v TOP_SPEF=$(TOP_FINAL)/final.spef \
                  CHANNEL_NETLIST=$(CHANNEL_FINAL)/final.v CHANNEL_SPEF=$(CHANNEL_FINAL)/final.spef
 
-.PHONY: flat-timing clock-report gate-enable
+.PHONY: flat-timing clock-report gate-enable ir-partitions
 
-checks: flat-timing clock-report gate-enable
+checks: flat-timing clock-report gate-enable ir-partitions
 
 flat-timing: flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 clock-report: clock-report-slow clock-report-fast
@@ -89,3 +89,19 @@ clock-report-%:
 
 gate-enable-%:
 	$(call timing_session,gate_enable,FLAT_CORNER=$*,gate_enable_$*)
+
+# Static drop of the top grid with each partition's power drawn at the vias
+# to its M5 straps (the partition's power from its own sign-off record),
+# at the typical corner, from the bumps that the floorplan sets
+IR_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) \
+           $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
+
+ir-partitions:
+	mkdir -p $(CHECKS_OUT)/ir_partitions
+	IR_DATABASE=$(TOP_FINAL)/final.odb IR_LIBS="$(IR_LIBS)" IR_SDC=constraints/trb.sdc \
+	    IR_BUMPS=signoff/trb_bumps.toml IR_BUMP_UM=1.6 IR_PARTITION=trb_channel \
+	    IR_PARTITION_MW=$$(awk -F, '$$1 == "trb_channel" && $$2 == "power_mw" {print $$3}' runs/signoff.csv) \
+	    IR_LIMIT_PCT=2.5 IR_VOLTS=0.7 IR_OUT=$(CHECKS_OUT)/ir_partitions FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -threads 4 -exit checks/ir_partitions.tcl \
+	    > $(CHECKS_OUT)/ir_partitions/run.log 2>&1; \
+	    status=$$?; grep -E "PASS|FAIL|Error|worst drop" $(CHECKS_OUT)/ir_partitions/run.log; exit $$status

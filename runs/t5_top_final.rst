@@ -199,7 +199,7 @@ slack -0.052 ns, hold -0.0027 ns, power 308.7 mW, die 0.1171 mm2).
   at ``u_decoder/cfg_wdata[23]/CLK`` (``clknet_leaf_18`` of the ungated
   tree).
 - ir: 11.481% on VDD and 16.634% on VSS, at the same single node per
-  partition as in T4b (``signoff/pending``, reason starting with 'tool:').
+  partition as in T4b.
 - drc (``signoff run signoff/trb.toml --only drc -j 7``, 62 minutes):
   PASS, 3 of 3 items, on 240 of the die's 1,200 windows that the command
   draws; 96,785 markers lie in 17 rules that stock blocks break too and
@@ -222,6 +222,17 @@ Own checks on the final top (``make checks`` targets, ``CHECKS_OUT=build/checks`
 - geometry: FAIL, two top flops (``u_decoder/rdata_boundary[211]``,
   ``u_merge/data_boundary[755]``) in the plain channel between
   ``u_channel2`` and ``u_channel3``; channels 9.72, 10.15 and 10.15 um wide.
+- top grid drop (``checks/ir_partitions.tcl``, new in this run's record):
+  each partition taken out of a copy of the final database and its
+  64.38 mW drawn in equal parts at the 1,254 to 1,322 vias that join the
+  top's M6 straps to its M5 straps; the top's cells at the timer's default
+  activity, typical corner; bumps as sources. FAIL: VDD 35.1 mV (5.01%),
+  VSS 85.6 mV (12.23%) against 2.5%, worst at the south ends of the
+  partitions' straps (``ir_load_u_channel2_VSS_823`` at 279.3, 17.8 um).
+  So the sign-off command's single node per partition overstates the
+  drop, but the top grid misses its share without it too, on VSS by more
+  than twice as much as on VDD. Seen to fail on a bad input as well (an
+  absent partition master stops it).
 - four-state: PASS in three reset orders.
 - scan shift: PASS on all ten chains of the final top, through the final
   partition netlist (4,658 cycles; chains of 4,402, 360, 2,958 and 246
@@ -238,4 +249,5 @@ pins counted, instead of in the ECO; shorten the long leaf nets (smaller
 clusters, or a second leaf buffer in the ECO for a leaf whose flops lie
 apart) and keep clock wires off M2 and M3, for clock slew and the top's
 skew; repair the 22 slew pins with a margin; keep the two flops out of the
-plain channel.
+plain channel; trace the top grid's VSS connections from the bumps to the
+partitions' straps, where the drop is twice VDD's.

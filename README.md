@@ -28,8 +28,7 @@ trunk and leaf trees through routing, an ECO stage, fill and GDS to its
 views (run T5). `signoff run signoff/trb.toml` ran on it once with every
 check but DRC (`--only`): `SIGNOFF FAIL trb`, 24 checks passed, among them
 LVS, equivalence, crossings, gate-level simulation and mutants; slack,
-clock slew, electrical slew and IR drop failed (IR with a pending reason
-that starts with 'tool:'). The DRC deck ran apart (`--only drc`) and passed
+clock slew, electrical slew and IR drop failed. The DRC deck ran apart (`--only drc`) and passed
 on the 240 windows of the die's 1,200 that the command draws. The design
 is therefore not signed off. The RTL is frozen at commit f630b80 (see below).
 
@@ -52,7 +51,7 @@ is therefore not signed off. The RTL is frozen at commit f630b80 (see below).
 | gate enable setup and hold, SS and FF | met | met at both corners | T5 |
 | core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | T1 |
 | SLVT share of cells | at most 32% | 27 of 144,008 cells (0.0%), final top with four final partitions | S6, T5 |
-| top static IR drop | 2.5% (top share) | 11.5% VDD, 16.6% VSS as the sign-off command models the partitions (one point each); see `signoff/pending` | T4b |
+| top static IR drop | 2.5% (top share) | sign-off: 11.5% VDD, 16.6% VSS (each partition one point); own check with the partitions' power at their strap vias: 5.0% VDD, 12.2% VSS | T5 |
 | captured frames, workload | at least 4,096 | 6,041 | S6 |
 | lost frames, workload | 0 | 0 | S6 |
 | compress rate while staging has room | 100% | 100% | S6 |
@@ -83,14 +82,16 @@ pins of a few long leaf nets, whose routing also spreads the top's trees
 the ECO stage's host balance raised over 350 ps (that balance is off in
 the flow since run T5; without it the host skew was over 80 ps and
 shift-mode hold missed at the host FIFOs' crossings in run T4b); 22 slew
-pins over 0.32 ns; two top flops in a plain channel; the trunk's layers.
-The sign-off command's IR
-drop places each partition's current at one point; that row's reason
-starts with 'tool:', and no own check stands in for it yet.
+pins over 0.32 ns; two top flops in a plain channel; the trunk's layers;
+and the top grid's static drop. The sign-off command's drop run places
+each partition's current at one point; `checks/ir_partitions.tcl` draws
+it at the vias to the partition's straps instead, and the top grid still
+misses its 2.5% share (5.0% on VDD, 12.2% on VSS).
 
 The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
-with the trunk report for the top-level owner, gate-enable slack, scan
+with the trunk report for the top-level owner, gate-enable slack, the top
+grid's drop with the partitions' current spread over their straps, scan
 shift through every chain, four-state reset simulation, SLVT share,
 geometry and flops behind the gates. Two partition mutants and four top
 mutants survive without a port-visible difference, and
@@ -131,5 +132,5 @@ Debian packages that the scripts call besides them.
 | `make top-backend` | both levels from synthesis to GDS and views |
 | `make signoff` | both levels to GDS, then `signoff run --record` on each level and every own check; fails if any step fails |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the clock reports in `build/handoff` |
-| `make checks` | the project's own checks: flat timing, clock report, gate enables, scan shift through every chain, four-state reset simulation, SLVT share, geometry, flops behind gates |
+| `make checks` | the project's own checks: flat timing, clock report, gate enables, top grid drop, scan shift through every chain, four-state reset simulation, SLVT share, geometry, flops behind gates |
 | `make pictures` | copies the placed and routed layouts, scaled, to `doc/images/` |
