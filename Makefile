@@ -75,7 +75,7 @@ clean:
 # clock latency reports, gathered in one folder
 HANDOFF := build/handoff
 
-handoff: top-backend clock-report
+handoff: top-backend clock-report trunk-report
 	mkdir -p $(HANDOFF)
 	for level in trb_channel trb; do \
 	    cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
@@ -84,7 +84,7 @@ handoff: top-backend clock-report
 	    cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/; \
 	done
 	cp constraints/trb_channel.sdc constraints/trb_channel_shift.sdc constraints/trb.sdc constraints/trb_shift.sdc $(HANDOFF)/
-	cp $(CHECKS_OUT)/timing/clock_report_*.rpt $(HANDOFF)/
+	cp $(CHECKS_OUT)/timing/clock_report_*.rpt $(CHECKS_OUT)/trunk_report/trunk_report.rpt $(HANDOFF)/
 
 # ----------------------------------------------------------------------------
 # Sign-off

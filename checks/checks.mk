@@ -67,7 +67,7 @@ FLAT_INPUTS   := FLOW_HOME=$(FLOW_HOME) TIMING_OUT=$(TIMING_OUT) \
 
 .PHONY: flat-timing clock-report gate-enable ir-partitions
 
-checks: flat-timing clock-report gate-enable ir-partitions
+checks: flat-timing clock-report gate-enable ir-partitions trunk-report
 
 flat-timing: flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 clock-report: clock-report-slow clock-report-fast
@@ -105,3 +105,27 @@ ir-partitions:
 	    openroad -no_init -no_splash -threads 4 -exit checks/ir_partitions.tcl \
 	    > $(CHECKS_OUT)/ir_partitions/run.log 2>&1; \
 	    status=$$?; grep -E "PASS|FAIL|Error|worst drop" $(CHECKS_OUT)/ir_partitions/run.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Trunk report for the hand-off
+# ----------------------------------------------------------------------------
+
+# One sta session for each corner and mode (about 2 GB each), then a short
+# step that joins their figures into one report
+TRUNK_OUT      := $(CHECKS_OUT)/trunk_report
+TRUNK_SESSIONS := slow-func slow-shift typ-func typ-shift fast-func fast-shift
+TRUNK_INPUTS   := FLOW_HOME=$(FLOW_HOME) TIMING_OUT=$(TRUNK_OUT) \
+                  TOP_NETLIST=$(TOP_FINAL)/final.v TOP_SPEF=$(TOP_FINAL)/final.spef \
+                  CHANNEL_NETLIST=$(CHANNEL_FINAL)/final.v CHANNEL_SPEF=$(CHANNEL_FINAL)/final.spef
+
+.PHONY: trunk-report
+
+trunk-report: $(addprefix trunk-report-,$(TRUNK_SESSIONS))
+	TIMING_OUT=$(TRUNK_OUT) TRUNK_STEP=join $(CHECKS_STA) checks/trunk_report.tcl > $(TRUNK_OUT)/join.log 2>&1; \
+	    status=$$?; cat $(TRUNK_OUT)/join.log; exit $$status
+
+trunk-report-%:
+	mkdir -p $(TRUNK_OUT)
+	$(TRUNK_INPUTS) TRUNK_STEP=measure FLAT_CORNER=$(word 1,$(subst -, ,$*)) TRUNK_MODE=$(word 2,$(subst -, ,$*)) \
+	    $(CHECKS_STA) checks/trunk_report.tcl > $(TRUNK_OUT)/$*.log 2>&1; \
+	    status=$$?; grep -E "written|Error" $(TRUNK_OUT)/$*.log; exit $$status

@@ -27,10 +27,10 @@ set channel_netlist [input_file CHANNEL_NETLIST]
 set channel_spef    [input_file CHANNEL_SPEF]
 
 set corner $::env(FLAT_CORNER)
-if {![dict exists {slow SS fast FF} $corner]} {
-    error "FLAT_CORNER is $corner, not slow or fast"
+if {![dict exists {slow SS typ TT fast FF} $corner]} {
+    error "FLAT_CORNER is $corner, not slow, typ or fast"
 }
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typ TT fast FF} $corner]
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------

@@ -50,12 +50,13 @@ report_routing_stage global_route [concat {*}[lmap {layer count} $overflow {list
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design {*}[design_margins]
 repair_timing -setup -setup_margin $setup_margin -sequence unbuffer,sizeup,swap,buffer,vt_swap
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $shift_hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
+join_logic_group
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt

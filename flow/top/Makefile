@@ -102,7 +102,8 @@ bumps: $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb $(SCRIPTS_DIR)/scan.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,scan,$(SCRIPTS_DIR)/scan.tcl)
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/scan.odb $(TOP_FLOW_DIR)/place.tcl $(STAGE_SCRIPTS)
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/scan.odb $(TOP_FLOW_DIR)/place.tcl $(STAGE_SCRIPTS) \
+                        $(SCRIPTS_DIR)/route_util.tcl
 	$(call run_stage,place,$(TOP_FLOW_DIR)/place.tcl)
 	$(call save_image,place)
 
@@ -132,12 +133,17 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(SCRIPTS_DIR)/route.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,route,$(SCRIPTS_DIR)/route.tcl)
 
-# The partition's GDS is merged into the top's
-# Slew and capacitance left after extraction are repaired on the routed
-# database, and the touched nets routed again
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_SCRIPTS)
+# Shift-mode hold is repaired on the routed database first, in a session of
+# its own with the shift constraints. Slew, capacitance, setup and hold left
+# after extraction are then repaired in functional mode, and every touched
+# net routed again.
+$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
+	$(call run_stage,eco_shift,$(SCRIPTS_DIR)/eco_shift.tcl)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_shift.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,eco,$(SCRIPTS_DIR)/eco.tcl)
 
+# The partition's GDS is merged into the top's
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
 	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl)
 

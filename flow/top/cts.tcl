@@ -57,6 +57,14 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+foreach root $leaf_roots label {core_clk_ungated core_clk_readout host_clk} {
+    split_wide_leaves [$block findNet $root] $leaf_span $label
+}
+
+# Each SRAM clock pin gets a buffer beside the last buffer of the nearest
+# leaf that drives only flops. In run T5 the host FIFOs' pins went on a
+# leaf one level below the root, which also fed deeper branches, and were
+# clocked about 145 ps before the host flops' mean.
 set master [[ord::get_db] findMaster $macro_clock_buffer]
 foreach entry $macro_clocks {
     lassign $entry inst pin net
@@ -64,7 +72,7 @@ foreach entry $macro_clocks {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set leaf [nearest_leaf [leaf_clock_nets $net] $x $y]
+    set leaf [nearest_leaf [flop_leaves $net] $x $y]
     if {$leaf eq ""} {
         error "no leaf of [$net getName] for [$inst getName]/$pin"
     }
@@ -176,6 +184,7 @@ set_case_analysis 0 [get_ports $scan_enable]
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+join_logic_group
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -134,6 +134,9 @@ set centre_x [expr {($west_middle + $east_middle) / 2}]
 # row at the centre of the band with their pin edges towards the merge in the
 # middle (MY on the west, R0 on the east). The host FIFOs sit above the
 # middle, facing the decoder on the west and the host-out side on the east.
+# At the foot of the centre gap, nearer the host pins, they narrowed the
+# passage across the centre: the global placer's routing congestion then
+# stayed above 1.02 over 18 rounds, against 1.008 after two here.
 
 set stages [instances_of $stage_master]
 set fifos  [instances_of $fifo_master]

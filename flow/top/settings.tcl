@@ -117,9 +117,12 @@ set middle_order {
 }
 
 # Signals route on M2 to M7 (M1 holds the cell pins). M8 and M9 carry only
-# the supply.
+# the supply. The global router keeps clock nets that drive flops on the
+# signal layers and routes every other clock net in the clock range, so the
+# trunk runs up the middle channel on M7 and across the band on M6. With
+# M4-M7 (run T5) the router took M5 for the trunk.
 set signal_layers    M2-M7
-set clock_layers     M4-M7
+set clock_layers     M6-M7
 set top_layer        M7
 
 set tap_master       TAPCELL_ASAP7_75t_L
@@ -158,6 +161,7 @@ set scan_output  scan_out
 
 set place_density 0.55
 set setup_margin  10
+set slew_margin   20
 
 # ----------------------------------------------------------------------------
 # Clock trunk
@@ -189,14 +193,9 @@ set macro_clock_buffer     BUFx8_ASAP7_75t_L
 set clock_cluster_size     16
 set clock_cluster_diameter 30
 set clock_buffer_distance  40
-# No tree is balanced again in the ECO stage. On run T5 the host tree was
-# (host_clk host_clk, tolerance 10 ps): its 94 delay buffers, judged before
-# their nets had wires, raised the host flops from 221.6 - 315.3 ps to
-# 426.6 - 495.7 ps after routing, over the specification's 350 ps, and cost
-# 52 ps of setup from host_out_ready.
-set eco_balance_clocks     {}
-set eco_balance_tolerance  10.0
+set leaf_span              40.0
 set hold_margin            10
+set eco_shift_first        1
 set shift_hold_margin      10
 set shift_core_latency     0
 set report_clocks          {core_clk probe0_clk probe1_clk probe2_clk probe3_clk host_clk}

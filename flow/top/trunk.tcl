@@ -190,6 +190,82 @@ proc delay_remove {buffer} {
     odb::dbNet_destroy $net
 }
 
+# Leaf nets below a root that drive flops and nothing else
+proc flop_leaves {root} {
+    set leaves {}
+    foreach leaf [leaf_clock_nets $root] {
+        set pure 1
+        foreach iterm [[lindex $leaf 0] getITerms] {
+            if {[$iterm isInputSignal] && ![is_flop [$iterm getInst]]} {
+                set pure 0
+            }
+        }
+        if {$pure} {
+            lappend leaves $leaf
+        }
+    }
+    return $leaves
+}
+
+# The tree builder fills its leaf clusters to their size and lets them grow
+# past their diameter: in run T5 leaf nets of 16 flops spanned up to 134 um
+# (half perimeter) and one, routed, reached 197 um, which set the top's
+# clock slew and skew. A leaf buffer whose sinks span more than SPAN um is
+# given siblings on the same parent net, one for each further group of
+# sinks cut along the longer side, each placed at its group's centre.
+proc split_wide_leaves {root span label} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach leaf [leaf_clock_nets $root] {
+        lassign $leaf net leaf_x leaf_y driver
+        if {![is_repeater $driver]} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks [list $iterm {*}[pin_centre $iterm]]
+            }
+        }
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set groups [expr {int(ceil(($dx + $dy) / $span))}]
+        if {$groups < 2 || [llength $sinks] < 2} {
+            continue
+        }
+        set groups [expr {min($groups, [llength $sinks])}]
+        set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+        set size [expr {double([llength $sinks]) / $groups}]
+        set parent [[repeater_input $driver] getNet]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $sorted [expr {round($group * $size)}] [expr {round(($group + 1) * $size) - 1}]]
+            set x [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 1}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]]) / 2}]
+            set y [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 2}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 2}]]) / 2}]
+            if {$group == 0} {
+                set buffer $driver
+            } else {
+                set name ${label}_leaf_split_[incr added]
+                set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+                set branch [odb::dbNet_create $block ${name}_y]
+                $branch setSigType CLOCK
+                [$buffer findITerm A] connect $parent
+                [$buffer findITerm Y] connect $branch
+                foreach member $members {
+                    set iterm [lindex $member 0]
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+            }
+            $buffer setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
+            $buffer setPlacementStatus PLACED
+        }
+    }
+    puts "$label: $added leaf buffers added to keep each leaf within $span um"
+    return $added
+}
+
 # The tree builder balances a leaf tree on its own estimate of the wires and
 # leaves whole branches early (run T4: one half of the host_clk tree 75 ps
 # before the other, after routing). Each round finds the largest subtrees

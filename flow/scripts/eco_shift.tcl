@@ -1,0 +1,75 @@
+# ============================================================================
+# eco_shift.tcl  Shift-mode hold repair of the routed database
+# ============================================================================
+
+source $::env(FLOW_SETTINGS)
+source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
+source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
+
+# In shift mode one scan clock drives every clock port, so the paths across
+# the host FIFOs, which are asynchronous in functional mode, are timed from
+# the host tree into the core tree. The ECO's own repairs read the
+# functional constraints and never see them: run T4b missed their hold by up
+# to 87.7 ps after routing. They are repaired here on the extracted wires,
+# in a session that reads only the shift constraints, since replacing the
+# clocks within one session stops OpenROAD (ORD-2018). The repair adds hold
+# buffers only, and the functional ECO that follows repairs setup again.
+open_routing_stage $build_dir/route.odb
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $build_dir/route.spef
+}
+set ::clock_tree_built 1
+read_mode_sdc shift
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set before [instance_places]
+set hold_before [sta::endpoint_violation_count min]
+set hold_worst  [worst_slack_ps fast min]
+global_route -start_incremental
+repair_timing -hold -hold_margin $shift_hold_margin
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+join_logic_group
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets on new cells lose their wires; the functional ECO routes them with
+# its own.
+set touched {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+set out [open $build_dir/eco_shift_nets.txt w]
+puts $out [join [dict keys $touched] \n]
+close $out
+puts [format "eco_shift: %d hold violations before (worst %.1f ps at the fast corner), %d cells added, %d nets to route" \
+    $hold_before $hold_worst [expr {[llength [$block getInsts]] - [dict size $before]}] [dict size $touched]]
+write_db $build_dir/eco_shift.odb
