@@ -31,7 +31,6 @@ if {$shift_core_latency > 0} {
 # ----------------------------------------------------------------------------
 
 repair_timing -hold -hold_margin $shift_hold_margin
-join_logic_group
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

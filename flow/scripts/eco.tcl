@@ -63,7 +63,6 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-join_logic_group
 set legalized [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -39,7 +39,6 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-join_logic_group
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

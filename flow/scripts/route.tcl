@@ -56,7 +56,6 @@ repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $shift_hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
-join_logic_group
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt

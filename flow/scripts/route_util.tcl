@@ -45,45 +45,6 @@ proc instance_places {} {
     return $places
 }
 
-# A level whose placement made the group top_logic keeps its logic in the
-# group's region. Every cell that is not yet a member joins it before a
-# legalization: any logic cell other than a repeater (tie cells too), and a
-# repeater or tap that stands inside the region. The legalizer keeps other
-# cells out of the region, so a new buffer left out would be pushed out.
-proc join_logic_group {} {
-    set block [ord::get_db_block]
-    set group [$block findGroup top_logic]
-    if {$group eq "NULL"} {
-        return 0
-    }
-    set boxes [[$group getRegion] getBoundaries]
-    set core  [$block getCoreArea]
-    set joined 0
-    foreach inst [$block getInsts] {
-        set type [[$inst getMaster] getType]
-        if {![string match CORE* $type] || $type eq "CORE_SPACER" || [$inst getGroup] ne "NULL"
-            || [$inst getPlacementStatus] ne "PLACED"} {
-            continue
-        }
-        # A cell that the placer left outside the core counts where it will be
-        # legalized, at the core's edge
-        lassign [$inst getLocation] x y
-        set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
-        set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
-        set inside 0
-        foreach box $boxes {
-            if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
-                set inside 1
-            }
-        }
-        if {$inside || ($type ne "CORE_WELLTAP" && ![is_repeater $inst])} {
-            $group addInst $inst
-            incr joined
-        }
-    }
-    return $joined
-}
-
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------

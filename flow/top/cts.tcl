@@ -184,7 +184,6 @@ set_case_analysis 0 [get_ports $scan_enable]
 # Detailed placement
 # ----------------------------------------------------------------------------
 
-join_logic_group
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -257,6 +257,60 @@ if {[llength $unplaced]} {
 }
 
 # ----------------------------------------------------------------------------
+# Rows in the plain channels
+# ----------------------------------------------------------------------------
+# Only repeaters and the trunk may stand in the plain channels. The side
+# channels carry neither and lose their rows. The middle channel keeps rows
+# for the trunk and long-wire repeaters, except in its top channel_row_gap
+# um, where the band's logic would spill into it: in run T5 legalization put
+# two boundary flops into a side channel just below the band. The rows of
+# the south strip, under the partitions and the channels alike, are split at
+# each channel before the taps go in, so that the logic at the pins (the host
+# link's port registers among it) stays beside the channel's mouth.
+set cut_zones {}
+foreach west [lrange $channel_x 0 end-1] east [lrange $channel_x 1 end] index {0 1 2} {
+    set bottom [expr {$index == 1 ? $band_bottom - $channel_row_gap : 0}]
+    lappend cut_zones [list [ord::microns_to_dbu [expr {$west + $channel_width}]] [ord::microns_to_dbu $bottom] \
+                            [ord::microns_to_dbu $east] [ord::microns_to_dbu $band_bottom]]
+}
+proc in_cut_zone {box} {
+    foreach zone $::cut_zones {
+        lassign $zone x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set strip_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > [ord::microns_to_dbu $south_margin]} {
+        continue
+    }
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    set pieces {}
+    set start [$box xMin]
+    foreach zone $cut_zones {
+        lassign $zone x0 y0 x1 y1
+        set west_end [expr {[$box xMin] + (($x0 - [$box xMin]) / $pitch) * $pitch}]
+        lappend pieces [list $start $west_end]
+        set start [expr {[$box xMin] + (($x1 - [$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+    }
+    lappend pieces [list $start [$box xMax]]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    foreach piece $pieces index {0 1 2 3} {
+        lassign $piece x0 x1
+        odb::dbRow_create $block ${name}_$index $site $x0 $y $orient HORIZONTAL [expr {($x1 - $x0) / $pitch}] $pitch
+    }
+    incr strip_rows
+}
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 
@@ -266,6 +320,25 @@ tapcell -distance $tap_distance \
         -halo_width_x $macro_halo \
         -halo_width_y $macro_halo \
         -row_min_width $row_min_width
+
+# Channel rows below the band, after the taps have cut the rows at the
+# partitions
+set cut_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master && [in_cut_zone [$inst getBBox]]} {
+        odb::dbInst_destroy $inst
+        incr cut_taps
+    }
+}
+set cut_rows 0
+foreach row [$block getRows] {
+    if {[in_cut_zone [$row getBBox]]} {
+        odb::dbRow_destroy $row
+        incr cut_rows
+    }
+}
+
+puts "plain channels: $strip_rows south rows split, $cut_rows rows and $cut_taps taps taken out"
 
 # ----------------------------------------------------------------------------
 # Regional clock gates

@@ -46,39 +46,6 @@ repair_design {*}[design_margins]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Logic region
-# ----------------------------------------------------------------------------
-
-# The top's logic is held out of the plain channels by a region that covers
-# every row but theirs: the band above the partitions and the rows under and
-# beside them. Its group takes every cell but the repeaters in the channels
-# (trunk, port buffers and long-wire buffers). The legalizer keeps group
-# members inside the region and other cells outside it, so each later
-# legalization first adds its new cells to the group (join_logic_group). The
-# soft blockages keep the global placer out of the channels; in run T5 they
-# alone guarded them, and legalization put two boundary flops into the
-# channel between u_channel2 and u_channel3. The global placer is not given
-# the region: with it, its density overflow in the band stayed near 0.7.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set partitions [lsort -integer -index 0 [lmap inst [instances_of $channel_master] {
-    list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]}]]
-set band_bottom [tcl::mathfunc::max {*}[lmap partition $partitions {lindex $partition 2}]]
-set region [odb::dbRegion_create $block top_logic]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] $band_bottom [$core xMax] [$core yMax]
-set west [$core xMin]
-foreach partition $partitions next [concat [lrange $partitions 1 end] [list {}]] {
-    set east [expr {$next eq "" ? [$core xMax] : [lindex $partition 1]}]
-    odb::dbBox_create $region $west [$core yMin] $east $band_bottom
-    if {$next ne ""} {
-        set west [lindex $next 0]
-    }
-}
-odb::dbGroup_create $region top_logic
-puts "top logic region holds [join_logic_group] cells"
-
-# ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 
