@@ -89,6 +89,7 @@ set gate_master      ICG*
 # grows past band_min_height only if the top's cells would fill it beyond
 # band_utilization.
 set plain_channel    10.0
+set channel_row_gap  40.0
 set edge_margin      15.0
 set south_margin     4.32
 set core_margin      1.08
