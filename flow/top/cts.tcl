@@ -35,6 +35,21 @@ foreach entry [macro_clock_pins] {
 }
 puts "Took [llength $macro_clocks] macro clock pins off the clock nets"
 
+# The host link's port registers that stand in the south strip, beside the
+# pins, come off the host clock too. Left on it, they made the tree builder
+# span the strip and the band from a root in the middle channel (run T6:
+# host flops at 317.5 - 374.5 ps). They get a branch of their own from the
+# pin, which the balance below delays to the band's flops.
+set band_bottom [tcl::mathfunc::max {*}[lmap inst [instances_of $channel_master] {[$inst getBBox] yMax}]]
+set south_sinks {}
+foreach iterm [[$block findNet host_clk] getITerms] {
+    if {[$iterm isInputSignal] && [lindex [[$iterm getInst] getLocation] 1] < $band_bottom} {
+        lappend south_sinks $iterm
+        $iterm disconnect
+    }
+}
+puts "Took [llength $south_sinks] host_clk flops in the south strip off the host clock"
+
 # ----------------------------------------------------------------------------
 # Leaf trees
 # ----------------------------------------------------------------------------
@@ -87,6 +102,18 @@ foreach entry $macro_clocks {
     [$buffer findITerm Y] connect $branch
     $iterm connect $branch
     puts "[$inst getName]/$pin on $name from [$parent getName]"
+}
+
+if {[llength $south_sinks]} {
+    set xs [lmap iterm $south_sinks {lindex [pin_centre $iterm] 0}]
+    set ys [lmap iterm $south_sinks {lindex [pin_centre $iterm] 1}]
+    set buffer [trunk_buffer host_clk_south $clock_root_buffer [$block findNet host_clk]]
+    $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 * [dbu])}] \
+                        [expr {round([tcl::mathfunc::min {*}$ys] * [dbu])}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $south_sinks {
+        $iterm connect [output_net $buffer]
+    }
 }
 
 estimate_parasitics -placement

@@ -263,15 +263,18 @@ if {[llength $unplaced]} {
 # channels carry neither and lose their rows. The middle channel keeps rows
 # for the trunk and long-wire repeaters, except in its top channel_row_gap
 # um, where the band's logic would spill into it: in run T5 legalization put
-# two boundary flops into a side channel just below the band. The rows of
-# the south strip, under the partitions and the channels alike, are split at
-# each channel before the taps go in, so that the logic at the pins (the host
-# link's port registers among it) stays beside the channel's mouth.
+# two boundary flops into a side channel just below the band. The short
+# rows over each channel's mouth, between the partitions' halos, go too:
+# with a single via stack on each rail, the first of them dropped 24 mV. The
+# rows of the south strip, under the partitions and the channels alike, are
+# split at each channel before the taps go in, so that the logic at the pins
+# (the host link's port registers among it) stays beside the channel's
+# mouth.
 set cut_zones {}
 foreach west [lrange $channel_x 0 end-1] east [lrange $channel_x 1 end] index {0 1 2} {
     set bottom [expr {$index == 1 ? $band_bottom - $channel_row_gap : 0}]
     lappend cut_zones [list [ord::microns_to_dbu [expr {$west + $channel_width}]] [ord::microns_to_dbu $bottom] \
-                            [ord::microns_to_dbu $east] [ord::microns_to_dbu $band_bottom]]
+                            [ord::microns_to_dbu $east] [ord::microns_to_dbu [expr {$band_bottom + $macro_halo}]]]
 }
 proc in_cut_zone {box} {
     foreach zone $::cut_zones {
@@ -447,20 +450,45 @@ if {$readout_gates != 1} {
 
 source $::env(TOP_FLOW_DIR)/pdn.tcl
 
-# Bump feed points: one on each M9 strap every bump_pitch. They go to the
-# sign-off configuration as the supply sources of the IR analysis.
+# Bump feed points: one over each crossing of an M9 strap with an M8 strap
+# of the same net, at most one per bump_pitch in each direction, so that
+# every bump stands on its own via stack. They go to the sign-off
+# configuration as the supply sources of the IR analysis.
 set sources [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
+    set columns {}
+    set rows {}
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+            if {[$box isVia]} {
                 continue
             }
-            set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-            for {set y [expr {[to_um [$box yMin]] + $bump_pitch / 2}]} {$y < [to_um [$box yMax]]} \
-                {set y [expr {$y + $bump_pitch}]} {
-                dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $x $y]
+            switch [[$box getTechLayer] getName] {
+                M9 {lappend columns [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                          [to_um [$box yMin]] [to_um [$box yMax]]]}
+                M8 {lappend rows [list [to_um [expr {([$box yMin] + [$box yMax]) / 2}]] \
+                                       [to_um [$box xMin]] [to_um [$box xMax]]]}
             }
+        }
+    }
+    set last_x ""
+    foreach column [lsort -real -index 0 $columns] {
+        lassign $column x bottom top
+        if {$last_x ne "" && $x - $last_x < $bump_pitch - 0.001} {
+            continue
+        }
+        set last_x $x
+        set last_y ""
+        foreach row [lsort -real -index 0 $rows] {
+            lassign $row y left right
+            if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+                continue
+            }
+            if {$last_y ne "" && $y - $last_y < $bump_pitch - 0.001} {
+                continue
+            }
+            set last_y $y
+            dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $x $y]
         }
     }
 }

@@ -133,16 +133,20 @@ set tap_distance     25
 # are left unconnected. Narrower rows, as between the staging banks, go.
 set row_min_width    5.8
 
-# Supply straps: layer, width, spacing within the pair, pitch, offset. M9
-# runs over the bump columns on the bump pitch, so each bump feeds its strap
-# directly. The partitions are joined from M6 to their M5 pins.
+# Supply straps: layer, width, spacing within the pair, pitch, offset. Each
+# bump stands on a crossing of an M9 strap with an M8 strap of its own net.
+# M8 runs on half the bump pitch, which halves the length of M7 that carries
+# the partitions' current to a feed. The M8 straps between bump rows are fed
+# through M9. M8 and M9 are at the deck's greatest width (2 um), and the
+# first M8 strap lies just inside the partitions' south edge. The partitions
+# are joined from M6 to their M5 pins.
 set bump_pitch       40.0
 set straps {
     M5 0.120  0.072  5.400 0.300
     M6 0.288  0.096  5.400 0.513
     M7 0.544  4.856 10.800 2.000
-    M8 1.600 18.400 40.000 10.000
-    M9 1.600 18.400 40.000 10.000
+    M8 2.000  8.000 20.000 5.000
+    M9 2.000 18.000 40.000 10.000
 }
 
 # ----------------------------------------------------------------------------
