@@ -171,3 +171,106 @@ held, and its fix is part of the Llanberis-TRB interface specification.
        count and the last flag, and the header is sent once the packet is
        complete in staging.
      - ``+test=workload``, ``+test=compress``
+
+3. Implementation review
+========================
+
+The committed reports, records and layout pictures of the first finished
+top (run T5, sign-off run ST5) were read against the requirements. Each
+finding below names a failing case from those reports, the fix and the run
+that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``host_out_ready`` reached the host-out register file's read enable
+       through eight gates across about 240 um, and the register file's
+       clock came about 145 ps before the host flops' mean: setup -52.3 ps
+       at SS (ST5). A port drove a macro pin through logic.
+     - high
+     - A register slice at each host port. ``host_out_valid``,
+       ``host_out_data`` and ``host_in_ready`` come from flops, the inbound
+       pins drive only flop inputs, and ``host_out_ready`` only loads the
+       output register and clears the skid register. Full rate is kept by a
+       two-word queue inbound and a skid register outbound (interface
+       specification, section 6.1).
+     - ``+test=registers`` (valid gaps and toggling, back-pressure),
+       ``+test=window`` (ready low for 300 to 400 cycles, toggling),
+       mutants; run T6 timing
+   * - F2
+     - The host tree's balance added 180 to 200 ps to every leaf after
+       routing (426.6 to 495.7 ps against 350 ps, T5); without it the spread
+       was 93.8 ps against 80 ps. The register files' clock pins hung on an
+       early branch.
+     - high
+     - No balance in the ECO stage. SRAM clock pins hang on leaves that
+       drive only flops. Wide leaves are split. The port registers in the
+       south strip get their own branch from the pin, delayed to the band's
+       flops. The host FIFOs stay at the band's north edge: at the foot of
+       the centre gap they raised the placer's routing congestion (see the
+       specification, section 4.3).
+     - run T6, clock-tree stage and routed top
+   * - F3
+     - Core skew 110.8 ps against 100 ps and 53 clock pins over 60 ps of
+       slew at TT (ST5), from a few leaf nets up to 197 um long, mostly on
+       M2 and M3.
+     - high
+     - Every leaf whose sinks span more than 40 um gets sibling buffers
+       before the balance; the chains still set the top trees' middle to
+       the partitions'.
+     - run T6, clock-tree stage and routed top
+   * - F4
+     - Top grid drop 5.01% on VDD and 12.23% on VSS (own check on T5)
+       against the top's 2.5%; VSS 2.4 times VDD.
+     - high
+     - The grid was symmetric (equal via counts per layer pair). Every bump
+       stood 10 um (VDD) or 30 um (VSS) of M9 from the nearest M8 strap of
+       its net. Bumps now stand on M8/M9 crossings of their own net, M8 is
+       2 um wide at a 20 um pitch per rail, M9 2 um wide. Short rows over
+       the channels' mouths, with one via stack per rail, are removed.
+     - own check ``ir-partitions``; sign-off ``ir``
+   * - F5
+     - The trunk ran up the middle channel on M5, where its double-width
+       rule does not apply (T4, T5).
+     - medium
+     - The clock layer range is M6 to M7. The global router keeps clock
+       nets that drive flops on the signal layers and puts every other
+       clock net in that range, so the trunk runs on M7 up the channel and
+       M6 across.
+     - routed top (layers of the trunk nets); trunk report
+   * - F6
+     - 22 pins over 0.32 ns of slew at SS after the ECO, most by under 2%,
+       the worst by 36% (ST5); shift-mode hold at the host FIFO crossings
+       up to -87.7 ps after routing (T4b), which the ECO's functional
+       repairs do not see; hold -2.7 ps at one scan input at FF (ST5).
+     - high
+     - Every ``repair_design`` at the top keeps a 20% slew and capacitance
+       margin. Shift-mode hold is repaired on the extracted route in a
+       session that reads only the shift constraints (ECO shift stage),
+       before the functional ECO, which repairs setup and hold again.
+     - sign-off ``electrical`` and ``slack``; flat timing in both modes
+   * - F7
+     - Two top flops stood in the plain channel between partitions 2 and 3
+       (own geometry check, T5), placed there by legalization.
+     - medium
+     - The side channels have no rows; the middle channel has rows only
+       from the south strip to 40 um below the band; the south strip's rows
+       are split at the channels. A region that held the logic out was
+       tried first and dropped: the legalizer then pushed every repeater
+       out of the region as well.
+     - own geometry check (placed T6: 184 repeaters and no other cell in
+       the middle channel)
+   * - F8
+     - The top has 17,963 own cells at synthesis (T5) against the plan's
+       15,000.
+     - low
+     - The specification gives the synthesized figures beside the planned
+       ones (section 2); the sizing parameter acts on the channel only.
+     - run T6 synthesis (18,866 with the host link slices)

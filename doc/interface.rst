@@ -73,8 +73,8 @@ through its host flops. The chains are stitched after synthesis, so in the
 RTL ``scan_out`` is driven low and ``scan_in`` is not read. ``scan_en`` is
 read by the five regional clock gates as their test enable.
 
-``host_out_data`` and ``host_out_valid`` come from registers. A word is held
-while ``host_out_valid`` is 1 and ``host_out_ready`` is 0.
+Every host link output comes from a register and every host link input
+goes into one, as section 6.1 gives.
 
 3. Channel partition ports
 ==========================
@@ -325,11 +325,47 @@ A frame therefore takes 32 to 136 bits. Bit i of the window's stream is bit
 The data words of a window are split into packets in order, every packet
 but the last holding exactly 128 data words.
 
-6. Host link packets
-====================
+6. Host link
+============
 
-6.1 Inbound
------------
+6.1 Port registers
+------------------
+
+Each direction of the link passes through a register slice beside the
+ports. ``host_in_valid`` and ``host_in_data`` go straight into registers,
+and ``host_in_ready``, ``host_out_valid`` and ``host_out_data`` come straight
+from registers. ``host_out_ready`` only selects whether the outbound
+registers load. While both sides are ready, each direction carries one word
+in every host cycle. The registers of each slice and its latency are given
+in the following table. Inbound, the latency runs from the host edge that
+takes a word at the ports to the edge that writes it into the host-in FIFO.
+Outbound, it runs from the edge that reads a word from the host-out FIFO to
+the first edge at which the host can take it.
+
++-----------+------------------------------------------------+--------------+
+| direction | registers                                      | latency      |
+|           |                                                | (host cycles)|
++===========+================================================+==============+
+| inbound   | port register, then a queue of two words that  | 1            |
+|           | is bypassed while empty                        |              |
++-----------+------------------------------------------------+--------------+
+| outbound  | output register, with a skid register that     | 1            |
+|           | holds one more word while the output stalls    |              |
++-----------+------------------------------------------------+--------------+
+
+The inbound port register loads the pins at every host edge, and the word
+counts only where ``host_in_ready`` was 1 at that edge. ``host_in_ready`` is
+the host-in FIFO's write ready delayed by one host cycle. It therefore falls
+one host cycle after the FIFO fills or enters reset hold-off, and the words
+taken until then, at most two, wait in the queue. A word taken at the ports
+is never refused later.
+
+Outbound, a word is held while ``host_out_valid`` is 1 and
+``host_out_ready`` is 0. The host-out FIFO is read only while the skid
+register is empty, so the read does not depend on ``host_out_ready``.
+
+6.2 Inbound packets
+-------------------
 
 Inbound packets are register accesses, one header word and, for a write,
 one data word. The header fields are listed below.
@@ -352,8 +388,8 @@ progress and ``host_out_ready`` is 1, the response header is presented on
 ``host_out`` at most 23 host cycles after the host edge that takes the read
 header.
 
-6.2 Outbound
-------------
+6.3 Outbound packets
+--------------------
 
 Outbound packets are trace packets and read responses. A read response is
 sent between trace packets, never inside one. The two header formats are
@@ -540,12 +576,24 @@ slowest clock named, all named clocks running.
 A reset of at least its minimum length completes its FIFO handshakes before
 it ends, so a transfer presented in the first cycle after the release is
 accepted: a probe frame is captured if capture is enabled, and an inbound
-word is taken once ``host_in_ready`` rises, which it does in the first host
-cycle after a host reset ends. The probe frame path is one register deeper
+word is taken once ``host_in_ready`` rises, which it does at the fourth host
+edge after ``host_rst_n`` rises. The probe frame path is one register deeper
 than the reset synchronizer for this purpose. A release that falls inside a
 synchronizer's setup window can take effect one cycle later, and a transfer
 in that cycle is then refused or discarded. Where a partner clock is stopped,
 that FIFO stays in hold-off until the clock runs again.
+
+The port registers of section 6.1 are emptied by the host reset, which
+reaches them at the third host edge after ``host_rst_n`` falls, and by the
+closing of the link after a core reset. After that edge no inbound word is
+written into the host-in FIFO, and from the next host edge ``host_in_ready``
+and ``host_out_valid`` are 0. Inbound, every word taken at the ports and not
+yet written into the host-in FIFO is discarded, and so is a word taken at
+that next edge, at which ``host_in_ready`` was still 1. Outbound, the words
+in the output and skid registers are discarded, except a word that the host
+takes at that next edge. These words count as words in flight, so the rules
+for packets cut by a reset (section 8) apply to them as to words in the host
+FIFOs.
 
 Every regional clock gate is held open from the first stage of the core
 reset pipeline until two cycles after its last, while its channel's probe

@@ -59,18 +59,26 @@ merge, staging, host-out FIFO write side          top      core   readout
 ===================
 
 The design has two levels. The channel partition is hardened once and placed
-four times. The following table gives the estimated cell counts and the
-SRAMs of each level.
+four times. The following table gives the cell counts of each level at
+synthesis, with the estimates that the level was planned with, and the SRAMs
+of each level.
 
-===============  ===================  =========  ===============  ============
-level            instances            cells      SRAMs            total SRAMs
-===============  ===================  =========  ===============  ============
-``trb``          1                    15,000     4 x 256x64,      6
-                                      (own)      2 x 64x64
-``trb_channel``  ``u_channel0`` to    24,000     4 x 256x128,     24
-                 ``u_channel3``       each       2 x 64x64
-design                                111,000                     30
-===============  ===================  =========  ===============  ============
+===============  ===================  =========  =========  ===============  ============
+level            instances            planned    cells at   SRAMs            total SRAMs
+                                      cells      synthesis
+===============  ===================  =========  =========  ===============  ============
+``trb``          1                    15,000     18,866     4 x 256x64,      6
+                                      (own)      (own)      2 x 64x64
+``trb_channel``  ``u_channel0`` to    24,000     27,031     4 x 256x128,     24
+                 ``u_channel3``       each       each       2 x 64x64
+design                                111,000    126,990                     30
+===============  ===================  =========  =========  ===============  ============
+
+The planned figures were estimates. The top's own logic came out larger
+than planned at its first synthesis (17,963 cells in run T5), and the
+register slices at the host link ports added 903 cells (run T6). The
+sizing parameter below acts on the channel only, so the top's figure stands
+as synthesized.
 
 The comparator count per channel (``COMPARATORS`` in ``trb_pkg``) sets the
 size of a channel most. The plan set it at 12, within a range of 8 to 16,
@@ -226,9 +234,21 @@ clocks and ``scan_en`` aside.
 In the top band, the regional gate of each partition sits directly above
 that partition's ``core_clk`` pin, at 65, 175, 285 and 395 um from the west
 edge. The decoder, the sequencer, the merge, the staging banks and both host
-FIFOs sit at the centre, 230 um from the west edge. The host link and the
-clock trunk reach the band up the middle channel, between partitions 1 and
-2, over about 185 um.
+FIFOs sit at the centre, 230 um from the west edge. The host FIFOs stand
+at the band's north edge above the merge. At the foot of the centre gap,
+nearer the host pins, they narrowed the passage across the centre, and the
+global placer's routing congestion stayed above 1.02 over 18 rounds. The
+host link and the clock trunk reach the band up the middle channel, between
+partitions 1 and 2, over about 185 um.
+
+The plain channels have rows only where repeaters need them. The side
+channels have none. The middle channel has rows from the south strip up to
+40 um below the band, for the trunk's repeaters and the long-wire buffers of
+the host link and scan ports. The short rows over each channel's mouth,
+between the partitions' halos, and the south strip's rows under the
+channels are taken out too. No logic cell can then be legalized into a
+channel. In run T5, guarded by soft blockages alone, two boundary flops
+stood in the channel between partitions 2 and 3.
 
 Every top port is on the south edge, in the processor array's order. Probe
 K's pins lie under partition K, and the core, host and scan pins lie at the
@@ -291,10 +311,12 @@ M7; a double-width wire on M1 to M5 breaks those layers' rectangle-only
 rule where it jogs or meets a via (run T3). Each trunk net is named after
 its driver with ``_y`` appended: a net that shares its name with an
 instance has its SPEF nodes read as that instance's pins, and sta drops
-them (run T4). The router chooses the layers of these nets within the
-top's M2 to M7; in run T4 it put the run up the channel on M5. The plan's M7 for the run up the
-channel and M6 for the H-tree are not imposed, because the flow has no
-per-net layer range.
+them (run T4). The global router keeps clock nets that drive flops on the
+signal layers (M2 to M7) and routes every other clock net in the clock
+layer range, which the top sets to M6 and M7. The trunk therefore runs up
+the channel on M7 and across the band on M6, and the upper levels of the
+leaf trees move up with it. With a clock range of M4 to M7 (runs T4 and T5)
+the router put the run up the channel on M5.
 
 Each channel tap drives that partition's regional gate alone, and the
 gate's output drives the partition's ``core_clk`` pin. The gate is an
@@ -316,9 +338,22 @@ arrival at the partition pins plus the routed partition's own tree latency.
 That latency is measured on the routed partition from its pin, with the
 transition that the top gives the pin and no driving cell
 (``flow/scripts/partition_latency.tcl``); the partition's own report times
-its tree behind the SDC's driving cell, about 23 ps more. The ECO stage
-balances the host tree once more on the extracted wires, in the same way
-with a tolerance of 10 ps.
+its tree behind the SDC's driving cell, about 23 ps more.
+
+The tree builder fills its leaf clusters to 16 sinks and lets them grow past
+their 30 um diameter (run T5: leaf nets spanning up to 134 um, one routed to
+197 um). Every leaf buffer whose sinks span more than 40 um (half
+perimeter) gets sibling buffers on the same parent net, one for each further
+group of sinks, cut along the longer side, before the balance. Each SRAM
+clock pin gets a buffer of its own beside the last buffer of the nearest
+leaf that drives only flops, so that it is clocked with the flops around it.
+
+The host tree is built over the band's host flops only. The host link's
+port registers that the placer puts in the south strip, beside the pins, get
+a branch of their own from the pin, and the balance delays it to the band's
+flops. Built over both, the tree's root stood in the middle channel and its
+latest flop was at 357 ps before the balance (run T6 development placement,
+against 269 ps).
 
 A regional gate is open while its unit is enabled, during the core reset
 pipeline, and while an access to its unit is pending. Channel gates are also
@@ -547,13 +582,21 @@ channel    M1, M2     rails along the rows
 channel    M5         straps at a 2.7 um pitch, which are the partition's
                       supply pins
 top        M1, M2     rails along the top's own rows
-top        M6         straps, joined to the partitions' M5 straps
-top        M8, M9     straps over the whole die, M9 fed over each bump
+top        M5, M6     straps at a 5.4 um pitch, M6 joined to the partitions'
+                      M5 straps
+top        M7         straps at a 10.8 um pitch
+top        M8         straps 2 um wide at a 20 um pitch per rail
+top        M9         straps 2 um wide at a 40 um pitch per rail, fed at each
+                      bump
 =========  =========  =========================================================
 
-The top's M9 straps are fed over the footprint of each bump, with the bumps
-of each rail on a pitch of 40 um or less. On a 460 x 230 um die that gives at
-least 12 x 6 feed points per rail.
+Each bump stands over a crossing of an M9 strap with an M8 strap of its own
+rail, so that it feeds a via stack directly, with the bumps of each rail on a
+pitch of 40 um (72 per rail). In run T5 every bump stood between M8 straps,
+10 um of M9 away from one for VDD and 30 um for VSS, and the top's drop
+(own check, section 8.2) was 35.1 mV on VDD and 85.6 mV on VSS. M8 at half
+the bump pitch halves the length of M7 that carries a partition's current
+to a feed point. M8 and M9 are at the deck's greatest width of 2 um.
 
 8.2 Static IR drop
 ------------------

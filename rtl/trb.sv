@@ -151,6 +151,7 @@ module trb
 
   logic                 in_write_valid;
   logic                 in_write_ready;
+  logic [WORD_BITS-1:0] in_write_data;
   logic                 in_read_valid;
   logic                 in_read_ready;
   logic [WORD_BITS-1:0] in_read_data;
@@ -167,8 +168,10 @@ module trb
     .link_open      (link_open),
     .host_in_valid  (host_in_valid),
     .host_in_ready  (host_in_ready),
+    .host_in_data   (host_in_data),
     .in_write_valid (in_write_valid),
     .in_write_ready (in_write_ready),
+    .in_write_data  (in_write_data),
     .out_read_valid (out_read_valid),
     .out_read_data  (out_read_data),
     .out_read_ready (out_read_ready),
@@ -185,7 +188,7 @@ module trb
     .write_rst   (host_reset),
     .write_valid (in_write_valid),
     .write_ready (in_write_ready),
-    .write_data  (host_in_data),
+    .write_data  (in_write_data),
     .write_busy  (),
     .read_clk    (core_clk),
     .read_rst    (core_reset),

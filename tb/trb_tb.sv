@@ -17,8 +17,7 @@ module trb_tb;
   localparam int  READY_CYCLES          = 4;
   localparam int  MOST_COMPARATORS      = 16;
 
-  // Read-response latency allowed in host cycles. It is the largest value
-  // measured over all runs (19, on a channel read) with a margin of 4.
+  // read-response latency in host cycles, the specification's bound
   localparam int  READ_LATENCY_LIMIT    = 23;
 
   // The specification gives no latency from the host link to a forced fire,
@@ -289,6 +288,7 @@ module trb_tb;
   int          host_reset_cycles = 0;
   int          closed_cycles     = 0;
   int          ready_percent     = 100;
+  bit          ready_toggle      = 1'b0;
   int unsigned ready_state       = 32'h1357_9BDF;
 
   trb_tb_monitor u_monitor (
@@ -301,7 +301,9 @@ module trb_tb;
   );
 
   always @(posedge host_clk) begin
-    if (ready_percent >= 100)
+    if (ready_toggle)
+      host_out_ready <= !host_out_ready;
+    else if (ready_percent >= 100)
       host_out_ready <= 1'b1;
     else
       host_out_ready <= (next_random(ready_state) % 100) < 32'(ready_percent);
@@ -338,6 +340,19 @@ module trb_tb;
   int          host_gap_percent    = 0;
   int unsigned host_gap_state      = 32'h2468_ACE1;
 
+  // Gap modes of host_in_valid. In GAP_TOGGLE valid is high for one cycle
+  // and low for the next, also while a word waits for host_in_ready.
+  localparam int GAP_RANDOM = 0;
+  localparam int GAP_SINGLE = 1;
+  localparam int GAP_TOGGLE = 2;
+
+  int          host_gap_mode       = GAP_RANDOM;
+
+  // Driven on host_in_data while host_in_valid is low in a gap. It is a read
+  // of an unmapped top address, so a word taken without valid shows up as a
+  // response that the bench never asked for.
+  localparam logic [63:0] GAP_WORD = {OPCODE_READ, 4'h0, 4'(TARGET_TOP), 40'h0, 8'h3F};
+
   int          expected_target  [$];
   int          expected_address [$];
   int          expected_headers [$];
@@ -362,27 +377,41 @@ module trb_tb;
   // Transfers are counted where the design samples them. The driver changes
   // its outputs on the falling edge, away from every sampling edge.
   int          host_in_accepted    = 0;
+  int          host_in_refused     = 0;
   realtime     host_in_accept_time = 0.0;
   realtime     host_drive_time     = -1.0;
 
-  always @(posedge host_clk)
+  always @(posedge host_clk) begin
     if (host_in_valid === 1'b1 && host_in_ready === 1'b1) begin
       host_in_accepted    <= host_in_accepted + 1;
       host_in_accept_time <= $realtime;
     end
+    if (host_in_valid === 1'b1 && host_in_ready !== 1'b1)
+      host_in_refused <= host_in_refused + 1;
+  end
+
+  task automatic host_gap_cycle();
+    host_in_valid = 1'b0;
+    host_in_data  = GAP_WORD;
+    @(negedge host_clk);
+  endtask
 
   task automatic run_host_send(logic [63:0] word);
     int          waited;
     int          accepted;
     if ($realtime != host_drive_time)
       @(negedge host_clk);
+
     // idle cycles between words
+    if (host_gap_mode != GAP_RANDOM)
+      host_gap_cycle();
     while (host_gap_percent > 0) begin
       host_gap_state = random_step(host_gap_state);
       if (host_gap_state % 100 >= 32'(host_gap_percent))
         break;
-      @(negedge host_clk);
+      host_gap_cycle();
     end
+
     host_in_data  = word;
     host_in_valid = 1'b1;
     accepted      = host_in_accepted + 1;
@@ -392,6 +421,11 @@ module trb_tb;
       waited = waited + 1;
       if (waited > HOST_TIMEOUT)
         fail($sformatf("host_in_ready stayed low for %0d cycles with word %h", HOST_TIMEOUT, word));
+      if (host_gap_mode == GAP_TOGGLE && host_in_accepted < accepted) begin
+        host_gap_cycle();
+        host_in_data  = word;
+        host_in_valid = 1'b1;
+      end
     end
     host_in_valid    = 1'b0;
     last_accept_time = host_in_accept_time;
@@ -826,6 +860,7 @@ module trb_tb;
   int      cap_align;
   int      cap_expect_lost [4];
   bit      cap_check_post;
+  bit      cap_backlog;
 
   // frames of one channel whose capture is uncertain or forbidden
   realtime zone_first [4][64];
@@ -871,6 +906,7 @@ module trb_tb;
     cap_window_base     = u_monitor.window_count;
     cap_post            = shadow_post;
     cap_check_post      = 1'b1;
+    cap_backlog         = 1'b0;
     cap_align           = 0;
     for (int k = 0; k < 4; k++) begin
       cap_pre[k]         = shadow_pre[k];
@@ -1184,6 +1220,13 @@ module trb_tb;
     if (written < 0)
       fail($sformatf("channel %0d CAPTURE_FRAMES %0d is below the %0d frames before the trigger", k, total, captured_before));
 
+    // With a frame in the compare stage in every core cycle, the ring takes
+    // the trigger frame and exactly POST_COUNT + 4 more, so its write enable
+    // is off at edge 5 of the trigger loop.
+    if (cap_backlog && written != cap_post + 5)
+      fail($sformatf("channel %0d wrote %0d frames from its trigger frame to the freeze with POST_COUNT %0d and a frame in every core cycle, expected %0d",
+                     k, written, cap_post, cap_post + 5));
+
     window_bounds(cap_pre[k], cap_length[k], captured_before, written, expected_first, expected_frames);
     if (length != expected_frames || (length > 0 && offset != expected_first))
       fail($sformatf("channel %0d window length %0d offset %0d, expected %0d and %0d (PRE %0d LENGTH %0d A %0d P %0d)",
@@ -1197,10 +1240,9 @@ module trb_tb;
           fail($sformatf("channel %0d frame %0d sampled at %0.3f ns is missing before the window",
                          k, j, sent_time(k, j)));
 
-    // Frames written after the trigger against POST_COUNT. The fire-to-freeze
-    // loop puts the last ring write about POST_COUNT + 5 core cycles after
-    // the trigger frame's compare, and the margin covers the stage offset
-    // between compare and ring write and the probe crossing.
+    // Frames written after the trigger against POST_COUNT, by time. Without
+    // a frame in every core cycle the count is not exact, and the margin
+    // covers the gaps in the compare stage and the probe crossing.
     if (cap_check_post && written > 0 && t + written < sent_count(k) && all_must(k, t, t + written)) begin
       nominal = (cap_post + 5) * core_period_ns;
       margin  = 5.0 * core_period_ns + 2.0 * probe_period_ns[k];
@@ -1494,6 +1536,105 @@ module trb_tb;
   endtask
 
   // ==========================================================================
+  // Host link flow control
+  // ==========================================================================
+
+  localparam int FLOW_PAIRS        = 240;
+  localparam int FLOW_STALL_CYCLES = 200;
+  localparam int FLOW_LOW_CYCLES   = 100;
+  localparam int FLOW_HIGH_CYCLES  = 20;
+
+  // host_out_ready returns FLOW_STALL_CYCLES after host_in_ready has first
+  // refused a word, and then goes low for FLOW_LOW_CYCLES after every
+  // FLOW_HIGH_CYCLES until the last word is sent
+  bit flow_hold    = 1'b0;
+  int flow_refused = 0;
+
+  initial
+    forever begin
+      wait (flow_hold);
+      ready_percent = 0;
+      wait (host_in_refused != flow_refused);
+      repeat (FLOW_STALL_CYCLES)
+        @(posedge host_clk);
+      ready_percent = 100;
+      while (flow_hold) begin
+        repeat (FLOW_HIGH_CYCLES)
+          @(posedge host_clk);
+        if (flow_hold) begin
+          ready_percent = 0;
+          repeat (FLOW_LOW_CYCLES)
+            @(posedge host_clk);
+          ready_percent = 100;
+        end
+      end
+    end
+
+  // Register writes, each followed by a read of it, stream in while
+  // host_out_ready is low. Responses fill the design until host_in_ready
+  // refuses words. host_out_ready then returns in short bursts, so that
+  // host_in_ready falls many times and words wait in the inbound queue each
+  // time. Every other pair writes 64 random bits to a comparator value. Every
+  // read must return the write just before it.
+  task automatic inbound_backpressure(string what);
+    logic [63:0] value   [FLOW_PAIRS];
+    int          target  [FLOW_PAIRS];
+    int          address [FLOW_PAIRS];
+    logic [63:0] data;
+    int          refused;
+    int          n;
+    refused      = host_in_refused;
+    flow_refused = refused;
+    flow_hold    = 1'b1;
+    for (int i = 0; i < FLOW_PAIRS; i++) begin
+      n = (i / 2) % 4;
+      if (i % 2 == 0) begin
+        target[i]       = TARGET_TOP;
+        address[i]      = REG_COUNTER_LIMIT + n;
+        value[i]        = random_word() & 64'hFFFF_FFFF;
+        expect_limit[n] = value[i];
+      end
+      else begin
+        target[i]          = n;
+        address[i]         = REG_COMPARE_VALUE + n;
+        value[i]           = random_word();
+        expect_value[n][n] = value[i];
+      end
+      reg_write(target[i], address[i], value[i]);
+      send_read(target[i], address[i]);
+    end
+    flow_hold = 1'b0;
+    if (host_in_refused == refused)
+      fail($sformatf("%s: host_in_ready never refused a word with host_out_ready low", what));
+
+    // Every take hands over between two processes, and the simulator allows
+    // only so many of them in one time step.
+    for (int i = 0; i < FLOW_PAIRS; i++) begin
+      if (i % 16 == 15)
+        @(negedge host_clk);
+      take_response(data);
+      if (data !== value[i])
+        fail($sformatf("%s: read %0d of target %0d address %02h returns %h, written %h",
+                       what, i, target[i], address[i], data, value[i]));
+    end
+    $display("  %s: %0d words refused by host_in_ready", what, host_in_refused - refused);
+  endtask
+
+  // host_out_ready is held low for a number of cycles in a readout. A word
+  // must be waiting for most of them, and the monitor holds it stable.
+  task automatic stall_readout(int cycles, string what);
+    int stalled;
+    stalled       = u_monitor.stall_cycles;
+    ready_percent = 0;
+    repeat (cycles)
+      @(posedge host_clk);
+    ready_percent = 100;
+    if (u_monitor.stall_cycles - stalled < cycles / 2)
+      fail($sformatf("host_out_valid was high in %0d of %0d cycles with host_out_ready low %s",
+                     u_monitor.stall_cycles - stalled, cycles, what));
+  endtask
+
+  // ==========================================================================
   // Test: registers and configuration
   // ==========================================================================
 
@@ -1599,6 +1740,26 @@ module trb_tb;
       if (data !== expect_scontrol[i % 8])
         fail($sformatf("response %0d of 40 held back reads %h, expected %h", i, data, expect_scontrol[i % 8]));
     end
+
+    $display("  host_in_valid with single-cycle gaps, toggling every cycle and random gaps, against back-pressure");
+    host_gap_mode = GAP_SINGLE;
+    write_all_random();
+    verify_all(1'b1, "single-cycle gaps on host_in_valid");
+    inbound_backpressure("single-cycle gaps");
+    host_gap_mode = GAP_TOGGLE;
+    write_all_random();
+    verify_all(1'b1, "host_in_valid toggling every cycle");
+    inbound_backpressure("host_in_valid toggling");
+    host_gap_mode    = GAP_RANDOM;
+    host_gap_percent = 45;
+    write_all_random();
+    verify_all(1'b1, "random gaps on host_in_valid");
+    inbound_backpressure("random gaps");
+    host_gap_percent = 0;
+    #200.0;
+    if (u_monitor.response_count != responses_taken)
+      fail($sformatf("%0d read responses arrived that were never requested", u_monitor.response_count - responses_taken));
+    verify_all(1'b1, "after the gaps on host_in_valid");
 
     $display("  configuration and arms outside IDLE and DONE");
     clear_shadows();
@@ -1817,6 +1978,143 @@ module trb_tb;
       marker_filled[k] = 1'b0;
   endtask
 
+  // ==========================================================================
+  // Trigger loop with full frame FIFOs
+  // ==========================================================================
+
+  // The core clock leaves out every other pulse for FILL_NS, which leaves
+  // about 40 frames in every frame FIFO, well below its 64. For several
+  // hundred nanoseconds after that every compare stage holds a new frame in
+  // every core cycle, so a count of frames is a count of core cycles.
+  localparam real FILL_NS = 90.0;
+
+  // from a marked frame's probe edge until its match has reached the
+  // sequencer, with the frame FIFOs that full
+  localparam real PASS_NS = 100.0;
+
+  // comparator 0 of every channel, upper half, as sequencer_comparators sets it
+  logic [14:0] lead_identity [4] = '{15'h00A0, 15'h01B0, 15'h02C0, 15'h03D0};
+
+  task automatic fill_frame_fifos();
+    @(posedge core_clk);
+    #0.2;
+    core_skip = 2;
+    #(FILL_NS);
+    core_skip   = 0;
+    cap_backlog = 1'b1;
+
+    // Trigger frames then differ by the FIFO fill, not by the crossing.
+    cap_align   = 0;
+  endtask
+
+  // Marks one frame in each of two channels and waits until both matches
+  // have reached the sequencer.
+  task automatic mark_pair(int a, int first_a, int b, int first_b);
+    int waited;
+    marker_halves[a]   = 2'b10;
+    marker_identity[a] = lead_identity[a];
+    marker_count[a]    = 1;
+    marker_stride[a]   = 1;
+    marker_first[a]    = first_a;
+    marker_halves[b]   = 2'b10;
+    marker_identity[b] = lead_identity[b];
+    marker_count[b]    = 1;
+    marker_stride[b]   = 1;
+    marker_first[b]    = first_b;
+    waited = 0;
+    while (sent_count(a) <= first_a + 1 || sent_count(b) <= first_b + 1) begin
+      #1.0;
+      waited = waited + 1;
+      if (waited > 1000)
+        fail($sformatf("probes %0d and %0d present no frames for their markers", a, b));
+    end
+    #(PASS_NS);
+  endtask
+
+  // The condition is B in channel b within limit cycles of A in channel a,
+  // and B comes distance cycles after A. A first pair of markers, timed by
+  // a timeout counter with a large limit, gives the offset between the two
+  // compare stages, and the pair under test is placed from it. The distance
+  // that the compare stages saw is then taken from the trigger frames.
+  task automatic within_case(int a, int b, int limit, int distance);
+    int          measured;
+    int          offset;
+    int          first_a;
+    int          first_b;
+    int          seen;
+    logic [63:0] data;
+    string       what;
+    what = $sformatf("B in channel %0d %0d cycles after A in channel %0d, limit %0d", b, distance, a, limit);
+    clear_states();
+    reg_write(TARGET_TOP, REG_COUNTER_LIMIT + 0, 64'd1000);
+    reg_write(TARGET_TOP, REG_COUNTER_LIMIT + 1, 64'(limit));
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b0, 1'b0), match_bit(a, 0));
+    set_state(1, state_control(2, 7, 0, MODE_TIMEOUT, 1'b0, 1'b0, 1'b1), match_bit(b, 0));
+    set_state(2, state_control(3, 2, 2, MODE_PLAIN, 1'b0, 1'b0, 1'b0), match_bit(a, 0));
+    set_state(3, state_control(4, 5, 1, MODE_TIMEOUT, 1'b0, 1'b1, 1'b1), match_bit(b, 0));
+    arm(4'hF);
+    fill_frame_fifos();
+
+    // measuring pair
+    first_a = sent_count(a) + 4;
+    first_b = sent_count(b) + 14;
+    mark_pair(a, first_a, b, first_b);
+    expect_status(UNIT_ARMED, 2, '0, {what, ", measuring pair"});
+    reg_read(TARGET_TOP, REG_COUNTER_VALUE + 0, data);
+    measured = int'(data) + 1;
+    offset   = measured - (first_b - first_a);
+
+    // pair under test
+    first_a = sent_count(a) + 4;
+    first_b = first_a + distance - offset;
+    if (first_b < sent_count(b) + 4) begin
+      first_a = first_a + sent_count(b) + 4 - first_b;
+      first_b = sent_count(b) + 4;
+    end
+    mark_pair(a, first_a, b, first_b);
+    reg_read(TARGET_TOP, REG_STATUS, data);
+    if (distance <= limit && int'(data[2:0]) == UNIT_ARMED)
+      fail($sformatf("%s: STATUS %h after B, so the condition counted false", what, data));
+    if (distance > limit && int'(data[2:0]) != UNIT_ARMED)
+      fail($sformatf("%s: STATUS %h after B, so the condition counted true", what, data));
+    if (distance <= limit) begin
+      cap_trigger_channel = b;
+      cap_trigger_index   = first_b;
+    end
+    else begin
+      cap_backlog = 1'b0;
+      force_fire();
+    end
+    finish_capture(what, 20000.0);
+
+    if (trigger_frame[a] < 0 || trigger_frame[b] < 0)
+      fail($sformatf("%s: trigger frames %0d and %0d not found", what, trigger_frame[a], trigger_frame[b]));
+    seen = (first_b - trigger_frame[b]) - (first_a - trigger_frame[a]);
+    if (seen != distance)
+      fail($sformatf("%s: the compare stages saw B %0d cycles after A (measuring pair %0d cycles apart)",
+                     what, seen, measured));
+    if (distance <= limit) begin
+      expect_status(UNIT_DONE, 4, '0, what);
+      expect_counter(1, distance - 1, distance - 1, what);
+    end
+    else begin
+      expect_status(UNIT_DONE, 5, '0, what);
+      expect_counter(1, limit, limit, what);
+    end
+  endtask
+
+  // A plain condition on channel k fires, and every ring stops after
+  // exactly POST_COUNT + 5 frames.
+  task automatic loop_case(int k, int post);
+    clear_states();
+    set_post_count(post);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(k, 0));
+    arm(4'hF);
+    fill_frame_fifos();
+    trigger_marker(k, 2'b10, lead_identity[k]);
+    finish_capture($sformatf("channel %0d fires with POST_COUNT %0d and full frame FIFOs", k, post), 20000.0);
+  endtask
+
   task automatic test_sequencer();
     int index;
     int first0;
@@ -2005,6 +2303,21 @@ module trb_tb;
     if (u_monitor.trace_headers != index)
       fail("FORCE_FIRE in DONE sent trace packets");
 
+    $display("  trigger loop with full frame FIFOs: every ring stops at edge 5, B within N of A across channels");
+    for (int k = 0; k < 4; k++)
+      set_window(k, 16, 32);
+    set_post_count(0);
+    within_case(1, 0, 1, 1);
+    within_case(3, 1, 4, 4);
+    within_case(0, 2, 7, 7);
+    within_case(2, 3, 12, 12);
+    within_case(0, 3, 1, 2);
+    within_case(2, 1, 7, 8);
+    loop_case(1, 9);
+    for (int k = 0; k < 4; k++)
+      set_window(k, 4, 8);
+    set_post_count(8);
+
     $display("  every comparator alone over every bit of the lower and upper half, in both polarities");
     sweep_comparators(1'b0, SWEEP_FILL);
     sweep_comparators(1'b1, SWEEP_FILL);
@@ -2017,8 +2330,10 @@ module trb_tb;
   // ==========================================================================
 
   task automatic test_window();
-    int start0;
-    int start1;
+    int          start0;
+    int          start1;
+    int          words;
+    logic [63:0] data;
     $display("window: unequal probe rates with a long POST_COUNT, ring wrap, re-arm clipping, empty windows");
     probe_period_ns[0] = 1.0;
     probe_period_ns[1] = 1.25;
@@ -2086,6 +2401,37 @@ module trb_tb;
     finish_capture("short windows", 20000.0);
     if (window_frames[0] != 0 || window_frames[1] != 20 || window_frames[2] != 0)
       fail("LENGTH 0, the window before the trigger or the idle channel has the wrong size");
+
+    $display("  host_out_ready held low for hundreds of cycles in a readout, then toggling every cycle");
+    ready_percent = 100;
+    for (int k = 0; k < 4; k++) begin
+      set_traffic(k, PATTERN_MISS, 100);
+      set_window(k, 60, 120);
+    end
+    set_post_count(100);
+    arm(4'hF);
+    #200.0;
+    force_fire();
+    while (!(u_monitor.window_open && u_monitor.in_trace))
+      @(posedge host_clk);
+    stall_readout(400, "inside a trace packet");
+    while (u_monitor.window_count - cap_window_base < 1)
+      @(posedge host_clk);
+    stall_readout(300, "between two windows");
+    while (!(u_monitor.window_open && u_monitor.in_trace))
+      @(posedge host_clk);
+    send_read(TARGET_TOP, REG_POST_COUNT);
+    stall_readout(300, "with a read response queued");
+    take_response(data);
+    if (data !== 64'd100)
+      fail($sformatf("POST_COUNT read in a stalled readout returns %h", data));
+    words        = u_monitor.words_seen;
+    ready_toggle = 1'b1;
+    wait_windows(30000.0);
+    ready_toggle = 1'b0;
+    if (u_monitor.words_seen - words < 200)
+      fail($sformatf("only %0d words were taken with host_out_ready toggling", u_monitor.words_seen - words));
+    check_capture("long stalls, then host_out_ready toggling");
     ready_percent = 100;
   endtask
 
@@ -2391,6 +2737,7 @@ module trb_tb;
     $display("  host reset between a write header and its data word");
     set_window(0, 85, 102);
     set_post_count(9);
+    expect_read(TARGET_TOP, REG_POST_COUNT, 64'd9, "POST_COUNT before a partial write");
     host_send(write_header(0, REG_WINDOW));
     #30.0;
     reopen_link();
@@ -2410,6 +2757,16 @@ module trb_tb;
       reg_write(k, REG_COMPARE_VALUE + 2, access_value[k]);
       set_window(k, 10 + k, 40 + k);
     end
+
+    // A host reset may drop whole writes that still wait in the host-in
+    // FIFO. Accesses are carried out in arrival order, so these reads make
+    // every setup write certain before the first reset.
+    for (int k = 0; k < 4; k++) begin
+      expect_read(k, REG_COMPARE_VALUE + 2, access_value[k], "setup of the host reset sweep");
+      expect_read(k, REG_WINDOW, {37'h0, 11'(shadow_length[k]), 6'h0, 10'(shadow_pre[k])},
+                  "setup of the host reset sweep");
+    end
+
     for (int k = 0; k < 4; k++) begin
       for (int delay = 0; delay < 23; delay++)
         host_reset_in_access(k, delay, 1'b0);
