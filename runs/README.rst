@@ -44,6 +44,12 @@ column.
    T5    trb          3f095f3      route        -37.4       -157.1     -24.1  0         0      n/r             `t5_top_final`_
    T5    trb          3f095f3      final        -52.3       -114.6     -2.7   0         0      n/r             `t5_top_final`_
    ST5   trb          3f095f3      sign-off     -52.3       n/a        -2.7   n/a       0      2,857           `t5_top_final`_
+   B5    trb          f4a6a84      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   M5    trb          f4a6a84      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   R6    trb_channel  2bcf18d      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t6_top_closure`_
+   SR6   trb_channel  f4a6a84      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t6_top_closure`_
+   T6    trb          f4a6a84      place        +79.4       0          n/r    n/r       n/r    n/r             `t6_top_closure`_
+   T6    trb          f4a6a84      cts          +9.6        0          +3.2   n/r       n/r    n/r             `t6_top_closure`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -64,3 +70,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _r5_channel_grid_eco: r5_channel_grid_eco.rst
 .. _t4_top_route: t4_top_route.rst
 .. _t5_top_final: t5_top_final.rst
+.. _t6_top_closure: t6_top_closure.rst

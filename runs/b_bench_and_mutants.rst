@@ -60,6 +60,42 @@ difference:
 * survivor 105, a configuration hold count shortened: the gate's own tail
   still covers the access that a host reset cancels.
 
+B5 and M5: host link register slices
+====================================
+
+Commit f4a6a84 puts a register slice at every host port (interface
+specification, section 6.1) and adds to the bench: gaps in
+``host_in_valid`` (single cycles, every other cycle, 45% random), host-out
+back-pressure (ready low for 300 to 400 cycles inside a trace packet and
+between windows, then toggling every cycle), the exact trigger-to-freeze
+loop (frames written from the trigger frame to the freeze equal
+``POST_COUNT`` + 5 in every channel with a frame every cycle), and "B within
+N of A" across channels, true at N and false at N + 1. Every new check was
+seen to fail on a broken copy of the design that the earlier bench passes
+(a seven-edge loop, a timeout one cycle short, an output register reloaded
+while stalled).
+
+With the slices the host-reset sweep of ``+test=reset_host`` failed: the
+setup's last channel write was still whole in the host-in FIFO at the first
+reset and was dropped, which section 8 of the interface specification
+allows. The test now reads back each channel's setup registers before the
+sweep; the sweep is unchanged. Mutant 6 (a bit of the inbound queue stuck at
+0) survived the first run at 25 of 30; the back-pressure case now fills the
+queue (1,290 words refused in one call instead of 212) and catches it::
+
+    PASS  bench        20 of 20 items passed
+    figures: bench_capture_frames=6038 bench_capture_lost_frames=0 bench_compress_rate_pct=100
+    coverage           99.38% of lines, 98.54% of branches
+    mutants            26 of 30 in all modules, 18 of 20 in control logic
+
+Survivors 8 (probe reset synchronizer of channel 0), 23 (staging bank write
+enable), 25 (host-out register file clock inverted), 27 (readout gate clock
+inverted) and 93 (one term of the readout gate's host-reset request) show no
+port difference in a zero-delay simulation, as in M3; 8, 23 and 25 were run
+on their own builds against all twelve runs. Survivor 104 (bit 0 of the
+decoder's ``hold_count``) was not analysed. The worst read latency is now 20
+host cycles against the specification's 23.
+
 Partition-level mutants
 =======================
 

@@ -1,0 +1,80 @@
+.. ==========================================================================
+.. t6_top_closure.rst  Closure of the top's misses of run ST5, by class
+.. ==========================================================================
+
+=====================================================
+R6 and T6: both levels rebuilt, the top's misses fixed
+=====================================================
+
+Run ST5 left the top with setup and hold misses, clock slew, electrical
+slew and IR drop at sign-off, and core skew, host insertion delay and two
+flops in a plain channel among the project's own checks. Run T6 takes the
+host link's register slices (RTL commit f4a6a84) and the flow fixes of
+commits e27ad48 to bc2ac38 through the top again. Each fix was judged at
+placement or at the clock-tree stage first.
+
+R6: the partition from a clean checkout
+=======================================
+
+A clean clone of commit 2bcf18d ran ``make channel-backend`` and ``make
+signoff-channel`` at four threads: synthesis to views in 2 h 40 min (detailed
+routing 61 min, the ECO stage's routing about 60 min), then the sign-off run
+in 33 min::
+
+    SIGNOFF PASS trb_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_ns=0.018414 hold_slack_ns=0.012089 power_mw=64.382 die_area_um2=18963
+
+The route stage's report equals run S6's line for line. The ECO differs,
+since the ECO stage has changed since S6 (it repairs setup, and only new
+and resized cells are legalized): hold +12.1 ps against +3.0 ps, 265,482
+standard cells against 265,670 (fill included). The lock check reads N/A in
+a clone outside the project's folder; the same build was therefore signed
+off again from the project's checkout (run SR6), where it passes too. The
+top of T6 takes R6's views from its ECO stage on; its clock-tree stage
+measured the partition tree on S6's netlist, which has the same tree.
+
+T6 placement: plain channels
+============================
+
+Two ways of keeping the top's logic out of the plain channels were tried on
+the T6 netlist before the one that stayed:
+
+* A region over the band and the rows under and beside the partitions,
+  with every cell but the channels' repeaters in its group. The global
+  placer, given the region, ended with a density overflow near 0.7 in it,
+  so the group was made after global placement. The legalizer then keeps
+  every cell that is not a member out of the region's rows, and failed on
+  long-wire buffers over the partitions (DPL-0017, ``wire5323`` 7 um above
+  the south strip). A region over the channels themselves, holding their
+  repeaters, failed the same way.
+* Rows taken out of the plain channels (commit 6c809ea and bc2ac38): none
+  in the side channels, none in the middle channel's top 40 um, none over
+  the channels' mouths, and the south strip's rows split at each channel.
+  The placed top passes the geometry check::
+
+      channel                    width (um)  repeaters other cells
+      u_channel0 to u_channel1        9.720          0          0
+      u_channel1 to u_channel2       10.152        184          0
+      u_channel2 to u_channel3       10.152          0          0
+      PARTITION GEOMETRY PASS
+
+Moving the host FIFOs to the foot of the centre gap, nearer the host pins,
+was tried twice: the global placer's routing congestion stayed at 1.02 to
+1.05 over 18 routability rounds, against 1.008 after two with the FIFOs at
+the band's north edge, and both runs were stopped.
+
+T6 clock trees
+==============
+
+On a development copy of the T6 placement, the host tree first came out at
+317.5 to 374.5 ps at SS. The latest host flop was a port register in the
+band, reached over a root buffer in the middle channel that went down to
+y = 45 um and back up: 12 to 20 port registers stood in the south strip
+beside the pins, and the tree builder spanned strip and band. Those flops
+now get a branch of their own from the pin, which the balance delays by
+six buffers. Wide leaves were split (12, 18 and 2 sibling buffers in the
+ungated, readout and host trees). Clock-tree stage of T6, SS::
+
+    stage        core_clk (ps)           host_clk (ps)          setup WNS
+    T5 cts       448.4 - 496.3 (47.9)    211.6 - 290.2 (78.7)   +14.3
+    T6 cts       464.2 - 509.0 (44.8)    240.4 - 271.5 (31.1)   +9.6
