@@ -210,7 +210,13 @@ set report_flop_clocks     {core_clk host_clk}
 # Routing
 # ----------------------------------------------------------------------------
 
-set routing_adjustments    {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
+# Lower than the first runs' 0.50 to 0.15. On the T6 top, whose host link
+# slices add logic at the mouth of the middle channel, those left 2,709
+# congested cells after the first round, in the band's bottom 40 um from
+# x = 160 to 280 um, where the partitions' buses meet the centre. Global
+# routing then took 34 extra rounds and 37 minutes, and its detours put
+# core flops at up to 1,098 ps of clock latency. These leave 552.
+set routing_adjustments    {M2 0.30 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 set antenna_iterations     3
 
 # Markers that the router has not cleared by then are left to the ECO stage
