@@ -21,42 +21,47 @@ Test command: `make -j3 ci`
 
 ## Status
 
-The channel partition is signed off: run S6 gave `SIGNOFF PASS trb_channel`
-with every check of the command, including DRC, LVS, IR drop, equivalence,
-gate-level simulation and mutants. The top went from its own core clock
-trunk and leaf trees through routing, an ECO stage, fill and GDS to its
-views (run T5). `signoff run signoff/trb.toml` ran on it once with every
-check but DRC (`--only`): `SIGNOFF FAIL trb`, 24 checks passed, among them
-LVS, equivalence, crossings, gate-level simulation and mutants; slack,
-clock slew, electrical slew and IR drop failed. The DRC deck ran apart (`--only drc`) and passed
-on the 240 windows of the die's 1,200 that the command draws. The design
-is therefore not signed off. The RTL is frozen at commit f630b80 (see below).
+The channel partition is signed off: rebuilt from a clean checkout (run
+R6) and signed off again from the project's checkout (run SR6), it gives
+`SIGNOFF PASS trb_channel` with all 28 applicable checks, including DRC,
+LVS, IR drop, equivalence, gate-level simulation and mutants, and meets the
+new die-area goal. The top is not signed off. Its first finished layout
+(run T5) read `SIGNOFF FAIL trb` at sign-off (run ST5: slack, clock slew,
+electrical slew and IR drop). The fixes for each of those misses, and for
+the core skew, the host tree and the plain channels, are in the RTL and the
+flow (run T6, `runs/t6_top_closure.rst`); T6 has been taken through
+placement, the clock trees and global routing, where its clock trees and
+plain channels already meet their targets on the estimates. The table
+below gives T5's figures for the top until T6 is finished and signed off.
+The RTL freeze of commit f630b80 was lifted once, for the host link's
+register slices, whose reason is run ST5's setup miss.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| cells per channel (plan) | 8 to 16 comparators, about 24,000 cells | 8 comparators, 27,031 at synthesis | S6 |
-| channel outline at 53% start | about 100 x 175 um | core 101.7 x 178.2 um, 53.3% at floorplan | R5 |
-| die outline | near 2:1, long side south | 475.6 x 246.2 um (1.93:1) | T5 |
-| plain channels between partitions | at most 12 um | 9.7 to 10.2 um; 2 top flops stand in one of them | T5 |
-| channel setup and hold, both modes, SS and FF | met | +18.4 ps setup, +3.0 ps hold, sign-off | S6 |
-| channel IR drop | 0.5% (partition share) | passes | S6 |
-| channel DRC, LVS, equivalence, gate-level bench | pass | pass | S6 |
-| top setup and hold, both modes, SS, TT and FF | met | setup -52.3 ps at SS (4 endpoints from `host_out_ready`), hold -2.7 ps at FF (1 endpoint), sign-off and flat timing | T5 |
-| top LVS, equivalence, crossings, gate-level bench | pass | pass | T5 |
+| cells per channel (plan) | 8 to 16 comparators, about 24,000 cells | 8 comparators, 27,031 at synthesis | R6 |
+| top cells (plan) | about 15,000 | 18,866 at synthesis; the plan's figure was an estimate (specification, section 2) | T6 |
+| whole design | about 111,000 placed cells | 123,554 placed (4 x 26,058 + 19,322, as counted by the place stages); 126,990 at synthesis | R6, T6 |
+| channel outline at 53% start | about 100 x 175 um; goal 18,963.1 um2 | 103.9 x 182.5 um, 18,963 um2 | SR6 |
+| die outline | near 2:1, long side south; goal 117,120 um2 | 475.6 x 246.2 um (1.93:1), 117,119.6 um2 | T6 |
+| plain channels between partitions | at most 12 um, only wiring, repeaters and trunk | 9.7 to 10.2 um; placed T6: 184 repeaters and no other cell (T5: 2 flops) | T6 place |
+| channel setup and hold, both modes, SS and FF | met | +18.4 ps setup, +12.1 ps hold, sign-off | SR6 |
+| channel IR drop, DRC, LVS, equivalence, gate-level bench | pass | pass | SR6 |
+| top setup and hold, both modes, SS, TT and FF | met | T5: setup -52.3 ps at SS, hold -2.7 ps at FF; T6 after global-route repair: setup +16.0 ps, hold -16.7 ps at FF, before the ECO | ST5, T6 |
+| top LVS, equivalence, crossings, gate-level bench | pass | pass | ST5 |
 | top DRC | pass | pass, on the 240 of 1,200 windows that the command draws | T5 |
-| core insertion delay / skew | 595 ps / 100 ps | 459.6 to 570.4 ps, skew 110.8 ps at SS (partitions 461.3 to 499.1 ps): skew over | T5 |
+| core insertion delay / skew | 595 ps / 100 ps | T5: 459.6 to 570.4 ps, skew 110.8 ps; T6 clock-tree stage: 464.2 to 509.0 ps, 44.8 ps | T5, T6 cts |
 | probe insertion delay / skew | 350 ps / 80 ps | 126.8 to 156.8 ps, 29.9 ps at SS | T5 |
-| host insertion delay / skew | 350 ps / 80 ps | 426.6 to 495.7 ps, 69.1 ps at SS: insertion over | T5 |
-| clock slew at register pins (sign-off) | 60 ps at TT | 53 of 3,204 top pins over, worst 180.0 ps | T5 |
+| host insertion delay / skew | 350 ps / 80 ps | T5: 426.6 to 495.7 ps, 69.1 ps; T6 clock-tree stage: 240.4 to 271.5 ps, 31.1 ps | T5, T6 cts |
+| clock slew at register pins (sign-off) | 60 ps at TT | T5: 53 of 3,204 top pins over, worst 180.0 ps | ST5 |
 | gate enable setup and hold, SS and FF | met | met at both corners | T5 |
 | core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | T1 |
-| SLVT share of cells | at most 32% | 27 of 144,008 cells (0.0%), final top with four final partitions | S6, T5 |
-| top static IR drop | 2.5% (top share) | sign-off: 11.5% VDD, 16.6% VSS (each partition one point); own check with the partitions' power at their strap vias: 5.0% VDD, 12.2% VSS | T5 |
-| captured frames, workload | at least 4,096 | 6,041 | S6 |
-| lost frames, workload | 0 | 0 | S6 |
-| compress rate while staging has room | 100% | 100% | S6 |
-| testbench coverage, lines / branches | 90% / 90% | 99.6% / 98.9% (partition) | M4 |
-| mutants caught, all modules / control | 85% / 70% | partition 28 of 30 / 18 of 20, top 26 of 30 / 18 of 20 | M4 |
+| SLVT share of cells | at most 32% | 27 of 144,008 cells (0.0%), final top with four final partitions | T5 |
+| top static IR drop | 2.5% (top share) | T5: sign-off 11.5% / 16.6%, own check 5.0% / 12.2%; new grid and bumps on a placed top, own check: 1.03% VDD, 1.05% VSS | ST5, T6 place |
+| captured frames, workload | at least 4,096 | 6,038 | B5 |
+| lost frames, workload | 0 | 0 | B5 |
+| compress rate while staging has room | 100% | 100% | B5 |
+| testbench coverage, lines / branches | 90% / 90% | 99.38% / 98.54% (top); 99.6% / 98.9% (partition) | M5, M4 |
+| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20; partition 28 of 30 / 18 of 20 | M5, SR6 |
 
 All figures above come from the runs listed in [runs/](runs/README.rst),
 at the commit that the runs table gives for each run. Figures that pass
@@ -64,29 +69,26 @@ through an SRAM rest on its typical-only Liberty view and are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit f630b80. The last two changes came from reports:
-the regional gate became an `ICGx4` LVT cell, because the `ICGx1` RVT gate
-drove the partition's clock pin with 166 ps of slew (run T3's development
-run), and the channel's `probe_valid` now enters a register at its pin, as
-the plan requires of every partition input. From here on an RTL change needs
-a reason from a report, a review or a failing test. At the partitions' 53%
+The RTL was frozen at commit f630b80. One change has come since, with its
+reason from a report: run ST5 missed setup by 52.3 ps from the input port
+`host_out_ready` through eight gates into the host-out register file's read
+enable, so every host link port now has a register slice (commit f4a6a84,
+interface specification, section 6.1). Any further RTL change needs a
+reason from a report, a review or a failing test. At the partitions' 53%
 starting utilization the die is 475.6 x 246.2 um, 0.1171 mm2.
 
 ## What is open
 
-The open items stand in `signoff/pending` with their figures, and
-`runs/t5_top_final.rst` gives the cause of each and the next fix. At the
-top: setup from `host_out_ready` and one hold endpoint; clock slew at the
-pins of a few long leaf nets, whose routing also spreads the top's trees
-(core skew 110.8 ps against 100); the host tree's insertion delay, which
-the ECO stage's host balance raised over 350 ps (that balance is off in
-the flow since run T5; without it the host skew was over 80 ps and
-shift-mode hold missed at the host FIFOs' crossings in run T4b); 22 slew
-pins over 0.32 ns; two top flops in a plain channel; the trunk's layers;
-and the top grid's static drop. The sign-off command's drop run places
-each partition's current at one point; `checks/ir_partitions.tcl` draws
-it at the vias to the partition's straps instead, and the top grid still
-misses its 2.5% share (5.0% on VDD, 12.2% on VSS).
+The open items stand in `signoff/pending` with their figures. The top's
+rows carry run T5's figures; `runs/t5_top_final.rst` gives the cause of
+each, and `runs/t6_top_closure.rst` and `doc/design_review.rst` (section 3)
+the fix that run T6 carries and how far T6 has shown it. Open at the top:
+setup and hold, electrical slew, clock slew and the sign-off drop run until
+T6 is finished and signed off; core skew and host insertion delay on the
+routed top; the plain channels and the trunk's layers on the final layout.
+The sign-off command's drop run places each partition's current at one
+point; `checks/ir_partitions.tcl` draws it at the vias to the partition's
+straps instead.
 
 The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
