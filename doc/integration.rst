@@ -44,6 +44,14 @@ Llanberis-TRB specification, section 4.3. Probe K's pins lie under partition
 K, and the core, host and scan pins lie at the mouth of the channel between
 partitions 1 and 2.
 
+Every host link port has a register slice behind it. The outputs
+``host_out_valid``, ``host_out_data`` and ``host_in_ready`` come straight
+from flops, and the inputs ``host_in_valid`` and ``host_in_data`` drive flop
+inputs only, so the link's budgets of 880 ps are taken up by the wiring to
+and from a register on either side. ``host_out_ready`` loads the output
+register and clears its skid register through one gate. The added latency
+is given in the Llanberis-TRB interface specification, section 6.1.
+
 3. Core clock root
 ==================
 
