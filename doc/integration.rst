@@ -47,8 +47,9 @@ partitions 1 and 2.
 Every host link port has a register slice behind it. The outputs
 ``host_out_valid``, ``host_out_data`` and ``host_in_ready`` come straight
 from flops, and the inputs ``host_in_valid`` and ``host_in_data`` drive flop
-inputs only, so the link's budgets of 880 ps are taken up by the wiring to
-and from a register on either side. ``host_out_ready`` loads the output
+inputs only. The block's share of each host path beyond the 880 ps budget
+at the pin (786 ps of the 1.666 ns period) therefore holds only the wire
+between the pin and one register. ``host_out_ready`` loads the output
 register and clears its skid register through one gate. The added latency
 is given in the Llanberis-TRB interface specification, section 6.1.
 
