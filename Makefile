@@ -128,3 +128,4 @@ pictures:
 	test ! -f build/trb_channel/reports/final.png || convert build/trb_channel/reports/final.png -resize 400x -colors 64 doc/images/trb_channel_final.png
 	test ! -f build/trb/reports/route.png || convert build/trb/reports/route.png -resize 800x -colors 64 doc/images/trb_route.png
 	test ! -f build/trb/reports/final.png || convert build/trb/reports/final.png -resize 800x -colors 64 doc/images/trb_final.png
+	test ! -f build/trb/reports/final_clock.png || convert build/trb/reports/final_clock.png -resize 800x -colors 64 doc/images/trb_clock_tree.png

@@ -118,7 +118,7 @@ TOP_VIEWS     := $(TOP_VIEWS_DIR)/trb.lef \
 
 cts:       place $(BUILD_DIR)/cts.odb
 route:     cts $(BUILD_DIR)/route.odb $(BUILD_DIR)/reports/route.png
-final:     route $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/final.png
+final:     route $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/final.png $(BUILD_DIR)/reports/final_clock.png
 top_views: final $(TOP_VIEWS)
 backend:   top_views
 
@@ -152,6 +152,11 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb $(SCRIPTS_DIR)/save_image.tcl
 	$(call save_image,$*)
+
+# The routed clock nets alone
+$(BUILD_DIR)/reports/%_clock.png: $(BUILD_DIR)/%.odb $(SCRIPTS_DIR)/clock_image.tcl
+	cd $(PROJECT_DIR) && IMAGE_STAGE=$* $(OPENROAD) -no_init -no_splash \
+	    -exit -log $(BUILD_DIR)/logs/$*_clock_image.log $(SCRIPTS_DIR)/clock_image.tcl
 
 # One session for each corner. The slow one writes the abstract as well.
 $(TOP_VIEWS_DIR)/trb_%.lib: $(BUILD_DIR)/final.gds $(SCRIPTS_DIR)/views.tcl $(STAGE_SCRIPTS)
