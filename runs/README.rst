@@ -50,6 +50,7 @@ column.
    SR6   trb_channel  f4a6a84      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t6_top_closure`_
    T6    trb          f4a6a84      place        +79.4       0          n/r    n/r       n/r    n/r             `t6_top_closure`_
    T6    trb          f4a6a84      cts          +9.6        0          +3.2   n/r       n/r    n/r             `t6_top_closure`_
+   T6    trb          7e042b5      route        +4.5        0          -19.2  0         0      n/r             `t6_top_closure`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

@@ -78,3 +78,47 @@ ungated, readout and host trees). Clock-tree stage of T6, SS::
     stage        core_clk (ps)           host_clk (ps)          setup WNS
     T5 cts       448.4 - 496.3 (47.9)    211.6 - 290.2 (78.7)   +14.3
     T6 cts       464.2 - 509.0 (44.8)    240.4 - 271.5 (31.1)   +9.6
+
+T6 routing
+==========
+
+With the routing adjustments of runs T4 and T5 (0.50 on M2 down to 0.15 on
+M7), global routing of T6 left 2,709 congested cells after its first round,
+in the band's bottom 40 um from x = 160 to 280 um, where the partitions'
+buses meet the centre and the host link's new slices stand beside the
+middle channel's mouth. It took 34 extra rounds and 37 minutes to clear,
+and its detours put core flops at up to 1,098 ps of clock latency on the
+global-route parasitics (setup -436.9 ps), so that run was stopped before
+its repair. A run with the clock range at M4-M7 behaved the same (19 extra
+rounds in 14 minutes, still overflowing), so the clock range was not the
+cause. With adjustments of 0.30, 0.25, 0.15, 0.15, 0.10 and 0.10 on M2 to M7
+(commit 7e042b5) one round leaves 552 congested cells; global routing then
+took 10 rounds and 4 min 55 s, and detailed routing 77 min at eight threads
+(10,278 markers after the first pass, 1,498, then 33, 8, 3 and 0)::
+
+    stage           setup WNS  hold WNS (FF)  core_clk (ps)        host_clk (ps)
+    T5 route        -37.4      -24.1          n/r                  221.6 - 315.3
+    T6 global       -11.3      -53.1          451.0 - 573.0        221.2 - 287.2
+    T6 route        +4.5       -19.2          450.4 - 572.6        207.8 - 259.3
+
+The route stage's figures are on the extracted wires; its core range
+covers the top's flops only. The partitions' pins see the clock at 261.4
+to 275.7 ps and their own trees add 176.6 to 205.6 ps (438 to 481 ps).
+
+* Trunk: the global router put the run up the channel on M7 (91 and 94 um
+  of guide) and the H-tree on M6 (229 um from the centre tap, 114 um to
+  each node), with the clock range at M6-M7; the plan's layers now hold.
+* Host tree: 207.8 to 259.3 ps, skew 51.5 ps, within 350 and 80 ps.
+* Plain channels (own geometry check on ``route.odb``): 189 repeaters and no
+  other cell in the middle channel, nothing in the side channels, PASS.
+* Core skew is still over 100 ps. The six latest top flops (569.7 to
+  572.6 ps) hang on one split leaf, ``core_clk_ungated_leaf_split_7_y``,
+  whose sinks span 60 um: ``split_wide_leaves`` cuts a leaf's sinks into
+  groups of equal count, and an uneven leaf gives a group wider than the
+  40 um span. Without them the top's flops end at 546 ps, still about 65 ps
+  after the partitions' latest. The next fix cuts by distance until every
+  group is within the span, and moves the chains' target by the difference
+  that routing adds to the top's trees over the partitions' pins.
+
+Not run in this session: the ECO stages (started at the end), fill, GDS,
+views, the sign-off run and the final own checks of T6.

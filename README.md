@@ -30,8 +30,10 @@ new die-area goal. The top is not signed off. Its first finished layout
 electrical slew and IR drop). The fixes for each of those misses, and for
 the core skew, the host tree and the plain channels, are in the RTL and the
 flow (run T6, `runs/t6_top_closure.rst`); T6 has been taken through
-placement, the clock trees and global routing, where its clock trees and
-plain channels already meet their targets on the estimates. The table
+placement, the clock trees and detailed routing (no DRC markers), where
+its host tree, trunk layers and plain channels meet their targets; its ECO
+stage was started at the end of the session and its sign-off run is the
+next step. The table
 below gives T5's figures for the top until T6 is finished and signed off.
 The RTL freeze of commit f630b80 was lifted once, for the host link's
 register slices, whose reason is run ST5's setup miss.
@@ -43,15 +45,16 @@ register slices, whose reason is run ST5's setup miss.
 | whole design | about 111,000 placed cells | 123,554 placed (4 x 26,058 + 19,322, as counted by the place stages); 126,990 at synthesis | R6, T6 |
 | channel outline at 53% start | about 100 x 175 um; goal 18,963.1 um2 | 103.9 x 182.5 um, 18,963 um2 | SR6 |
 | die outline | near 2:1, long side south; goal 117,120 um2 | 475.6 x 246.2 um (1.93:1), 117,119.6 um2 | T6 |
-| plain channels between partitions | at most 12 um, only wiring, repeaters and trunk | 9.7 to 10.2 um; placed T6: 184 repeaters and no other cell (T5: 2 flops) | T6 place |
+| plain channels between partitions | at most 12 um, only wiring, repeaters and trunk | 9.7 to 10.2 um; routed T6: 189 repeaters and no other cell (T5: 2 flops) | T6 route |
 | channel setup and hold, both modes, SS and FF | met | +18.4 ps setup, +12.1 ps hold, sign-off | SR6 |
 | channel IR drop, DRC, LVS, equivalence, gate-level bench | pass | pass | SR6 |
-| top setup and hold, both modes, SS, TT and FF | met | T5: setup -52.3 ps at SS, hold -2.7 ps at FF; T6 after global-route repair: setup +16.0 ps, hold -16.7 ps at FF, before the ECO | ST5, T6 |
+| top setup and hold, both modes, SS, TT and FF | met | T5: setup -52.3 ps at SS, hold -2.7 ps at FF; T6 routed and extracted, before its ECO: setup +4.5 ps at SS, hold -19.2 ps at FF (48 endpoints) | ST5, T6 route |
 | top LVS, equivalence, crossings, gate-level bench | pass | pass | ST5 |
 | top DRC | pass | pass, on the 240 of 1,200 windows that the command draws | T5 |
-| core insertion delay / skew | 595 ps / 100 ps | T5: 459.6 to 570.4 ps, skew 110.8 ps; T6 clock-tree stage: 464.2 to 509.0 ps, 44.8 ps | T5, T6 cts |
+| core clock trunk layers | M7 up the middle channel, M6 across the band | routed T6: M7 up the channel (91 and 94 um), M6 across (229 um from the centre, 114 um to each node) | T6 route |
+| core insertion delay / skew | 595 ps / 100 ps | T5: 459.6 to 570.4 ps, skew 110.8 ps; T6 routed: top flops 450.4 to 572.6 ps, skew over 100 ps (six flops on one split leaf at 570 ps) | T5, T6 route |
 | probe insertion delay / skew | 350 ps / 80 ps | 126.8 to 156.8 ps, 29.9 ps at SS | T5 |
-| host insertion delay / skew | 350 ps / 80 ps | T5: 426.6 to 495.7 ps, 69.1 ps; T6 clock-tree stage: 240.4 to 271.5 ps, 31.1 ps | T5, T6 cts |
+| host insertion delay / skew | 350 ps / 80 ps | T5: 426.6 to 495.7 ps, 69.1 ps; T6 routed: 207.8 to 259.3 ps, 51.5 ps | T5, T6 route |
 | clock slew at register pins (sign-off) | 60 ps at TT | T5: 53 of 3,204 top pins over, worst 180.0 ps | ST5 |
 | gate enable setup and hold, SS and FF | met | met at both corners | T5 |
 | core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | T1 |
