@@ -207,12 +207,40 @@ proc flop_leaves {root} {
     return $leaves
 }
 
+# Sinks, as {iterm x y}, cut in two across the longer side of their box at
+# the largest gap between neighbours, again and again until every group
+# spans at most SPAN um (half perimeter)
+proc span_groups {sinks span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $span || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set cut 1
+    set widest -1.0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    return [concat [span_groups [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+                   [span_groups [lrange $sorted $cut end] $span]]
+}
+
 # The tree builder fills its leaf clusters to their size and lets them grow
 # past their diameter: in run T5 leaf nets of 16 flops spanned up to 134 um
 # (half perimeter) and one, routed, reached 197 um, which set the top's
 # clock slew and skew. A leaf buffer whose sinks span more than SPAN um is
 # given siblings on the same parent net, one for each further group of
-# sinks cut along the longer side, each placed at its group's centre.
+# sinks, each placed at its group's centre. The groups are cut at the
+# largest gaps: cut into equal counts (run T6), one group of an uneven leaf
+# spanned 60 um and held the top's six latest flops.
 proc split_wide_leaves {root span label} {
     set block [ord::get_db_block]
     set added 0
@@ -227,23 +255,16 @@ proc split_wide_leaves {root span label} {
                 lappend sinks [list $iterm {*}[pin_centre $iterm]]
             }
         }
-        set xs [lmap sink $sinks {lindex $sink 1}]
-        set ys [lmap sink $sinks {lindex $sink 2}]
-        set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set groups [expr {int(ceil(($dx + $dy) / $span))}]
-        if {$groups < 2 || [llength $sinks] < 2} {
+        set groups [span_groups $sinks $span]
+        if {[llength $groups] < 2} {
             continue
         }
-        set groups [expr {min($groups, [llength $sinks])}]
-        set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
-        set size [expr {double([llength $sinks]) / $groups}]
         set parent [[repeater_input $driver] getNet]
-        for {set group 0} {$group < $groups} {incr group} {
-            set members [lrange $sorted [expr {round($group * $size)}] [expr {round(($group + 1) * $size) - 1}]]
+        set buffer ""
+        foreach members $groups {
             set x [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 1}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]]) / 2}]
             set y [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 2}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 2}]]) / 2}]
-            if {$group == 0} {
+            if {$buffer eq ""} {
                 set buffer $driver
             } else {
                 set name ${label}_leaf_split_[incr added]
