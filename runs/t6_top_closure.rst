@@ -116,9 +116,19 @@ to 275.7 ps and their own trees add 176.6 to 205.6 ps (438 to 481 ps).
   whose sinks span 60 um: ``split_wide_leaves`` cuts a leaf's sinks into
   groups of equal count, and an uneven leaf gives a group wider than the
   40 um span. Without them the top's flops end at 546 ps, still about 65 ps
-  after the partitions' latest. The next fix cuts by distance until every
-  group is within the span, and moves the chains' target by the difference
-  that routing adds to the top's trees over the partitions' pins.
+  after the partitions' latest.
+
+The split now cuts each wide leaf at its largest gaps until every group
+spans at most 40 um (commit 319608c). On the same placement the widest flop
+leaf after the clock-tree stage spans 38.0 um, against 89.9 um with groups
+of equal count; that build was not routed. Aiming the chains 40 ps before
+the partitions' middle, to allow for what routing adds to the top's trees
+over the partition pins, was tried at the clock-tree stage and not kept:
+the ungated chain's steps are coarse (69 ps from one buffer to two, 26 ps
+from two to three), and the readout chain already stands at its minimum of
+one buffer, its flops at 466.2 to 504.1 ps against the partitions' 463 to
+494 ps on the placement estimate. Bringing the readout tree earlier needs a
+change in how it hangs on the centre tap.
 
 Not run in this session: the ECO stages (started at the end), fill, GDS,
 views, the sign-off run and the final own checks of T6.
