@@ -41,15 +41,6 @@ proc rising_arrival {pin} {
     return [list $clock [expr {[$path arrival] * 1e12}] $path]
 }
 
-proc statistics {values} {
-    set sum 0.0
-    foreach value $values {
-        set sum [expr {$sum + $value}]
-    }
-    return [list [llength $values] [tcl::mathfunc::min {*}$values] \
-        [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
-}
-
 proc arrival_row {label values} {
     lassign [statistics $values] count low mean high
     return [format "%-28s %8d %8.1f %8.1f %8.1f %8.1f" $label $count $low $mean $high [expr {$high - $low}]]

@@ -111,6 +111,16 @@ foreach partition $partitions {
 
 # Nets that cross a partition edge are joined from both files at the pin,
 # so the files are always read together.
+# Count, minimum, mean and maximum of a list of figures
+proc statistics {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [list [llength $values] [tcl::mathfunc::min {*}$values] \
+        [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
 proc read_parasitics {} {
     global top_spef channel_spef partitions
     read_spef $top_spef

@@ -149,15 +149,6 @@ proc clock_arrival {pin} {
     return [list [get_full_name [lindex $pins end]] [expr {[$path arrival] * 1e12}] $pins]
 }
 
-proc statistics {values} {
-    set sum 0.0
-    foreach value $values {
-        set sum [expr {$sum + $value}]
-    }
-    return [list [llength $values] [tcl::mathfunc::min {*}$values] \
-        [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
-}
-
 # ----------------------------------------------------------------------------
 # Sinks
 # ----------------------------------------------------------------------------
