@@ -222,9 +222,11 @@ that shows it.
        slew at TT (ST5), from a few leaf nets up to 197 um long, mostly on
        M2 and M3.
      - high
-     - Every leaf whose sinks span more than 40 um gets sibling buffers
-       before the balance; the chains still set the top trees' middle to
-       the partitions'.
+     - Every leaf whose sinks span more than 40 um gets sibling buffers,
+       cut at the sinks' largest gaps, before the balance; the chains still
+       set the top trees' middle to the partitions'. Open: on the routed
+       top of run T6 the core skew is still over 100 ps, and the readout
+       tree's chain is at its minimum length.
      - run T6, clock-tree stage and routed top
    * - F4
      - Top grid drop 5.01% on VDD and 12.23% on VSS (own check on T5)
