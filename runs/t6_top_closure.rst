@@ -130,5 +130,18 @@ one buffer, its flops at 466.2 to 504.1 ps against the partitions' 463 to
 494 ps on the placement estimate. Bringing the readout tree earlier needs a
 change in how it hangs on the centre tap.
 
-Not run in this session: the ECO stages (started at the end), fill, GDS,
+T6 ECO
+======
+
+The shift-mode session (``eco_shift.tcl``) read the route's SPEF with the
+shift constraints and found 67 hold misses, the worst -29.0 ps at the fast
+corner, and added 420 hold buffers (831 nets left for the ECO to route). The
+functional ECO then found 41 slew misses (103 nets with the 20% margin,
+repaired with 74 buffers and 16 resized cells), no setup miss and one hold
+miss (26 buffers), and sent 1,043 nets to detailed routing, which had 3,780
+markers after its first pass. Reading the route's SPEF after the shift
+session gives 680 STA-1651 warnings, for the nets whose pins that session
+changed; they are estimated until routed.
+
+Not run in this session: the end of the ECO's detailed routing, fill, GDS,
 views, the sign-off run and the final own checks of T6.
