@@ -139,9 +139,11 @@ corner, and added 420 hold buffers (831 nets left for the ECO to route). The
 functional ECO then found 41 slew misses (103 nets with the 20% margin,
 repaired with 74 buffers and 16 resized cells), no setup miss and one hold
 miss (26 buffers), and sent 1,043 nets to detailed routing, which had 3,780
-markers after its first pass. Reading the route's SPEF after the shift
+markers after its first pass, then 244, 214, 28, 19 and 11, and 5 after
+16 passes, when it was stopped at the end of the session. Reading the route's SPEF after the shift
 session gives 680 STA-1651 warnings, for the nets whose pins that session
 changed; they are estimated until routed.
 
-Not run in this session: the end of the ECO's detailed routing, fill, GDS,
+Not run in this session: the end of the ECO's detailed routing (stopped at 5
+markers; the stage starts again from eco_shift.odb), fill, GDS,
 views, the sign-off run and the final own checks of T6.
