@@ -144,6 +144,54 @@ markers after its first pass, then 244, 214, 28, 19 and 11, and 5 after
 session gives 680 STA-1651 warnings, for the nets whose pins that session
 changed; they are estimated until routed.
 
-Not run in this session: the end of the ECO's detailed routing (stopped at 5
-markers; the stage starts again from eco_shift.odb), fill, GDS,
-views, the sign-off run and the final own checks of T6.
+The ECO stage was started again from ``eco_shift.odb`` in the next session
+(eight threads): its detailed routing took 1 h 14 min and 20 passes and
+ended with no marker. The final stage (fill, GDS) and the three timing
+views followed.
+
+T6 final and sign-off run ST6
+=============================
+
+The ECO's report on its own extraction read setup -0.4 ps at SS and 288
+hold misses at FF (worst -14.8 ps, ``u_channel2/stream_data[34]`` into
+``u_merge/data_boundary[418]``), with the top's flops at 439.3 to 541.2 ps.
+Sign-off run ST6 (whole, on the T6 final) and the own checks showed why:
+
+* ``lvs`` found two nets open, ``core_clk_centre_y`` (the chain buffer
+  ``core_clk_top_delay_1`` cut off from the rest of the centre tap's net) and
+  ``core_clk_node_east_y`` (``core_clk_tap_2`` cut off from the east node).
+  ``parasitics`` read partial parasitics on the same two nets, and every
+  own timing check stopped on them (partially annotated drivers). Both are
+  trunk nets, double width on M6, that the route stage had left whole (one
+  connected network each in ``route.spef``) and that the ECO's detailed
+  routing patched during its repair passes without destroying them first.
+  The east partitions' clock and the hold misses from them are figures of
+  the open net, not of the design.
+* ``electrical``: nine scan-enable pins of the merge unit over 0.32 ns at
+  SS (worst 0.3418 ns at ``u_merge/bank_write_data[230]/SE``). The ECO
+  repaired slew with the scan enable held at 0, where the timer gives its
+  nets no slew.
+* ``clocks``: 18 of 3,468 clock pins over 60 ps at TT, worst 156.3 ps at
+  ``u_host_in_fifo/read_data[19]/CLK``, the leaf of 60 um that T6's split
+  left.
+* ``ir`` on the new grid: 5.19% on VDD and 6.22% on VSS (T5: 11.48% and
+  16.63%), worst at the centre nodes of partitions 3 and 2, where the
+  command puts each partition's whole power. The own check
+  (``checks/ir_partitions.tcl``, each partition's power at the vias to its
+  M5 straps) reads 1.19% on VDD and 1.39% on VSS on the same final top.
+* ``slack``: setup -0.38 ps at SS from ``u_trigger/match_boundary[6]`` to
+  ``u_trigger/state_onehot[5]`` (two endpoints), and the hold misses above.
+
+Passed: lock, size, design, structure, equivalence, grid, crossings,
+bench, placement, coverage, power, macros, gate-level simulation, corners,
+exceptions, constraints and SDC. Own checks on the T6 final: four-state
+reset, SLVT share, geometry (189 repeaters in the middle channel and no
+other cell), flops behind the gates and the grid drop pass; flat timing,
+the clock report, gate enables and the trunk report stop on the two open
+nets.
+
+Fixes for the next ECO (commit of this record): the ECO destroys every
+trunk net's wires with the rest of its nets, so that detailed routing
+routes them whole, and fails when its own extraction leaves a driver
+partially annotated; slew and capacitance are counted and repaired with the
+scan enable free.

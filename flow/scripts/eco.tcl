@@ -30,12 +30,18 @@ set block [ord::get_db_block]
 # Slew, capacitance and hold are judged on the extracted wires, which the
 # repair on global routes could only estimate. Nets that the repair adds
 # are estimated until they are routed.
+# The scan enable is held at 0 in functional mode, so the timer gives its
+# nets no slew: run T6's sign-off found nine scan-enable pins of the merge
+# unit over the slew limit (worst 0.342 ns at SS). Slew and capacitance are
+# counted and repaired with the enable free.
 set before [instance_places]
+unset_case_analysis [get_ports $scan_enable]
 set slew_before [sta::max_slew_violation_count]
 set cap_before  [sta::max_capacitance_violation_count]
 
 global_route -start_incremental
 repair_design {*}[design_margins]
+set_case_analysis 0 [get_ports $scan_enable]
 
 # Setup as well: on the top of run T5 the extracted clock skew between two
 # leaf trees left 37 ps of setup at the slow corner
@@ -91,6 +97,20 @@ foreach inst [$block getInsts] {
 foreach name $shift_nets {
     dict set touched $name [$block findNet $name]
 }
+
+# The trunk's nets are routed afresh with the rest. On run T6 the ECO's
+# detailed routing patched two of them (core_clk_centre_y and
+# core_clk_node_east_y, double width on M6), whose wires then extracted in
+# two pieces: sign-off read partial parasitics there, and the east
+# partitions' clock 55 to 64 ps early.
+if {[info exists trunk_ndr]} {
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $trunk_ndr} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -136,6 +156,19 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/eco.spef
 foreach corner [dict keys $corner_libs] {
     read_spef -corner $corner $build_dir/eco.spef
+}
+
+# A net whose wires extract in pieces leaves its loads partly unannotated
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "cannot read the parasitic annotation report:\n$annotation"
+}
+if {$partial} {
+    file rename -force $build_dir/eco.odb $build_dir/eco_failed.odb
+    report_parasitic_annotation -report_unannotated
+    error "$partial drivers are partially annotated in eco.spef"
 }
 report_stage eco
 report_routing_stage eco [list \

@@ -14,7 +14,18 @@ source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
 # in a session that reads only the shift constraints, since replacing the
 # clocks within one session stops OpenROAD (ORD-2018). The repair adds hold
 # buffers only, and the functional ECO that follows repairs setup again.
-open_routing_stage $build_dir/route.odb
+# A level that sets eco_clock_first balances its clock on the extracted
+# route first (the top's eco_clock.tcl); the nets that stage cut are routed
+# with this stage's own by the functional ECO.
+set clock_nets {}
+if {[info exists eco_clock_first] && $eco_clock_first} {
+    open_routing_stage $build_dir/eco_clock.odb
+    set channel [open $build_dir/eco_clock_nets.txt]
+    set clock_nets [split [string trim [read $channel]] \n]
+    close $channel
+} else {
+    open_routing_stage $build_dir/route.odb
+}
 foreach corner [dict keys $corner_libs] {
     read_spef -corner $corner $build_dir/route.spef
 }
@@ -65,6 +76,9 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
+foreach name $clock_nets {
+    dict set touched $name [$block findNet $name]
+}
 
 set out [open $build_dir/eco_shift_nets.txt w]
 puts $out [join [dict keys $touched] \n]

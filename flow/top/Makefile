@@ -133,11 +133,15 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(SCRIPTS_DIR)/route.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,route,$(SCRIPTS_DIR)/route.tcl)
 
-# Shift-mode hold is repaired on the routed database first, in a session of
-# its own with the shift constraints. Slew, capacitance, setup and hold left
-# after extraction are then repaired in functional mode, and every touched
-# net routed again.
-$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
+# The core clock is balanced again on the extracted route first. Shift-mode
+# hold is then repaired in a session of its own with the shift constraints.
+# Slew, capacitance, setup and hold left after extraction are repaired last
+# in functional mode, and every touched net routed again.
+$(BUILD_DIR)/eco_clock.odb: $(BUILD_DIR)/route.odb $(TOP_FLOW_DIR)/eco_clock.tcl $(TOP_FLOW_DIR)/trunk.tcl \
+                            $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
+	$(call run_stage,eco_clock,$(TOP_FLOW_DIR)/eco_clock.tcl)
+
+$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_clock.odb $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,eco_shift,$(SCRIPTS_DIR)/eco_shift.tcl)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_shift.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_SCRIPTS)

@@ -129,70 +129,10 @@ balance_subtrees $ungated_net core_clk $subtree_tolerance core_clk_ungated
 balance_subtrees $readout_net core_clk $subtree_tolerance core_clk_readout
 
 # The partition's flops see the clock at its core_clk pin plus the latency
-# of its own tree. That latency is measured on the routed partition from
-# the pin, with the transition that the top gives the pin and no driving
-# cell. Each chain is grown or shrunk until the middle of its flops'
-# latency range meets the middle of the partitions' range at the slow
-# corner.
-set pin_arrivals {}
-set pin_slews {}
-foreach inst [instances_of $channel_master] {
-    set pin [get_pins [$inst getName]/core_clk]
-    lappend pin_arrivals [clock_arrival $pin core_clk slow]
-    lappend pin_slews [get_property $pin slew_max]
-}
-set pin_arrivals [lsort -real $pin_arrivals]
-set libraries [lsearch -all -inline -not -exact [dict get $corner_libs slow] $views_dir/trb_channel_slow.lib]
-set measured [exec env \
-    LATENCY_LIBS=$libraries \
-    LATENCY_NETLIST=$partition_netlist \
-    LATENCY_SPEF=$partition_spef \
-    LATENCY_MODULE=$channel_master \
-    LATENCY_CLOCK=core_clk \
-    LATENCY_PERIOD=[get_property [get_clocks core_clk] period] \
-    LATENCY_TRANSITION=[format %.1f [tcl::mathfunc::max {*}$pin_slews]] \
-    sta -no_init -no_splash -exit $::env(PROJECT_DIR)/flow/scripts/partition_latency.tcl 2>@1]
-if {![regexp -line {^LATENCY ([\d.]+) ([\d.]+) (\d+)$} $measured -> inner_first inner_last inner_flops]} {
-    error "no latency from partition_latency.tcl:\n$measured"
-}
-set target [expr {([lindex $pin_arrivals 0] + $inner_first + [lindex $pin_arrivals end] + $inner_last) / 2}]
-puts [format "Partition pins at %.1f - %.1f ps (transition up to %.1f ps), partition trees %.1f - %.1f ps over %d flops, target middle %.1f ps" \
-    [lindex $pin_arrivals 0] [lindex $pin_arrivals end] [tcl::mathfunc::max {*}$pin_slews] $inner_first $inner_last $inner_flops $target]
-
-foreach {chain root} [list core_clk_top_delay $ungated_net core_clk_readout_delay $readout_net] {
-    set pins [tree_flop_clock_pins $root]
-    set previous ""
-    for {set round 0} {$round < 40} {incr round} {
-        set latencies [lsort -real [lmap pin $pins {clock_arrival $pin core_clk slow}]]
-        set middle [expr {([lindex $latencies 0] + [lindex $latencies end]) / 2}]
-        set error [expr {$middle - $target}]
-        puts [format "%s: %d buffers, flops at %.1f - %.1f ps, middle %+.1f ps from target" \
-            $chain [llength [dict get $trunk_chains $chain]] [lindex $latencies 0] [lindex $latencies end] $error]
-        if {abs($error) <= $balance_tolerance} {
-            break
-        }
-        # A step of one buffer that crosses the target ends the search on
-        # the nearer side
-        if {$previous ne "" && $previous * $error < 0} {
-            if {abs($previous) < abs($error)} {
-                if {$error > 0} {
-                    chain_shrink $chain
-                } else {
-                    chain_grow $chain
-                }
-                estimate_parasitics -placement
-            }
-            break
-        }
-        set previous $error
-        if {$error < 0} {
-            chain_grow $chain
-        } elseif {![chain_shrink $chain]} {
-            break
-        }
-        estimate_parasitics -placement
-    }
-}
+# of its own tree. Each chain is grown or shrunk until the middle of its
+# flops' latency range meets the middle of the partitions' range at the
+# slow corner. The route stage tunes them again on the global routes.
+tune_chains [partition_target] [list core_clk_top_delay $ungated_net core_clk_readout_delay $readout_net]
 
 report_stage cts_tree
 report_routing_stage cts_tree

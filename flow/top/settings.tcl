@@ -200,6 +200,7 @@ set clock_cluster_diameter 30
 set clock_buffer_distance  40
 set leaf_span              40.0
 set hold_margin            10
+set eco_clock_first        1
 set eco_shift_first        1
 set shift_hold_margin      10
 set shift_core_latency     0

@@ -94,8 +94,8 @@ proc pin_centre {iterm} {
 }
 
 # Clock pins of the flops below a net, through repeaters and clock gates
-proc tree_flop_clock_pins {root} {
-    set pins {}
+proc tree_flop_clock_iterms {root} {
+    set iterms {}
     set pending [list $root]
     while {[llength $pending]} {
         set net [lindex $pending 0]
@@ -106,7 +106,7 @@ proc tree_flop_clock_pins {root} {
             }
             set inst [$iterm getInst]
             if {[is_flop $inst]} {
-                lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                lappend iterms $iterm
             } elseif {[is_repeater $inst] || [string match $::gate_master [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -116,15 +116,29 @@ proc tree_flop_clock_pins {root} {
             }
         }
     }
-    if {![llength $pins]} {
+    if {![llength $iterms]} {
         error "no flops below [$root getName]"
     }
-    return $pins
+    return $iterms
 }
 
-# ----------------------------------------------------------------------------
-# Balance of a leaf tree
-# ----------------------------------------------------------------------------
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc tree_flop_clock_pins {root} {
+    return [lmap iterm [tree_flop_clock_iterms $root] {iterm_pin $iterm}]
+}
+
+# Parasitics after a change to the trees: the placement estimate, except on
+# the routed database (clock_parasitics extracted), where the extracted
+# wires stay and the few short new nets are left unannotated until routed
+proc refresh_clock_parasitics {} {
+    if {[info exists ::clock_parasitics] && $::clock_parasitics eq "extracted"} {
+        return
+    }
+    estimate_parasitics -placement
+}
 
 # Latest arrival of CLOCK at the flops below a net at the slow corner, or ""
 # where no flop lies below. Memoized for one state of the netlist.
@@ -339,7 +353,7 @@ proc balance_subtrees {root clock tolerance label} {
             set inst [$iterm getInst]
             lappend added [list [delay_in_front $iterm ${label}_balance_[incr count]] $inst]
         }
-        estimate_parasitics -placement
+        refresh_clock_parasitics
         set ::subtree_memo [dict create]
         set removed 0
         foreach entry $added {
@@ -352,7 +366,7 @@ proc balance_subtrees {root clock tolerance label} {
             }
         }
         if {$removed} {
-            estimate_parasitics -placement
+            refresh_clock_parasitics
         }
         puts "$label balance round $round: [expr {[llength $added] - $removed}] delay buffers kept, $removed taken out again"
     }
@@ -366,6 +380,11 @@ proc balance_subtrees {root clock tolerance label} {
 
 # A chain runs from the centre tap to a root net. Its buffers are movable,
 # beside the centre tap, and a buffer is added or removed at the root end.
+# The readout chain may shrink to no buffer at all, the readout gate then
+# hanging on the centre tap itself: with one buffer its tree came out
+# 36.5 ps later than the partitions' middle in run T6 (placement estimate).
+set chain_minimum [dict create core_clk_top_delay 1 core_clk_readout_delay 0]
+
 proc chain_create {name loads} {
     global delay_buffer
     set first [trunk_buffer ${name}_1 $delay_buffer [output_net $::trunk_centre]]
@@ -375,15 +394,80 @@ proc chain_create {name loads} {
         $iterm connect [output_net $first]
     }
     dict set ::trunk_chains $name [list $first]
+    dict set ::trunk_chain_loads $name $loads
+}
+
+# The chains of a database that the clock-tree stage wrote: the buffers
+# NAME_1, NAME_2, ... in order, and the loads of the last one
+proc chains_from_db {} {
+    set block [ord::get_db_block]
+    set ::trunk_centre [$block findInst core_clk_centre]
+    if {$::trunk_centre eq "NULL"} {
+        error "no core_clk_centre in the database"
+    }
+    set ::trunk_centre_location [$::trunk_centre getLocation]
+    set ::trunk_readout_gate ""
+    foreach inst [$block getInsts] {
+        if {![string match $::gate_master [[$inst getMaster] getName]]} {
+            continue
+        }
+        set feeds_partition 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::channel_master} {
+                set feeds_partition 1
+            }
+        }
+        if {!$feeds_partition} {
+            set ::trunk_readout_gate $inst
+        }
+    }
+    if {$::trunk_readout_gate eq ""} {
+        error "no readout gate in the database"
+    }
+    set ::trunk_chains [dict create]
+    set ::trunk_chain_loads [dict create]
+    foreach name {core_clk_top_delay core_clk_readout_delay} {
+        set chain {}
+        for {set index 1} {[set inst [$block findInst ${name}_$index]] ne "NULL"} {incr index} {
+            lappend chain $inst
+        }
+        dict set ::trunk_chains $name $chain
+        if {[llength $chain]} {
+            set net [output_net [lindex $chain end]]
+            dict set ::trunk_chain_loads $name [lmap iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set iterm
+            }]
+        } elseif {$name eq "core_clk_readout_delay"} {
+            dict set ::trunk_chain_loads $name [list [$::trunk_readout_gate findITerm CLK]]
+        } else {
+            error "chain $name has no buffer"
+        }
+    }
 }
 
 proc chain_last_net {name} {
-    return [output_net [lindex [dict get $::trunk_chains $name] end]]
+    set chain [dict get $::trunk_chains $name]
+    if {![llength $chain]} {
+        return [output_net $::trunk_centre]
+    }
+    return [output_net [lindex $chain end]]
 }
 
 proc chain_grow {name} {
     global delay_buffer
     set chain [dict get $::trunk_chains $name]
+    if {![llength $chain]} {
+        set first [trunk_buffer ${name}_1 $delay_buffer [output_net $::trunk_centre]]
+        $first setLocation {*}$::trunk_centre_location
+        $first setPlacementStatus PLACED
+        foreach iterm [dict get $::trunk_chain_loads $name] {
+            $iterm disconnect
+            $iterm connect [output_net $first]
+        }
+        dict set ::trunk_chains $name [list $first]
+        return
+    }
     set last  [lindex $chain end]
     set root  [output_net $last]
     set index [expr {[llength $chain] + 1}]
@@ -401,8 +485,13 @@ proc chain_grow {name} {
 
 proc chain_shrink {name} {
     set chain [dict get $::trunk_chains $name]
-    if {[llength $chain] < 2} {
+    if {[llength $chain] <= [dict get $::chain_minimum $name]} {
         return 0
+    }
+    if {[llength $chain] == 1} {
+        delay_remove [lindex $chain 0]
+        dict set ::trunk_chains $name {}
+        return 1
     }
     set last   [lindex $chain end]
     set before [lindex $chain end-1]
@@ -417,6 +506,84 @@ proc chain_shrink {name} {
     return 1
 }
 
+# The clock's latency from a partition's core_clk pin to its flops,
+# measured on the routed partition with the transition that the top gives
+# the pin and no driving cell: first, last and the number of flops
+proc partition_inner_latency {} {
+    global channel_master corner_libs views_dir partition_netlist partition_spef
+    set pin_slews [lmap inst [instances_of $channel_master] {get_property [get_pins [$inst getName]/core_clk] slew_max}]
+    set libraries [lsearch -all -inline -not -exact [dict get $corner_libs slow] $views_dir/trb_channel_slow.lib]
+    set measured [exec env \
+        LATENCY_LIBS=$libraries \
+        LATENCY_NETLIST=$partition_netlist \
+        LATENCY_SPEF=$partition_spef \
+        LATENCY_MODULE=$channel_master \
+        LATENCY_CLOCK=core_clk \
+        LATENCY_PERIOD=[get_property [get_clocks core_clk] period] \
+        LATENCY_TRANSITION=[format %.1f [tcl::mathfunc::max {*}$pin_slews]] \
+        sta -no_init -no_splash -exit $::env(PROJECT_DIR)/flow/scripts/partition_latency.tcl 2>@1]
+    if {![regexp -line {^LATENCY ([\d.]+) ([\d.]+) (\d+)$} $measured -> first last flops]} {
+        error "no latency from partition_latency.tcl:\n$measured"
+    }
+    puts [format "Partition trees %.1f - %.1f ps over %d flops (pin transition up to %.1f ps)" \
+        $first $last $flops [tcl::mathfunc::max {*}$pin_slews]]
+    return [list $first $last $flops]
+}
+
+# The middle of the partitions' flop latency range at the slow corner: the
+# clock at each partition's core_clk pin plus the latency of its own tree
+proc partition_target {} {
+    lassign [partition_inner_latency] inner_first inner_last
+    set pin_arrivals [lsort -real [lmap inst [instances_of $::channel_master] {
+        clock_arrival [get_pins [$inst getName]/core_clk] core_clk slow
+    }]]
+    set target [expr {([lindex $pin_arrivals 0] + $inner_first + [lindex $pin_arrivals end] + $inner_last) / 2}]
+    puts [format "Partition pins at %.1f - %.1f ps, target middle %.1f ps" \
+        [lindex $pin_arrivals 0] [lindex $pin_arrivals end] $target]
+    return $target
+}
+
+# Each chain is grown or shrunk until the middle of its flops' latency
+# range meets TARGET at the slow corner. ROOTS gives, for each chain, the
+# net below which its flops are found.
+proc tune_chains {target roots} {
+    global balance_tolerance
+    foreach {chain root} $roots {
+        set pins [tree_flop_clock_pins $root]
+        set previous ""
+        for {set round 0} {$round < 40} {incr round} {
+            set latencies [lsort -real [lmap pin $pins {clock_arrival $pin core_clk slow}]]
+            set middle [expr {([lindex $latencies 0] + [lindex $latencies end]) / 2}]
+            set error [expr {$middle - $target}]
+            puts [format "%s: %d buffers, flops at %.1f - %.1f ps, middle %+.1f ps from target" \
+                $chain [llength [dict get $::trunk_chains $chain]] [lindex $latencies 0] [lindex $latencies end] $error]
+            if {abs($error) <= $balance_tolerance} {
+                break
+            }
+            # A step of one buffer that crosses the target ends the search on
+            # the nearer side
+            if {$previous ne "" && $previous * $error < 0} {
+                if {abs($previous) < abs($error)} {
+                    if {$error > 0} {
+                        chain_shrink $chain
+                    } else {
+                        chain_grow $chain
+                    }
+                    refresh_clock_parasitics
+                }
+                break
+            }
+            set previous $error
+            if {$error < 0} {
+                chain_grow $chain
+            } elseif {![chain_shrink $chain]} {
+                break
+            }
+            refresh_clock_parasitics
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
@@ -428,6 +595,7 @@ proc build_trunk {} {
     set block [ord::get_db_block]
     set ::trunk_nets   {}
     set ::trunk_chains [dict create]
+    set ::trunk_chain_loads [dict create]
     set ::trunk_fixed  [fixed_boxes]
 
     set clock_net [$block findNet core_clk]
