@@ -67,7 +67,7 @@ FLAT_INPUTS   := FLOW_HOME=$(FLOW_HOME) TIMING_OUT=$(TIMING_OUT) \
 
 .PHONY: flat-timing clock-report gate-enable ir-partitions
 
-checks: flat-timing clock-report gate-enable ir-partitions trunk-report
+checks: flat-timing clock-report gate-enable ir-partitions trunk-report risk-paths
 
 flat-timing: flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 clock-report: clock-report-slow clock-report-fast
@@ -129,3 +129,53 @@ trunk-report-%:
 	$(TRUNK_INPUTS) TRUNK_STEP=measure FLAT_CORNER=$(word 1,$(subst -, ,$*)) TRUNK_MODE=$(word 2,$(subst -, ,$*)) \
 	    $(CHECKS_STA) checks/trunk_report.tcl > $(TRUNK_OUT)/$*.log 2>&1; \
 	    status=$$?; grep -E "written|Error" $(TRUNK_OUT)/$*.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Power with the regional gates
+# ----------------------------------------------------------------------------
+
+# Workload, armed idle, all gates closed and the same with the gates held
+# open, from RTL register activity on the final netlists of both levels.
+# Not part of checks: it takes about twenty minutes.
+POWER_OUT     ?= build/power_modes
+POWER_THREADS ?= 2
+
+.PHONY: power-modes
+
+power-modes:
+	python3 checks/power_modes.py --top-final $(TOP_FINAL) --channel-final $(CHANNEL_FINAL) \
+	    --out $(POWER_OUT) --flow-home $(FLOW_HOME) --threads $(POWER_THREADS)
+
+# ----------------------------------------------------------------------------
+# Known-risk paths
+# ----------------------------------------------------------------------------
+
+# One sta session for each level and corner, then a join into one table per
+# level. The partition alone is timed under its own constraints, the top
+# read flat with the parasitics of both levels.
+RISK_OUT    ?= $(CHECKS_OUT)/risk_paths
+RISK_INPUTS := FLOW_HOME=$(FLOW_HOME) \
+               TOP_NETLIST=$(TOP_FINAL)/final.v TOP_SPEF=$(TOP_FINAL)/final.spef \
+               CHANNEL_NETLIST=$(CHANNEL_FINAL)/final.v CHANNEL_SPEF=$(CHANNEL_FINAL)/final.spef
+
+.PHONY: risk-paths
+
+risk-paths: risk-paths-trb_channel risk-paths-trb
+
+define risk_session
+	mkdir -p $(RISK_OUT)/$(1)
+	$(RISK_INPUTS) TIMING_OUT=$(RISK_OUT)/$(1) RISK_LEVEL=$(1) RISK_STEP=measure FLAT_CORNER=$(2) \
+	    $(CHECKS_STA) checks/risk_paths.tcl > $(RISK_OUT)/$(1)/$(2).log 2>&1; \
+	    status=$$?; grep -E "written|Error" $(RISK_OUT)/$(1)/$(2).log; exit $$status
+endef
+
+risk-paths-%-slow:
+	$(call risk_session,$*,slow)
+
+risk-paths-%-fast:
+	$(call risk_session,$*,fast)
+
+risk-paths-trb_channel risk-paths-trb: risk-paths-%: risk-paths-%-slow risk-paths-%-fast
+	TIMING_OUT=$(RISK_OUT)/$* RISK_LEVEL=$* RISK_STEP=join \
+	    $(CHECKS_STA) checks/risk_paths.tcl > $(RISK_OUT)/$*/join.log 2>&1; \
+	    status=$$?; cat $(RISK_OUT)/$*/join.log; exit $$status

@@ -12,110 +12,525 @@ Llanberis-TRB integration notes
 Llanberis-TRB is handed to chip integration as two levels, the top ``trb``
 and the channel partition ``trb_channel``, which the top places four times.
 The Makefile builds every view from a clean checkout (``make handoff``
-gathers them in ``build/handoff``), and the views of each level are listed in
+gathers them in ``build/handoff``). The views of each level are listed in
 the following table.
 
-================  ===============================================  ==========
-view              content                                          levels
-================  ===============================================  ==========
-GDS               final layout                                     both
-LEF               abstract with pins, blockages and supply pins    both
-Liberty           timing model, one file each for SS, TT and FF    both
-netlist           gate-level Verilog with scan chains stitched     both
-SPEF              parasitics of the final layout, per corner       both
-SDC               constraints of the ``func`` and ``shift`` modes  both
-latency report    core, probe and host clock insertion delay and   ``trb``
-                  skew at each corner
-================  ===============================================  ==========
+==================  =============================================  ==========
+view                content                                        levels
+==================  =============================================  ==========
+GDS                 final layout                                   both
+LEF                 abstract with pins, blockages and supply pins  both
+Liberty             timing model for SS, TT and FF                 both
+netlist             gate-level Verilog with the scan chains        both
+SPEF                parasitics of the final layout                 both
+SDC                 ``func`` and ``shift`` constraints             both
+trunk report        core, probe and host clock insertion delay     ``trb``
+                    and skew at each corner and mode
+==================  =============================================  ==========
 
 Every SRAM has a typical Liberty view only, so the Liberty arcs that pass
 through an SRAM carry a 10% derate and are estimates (Llanberis-TRB
-specification, section 2). In the SDC, probe inputs are timed against the
-forwarded clock at its pin and host ports against the mean clock arrival at
-their registers.
+specification, section 2). The worst slack of the known-risk paths of
+each level is written by ``make risk-paths`` (section 11).
+
+The channel partition is signed off. Its figures below come from its final
+layout (run R6) and the sign-off run on it (run SR6). The top is not signed
+off, and its figures come from the final top run. Where that run has not
+yet measured a quantity, the section says so.
 
 2. Pins
 =======
 
-Every port is on the south edge, in the processor array's order, and faces
-the array. The host link is on the same edge, because it reaches the block
-through the array's hub. The groups and their places are given in the
-Llanberis-TRB specification, section 4.3. Probe K's pins lie under partition
-K, and the core, host and scan pins lie at the mouth of the channel between
-partitions 1 and 2.
+Every signal pin is on the south edge, on M5, 0.024 um wide and 0.300 um
+deep from the edge, and faces the processor array. The host link is on the
+same edge, because it reaches the block through the array's hub. The die
+is 475.632 x 246.240 um (run T6). The groups are listed from west to east in
+the following table, with the centres of their first and last pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, in order from west to east
+     - pins
+     - x (um)
+   * - ``probe0_data[0:63]``, ``probe0_valid``, ``probe0_clk``,
+       ``probe0_rst_n``, ``probe0_data[64:127]``
+     - 131
+     - 35.052 to 99.084
+   * - probe 1, in the same order
+     - 131
+     - 148.668 to 212.700
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - 222.732 to 222.924
+   * - ``host_in_valid``, ``host_in_ready``, ``host_in_data[0:63]``
+     - 66
+     - 223.116 to 235.596
+   * - ``host_out_valid``, ``host_out_ready``, ``host_out_data[0:63]``
+     - 66
+     - 235.788 to 248.268
+   * - ``host_clk``, ``host_rst_n``
+     - 2
+     - 248.460 to 248.652
+   * - ``scan_en``, ``scan_in[0:9]``, ``scan_out[0:9]``
+     - 21
+     - 248.844 to 252.684
+   * - probe 2, in the same order
+     - 131
+     - 262.716 to 326.748
+   * - probe 3, in the same order
+     - 131
+     - 376.764 to 440.796
+   * - total
+     - 681
+     -
+
+The 157 pins of the middle group stand at a pitch of 0.192 um, centred on the
+channel between partitions 1 and 2. Each probe pin stands on the free M5
+track nearest below the partition pin that it feeds, so the probe bus drops
+straight into its partition. The probe pins are therefore not on a fixed
+pitch (0.240 um for most of them in run T6). The order and pitch are set in
+the top's flow settings (``middle_order``, ``middle_pitch``, ``pin_layer``)
+and the pins are placed by the floorplan stage.
 
 Every host link port has a register slice behind it. The outputs
-``host_out_valid``, ``host_out_data`` and ``host_in_ready`` come straight
+``host_in_ready``, ``host_out_valid`` and ``host_out_data`` come straight
 from flops, and the inputs ``host_in_valid`` and ``host_in_data`` drive flop
-inputs only. The block's share of each host path beyond the 880 ps budget
-at the pin (786 ps of the 1.666 ns period) therefore holds only the wire
-between the pin and one register. ``host_out_ready`` loads the output
-register and clears its skid register through one gate. The added latency
-is given in the Llanberis-TRB interface specification, section 6.1.
+inputs only. ``host_out_ready`` loads the output register and clears its
+skid register through one gate. The added latency is given in the
+Llanberis-TRB interface specification, section 6.1.
 
-3. Core clock root
-==================
+3. Clocks
+=========
 
-The core clock enters at ``core_clk`` from the chip clock generator, at a
-root shared with the host interface block. The trunk inside the block is
-built to an insertion delay of at most 595 ps at the slow corner to any core
-flop (Llanberis-TRB specification, section 5.2). The top-level owner balances
-the host interface block's latency against the figures of the latency
-report, which gives the shortest and longest insertion delay to the core
-flops of each partition and of the top, and the skew across them, at each
-corner.
+The block has six clock inputs, all on the south edge and asynchronous to
+one another. They are given in the following table.
 
-4. Reset at power-on
-====================
+==============  ===========  ===========  ============  ===========================
+port            frequency    period (ps)  uncertainty   source
+                                          setup / hold
+                                          (ps)
+==============  ===========  ===========  ============  ===========================
+``core_clk``    1.06 GHz     943          28 / 8        chip clock generator, root
+                                                        shared with the host
+                                                        interface block
+``probeK_clk``  up to 1 GHz  1,000        30 / 8        forwarded by processor
+                                                        cluster K with its bus
+``host_clk``    600 MHz      1,666        50 / 8        host link through the hub
+scan clock      100 MHz      10,000       50 / 8        tester, on every clock port
+                                                        in ``shift`` mode
+==============  ===========  ===========  ============  ===========================
 
-The resets and their minimum lengths are defined in the Llanberis-TRB
-interface specification, section 9. At power-on the chip must apply them in
-the following order, with every clock running:
+Every path between two of the functional clocks ends on a two-stage
+synchronizer or on a register that a synchronized handshake holds still. The
+block's constraints bound each such path to 800 ps without clock latency and
+remove its hold check. The chip's constraints must keep the clocks
+asynchronous to one another, because no phase relation between them is
+assumed anywhere in the block.
+
+Each probe clock is forwarded with its probe bus, and the bus launches on
+the clock's rising edge. The probe clock runs from its die pin straight up
+to the partition's ``probe_clk`` pin, where the capture registers stand in
+one cluster, so the block adds a short tree of its own (126.8 to 156.8 ps at
+SS, skew 29.9 ps, run T5). The chip must deliver each probe clock and its
+bus to the die pins with the window of section 4, measured at the pins.
+
+4. Port timing budgets
+======================
+
+The budgets of the ``func`` mode are set in ``constraints/trb.sdc``, and those
+of the ``shift`` mode in ``constraints/trb_shift.sdc``. The sign-off command
+checks the same windows. The specification's windows stand in
+``signoff/trb.limits.toml``, and those of the scan ports and of the
+``shift`` mode in ``signoff/trb.toml``, each as a ``[[timing.port]]`` entry.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
+4 fF. The budgets are listed in the following table. A delay against the
+mean arrival is referred to the clock pin of a register at the clock's mean
+latency in the block, so the block's own tree latency is inside the
+reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input delay max / min (ps)
+     - output delay max / min (ps)
+     - reference
+   * - ``probeK_valid``, ``probeK_data``
+     - ``func``
+     - ``probeK_clk``
+     - 450 / 40
+     -
+     - forwarded clock edge at its pin
+   * - ``host_in_valid``, ``host_in_data``, ``host_out_ready``
+     - ``func``
+     - ``host_clk``
+     - 880 / 0
+     -
+     - mean arrival of ``host_clk``
+   * - ``host_in_ready``, ``host_out_valid``, ``host_out_data``
+     - ``func``
+     - ``host_clk``
+     -
+     - 880 / 0
+     - mean arrival of ``host_clk``
+   * - ``scan_in``, ``scan_out`` 0, 2, 4, 6 and 8
+     - ``func``
+     - ``core_clk``
+     - 300 / 20
+     - 300 / 0
+     - mean arrival of ``core_clk``
+   * - ``scan_in``, ``scan_out`` 2K + 1
+     - ``func``
+     - ``probeK_clk``
+     - 300 / 20
+     - 300 / 0
+     - clock edge at its pin
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``func``
+     - ``host_clk``
+     - 300 / 20
+     - 300 / 0
+     - mean arrival of ``host_clk``
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - scan clock
+     - 4,000 / 20
+     - 4,000 / 0
+     - mean arrival of the scan clock
+   * - probe and host link ports
+     - ``shift``
+     - scan clock
+     - as in ``func``
+     - as in ``func``
+     - mean arrival of the scan clock
+
+The setup time left for the block's own path is 520 ps at the probe inputs
+(1,000 - 450 - 30) and 736 ps at every host link port (1,666 - 880 - 50).
+The host link gives no minimum delay, so hold is timed from 0. The six reset
+inputs are asynchronous. Each enters a two-stage synchronizer, and the wire
+to its first stage is bounded to 943 ps with no hold check.
+
+5. Core clock latency
+=====================
+
+The core clock root is shared with the host interface block, and the
+top-level owner balances that block's latency against the core clock
+insertion delay of Llanberis-TRB. The specification limits that delay to
+595 ps at SS to any core flop, with a skew of at most 100 ps across the
+partitions and the top. The trunk is built by the project's own script and
+reaches each regional gate through an H-tree (Llanberis-TRB specification,
+section 5.1).
+
+The partition brings its own leaf tree behind its ``core_clk`` pin. Its
+latency at each corner is given in the following table (run R6, sign-off
+run SR6). The figures are the mean and the latest clock arrival at the
+partition's port registers, measured from the pin behind the SDC's
+``BUFx4_ASAP7_75t_L`` driver, which adds about 23 ps over the top's own
+drive.
+
+======  ================  ==================
+corner  mean (ps)         latest (ps)
+======  ================  ==================
+SS      200.1             212.8
+TT      149.7             160.4
+FF      120.6             130.2
+======  ================  ==================
+
+The figure that the owner balances against is the insertion delay from the
+``core_clk`` pin to the core flops of the whole block at each corner, with
+its earliest and latest sink. It comes from the trunk report of the final top
+run (``make trunk-report``), which reads both levels flat with their
+extracted parasitics and is handed off with the views. The final top of run
+T6 cannot be read flat, because two trunk nets (``core_clk_centre_y``,
+``core_clk_node_east_y``) are left open, so that figure is not yet measured
+on a final top.
+
+6. Resets
+=========
+
+Each domain has its own active-low reset, synchronized in its own domain.
+What each reset does and its minimum length are defined in the
+Llanberis-TRB interface specification, section 9. Every clock must run
+while a reset is asserted. The resets and the order in which the chip applies
+them are listed in the following table.
+
+==================  ===========================  ==================================
+reset               minimum length               rule
+==================  ===========================  ==================================
+``core_rst_n``      32 cycles of the slowest of  must be followed by a host reset
+                    core, host and each probe    that ends after it, because the
+                    clock                        host link stays closed until then
+``host_rst_n``      32 cycles of the slower of   may be applied alone, and reopens
+                    host and core                a link closed by a core reset
+``probeK_rst_n``    32 cycles of the slower of   may be applied alone, and keeps
+                    probe K and core             the capture state, ring and
+                                                 configuration
+==================  ===========================  ==================================
+
+At power-on the chip applies the resets in the following order:
 
 1. Assert ``core_rst_n``, ``host_rst_n`` and ``probe0_rst_n`` to
-   ``probe3_rst_n``.
+   ``probe3_rst_n`` with every clock running.
 2. Release ``core_rst_n`` and the four probe resets after their minimum
    lengths.
-3. Release ``host_rst_n`` after the further delay that section 9 gives.
+3. Release ``host_rst_n`` at least 32 host cycles after ``core_rst_n``.
 
-The host link stays closed after every core reset until a host reset that
-ends after it. Any later core reset must therefore be followed by a host
-reset. A FIFO whose partner clock is stopped stays in hold-off until that
-clock runs again.
+``host_in_ready`` rises at the fourth host edge after ``host_rst_n`` rises.
+Any later core reset must likewise be followed by a host reset. A two-clock
+FIFO whose partner clock is stopped stays in hold-off, and its port accepts
+nothing, until that clock runs again.
 
-5. Scan
+7. Scan
 =======
 
 The block has full scan in ten chains, one for each clock domain of each
 partition and of the top, so that each chain shifts on one clock tree. The
-chains are given in the following table.
+chains are listed in the following table, with their lengths counted in the
+scan chain lists of runs T6 and R6.
 
-=========  =========  ==============================
-chain      level      flops
-=========  =========  ==============================
-2K         channel K  core flops of channel K
-2K + 1     channel K  probe flops of channel K
-8          top        core flops of the top
-9          top        host flops of the top
-=========  =========  ==============================
+=============  ==========  ===============  =========================  =========
+chain          level       clock tree       partition pins             flops
+=============  ==========  ===============  =========================  =========
+2K             channel K   ``core_clk``     ``scan_in[0]``, north      4,402
+                           behind gate K    edge
+2K + 1         channel K   ``probeK_clk``   ``scan_in[1]``, south      360
+                                            edge
+8              top         ``core_clk``                                2,958
+9              top         ``host_clk``                                510
+total                                                                  22,516
+=============  ==========  ===============  =========================  =========
 
-``scan_en`` is static, 0 in functional use. In shift the tester drives every
-clock port at 100 MHz, and ``scan_en`` at 1 opens all five regional clock
-gates through their test enables. Only functional operation and scan shift
-are signed off. Capture timing is not.
+For shift, ``scan_en`` is set to 1 and the tester drives every clock port
+with the one scan clock at 100 MHz, so all domains shift together.
+``scan_en`` opens all five regional gates through their test enables. A
+load or unload takes 4,402 shift cycles (44.0 us), set by the partition's
+core chain, and the tester pads the shorter chains at their inputs. ``scan_en``
+is static and 0 in functional use. Only functional operation and scan shift
+are signed off, so capture timing is not given. After a scan test the block
+needs the power-on reset sequence of section 6 before functional use.
 
-6. Supply
+8. Supply
 =========
 
-The block has one supply net, ``VDD``, and one ground net, ``VSS``. The
-chip's bumps land on the top's M9 straps, with the bumps of each rail on the
-pitch given in the Llanberis-TRB specification, section 8.1. The
-specification's static IR-drop limit is counted from the bumps, so any drop
-ahead of them belongs to the chip.
+The block has one supply net, ``VDD``, and one ground net, ``VSS``. Its
+supply pins are the top's M9 straps, 2 um wide and 40 um apart for each
+rail, which run over the full height of the die. Under them, M8 straps
+2 um wide run east to west at a pitch of 20 um for each rail. The static
+IR-drop analysis assumes one bump over each crossing of an M9 strap with an
+M8 strap of its own rail, as the following table gives (run T6).
 
-7. Status
+======  =====  ===========================  ===========================
+rail    bumps  x (um), 12 columns at 40 um  y (um), 6 rows at 40 um
+======  =====  ===========================  ===========================
+VDD     72     31.08 to 471.08              16.08 to 216.08
+VSS     72     11.08 to 451.08              6.08 to 206.08
+======  =====  ===========================  ===========================
+
+The analysis holds only where the chip's bumps land on these places. The
+drop is counted from them, and any drop ahead of them belongs to the chip. The
+specification's limit of 3% per rail is shared as 0.5% inside each
+partition, counted from its M5 supply pins, and 2.5% in the top
+(Llanberis-TRB specification, section 8.2). The partition's share is met
+at 0.477% on VDD and 0.488% on VSS (3.34 and 3.41 mV, run SR6). The top's
+share is open (section 12). The analysis takes 6 mW for each 256x128 RAM,
+4 mW for each 256x64 RAM and 3 mW for each 64x64 register file, which are
+estimates.
+
+9. Regional clock gates
+=======================
+
+Five ``ICGx4`` LVT gates stop the core clock of idle logic. Each channel gate
+stands above its partition's ``core_clk`` pin and drives that pin alone. The
+readout gate hangs on the centre tap behind a matched delay. Each enable
+comes from a register in ``u_gate_control`` on the balanced tree, and every
+gate stays open for two cycles after its last request, so that output
+pulses behind it return to 0 before its clock stops. The following table
+gives what opens each gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock to
+     - opened by
+   * - ``u_gate_channel0`` to ``u_gate_channel3``
+     - channel K
+     - the core reset pipeline, the arm, channel K enabled while the unit
+       is ``ARMED``, ``FIRED`` or ``READOUT``, a register access to channel
+       K with the cycles held after it, the probe K reset, or channel K's
+       FIFO reset handshake
+   * - ``u_gate_readout``
+     - merge, staging, host-out FIFO write side
+     - the core reset pipeline, a host reset, the unit in ``READOUT``, a
+       pending read response, a busy packetizer, or the host-out FIFO reset
+       handshake
+
+The decoder opens a channel's gate and waits two cycles before any access
+to it. In ``shift`` mode ``scan_en`` opens every gate. The count of core
+flops behind the gates is 94.9% against the specification's 90% (run T1).
+
+10. Power
 =========
 
-The figures in these documents are estimates made before synthesis and
-layout. Measured figures come from the runs recorded in the runs table, which
-is still to be filled.
+The power of each level at the sign-off workload is given in the following
+table. The workload is the testbench's sustained run (16,637.8 ns), and the
+activity comes from its simulation without cell delays, so glitch power is
+left out.
+
+==========  ================  =========  ======  ==========  ===
+scenario    level             instances  corner  power (mW)  run
+==========  ================  =========  ======  ==========  ===
+workload    ``trb_channel``   1          TT      64.37       SR6
+==========  ================  =========  ======  ==========  ===
+
+Of the partition's 64.37 mW, 52.89 mW is SRAM power from the typical
+Liberty views, so the figure is an estimate. The top's workload power, with
+its four partitions, is not yet measured on a final top. It comes from the
+sign-off run of the final top and joins the table as a row of its own.
+
+11. Known-risk paths
+====================
+
+The paths that the specification names as risks are timed by
+``checks/risk_paths.tcl`` (``make risk-paths``) in ``func`` mode at SS and
+FF, on the extracted parasitics with propagated clocks. Each row is a path
+set, and its worst setup and hold slack are given with their start and end.
+The figures of the partition alone, under its own constraints, are listed in
+the following table (run R6, the layout signed off in run SR6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path set
+     - corner
+     - check
+     - slack (ps)
+     - startpoint
+     - endpoint
+   * - match register to the partition pin
+     - SS
+     - setup
+     - +95.0
+     - ``u_comparators/match[2]``
+     - ``trig_match[2]``
+   * -
+     - FF
+     - hold
+     - +57.5
+     - ``u_comparators/match[7]``
+     - ``trig_match[7]``
+   * - freeze and fire pins to the boundary register
+     - SS
+     - setup
+     - +236.7
+     - ``trig_fire``
+     - ``fire``
+   * -
+     - FF
+     - hold
+     - +15.4
+     - ``trig_freeze``
+     - ``freeze``
+   * - freeze boundary to ring write enable
+     - SS
+     - setup
+     - +492.6
+     - ``freeze``
+     - ``u_ring/ram_enable[3]``
+   * -
+     - FF
+     - hold
+     - +112.5
+     - ``freeze``
+     - ``u_ring/ram_write``
+   * - window-start arithmetic
+     - SS
+     - setup
+     - +360.3
+     - ``u_ring/trigger_count[1]``
+     - ``u_reader/start_address[9]``
+   * -
+     - FF
+     - hold
+     - +21.6
+     - ``u_reader/trailing[0]``
+     - ``u_reader/ring_low[0]``
+   * - window read address to the bank enables and row
+     - SS
+     - setup
+     - +621.5
+     - ``u_reader/read_address[0]``
+     - ``u_ring/ram_enable[0]``
+   * -
+     - FF
+     - hold
+     - +48.8
+     - ``u_reader/read_address[3]``
+     - ``u_ring/ram_row[1]``
+
+Each set's worst setup slack is at SS and its worst hold slack at FF. The
+partition's port budget (566 ps of the period outside) is the share of the
+two loop crossings that the partition itself must meet.
+
+At the top the script reads both levels flat, times the partition's sets
+in every partition instance, and adds the following sets, each at SS and FF:
+
+* the sequencer's next-state decision with its counter compare, into the
+  ``u_trigger`` state registers from any start and from the match boundary
+  registers,
+* the match crossing from each channel to ``u_trigger/match_boundary``,
+* the freeze and fire crossing from ``u_trigger`` into each channel,
+* the five gate enables, from ``u_gate_control`` to each gate's enable pin,
+* the host link ports, to and from their slice registers.
+
+These figures come from the final top run. The final top of run T6 is
+refused by the flat read, because the two open trunk nets of section 5
+leave five loaded drivers without parasitics and two partly annotated, so
+the top's figures are not yet measured.
+
+12. Open items
+==============
+
+The top is not signed off. Its open items stand in ``signoff/pending`` with
+their figures and are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - last figure
+     - run
+   * - setup and hold at the top
+     - setup -52.3 ps at SS and hold -2.7 ps at FF (ST5), setup +4.5 ps and
+       hold -19.2 ps at 48 endpoints before the ECO stage (T6 route)
+     - ST5, T6 route
+   * - electrical slew at the top
+     - 22 pins over 0.32 ns at SS, worst 0.4346 ns
+     - ST5
+   * - clock slew at the top
+     - 53 of 3,204 clock pins over 60 ps at TT, worst 180.0 ps
+     - ST5
+   * - top static IR drop (2.5% share)
+     - 11.5% on VDD and 16.6% on VSS at sign-off (ST5), 1.03% and 1.05% by
+       the own check with each partition's current at its straps on the new
+       grid of a placed top (T6 place)
+     - ST5, T6 place
+   * - core clock skew across partitions and top (100 ps)
+     - 110.8 ps at SS (T5), top flops up to 572.6 ps against 438 to 481 ps
+       in the partitions (T6 route)
+     - T5, T6 route
+   * - trunk nets of the final top
+     - ``core_clk_centre_y`` and ``core_clk_node_east_y`` open on the final
+       top, so the flat timing near the trunk, the trunk report and the
+       top's risk paths are not valid on it
+     - T6
+   * - top DRC
+     - clean on the 240 of 1,200 windows that the sign-off command draws
+     - T5
+
+The host insertion delay, the plain channels and the trunk's layers meet
+their targets on the routed T6 before its ECO stage, and are not yet
+measured on a final top.
