@@ -1,20 +1,20 @@
 name,figure,value
-trb,bench_capture_frames,6041
+trb,bench_capture_frames,6038
 trb,bench_capture_lost_frames,0
 trb,bench_compress_rate_pct,100
-trb,cell_area_um2,2857.33
+trb,cell_area_um2,3043.55
 trb,core_area_um2,115565
 trb,die_area_um2,117120
 trb,excepted_endpoints,118
 trb,exceptions,10
-trb,hold_slack_ns,-0.002706
+trb,hold_slack_ns,-0.014801
 trb,max_delays_ns,1.743
 trb,period_ns,0.943
-trb,power_mw,308.683
-trb,setup_slack_ns,-0.052273
-trb,synth_cells,17963
-trb,timed_endpoints,15586
-trb,wire_length_um,378719
+trb,power_mw,309.254
+trb,setup_slack_ns,-0.000383
+trb,synth_cells,18866
+trb,timed_endpoints,16642
+trb,wire_length_um,401177
 trb_channel,bench_capture_frames,6038
 trb_channel,bench_capture_lost_frames,0
 trb_channel,bench_compress_rate_pct,100

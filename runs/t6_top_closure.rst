@@ -149,6 +149,24 @@ The ECO stage was started again from ``eco_shift.odb`` in the next session
 ended with no marker. The final stage (fill, GDS) and the three timing
 views followed.
 
+Core clock balance after routing
+================================
+
+The top's flops moved by -28 to +45 ps per branch between the clock-tree
+stage's estimate and T6's extracted route (arrival at each clock buffer's
+input, slow corner, ``route.odb`` against ``cts.odb``): the readout tree
+spread from 36.5 to 95.9 ps and the ungated tree from 40.9 to 94.0 ps,
+while the partitions' pins came 10 to 24 ps earlier. The global route's
+parasitics had already given the routed figures (451.0 to 573.0 ps against
+450.4 to 572.6 ps), so balancing on them was tried first: on a copy of
+T6's clock-tree database, the route stage took the core trees' 117 delay
+buffers out after global routing, balanced the trees again and tuned the
+chains, with the incremental global router and a legalization after every
+round (9 min 44 s). The rounds did not settle, because each incremental
+route moved other clock nets too; after it the ungated tree spanned 388.7
+to 477.7 ps and the readout tree 480.0 to 539.4 ps (core skew 150.7 ps at
+SS on the global routes), and the script was not kept.
+
 T6 final and sign-off run ST6
 =============================
 
@@ -182,16 +200,28 @@ Sign-off run ST6 (whole, on the T6 final) and the own checks showed why:
 * ``slack``: setup -0.38 ps at SS from ``u_trigger/match_boundary[6]`` to
   ``u_trigger/state_onehot[5]`` (two endpoints), and the hold misses above.
 
-Passed: lock, size, design, structure, equivalence, grid, crossings,
-bench, placement, coverage, power, macros, gate-level simulation, corners,
-exceptions, constraints and SDC. Own checks on the T6 final: four-state
+* ``routing`` found the same two opens, and Min_Area markers on M6 and M7
+  on the same two nets.
+* ``drc`` (on 240 of the die's 1,200 windows): M6.W.3 ten times and M7.W.3
+  four times, "width may not be an even integer multiple of its minimum
+  width", at the trunk's taps and nodes. The trunk rule's wire on M6 and M7
+  was twice the minimum width, which the deck forbids there.
+
+Verdict: ``SIGNOFF FAIL trb``, 21 passed; failed: routing, drc, lvs,
+parasitics; open: ir, slack, clocks, electrical (whole run, 5,402 s for
+drc). Passed: lock, size, design, structure, equivalence, grid, crossings,
+bench (6,038 frames, none lost), placement, coverage, power (309.3 mW),
+macros, gate-level simulation, corners, exceptions, constraints, SDC, RTL,
+mutants (26 of 30, control 18 of 20, the same survivors as run M5), levels
+and goals. Own checks on the T6 final: four-state
 reset, SLVT share, geometry (189 repeaters in the middle channel and no
 other cell), flops behind the gates and the grid drop pass; flat timing,
 the clock report, gate enables and the trunk report stop on the two open
 nets.
 
-Fixes for the next ECO (commit of this record): the ECO destroys every
-trunk net's wires with the rest of its nets, so that detailed routing
-routes them whole, and fails when its own extraction leaves a driver
-partially annotated; slew and capacitance are counted and repaired with the
-scan enable free.
+Fixes for the next ECO: the ECO destroys every trunk net's wires with the
+rest of its nets, so that detailed routing routes them whole, and fails
+when its own extraction leaves a driver partially annotated; slew and
+capacitance are counted and repaired with the scan enable free; the trunk
+rule's wide wire on M6 and M7 is three times the minimum width, and the ECO
+applies it to a database made before.

@@ -98,12 +98,17 @@ foreach name $shift_nets {
     dict set touched $name [$block findNet $name]
 }
 
-# The trunk's nets are routed afresh with the rest. On run T6 the ECO's
-# detailed routing patched two of them (core_clk_centre_y and
-# core_clk_node_east_y, double width on M6), whose wires then extracted in
-# two pieces: sign-off read partial parasitics there, and the east
-# partitions' clock 55 to 64 ps early.
+# The trunk's nets are routed afresh with the rest, under the trunk rule's
+# width as the settings give it now (a database from before run T6c has
+# twice the minimum on M6 and M7, which the deck forbids). On run T6 the
+# ECO's detailed routing patched two of them (core_clk_centre_y and
+# core_clk_node_east_y), and left both open (sign-off lvs and routing).
 if {[info exists trunk_ndr]} {
+    set rule [$block findNonDefaultRule $trunk_ndr]
+    foreach name $trunk_wide_layers {
+        set layer [[ord::get_db_tech] findLayer $name]
+        [$rule getLayerRule $layer] setWidth [expr {$trunk_width_factor * [$layer getWidth]}]
+    }
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
         if {$rule ne "NULL" && [$rule getName] eq $trunk_ndr} {

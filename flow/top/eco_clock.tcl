@@ -12,9 +12,9 @@ source $::env(TOP_FLOW_DIR)/trunk.tcl
 # extracted route of run T6 (top flops 450.4 - 572.6 ps, partitions 438 -
 # 481 ps). Balancing again on the global routes, with the incremental
 # router in the loop, did not settle (150.7 ps on T6's clock-tree stage).
-# Here the trees are balanced on the extracted route: delay buffers on the
-# paths to the latest flops come out, wide leaves are split, early branches
-# get delay buffers, and each partition's gate gets delay buffers in front
+# Here the trees are balanced on the extracted route: the clock-tree
+# stage's delay buffers come out, wide leaves are split, early branches get
+# delay buffers, and each partition's gate gets delay buffers in front
 # of it until its flops' middle meets the top's. Cells are only added or
 # removed beside the pins they drive, so the nets that they cut keep their
 # wires and the new ones are short; the ECO routes them.
@@ -34,44 +34,21 @@ set before [instance_places]
 # Leaf trees
 # ----------------------------------------------------------------------------
 
-# A delay buffer that the clock-tree stage put on the path to the latest
-# flop comes out, again and again, so that the tree ends as early as its
-# wires allow. The balance below then delays the early branches.
-proc remove_late_delays {root label} {
-    set removed 0
-    set iterms [tree_flop_clock_iterms $root]
-    for {set round 0} {$round < 40} {incr round} {
-        set latest [lindex [lsort -real -index 1 [lmap iterm $iterms {list $iterm [clock_arrival [iterm_pin $iterm] core_clk slow]}]] end]
-        set iterm [lindex $latest 0]
-        set found ""
-        while {$found eq ""} {
-            set driver ""
-            foreach candidate [[$iterm getNet] getITerms] {
-                if {[$candidate isOutputSignal]} {
-                    set driver [$candidate getInst]
-                }
-            }
-            if {$driver eq "" || ![is_repeater $driver] || [$iterm getNet] eq $root} {
-                break
-            }
-            if {[regexp {^core_clk_(ungated|readout)_balance_\d+$} [$driver getName]]} {
-                set found $driver
-            }
-            set iterm [repeater_input $driver]
-        }
-        if {$found eq ""} {
-            break
-        }
-        delay_remove $found
-        incr removed
-    }
-    puts [format "%s: %d delay buffers taken off the latest paths, latest flop now %.1f ps" \
-        $label $removed [lindex $latest 1]]
-}
-
+# The clock-tree stage's delay buffers in the core trees come out, so that
+# each tree ends as early as its wires allow; the balance below delays the
+# early branches again on the extracted wires.
 global_route -start_incremental
-remove_late_delays $ungated_net core_clk_ungated
-remove_late_delays $readout_net core_clk_readout
+set balance_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^core_clk_(ungated|readout)_balance_\d+$} [$inst getName]]} {
+        lappend balance_buffers $inst
+    }
+}
+foreach inst $balance_buffers {
+    delay_remove $inst
+}
+puts "[llength $balance_buffers] delay buffers of the clock-tree stage taken out of the core trees"
+
 split_wide_leaves $ungated_net $leaf_span core_clk_ungated_eco
 split_wide_leaves $readout_net $leaf_span core_clk_readout_eco
 balance_subtrees $ungated_net core_clk $subtree_tolerance core_clk_ungated_eco
@@ -88,32 +65,48 @@ puts [format "Top flops at %.1f - %.1f ps, middle %.1f ps" [lindex $top_latencie
 # ----------------------------------------------------------------------------
 
 # Each partition's flops lie at its pin's arrival plus its own tree's
-# latency. Delay buffers go in front of its gate until the middle of that
-# range is within balance_tolerance of the top's middle, or one more buffer
-# would overshoot further than the last one falls short.
+# latency. Delay buffers go in front of its gate, as many as the lag holds
+# steps of delay_step, then once more by the step measured on each gate,
+# until the middle of that range is within balance_tolerance of the top's
+# middle or the next buffer would overshoot further.
 lassign [partition_inner_latency] inner_first inner_last
 set inner_middle [expr {($inner_first + $inner_last) / 2}]
+set taps {}
 foreach inst [instances_of $channel_master] {
-    set pin  [get_pins [$inst getName]/core_clk]
     set gate [lindex [source_of [$inst findITerm core_clk]] 1]
-    set clock_pin [$gate findITerm CLK]
-    set added {}
-    for {set count 0} {$count < 8} {incr count} {
-        set error [expr {[clock_arrival $pin core_clk slow] + $inner_middle - $target}]
-        puts [format "%s: %d delay buffers, flops' middle %+.1f ps from the top's" [$inst getName] [llength $added] $error]
-        if {$error >= -$balance_tolerance} {
-            break
+    dict set taps [$inst getName] [list [get_pins [$inst getName]/core_clk] [$gate findITerm CLK] {} $delay_step]
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set changes {}
+    dict for {name tap} $taps {
+        lassign $tap pin clock_pin buffers step
+        set arrival [clock_arrival $pin core_clk slow]
+        set error [expr {$arrival + $inner_middle - $target}]
+        puts [format "%s pass %d: %d delay buffers, flops' middle %+.1f ps from the top's" $name $pass [llength $buffers] $error]
+        set wanted [expr {max(0, [llength $buffers] + round(-$error / $step))}]
+        if {abs($error) <= $balance_tolerance || $wanted == [llength $buffers]} {
+            continue
         }
-        set buffer [delay_in_front $clock_pin [$inst getName]_tap_delay_[expr {$count + 1}]]
-        lappend added $buffer
-        set clock_pin [$buffer findITerm A]
-        set after [expr {[clock_arrival $pin core_clk slow] + $inner_middle - $target}]
-        if {$after > 0 && $after > -$error} {
-            delay_remove $buffer
-            set added [lrange $added 0 end-1]
-            puts [format "%s: the next buffer would overshoot by %+.1f ps, left out" [$inst getName] $after]
-            break
+        set count [llength $buffers]
+        while {[llength $buffers] < $wanted} {
+            set input [expr {[llength $buffers] ? [[lindex $buffers end] findITerm A] : $clock_pin}]
+            lappend buffers [delay_in_front $input ${name}_tap_delay_[expr {[llength $buffers] + 1}]]
         }
+        while {[llength $buffers] > $wanted} {
+            delay_remove [lindex $buffers end]
+            set buffers [lrange $buffers 0 end-1]
+        }
+        dict set taps $name [list $pin $clock_pin $buffers $step]
+        dict set changes $name [list $arrival [expr {[llength $buffers] - $count}]]
+    }
+    if {![dict size $changes]} {
+        break
+    }
+    dict for {name change} $changes {
+        lassign $change before added
+        lassign [dict get $taps $name] pin clock_pin buffers step
+        set step [expr {max(10.0, ([clock_arrival $pin core_clk slow] - $before) / $added)}]
+        dict set taps $name [list $pin $clock_pin $buffers $step]
     }
 }
 

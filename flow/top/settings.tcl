@@ -184,11 +184,14 @@ set slew_margin   20
 set trunk_buffer           BUFx16f_ASAP7_75t_L
 set trunk_pitch            120.0
 set trunk_ndr              clock_trunk
+set trunk_wide_layers      {M6 M7 M8 M9}
+set trunk_width_factor     3
 set delay_buffer           BUFx4_ASAP7_75t_L
 set partition_netlist      $::env(CHANNEL_BUILD)/final.v
 set partition_spef         $::env(CHANNEL_BUILD)/final.spef
 set balance_tolerance      8.0
 set subtree_tolerance      12.0
+set delay_step             25.0
 
 # Leaf trees in LVT buffers, estimated as M5, where they are mostly routed
 set clock_root_buffer      BUFx12_ASAP7_75t_L

@@ -305,20 +305,23 @@ proc split_wide_leaves {root span label} {
 # leaves whole branches early (run T4: one half of the host_clk tree 75 ps
 # before the other, after routing). Each round finds the largest subtrees
 # whose latest flop is more than TOLERANCE ps before the tree's latest flop
-# and puts one delay buffer in front of each. A buffer that would make its
-# subtree later than the tree's latest comes out again, and that subtree is
-# left as it is, so the tree's latest arrival stays where the builder put
-# it.
+# and puts as many delay buffers in front of each as its lag holds whole
+# steps of one buffer's delay (delay_step, then as measured in the round
+# before). Buffers that make their subtree later than the tree's latest come
+# out again, and that subtree is left as it is, so the tree's latest
+# arrival stays where the builder put it. Each round costs one timing
+# update, which on extracted wires takes minutes (run T6c).
 proc balance_subtrees {root clock tolerance label} {
     set ::subtree_memo [dict create]
     set latest [subtree_latest $root $clock]
     if {$latest eq ""} {
         error "no flops below [$root getName]"
     }
+    set step $::delay_step
     set settled {}
     set count 0
     set earliest $latest
-    for {set round 1} {$round <= 12} {incr round} {
+    for {set round 1} {$round <= 8} {incr round} {
         set ::subtree_memo [dict create]
         set early {}
         set earliest $latest
@@ -337,38 +340,56 @@ proc balance_subtrees {root clock tolerance label} {
                 }
                 set earliest [expr {min($earliest, $below)}]
                 if {$latest - $below > $tolerance && [[$iterm getInst] getName] ni $settled} {
-                    lappend early $iterm
+                    lappend early [list $iterm $below]
                 } else {
                     lappend pending $output
                 }
             }
         }
-        puts [format "%s balance round %d: latest %.1f ps, earliest subtree %.1f ps, %d early subtrees" \
-            $label $round $latest $earliest [llength $early]]
+        puts [format "%s balance round %d: latest %.1f ps, earliest subtree %.1f ps, %d early subtrees, step %.1f ps" \
+            $label $round $latest $earliest [llength $early] $step]
         if {![llength $early]} {
             break
         }
         set added {}
-        foreach iterm $early {
+        foreach entry $early {
+            lassign $entry iterm below
             set inst [$iterm getInst]
-            lappend added [list [delay_in_front $iterm ${label}_balance_[incr count]] $inst]
+            set buffers {}
+            set input $iterm
+            set wanted [expr {max(1, int(($latest - $below + 2.0) / $step))}]
+            for {set index 0} {$index < $wanted} {incr index} {
+                set buffer [delay_in_front $input ${label}_balance_[incr count]]
+                lappend buffers $buffer
+                set input [$buffer findITerm A]
+            }
+            lappend added [list $buffers $inst $below]
         }
         refresh_clock_parasitics
         set ::subtree_memo [dict create]
         set removed 0
+        set kept 0
+        set steps {}
         foreach entry $added {
-            lassign $entry buffer inst
-            set below [subtree_latest [output_net $buffer] $clock]
+            lassign $entry buffers inst before
+            set below [subtree_latest [output_net [lindex $buffers end]] $clock]
+            set own [expr {max(5.0, ($below - $before) / [llength $buffers])}]
+            lappend steps $own
             if {$below > $latest + 2.0} {
                 lappend settled [$inst getName]
-                delay_remove $buffer
-                incr removed
+                set surplus [expr {int(ceil(($below - $latest - 2.0) / $own))}]
+                foreach buffer [lrange [lreverse $buffers] 0 [expr {$surplus - 1}]] {
+                    delay_remove $buffer
+                    incr removed
+                }
             }
+            incr kept [llength $buffers]
         }
+        set step [expr {max(10.0, [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]])}]
         if {$removed} {
             refresh_clock_parasitics
         }
-        puts "$label balance round $round: [expr {[llength $added] - $removed}] delay buffers kept, $removed taken out again"
+        puts "$label balance round $round: [expr {$kept - $removed}] delay buffers kept, $removed taken out again"
     }
     set ::subtree_memo [dict create]
     puts [format "%s: latest %.1f ps, earliest subtree %.1f ps" $label [subtree_latest $root $clock] $earliest]
@@ -698,11 +719,13 @@ proc build_trunk {} {
         }
     }
 
-    # Every net of the trunk gets double spacing, and double width on M6 and
-    # M7. A double-width wire on M1 to M5 breaks their rectangle-only rule
-    # wherever it jogs or meets a via, which the detailed router could not
-    # clear on the trunk of run T3.
-    create_ndr -name $trunk_ndr -spacing {*2} -width {M1:M5 *1 M6:M9 *2}
+    # Every net of the trunk gets double spacing, and a wide wire on M6 and
+    # M7. A wide wire on M1 to M5 breaks their rectangle-only rule wherever
+    # it jogs or meets a via, which the detailed router could not clear on
+    # the trunk of run T3. The deck forbids an even multiple of the minimum
+    # width on M6 and M7 (M6.W.3, M7.W.3: run ST6 at twice the width), so
+    # the wide wire is trunk_width_factor times the minimum.
+    create_ndr -name $trunk_ndr -spacing {*2} -width "M1:M5 *1 M6:M9 *$trunk_width_factor"
     foreach net $::trunk_nets {
         $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule $trunk_ndr]
     }
