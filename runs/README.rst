@@ -51,6 +51,9 @@ column.
    T6    trb          f4a6a84      place        +79.4       0          n/r    n/r       n/r    n/r             `t6_top_closure`_
    T6    trb          f4a6a84      cts          +9.6        0          +3.2   n/r       n/r    n/r             `t6_top_closure`_
    T6    trb          7e042b5      route        +4.5        0          -19.2  0         0      n/r             `t6_top_closure`_
+   T6    trb          07dbe37      eco          -0.4        -0.5       -14.8  n/r       0      3,044           `t6_top_closure`_
+   ST6   trb          07dbe37      sign-off     -0.4        -0.5       -14.8  n/a       fail   3,044           `t6_top_closure`_
+   W1    both         75d369d      power        n/a         n/a        n/a    n/a       n/a    n/a             `w1_power_modes`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -72,3 +75,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _t4_top_route: t4_top_route.rst
 .. _t5_top_final: t5_top_final.rst
 .. _t6_top_closure: t6_top_closure.rst
+.. _w1_power_modes: w1_power_modes.rst
