@@ -224,10 +224,17 @@ that shows it.
      - high
      - Every leaf whose sinks span more than 40 um gets sibling buffers,
        cut at the sinks' largest gaps, before the balance; the chains still
-       set the top trees' middle to the partitions'. Open: on the routed
-       top of run T6 the core skew is still over 100 ps, and the readout
-       tree's chain is at its minimum length.
-     - run T6, clock-tree stage and routed top
+       set the top trees' middle to the partitions'. On the routed top of
+       run T6 the placement estimate had misjudged single branches by -28
+       to +45 ps (top flops 450.4 to 572.6 ps, partitions 438 to 481 ps).
+       Balancing again on the global routes did not settle (150.7 ps). The
+       ECO's clock stage now balances on the extracted route: the
+       clock-tree stage's delay buffers come out, wide leaves are split,
+       early branches get delay buffers and each partition gate gets delay
+       buffers in front of it. Open: on T6's route it brought the top's
+       flops to 497.7 to 525.4 ps and each partition's middle to within
+       10.4 ps of the top's (run T6c), which routing has not yet confirmed.
+     - run T6 route; run T6c clock stage; own clock report on the final top
    * - F4
      - Top grid drop 5.01% on VDD and 12.23% on VSS (own check on T5)
        against the top's 2.5%; VSS 2.4 times VDD.
@@ -237,7 +244,9 @@ that shows it.
        its net. Bumps now stand on M8/M9 crossings of their own net, M8 is
        2 um wide at a 20 um pitch per rail, M9 2 um wide. Short rows over
        the channels' mouths, with one via stack per rail, are removed.
-     - own check ``ir-partitions``; sign-off ``ir``
+     - own check ``ir-partitions`` (T6 final: 1.19% VDD, 1.39% VSS);
+       sign-off ``ir`` (ST6: 5.19% and 6.22%, open; the own check's M8 and
+       M9 resistances are not yet compared with the command's)
    * - F5
      - The trunk ran up the middle channel on M5, where its double-width
        rule does not apply (T4, T5).
@@ -246,7 +255,10 @@ that shows it.
        nets that drive flops on the signal layers and puts every other
        clock net in that range, so the trunk runs on M7 up the channel and
        M6 across.
-     - routed top (layers of the trunk nets); trunk report
+     - routed top (layers of the trunk nets); trunk report. Sign-off run
+       ST6 found the double-width wire against the deck's M6.W.3 and
+       M7.W.3 rules (no even multiple of the minimum width), so the wide
+       wire is now three times the minimum.
    * - F6
      - 22 pins over 0.32 ns of slew at SS after the ECO, most by under 2%,
        the worst by 36% (ST5); shift-mode hold at the host FIFO crossings
@@ -257,7 +269,10 @@ that shows it.
        margin. Shift-mode hold is repaired on the extracted route in a
        session that reads only the shift constraints (ECO shift stage),
        before the functional ECO, which repairs setup and hold again.
-     - sign-off ``electrical`` and ``slack``; flat timing in both modes
+     - sign-off ``electrical`` and ``slack``; flat timing in both modes.
+       ST6 found nine scan-enable pins over the limit (worst 0.342 ns):
+       with the enable held at 0 the timer gives its nets no slew, so the
+       ECO now repairs slew with the enable free.
    * - F7
      - Two top flops stood in the plain channel between partitions 2 and 3
        (own geometry check, T5), placed there by legalization.

@@ -18,10 +18,10 @@ source $::env(TOP_FLOW_DIR)/trunk.tcl
 # of it until its flops' middle meets the top's. Cells are only added or
 # removed beside the pins they drive, so the nets that they cut keep their
 # wires and the new ones are short; the ECO routes them.
+# Only the slow corner is balanced, so only its wires are read: every
+# round costs a timing update, which takes minutes on extracted wires.
 open_routing_stage $build_dir/route.odb
-foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $build_dir/route.spef
-}
+read_spef -corner slow $build_dir/route.spef
 read_built_clock_sdc
 set block [ord::get_db_block]
 set clock_parasitics extracted
@@ -103,9 +103,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         break
     }
     dict for {name change} $changes {
-        lassign $change before added
+        lassign $change earlier added
         lassign [dict get $taps $name] pin clock_pin buffers step
-        set step [expr {max(10.0, ([clock_arrival $pin core_clk slow] - $before) / $added)}]
+        set step [expr {max(10.0, ([clock_arrival $pin core_clk slow] - $earlier) / $added)}]
         dict set taps $name [list $pin $clock_pin $buffers $step]
     }
 }

@@ -25,18 +25,20 @@ The channel partition is signed off: rebuilt from a clean checkout (run
 R6) and signed off again from the project's checkout (run SR6), it gives
 `SIGNOFF PASS trb_channel` with all 28 applicable checks, including DRC,
 LVS, IR drop, equivalence, gate-level simulation and mutants, and meets the
-new die-area goal. The top is not signed off. Its first finished layout
-(run T5) read `SIGNOFF FAIL trb` at sign-off (run ST5: slack, clock slew,
-electrical slew and IR drop). The fixes for each of those misses, and for
-the core skew, the host tree and the plain channels, are in the RTL and the
-flow (run T6, `runs/t6_top_closure.rst`); T6 has been taken through
-placement, the clock trees and detailed routing (no DRC markers), where
-its host tree, trunk layers and plain channels meet their targets; its ECO
-stage was started at the end of the session and its sign-off run is the
-next step. The table
-below gives T5's figures for the top until T6 is finished and signed off.
-The RTL freeze of commit f630b80 was lifted once, for the host link's
-register slices, whose reason is run ST5's setup miss.
+new die-area goal. The top is not signed off. Its second finished layout
+(run T6, with the fixes for run ST5's misses) reads `SIGNOFF FAIL trb` in
+the whole sign-off run ST6: the ECO's detailed routing left two trunk nets
+open (routing, lvs, parasitics), the trunk's double-width wire breaks the
+deck's M6/M7 width rule (drc), and slack, clock slew, electrical slew and
+IR drop stay open. The flow now routes the trunk's nets afresh in the ECO
+with a wire three times the minimum width, repairs slew with the scan
+enable free, and balances the core clock on the extracted route before the
+ECO (run T6c, in progress: on T6's route the top's flops came to 497.7 to
+525.4 ps and each partition's flops' middle to within 10.4 ps of the
+top's, before its ECO and routing). The table gives T6's figures with their
+runs; `runs/t6_top_closure.rst` has the record. The RTL freeze of commit
+f630b80 was lifted once, for the host link's register slices, whose reason
+is run ST5's setup miss.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -48,18 +50,19 @@ register slices, whose reason is run ST5's setup miss.
 | plain channels between partitions | at most 12 um, only wiring, repeaters and trunk | 9.7 to 10.2 um; routed T6: 189 repeaters and no other cell (T5: 2 flops) | T6 route |
 | channel setup and hold, both modes, SS and FF | met | +18.4 ps setup, +12.1 ps hold, sign-off | SR6 |
 | channel IR drop, DRC, LVS, equivalence, gate-level bench | pass | pass | SR6 |
-| top setup and hold, both modes, SS, TT and FF | met | T5: setup -52.3 ps at SS, hold -2.7 ps at FF; T6 routed and extracted, before its ECO: setup +4.5 ps at SS, hold -19.2 ps at FF (48 endpoints) | ST5, T6 route |
-| top LVS, equivalence, crossings, gate-level bench | pass | pass | ST5 |
-| top DRC | pass | pass, on the 240 of 1,200 windows that the command draws | T5 |
+| top setup and hold, both modes, SS, TT and FF | met | setup -0.38 ps at SS (2 endpoints, sequencer next state); hold -14.8 ps at FF (288 endpoints, from the partitions behind the open trunk net) | ST6 |
+| top LVS, equivalence, crossings, gate-level bench | pass | LVS fails on the two open trunk nets; equivalence, crossings and gate-level bench pass | ST6 |
+| top DRC | pass | fail: M6.W.3 and M7.W.3 on the trunk's double-width wire (14 markers on 240 of 1,200 windows) | ST6 |
 | core clock trunk layers | M7 up the middle channel, M6 across the band | routed T6: M7 up the channel (91 and 94 um), M6 across (229 um from the centre, 114 um to each node) | T6 route |
-| core insertion delay / skew | 595 ps / 100 ps | T5: 459.6 to 570.4 ps, skew 110.8 ps; T6 routed: top flops 450.4 to 572.6 ps, skew over 100 ps (six flops on one split leaf at 570 ps) | T5, T6 route |
+| core insertion delay / skew | 595 ps / 100 ps | T6 routed: top flops 450.4 to 572.6 ps, partitions 438 to 481 ps (134.6 ps); after the ECO's clock stage on T6's route: top 497.7 to 525.4 ps, partitions' middles within 10.4 ps of the top's (not yet routed) | T6 route, T6c |
 | probe insertion delay / skew | 350 ps / 80 ps | 126.8 to 156.8 ps, 29.9 ps at SS | T5 |
-| host insertion delay / skew | 350 ps / 80 ps | T5: 426.6 to 495.7 ps, 69.1 ps; T6 routed: 207.8 to 259.3 ps, 51.5 ps | T5, T6 route |
-| clock slew at register pins (sign-off) | 60 ps at TT | T5: 53 of 3,204 top pins over, worst 180.0 ps | ST5 |
-| gate enable setup and hold, SS and FF | met | met at both corners | T5 |
+| host insertion delay / skew | 350 ps / 80 ps | 209.2 to 260.9 ps, 51.7 ps at SS (T5: 426.6 to 495.7 ps) | T6 eco |
+| clock slew at register pins (sign-off) | 60 ps at TT | 18 of 3,468 pins over, worst 156.3 ps (one 60 um leaf) (T5: 53 pins, 180.0 ps) | ST6 |
+| gate enable setup and hold, SS and FF | met | met at both corners (T5); not measured on T6, whose open trunk nets stop the flat read | T5 |
 | core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | T1 |
 | SLVT share of cells | at most 32% | 27 of 144,008 cells (0.0%), final top with four final partitions | T5 |
-| top static IR drop | 2.5% (top share) | T5: sign-off 11.5% / 16.6%, own check 5.0% / 12.2%; new grid and bumps on a placed top, own check: 1.03% VDD, 1.05% VSS | ST5, T6 place |
+| top static IR drop | 2.5% (top share) | sign-off 5.19% VDD / 6.22% VSS (T5: 11.5% / 16.6%); own check 1.19% / 1.39% | ST6 |
+| power at TT: workload / armed idle / all gates closed | what the gates save | 166.7 / 152.8 / 39.5 mW, 167.8 mW with the gates held open (Liberty power; T5 top with four R6 partitions) | W1 |
 | captured frames, workload | at least 4,096 | 6,038 | B5 |
 | lost frames, workload | 0 | 0 | B5 |
 | compress rate while staging has room | 100% | 100% | B5 |
@@ -82,23 +85,26 @@ starting utilization the die is 475.6 x 246.2 um, 0.1171 mm2.
 
 ## What is open
 
-The open items stand in `signoff/pending` with their figures. The top's
-rows carry run T5's figures; `runs/t5_top_final.rst` gives the cause of
-each, and `runs/t6_top_closure.rst` and `doc/design_review.rst` (section 3)
-the fix that run T6 carries and how far T6 has shown it. Open at the top:
-setup and hold, electrical slew, clock slew and the sign-off drop run until
-T6 is finished and signed off; core skew and host insertion delay on the
-routed top; the plain channels and the trunk's layers on the final layout.
-The sign-off command's drop run places each partition's current at one
-point; `checks/ir_partitions.tcl` draws it at the vias to the partition's
-straps instead.
+The open items stand in `signoff/pending` with their figures from run
+ST6; `runs/t6_top_closure.rst` gives the cause of each and
+`doc/design_review.rst` (section 3) the fix. Open at the top: the finished
+layout of run T6c and its sign-off run, which carry the fixes for ST6's
+routing, lvs, parasitics and drc failures; setup, hold, electrical slew and
+clock slew until then; the sign-off drop (5.19% and 6.22%) against the own
+check's 1.19% and 1.39%, whose M8 and M9 resistances are not yet compared
+with the command's. The own checks that read both levels flat (flat timing,
+clock report, gate enables, trunk report, risk paths, power in the gate
+scenarios) stop on T6's open trunk nets, so they have run on T5 or on the
+partition only.
 
 The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
 with the trunk report for the top-level owner, gate-enable slack, the top
 grid's drop with the partitions' current spread over their straps, scan
 shift through every chain, four-state reset simulation, SLVT share,
-geometry and flops behind the gates. Two partition mutants and four top
+geometry and flops behind the gates, and the known-risk paths' slack
+(`make risk-paths`); `make power-modes` gives power at the workload, armed
+idle and with all gates closed (run W1). Two partition mutants and four top
 mutants survive without a port-visible difference, and
 `runs/b_bench_and_mutants.rst` gives each one with its reason.
 
@@ -138,4 +144,6 @@ Debian packages that the scripts call besides them.
 | `make signoff` | both levels to GDS, then `signoff run --record` on each level and every own check; fails if any step fails |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the clock reports in `build/handoff` |
 | `make checks` | the project's own checks: flat timing, clock report, gate enables, top grid drop, scan shift through every chain, four-state reset simulation, SLVT share, geometry, flops behind gates |
+| `make power-modes` | power at TT in the workload, armed-idle and all-gates-closed scenarios, on the final netlists (about 20 minutes) |
+| `make risk-paths` | worst setup and hold slack of the known-risk paths at SS and FF (also in `make checks`) |
 | `make pictures` | copies the placed and routed layouts, scaled, to `doc/images/` |
