@@ -225,3 +225,31 @@ when its own extraction leaves a driver partially annotated; slew and
 capacitance are counted and repaired with the scan enable free; the trunk
 rule's wide wire on M6 and M7 is three times the minimum width, and the ECO
 applies it to a database made before.
+
+Run T6c: clock balance on the extracted route
+=============================================
+
+``eco_clock.tcl`` reads T6's route with its SPEF, takes the clock-tree
+stage's 117 delay buffers out of the core trees, splits the leaves wider
+than 40 um at their gaps (4 in the ungated tree, 7 in the readout tree),
+balances each tree again and then puts delay buffers in front of each
+partition gate until that partition's flops' middle meets the top's. Each
+balance round costs a timing update on the extracted wires, so a round puts
+as many buffers in front of an early subtree as its lag holds steps of one
+buffer's delay (25 ps at SS). On T6's route, at SS (first run of the stage)::
+
+    core trees           ungated 500.6 - 525.4 ps (6 rounds), readout
+                         497.8 - 522.4 ps (8 rounds), latest subtree arrivals
+    top flops            497.7 - 525.4 ps, middle 511.5 ps
+    partition trees      178.5 - 207.5 ps from the pin
+    partition middles    -3.6, -3.8, +10.4, +7.5 ps from the top's, with two
+                         delay buffers in front of each gate
+
+If the routed result holds these, the core skew is about 43 ps (partition 0
+from 493 ps, partition 2 to 536 ps) and the latest flop 536 ps against
+595. The first run of the stage ended before legalization on a loop
+variable that overwrote the stage's table of instances, after 70 minutes;
+the second, with only the slow corner's parasitics read, took 7 minutes
+for the ungated tree and about 10 minutes a round for the readout tree.
+Its ECO, routing and sign-off were not reached in this session.
+

@@ -30,18 +30,12 @@ set block [ord::get_db_block]
 # Slew, capacitance and hold are judged on the extracted wires, which the
 # repair on global routes could only estimate. Nets that the repair adds
 # are estimated until they are routed.
-# The scan enable is held at 0 in functional mode, so the timer gives its
-# nets no slew: run T6's sign-off found nine scan-enable pins of the merge
-# unit over the slew limit (worst 0.342 ns at SS). Slew and capacitance are
-# counted and repaired with the enable free.
 set before [instance_places]
-unset_case_analysis [get_ports $scan_enable]
 set slew_before [sta::max_slew_violation_count]
 set cap_before  [sta::max_capacitance_violation_count]
 
 global_route -start_incremental
 repair_design {*}[design_margins]
-set_case_analysis 0 [get_ports $scan_enable]
 
 # Setup as well: on the top of run T5 the extracted clock skew between two
 # leaf trees left 37 ps of setup at the slow corner
@@ -52,7 +46,16 @@ repair_timing -setup -setup_margin $setup_margin -sequence unbuffer,sizeup,swap,
 # enable freed, on the shift paths that the functional trees clock
 set hold_before [sta::endpoint_violation_count min]
 repair_timing -hold -hold_margin $hold_margin
+
+# The scan enable is held at 0 in functional mode, so the timer gives its
+# nets no slew: run T6's sign-off found nine scan-enable pins of the merge
+# unit over the slew limit (worst 0.342 ns at SS). Slew and capacitance are
+# repaired again with the enable free. Setting the case again right after
+# that repair and counting endpoints stopped OpenSTA (segmentation fault in
+# Search::isEndpoint, run T6d), so it is done with the shift-mode hold
+# repair, as before.
 unset_case_analysis [get_ports $scan_enable]
+repair_design {*}[design_margins]
 repair_timing -hold -hold_margin $shift_hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
 
