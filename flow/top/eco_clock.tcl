@@ -114,9 +114,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # Placement and wires
 # ----------------------------------------------------------------------------
 
+# Cells that stayed where they were are locked; new cells and the leaf
+# buffers that the split moved to their groups' centres are legalized
+# (locked, those stood off the site grid in the first T6c run: DPL-0006).
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -127,10 +132,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets on new cells lose their wires; the functional ECO routes them
+# Nets on new or moved cells lose their wires; the functional ECO routes
+# them
 set touched {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -139,6 +146,10 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+# The stage adds and moves a few hundred cells at most
+if {[dict size $touched] > 5000} {
+    error "[dict size $touched] nets would lose their wires"
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
