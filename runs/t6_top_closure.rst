@@ -215,7 +215,9 @@ macros, gate-level simulation, corners, exceptions, constraints, SDC, RTL,
 mutants (26 of 30, control 18 of 20, the same survivors as run M5), levels
 and goals. Own checks on the T6 final: four-state
 reset, SLVT share, geometry (189 repeaters in the middle channel and no
-other cell), flops behind the gates and the grid drop pass; flat timing,
+other cell), flops behind the gates, the grid drop and scan shift through
+all ten chains (4,402 and 360 flops in each partition, 2,958 and 510 at the
+top) pass; flat timing,
 the clock report, gate enables and the trunk report stop on the two open
 nets.
 
@@ -248,8 +250,32 @@ buffer's delay (25 ps at SS). On T6's route, at SS (first run of the stage)::
 If the routed result holds these, the core skew is about 43 ps (partition 0
 from 493 ps, partition 2 to 536 ps) and the latest flop 536 ps against
 595. The first run of the stage ended before legalization on a loop
-variable that overwrote the stage's table of instances, after 70 minutes;
-the second, with only the slow corner's parasitics read, took 7 minutes
-for the ungated tree and about 10 minutes a round for the readout tree.
-Its ECO, routing and sign-off were not reached in this session.
+variable that overwrote the stage's table of instances, after 70 minutes.
+The second, with only the slow corner's parasitics read, took 7 minutes
+for the ungated tree and 5 to 10 minutes a round for the readout tree, gave
+the same figures, and ended in the legalizer's check (DPL-0006, 11 leaf
+buffers off the site grid): the split had moved those leaf buffers to
+their groups' centres and the stage had locked them with the unchanged
+cells. The stage now locks only cells that kept their place and reroutes
+the nets of moved ones (commit 828eff1), which has not run yet. T6c's ECO,
+routing and sign-off were not reached in this session.
+
+Run T6d: the ECO's fixes on T6's route
+======================================
+
+To see the ECO's own fixes routed before the clock stage is, T6's route
+was given the ECO again without the clock stage (twelve threads, commit
+f734e05): the shift-mode session as in T6 (67 misses, 420 buffers), then
+the functional ECO. Its first attempt stopped OpenSTA with a segmentation
+fault in ``Search::isEndpoint``, when the scan enable's case was set again
+right after a slew repair with the enable free and endpoints were counted;
+that repair now runs inside the shift-mode window. The second found 103
+slew and one capacitance miss in functional mode (74 buffers, 16 resized
+cells), one hold miss (26 buffers), and then, with the scan enable free,
+42 more slew misses on the scan-enable nets (6 buffers), the ones that
+ST6 found over the limit. It sent 1,064 nets to detailed routing, the
+trunk's among them, with the wide wire at three times the minimum width:
+4,391 markers after the first pass, then 358 and 292. Routing was still
+running when the session ended, so its markers, the annotation check on
+its extraction and its timing are not known.
 
