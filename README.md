@@ -33,9 +33,11 @@ deck's M6/M7 width rule (drc), and slack, clock slew, electrical slew and
 IR drop stay open. The flow now routes the trunk's nets afresh in the ECO
 with a wire three times the minimum width, repairs slew with the scan
 enable free, and balances the core clock on the extracted route before the
-ECO (run T6c, in progress: on T6's route the top's flops came to 497.7 to
+ECO. On T6's route that clock stage brought the top's flops to 497.7 to
 525.4 ps and each partition's flops' middle to within 10.4 ps of the
-top's, before its ECO and routing). The table gives T6's figures with their
+top's (run T6c), but both of its runs ended on faults of the script, fixed
+since, before its ECO; run T6d, the ECO's fixes alone on T6's route, was
+still in detailed routing when the session ended. The table gives T6's figures with their
 runs; `runs/t6_top_closure.rst` has the record. The RTL freeze of commit
 f630b80 was lifted once, for the host link's register slices, whose reason
 is run ST5's setup miss.
