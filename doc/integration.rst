@@ -384,12 +384,30 @@ left out.
 scenario    level             instances  corner  power (mW)  run
 ==========  ================  =========  ======  ==========  ===
 workload    ``trb_channel``   1          TT      64.37       SR6
+workload    ``trb``           1          TT      309.25      ST6
 ==========  ================  =========  ======  ==========  ===
 
 Of the partition's 64.37 mW, 52.89 mW is SRAM power from the typical
-Liberty views, so the figure is an estimate. The top's workload power, with
-its four partitions, is not yet measured on a final top. It comes from the
-sign-off run of the final top and joins the table as a row of its own.
+Liberty views and the specification's estimates, so the figure is an
+estimate. The top's figure includes its four partitions at their own
+sign-off figure each. It comes from run T6, whose final layout has two
+open trunk nets, which do not change the simulated activity.
+
+The regional gates' effect is given in the following table, from register
+activity of the RTL testbench mapped onto the final netlists (``make
+power-modes``, run W1, on the partition of run R6 and the top of run T5),
+in Liberty power at TT without the SRAM estimates. In the idle scenario the
+unit is armed with no trigger and the readout gate is closed; in the gated
+scenario all five gates are closed.
+
+=========================  ========  ================
+scenario                   trb (mW)  trb_channel (mW)
+=========================  ========  ================
+workload                   166.7     34.4
+armed idle                 152.8     35.7
+all gates closed           39.5      7.3
+same, gates held open      167.8     34.7
+=========================  ========  ================
 
 11. Known-risk paths
 ====================
