@@ -55,7 +55,7 @@ column.
    ST6   trb          07dbe37      sign-off     -0.4        -0.5       -14.8  n/a       fail   3,044           `t6_top_closure`_
    W1    both         75d369d      power        n/a         n/a        n/a    n/a       n/a    n/a             `w1_power_modes`_
    T6c   trb          fff5820      eco clock    n/r         n/r        n/r    n/r       n/r    n/r             `t6_top_closure`_
-   T6d   trb          f734e05      eco          n/r         n/r        n/r    n/r       n/r    n/r             `t6_top_closure`_
+   T6d   trb          f734e05      eco          +3.2        0          -39.9  n/r       0      n/r             `t6_top_closure`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

@@ -275,7 +275,17 @@ cells), one hold miss (26 buffers), and then, with the scan enable free,
 42 more slew misses on the scan-enable nets (6 buffers), the ones that
 ST6 found over the limit. It sent 1,064 nets to detailed routing, the
 trunk's among them, with the wide wire at three times the minimum width:
-4,391 markers after the first pass, then 358 and 292. Routing was still
-running when the session ended, so its markers, the annotation check on
-its extraction and its timing are not known.
+4,391 markers after the first pass, then 358, 292, 26, 24, 24, 1 and 0
+(nine passes, 1 h 01 min at twelve threads). Its own extraction passed the
+new annotation check, so every trunk net extracted as one network. Fill,
+GDS and the three views followed. On the ECO's extraction, SS and FF::
+
+    setup WNS            +3.2 ps at SS
+    hold WNS             -39.9 ps at FF, 100 endpoints (-25.0 ps at SS)
+    core_clk top flops   437.3 - 580.7 ps at SS (143.4 ps among them)
+    host_clk             209.1 - 260.8 ps at SS (51.7 ps)
+
+The top's flops are T6's, without the clock stage, and the hold misses
+that are left were not read path by path in this session. No sign-off run
+and no own check was run on T6d's final.
 

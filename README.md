@@ -36,8 +36,10 @@ enable free, and balances the core clock on the extracted route before the
 ECO. On T6's route that clock stage brought the top's flops to 497.7 to
 525.4 ps and each partition's flops' middle to within 10.4 ps of the
 top's (run T6c), but both of its runs ended on faults of the script, fixed
-since, before its ECO; run T6d, the ECO's fixes alone on T6's route, was
-still in detailed routing when the session ended. The table gives T6's figures with their
+since, before its ECO. Run T6d, the ECO's fixes alone on T6's route,
+routed with no marker and every trunk net extracted whole (setup +3.2 ps,
+hold -39.9 ps at FF at 100 endpoints, without the clock stage); it has not
+been signed off. The table gives T6's figures with their
 runs; `runs/t6_top_closure.rst` has the record. The RTL freeze of commit
 f630b80 was lifted once, for the host link's register slices, whose reason
 is run ST5's setup miss.
