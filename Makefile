@@ -9,7 +9,7 @@ SIGNOFF_OUT := build/signoff
 export NUM_CORES
 
 .PHONY: ci model bench mutants channel top-synth top-place early early-channel early-top \
-        channel-backend top-backend handoff signoff pictures clean
+        channel-backend top-backend handoff views-commit signoff pictures clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -85,6 +85,15 @@ handoff: top-backend clock-report trunk-report
 	done
 	cp constraints/trb_channel.sdc constraints/trb_channel_shift.sdc constraints/trb.sdc constraints/trb_shift.sdc $(HANDOFF)/
 	cp $(CHECKS_OUT)/timing/clock_report_*.rpt $(CHECKS_OUT)/trunk_report/trunk_report.rpt $(HANDOFF)/
+	$(MAKE) --no-print-directory views-commit
+
+# The top's abstract and timing views, as flow/scripts/views.tcl writes them,
+# are committed in views/ so that the sign-off run compares them with the
+# ones it finds built ([[rebuilt]] in signoff/trb.toml).
+views-commit:
+	mkdir -p views
+	cp build/trb/views/trb.lef build/trb/views/trb_slow.lib build/trb/views/trb_typ.lib \
+	    build/trb/views/trb_fast.lib views/
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -101,6 +101,7 @@ ir-partitions:
 	IR_DATABASE=$(TOP_FINAL)/final.odb IR_LIBS="$(IR_LIBS)" IR_SDC=constraints/trb.sdc \
 	    IR_BUMPS=signoff/trb_bumps.toml IR_BUMP_UM=1.6 IR_PARTITION=trb_channel \
 	    IR_PARTITION_MW=$$(awk -F, '$$1 == "trb_channel" && $$2 == "power_mw" {print $$3}' runs/signoff.csv) \
+	    IR_MACRO_MW="fakeram_256x64=4 fakeregfile_64x64=3" \
 	    IR_LIMIT_PCT=2.5 IR_VOLTS=0.7 IR_OUT=$(CHECKS_OUT)/ir_partitions FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_init -no_splash -threads 4 -exit checks/ir_partitions.tcl \
 	    > $(CHECKS_OUT)/ir_partitions/run.log 2>&1; \

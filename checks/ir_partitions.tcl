@@ -13,15 +13,19 @@
 # grid from the bumps to the partitions' straps and to the top's own cells.
 #
 # The top's own cells draw the power that sta gives them with its default
-# activity at the typical corner; the partition draws IR_PARTITION_MW.
+# activity at the typical corner; the partition draws IR_PARTITION_MW, and
+# each of the top's SRAMs the power that the specification takes for IR
+# analysis (IR_MACRO_MW: master=mW pairs). Without the latter, the SRAMs had
+# no Liberty here and drew nothing (run T6's check).
 # Sources are squares of IR_BUMP_UM on M9 at the bumps of IR_BUMPS.
 #
 # Inputs (environment): IR_DATABASE, IR_LIBS (typical Liberty files),
 # IR_SDC, IR_BUMPS (TOML with sources.VDD and sources.VSS), IR_PARTITION
-# (master name), IR_PARTITION_MW, IR_LIMIT_PCT, IR_VOLTS, IR_OUT.
+# (master name), IR_PARTITION_MW, IR_MACRO_MW, IR_LIMIT_PCT, IR_VOLTS,
+# IR_OUT.
 # Prints IR PARTITIONS PASS or FAIL, and fails on any missing input.
 
-foreach name {IR_DATABASE IR_LIBS IR_SDC IR_BUMPS IR_BUMP_UM IR_PARTITION IR_PARTITION_MW IR_LIMIT_PCT IR_VOLTS IR_OUT} {
+foreach name {IR_DATABASE IR_LIBS IR_SDC IR_BUMPS IR_BUMP_UM IR_PARTITION IR_PARTITION_MW IR_MACRO_MW IR_LIMIT_PCT IR_VOLTS IR_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "ir_partitions.tcl: $name is not set"
     }
@@ -48,10 +52,12 @@ if {$stage eq "prepare"} {
         read_liberty $file
     }
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    # The platform gives M8 and M9 no resistance; these are the values that
-    # the kit's extraction rules give for them, in ohm per um.
-    set_layer_rc -layer M8 -resistance 8.4e-3
-    set_layer_rc -layer M9 -resistance 8.9e-3
+    # The platform gives M8 and M9 no resistance. They are taken at M7's
+    # 0.401 ohm per square, as the sign-off command takes them (its drop
+    # script), in kohm per um of the minimum width of 0.040 um. The kit's
+    # extraction rules' 8.4 and 8.9 ohm per um, used before, read 16% lower.
+    set_layer_rc -layer M8 -resistance 1.0025e-2
+    set_layer_rc -layer M9 -resistance 1.0025e-2
     set_layer_rc -via V8 -resistance 6.3e-3
     read_sdc $::env(IR_SDC)
     set_propagated_clock [all_clocks]
@@ -169,6 +175,29 @@ if {$stage eq "prepare"} {
     exit 0
 }
 source $out_dir/loads.tcl
+
+# The top's SRAMs at the specification's power, on both rails
+set macro_mw [dict create]
+foreach pair $::env(IR_MACRO_MW) {
+    if {![regexp {^([A-Za-z0-9_]+)=([0-9.]+)$} $pair -> master mw]} {
+        error "ir_partitions.tcl: unparsed IR_MACRO_MW entry $pair"
+    }
+    dict set macro_mw $master $mw
+}
+set macro_count [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macro_mw $master]} {
+        psm::set_inst_power $inst [sta::cmd_scene] [expr {[dict get $macro_mw $master] * 1e-3}]
+        dict incr macro_count $master
+    }
+}
+dict for {master mw} $macro_mw {
+    if {![dict exists $macro_count $master]} {
+        error "ir_partitions.tcl: no instance of $master"
+    }
+    puts [format "%s: %d instances at %s mW each" $master [dict get $macro_count $master] $mw]
+}
 
 # ----------------------------------------------------------------------------
 # Drop of each supply

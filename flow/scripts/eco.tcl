@@ -8,17 +8,32 @@ source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
 
 # A level that sets eco_shift_first starts from the shift-mode hold repair
 # (eco_shift.tcl), whose new nets are left for this stage to route.
+#
+# A further round (ECO_FROM names the round before, ECO_STAGE this one)
+# repairs what the first round's extraction shows: on run T6d, routing the
+# trunk afresh moved the clock arrivals enough to leave 100 hold misses at
+# FF (worst -39.9 ps) where the first round had seen one.
 set shift_nets {}
-if {[info exists eco_shift_first] && $eco_shift_first} {
+set first_round [expr {![info exists ::env(ECO_FROM)]}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+if {!$first_round} {
+    if {$stage eq $::env(ECO_FROM)} {
+        error "ECO_STAGE must differ from ECO_FROM ($stage)"
+    }
+    open_routing_stage $build_dir/$::env(ECO_FROM).odb
+    set spef $build_dir/$::env(ECO_FROM).spef
+} elseif {[info exists eco_shift_first] && $eco_shift_first} {
     open_routing_stage $build_dir/eco_shift.odb
     set channel [open $build_dir/eco_shift_nets.txt]
     set shift_nets [split [string trim [read $channel]] \n]
     close $channel
+    set spef $build_dir/route.spef
 } else {
     open_routing_stage $build_dir/route.odb
+    set spef $build_dir/route.spef
 }
 foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $build_dir/route.spef
+    read_spef -corner $corner $spef
 }
 read_built_clock_sdc
 set block [ord::get_db_block]
@@ -106,7 +121,8 @@ foreach name $shift_nets {
 # twice the minimum on M6 and M7, which the deck forbids). On run T6 the
 # ECO's detailed routing patched two of them (core_clk_centre_y and
 # core_clk_node_east_y), and left both open (sign-off lvs and routing).
-if {[info exists trunk_ndr]} {
+# A later round finds them routed under the rule and leaves them.
+if {$first_round && [info exists trunk_ndr]} {
     set rule [$block findNonDefaultRule $trunk_ndr]
     foreach name $trunk_wide_layers {
         set layer [[ord::get_db_tech] findLayer $name]
@@ -134,26 +150,27 @@ puts [format "eco: %d slew, %d capacitance, %d setup and %d hold violations befo
 
 # The router goes over the whole block again even for a few nets, so it
 # runs only when the repair changed something.
-file delete -force $reports_dir/eco_drc.rpt
+set drc_report $reports_dir/${stage}_drc.rpt
+file delete -force $drc_report
 if {[dict size $touched]} {
     detailed_route \
         -droute_end_iter $route_iterations \
-        -output_drc $reports_dir/eco_drc.rpt \
+        -output_drc $drc_report \
         -verbose 1
 }
 
 set markers 0
-if {[file exists $reports_dir/eco_drc.rpt]} {
-    set channel [open $reports_dir/eco_drc.rpt]
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
 set open_nets [expr {[design_is_routed] ? 0 : 1}]
 if {$markers || $open_nets} {
-    write_db $build_dir/eco_failed.odb
+    write_db $build_dir/${stage}_failed.odb
     error "the ECO's routing left $markers DRC markers, unrouted nets $open_nets"
 }
-write_stage eco
+write_stage $stage
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -161,9 +178,9 @@ write_stage eco
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco.spef
+write_spef $build_dir/$stage.spef
 foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $build_dir/eco.spef
+    read_spef -corner $corner $build_dir/$stage.spef
 }
 
 # A net whose wires extract in pieces leaves its loads partly unannotated
@@ -174,12 +191,12 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
     error "cannot read the parasitic annotation report:\n$annotation"
 }
 if {$partial} {
-    file rename -force $build_dir/eco.odb $build_dir/eco_failed.odb
+    file rename -force $build_dir/$stage.odb $build_dir/${stage}_failed.odb
     report_parasitic_annotation -report_unannotated
-    error "$partial drivers are partially annotated in eco.spef"
+    error "$partial drivers are partially annotated in $stage.spef"
 }
-report_stage eco
-report_routing_stage eco [list \
+report_stage $stage
+report_routing_stage $stage [list \
     "slew violations before" $slew_before \
     "capacitance violations before" $cap_before \
     "setup violations before" $setup_before \

@@ -6,7 +6,10 @@ source $::env(FLOW_SETTINGS)
 source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
 source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
 
-open_routing_stage $build_dir/eco.odb
+# The last ECO round's database: eco, or the round that a level's settings
+# name in eco_last_stage
+set final_from [expr {[info exists eco_last_stage] ? $eco_last_stage : "eco"}]
+open_routing_stage $build_dir/$final_from.odb
 
 # ----------------------------------------------------------------------------
 # Fill

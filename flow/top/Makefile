@@ -147,8 +147,14 @@ $(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_clock.odb $(SCRIPTS_DIR)/eco_shift.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_shift.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,eco,$(SCRIPTS_DIR)/eco.tcl)
 
+# A second round repairs what the first round's extraction shows (run T6d:
+# the trunk routed afresh left 100 hold misses at FF), and routes only what
+# it touches.
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_SCRIPTS)
+	$(call run_stage,eco2,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco ECO_STAGE=eco2)
+
 # The partition's GDS is merged into the top's
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco2.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
 	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds

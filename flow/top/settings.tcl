@@ -205,6 +205,8 @@ set leaf_span              40.0
 set hold_margin            10
 set eco_clock_first        1
 set eco_shift_first        1
+# A second ECO round (eco2) repairs on the first round's extraction
+set eco_last_stage         eco2
 set shift_hold_margin      10
 set shift_core_latency     0
 set report_clocks          {core_clk probe0_clk probe1_clk probe2_clk probe3_clk host_clk}
