@@ -96,10 +96,12 @@ gate-enable-%:
 IR_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) \
            $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
 
+IR_BUMPS ?= signoff/trb_bumps.toml
+
 ir-partitions:
 	mkdir -p $(CHECKS_OUT)/ir_partitions
 	IR_DATABASE=$(TOP_FINAL)/final.odb IR_LIBS="$(IR_LIBS)" IR_SDC=constraints/trb.sdc \
-	    IR_BUMPS=signoff/trb_bumps.toml IR_BUMP_UM=1.6 IR_PARTITION=trb_channel \
+	    IR_BUMPS=$(IR_BUMPS) IR_BUMP_UM=1.6 IR_PARTITION=trb_channel \
 	    IR_PARTITION_MW=$$(awk -F, '$$1 == "trb_channel" && $$2 == "power_mw" {print $$3}' runs/signoff.csv) \
 	    IR_MACRO_MW="fakeram_256x64=4 fakeregfile_64x64=3" \
 	    IR_LIMIT_PCT=2.5 IR_VOLTS=0.7 IR_OUT=$(CHECKS_OUT)/ir_partitions FLOW_HOME=$(FLOW_HOME) \
@@ -180,3 +182,24 @@ risk-paths-trb_channel risk-paths-trb: risk-paths-%: risk-paths-%-slow risk-path
 	TIMING_OUT=$(RISK_OUT)/$* RISK_LEVEL=$* RISK_STEP=join \
 	    $(CHECKS_STA) checks/risk_paths.tcl > $(RISK_OUT)/$*/join.log 2>&1; \
 	    status=$$?; cat $(RISK_OUT)/$*/join.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Worst paths of the sign-off runs, for the run records
+# ----------------------------------------------------------------------------
+
+# The worst setup path at SS and the worst hold path at FF in each mode, at
+# each level, from the whole sign-off runs under build/signoff
+EXCERPT_OUT ?= runs/final_reports
+
+.PHONY: path-excerpts
+
+path-excerpts:
+	mkdir -p $(EXCERPT_OUT)
+	for level in trb_channel trb; do \
+	    for mode in func shift; do \
+	        python3 checks/path_excerpt.py $(SIGNOFF_OUT)/$$level/timing/$$mode/SS/setup.rpt \
+	            "$$level, $$mode mode, setup at SS" > $(EXCERPT_OUT)/$${level}_setup_$${mode}_SS.rpt || exit 1; \
+	        python3 checks/path_excerpt.py $(SIGNOFF_OUT)/$$level/timing/$$mode/FF/hold.rpt \
+	            "$$level, $$mode mode, hold at FF" > $(EXCERPT_OUT)/$${level}_hold_$${mode}_FF.rpt || exit 1; \
+	    done; \
+	done

@@ -320,13 +320,17 @@ supply pins are the top's M9 straps, 2 um wide and 40 um apart for each
 rail, which run over the full height of the die. Under them, M8 straps
 2 um wide run east to west at a pitch of 20 um for each rail. The static
 IR-drop analysis assumes one bump over each crossing of an M9 strap with an
-M8 strap of its own rail, as the following table gives (run T6).
+M8 strap of its own rail, as the following table gives (run T6's
+floorplan, bumps chosen by ``flow/top/bumps.tcl``). Of the arrays that the
+straps allow, the one whose outer bumps stand nearest the die's edges is
+taken: the VSS rows stand from 26.08 um, not from 6.08 um, so that the
+host FIFOs at the north edge are 3 um, not 23 um, from a VSS row.
 
 ======  =====  ===========================  ===========================
 rail    bumps  x (um), 12 columns at 40 um  y (um), 6 rows at 40 um
 ======  =====  ===========================  ===========================
 VDD     72     31.08 to 471.08              16.08 to 216.08
-VSS     72     11.08 to 451.08              6.08 to 206.08
+VSS     72     11.08 to 451.08              26.08 to 226.08
 ======  =====  ===========================  ===========================
 
 The analysis holds only where the chip's bumps land on these places. The

@@ -596,7 +596,13 @@ pitch of 40 um (72 per rail). In run T5 every bump stood between M8 straps,
 10 um of M9 away from one for VDD and 30 um for VSS, and the top's drop
 (own check, section 8.2) was 35.1 mV on VDD and 85.6 mV on VSS. M8 at half
 the bump pitch halves the length of M7 that carries a partition's current
-to a feed point. M8 and M9 are at the deck's greatest width of 2 um.
+to a feed point. M8 and M9 are at the deck's greatest width of 2 um. Of
+the bump arrays that the straps allow, the one whose outer bumps stand
+nearest the die's edges is used: with the VSS rows from the south edge
+(6.08 to 206.08 um) the host-out register file at the north edge stood
+23 um beyond the last VSS row, and the own drop check on run T6d's final
+read 2.86% on VSS there; with the rows at 26.08 to 226.08 um it read
+2.08%.
 
 8.2 Static IR drop
 ------------------

@@ -95,8 +95,9 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEWS) $(TOP_FLOW_DIR)/floorp
 	$(call run_stage,floorplan,$(TOP_FLOW_DIR)/floorplan.tcl)
 	$(call save_image,floorplan)
 
-# The bumps that the floorplan sets go into the sign-off configuration
-bumps: $(BUILD_DIR)/floorplan.odb
+# The bumps over the floorplan's grid go into the sign-off configuration
+bumps: $(BUILD_DIR)/floorplan.odb $(TOP_FLOW_DIR)/bumps.tcl
+	$(call run_stage,bumps,$(TOP_FLOW_DIR)/bumps.tcl)
 	cp $(BUILD_DIR)/reports/bumps.toml $(PROJECT_DIR)/signoff/trb_bumps.toml
 
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb $(SCRIPTS_DIR)/scan.tcl $(STAGE_SCRIPTS)
