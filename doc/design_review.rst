@@ -231,10 +231,13 @@ that shows it.
        ECO's clock stage now balances on the extracted route: the
        clock-tree stage's delay buffers come out, wide leaves are split,
        early branches get delay buffers and each partition gate gets delay
-       buffers in front of it. Open: on T6's route it brought the top's
-       flops to 497.7 to 525.4 ps and each partition's middle to within
-       10.4 ps of the top's (run T6c), which routing has not yet confirmed.
-     - run T6 route; run T6c clock stage; own clock report on the final top
+       buffers in front of it. On T6's route it brought the top's flops to
+       497.7 to 525.4 ps and each partition's middle to within 10.4 ps of
+       the top's (run T6c), but routing did not hold it: after the ECO's
+       routing the top's flops spread from 470.1 to 645.8 ps (run T6e,
+       stopped). Open, with the final top's figure (run T6g, no clock
+       stage).
+     - run T6 route; runs T6c and T6e; own clock report on the final top
    * - F4
      - Top grid drop 5.01% on VDD and 12.23% on VSS (own check on T5)
        against the top's 2.5%; VSS 2.4 times VDD.
@@ -244,9 +247,16 @@ that shows it.
        its net. Bumps now stand on M8/M9 crossings of their own net, M8 is
        2 um wide at a 20 um pitch per rail, M9 2 um wide. Short rows over
        the channels' mouths, with one via stack per rail, are removed.
-     - own check ``ir-partitions`` (T6 final: 1.19% VDD, 1.39% VSS);
-       sign-off ``ir`` (ST6: 5.19% and 6.22%, open; the own check's M8 and
-       M9 resistances are not yet compared with the command's)
+     - own check ``ir-partitions``. On T6 it read 1.19% and 1.39%, but it
+       gave the top's SRAMs no power; with the specification's SRAM powers
+       and M8/M9 at the command's 0.401 ohm per square it read 2.32% and
+       2.86% on T6d, worst at the host-out register file by the north
+       edge, 23 um beyond the last VSS bump row. The bump array is now the
+       one nearest the die's edges (VSS rows from 26.08 um): 2.32% and
+       2.08%. Sign-off ``ir`` stays open (5.19% and 6.28% at the
+       partitions' single nodes, 4.81% and 4.42% at that register file);
+       the command and the own check also differ in the top's cell power
+       and the register file's power (record ``t6e_top_eco_rounds``).
    * - F5
      - The trunk ran up the middle channel on M5, where its double-width
        rule does not apply (T4, T5).
@@ -258,7 +268,9 @@ that shows it.
      - routed top (layers of the trunk nets); trunk report. Sign-off run
        ST6 found the double-width wire against the deck's M6.W.3 and
        M7.W.3 rules (no even multiple of the minimum width), so the wide
-       wire is now three times the minimum.
+       wire is now three times the minimum; sign-off run ST6d's DRC
+       passes with it, and its routing, lvs and parasitics pass with every
+       trunk net routed afresh by the ECO.
    * - F6
      - 22 pins over 0.32 ns of slew at SS after the ECO, most by under 2%,
        the worst by 36% (ST5); shift-mode hold at the host FIFO crossings
@@ -272,7 +284,12 @@ that shows it.
      - sign-off ``electrical`` and ``slack``; flat timing in both modes.
        ST6 found nine scan-enable pins over the limit (worst 0.342 ns):
        with the enable held at 0 the timer gives its nets no slew, so the
-       ECO now repairs slew with the enable free.
+       ECO now repairs slew with the enable free (ST6d: one pin left, T6f:
+       none). Routing the trunk afresh in the ECO moved the trees'
+       arrivals, so a second ECO round repairs hold on the first round's
+       extraction, starting, like the first, with a shift-mode session
+       (T6f without it left 10 shift-mode hold misses at the host-in
+       FIFO's handshake, worst -15.5 ps).
    * - F7
      - Two top flops stood in the plain channel between partitions 2 and 3
        (own geometry check, T5), placed there by legalization.

@@ -20,7 +20,14 @@ if {!$first_round} {
     if {$stage eq $::env(ECO_FROM)} {
         error "ECO_STAGE must differ from ECO_FROM ($stage)"
     }
-    open_routing_stage $build_dir/$::env(ECO_FROM).odb
+    if {[info exists eco_shift_first] && $eco_shift_first} {
+        open_routing_stage $build_dir/${stage}_shift.odb
+        set channel [open $build_dir/${stage}_shift_nets.txt]
+        set shift_nets [split [string trim [read $channel]] \n]
+        close $channel
+    } else {
+        open_routing_stage $build_dir/$::env(ECO_FROM).odb
+    }
     set spef $build_dir/$::env(ECO_FROM).spef
 } elseif {[info exists eco_shift_first] && $eco_shift_first} {
     open_routing_stage $build_dir/eco_shift.odb

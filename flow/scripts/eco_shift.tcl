@@ -17,17 +17,31 @@ source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
 # A level that sets eco_clock_first balances its clock on the extracted
 # route first (the top's eco_clock.tcl); the nets that stage cut are routed
 # with this stage's own by the functional ECO.
+#
+# A later ECO round (ECO_FROM names the round before, ECO_STAGE this one)
+# starts here too, from the round before and its extraction: on run T6f the
+# functional second round left 10 shift-mode hold misses at FF (worst
+# -15.5 ps, host-in FIFO handshake into its synchronizer) and 5 at host-out
+# data ports, which only the shift constraints time.
 set clock_nets {}
-if {[info exists eco_clock_first] && $eco_clock_first} {
+if {[info exists ::env(ECO_FROM)]} {
+    set stage $::env(ECO_STAGE)_shift
+    open_routing_stage $build_dir/$::env(ECO_FROM).odb
+    set spef $build_dir/$::env(ECO_FROM).spef
+} elseif {[info exists eco_clock_first] && $eco_clock_first} {
+    set stage eco_shift
     open_routing_stage $build_dir/eco_clock.odb
     set channel [open $build_dir/eco_clock_nets.txt]
     set clock_nets [split [string trim [read $channel]] \n]
     close $channel
+    set spef $build_dir/route.spef
 } else {
+    set stage eco_shift
     open_routing_stage $build_dir/route.odb
+    set spef $build_dir/route.spef
 }
 foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $build_dir/route.spef
+    read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 read_mode_sdc shift
@@ -80,9 +94,9 @@ foreach name $clock_nets {
     dict set touched $name [$block findNet $name]
 }
 
-set out [open $build_dir/eco_shift_nets.txt w]
+set out [open $build_dir/${stage}_nets.txt w]
 puts $out [join [dict keys $touched] \n]
 close $out
-puts [format "eco_shift: %d hold violations before (worst %.1f ps at the fast corner), %d cells added, %d nets to route" \
+puts [format "$stage: %d hold violations before (worst %.1f ps at the fast corner), %d cells added, %d nets to route" \
     $hold_before $hold_worst [expr {[llength [$block getInsts]] - [dict size $before]}] [dict size $touched]]
-write_db $build_dir/eco_shift.odb
+write_db $build_dir/$stage.odb

@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM ?= offscreen
 SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: synth gated_flops views floorplan scan place bumps cts route final top_views backend check clean
+.PHONY: synth gated_flops views floorplan scan place bumps cts route eco_clock final top_views backend check clean
 .DEFAULT_GOAL := place
 
 # ----------------------------------------------------------------------------
@@ -134,15 +134,20 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(SCRIPTS_DIR)/route.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,route,$(SCRIPTS_DIR)/route.tcl)
 
-# The core clock is balanced again on the extracted route first. Shift-mode
-# hold is then repaired in a session of its own with the shift constraints.
-# Slew, capacitance, setup and hold left after extraction are repaired last
-# in functional mode, and every touched net routed again.
-$(BUILD_DIR)/eco_clock.odb: $(BUILD_DIR)/route.odb $(TOP_FLOW_DIR)/eco_clock.tcl $(TOP_FLOW_DIR)/trunk.tcl \
-                            $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
+# Shift-mode hold is repaired in a session of its own with the shift
+# constraints. Slew, capacitance, setup and hold left after extraction are
+# repaired next in functional mode, and every touched net routed again.
+#
+# The ECO's clock stage (eco_clock.tcl: the core clock balanced again on the
+# extracted route) is not in the chain: on run T6e its balance, 27.7 ps
+# among the top's flops on the estimate, spread to 175.7 ps once the ECO
+# had routed its nets. A level that sets eco_clock_first runs it by hand
+# (make -f flow/top/Makefile eco_clock) before eco_shift.
+eco_clock: $(BUILD_DIR)/route.odb $(TOP_FLOW_DIR)/eco_clock.tcl $(TOP_FLOW_DIR)/trunk.tcl \
+           $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
 	$(call run_stage,eco_clock,$(TOP_FLOW_DIR)/eco_clock.tcl)
 
-$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_clock.odb $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
+$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,eco_shift,$(SCRIPTS_DIR)/eco_shift.tcl)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_shift.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_SCRIPTS)
@@ -151,7 +156,10 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_shift.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_
 # A second round repairs what the first round's extraction shows (run T6d:
 # the trunk routed afresh left 100 hold misses at FF), and routes only what
 # it touches.
-$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_SCRIPTS)
+# Like the first, it starts with a shift-mode session (run T6f: without it
+# the second round left shift-mode hold misses at the host FIFOs).
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
+	$(call run_stage,eco2_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco ECO_STAGE=eco2)
 	$(call run_stage,eco2,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco ECO_STAGE=eco2)
 
 # The partition's GDS is merged into the top's

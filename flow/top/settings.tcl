@@ -203,7 +203,9 @@ set clock_cluster_diameter 30
 set clock_buffer_distance  40
 set leaf_span              40.0
 set hold_margin            10
-set eco_clock_first        1
+# The ECO's clock stage is off: its balance did not survive the ECO's
+# routing (run T6e, 175.7 ps among the top's flops)
+set eco_clock_first        0
 set eco_shift_first        1
 # A second ECO round (eco2) repairs on the first round's extraction
 set eco_last_stage         eco2
