@@ -236,7 +236,8 @@ that shows it.
        the top's (run T6c), but routing did not hold it: after the ECO's
        routing the top's flops spread from 470.1 to 645.8 ps (run T6e,
        stopped). Open, with the final top's figure (run T6g, no clock
-       stage).
+       stage): 452.2 to 598.9 ps, 146.7 ps of skew; 18 clock pins over
+       60 ps of slew at TT (ST6g).
      - run T6 route; runs T6c and T6e; own clock report on the final top
    * - F4
      - Top grid drop 5.01% on VDD and 12.23% on VSS (own check on T5)
@@ -270,7 +271,10 @@ that shows it.
        M7.W.3 rules (no even multiple of the minimum width), so the wide
        wire is now three times the minimum; sign-off run ST6d's DRC
        passes with it, and its routing, lvs and parasitics pass with every
-       trunk net routed afresh by the ECO.
+       trunk net routed afresh by the ECO. On the final top (ST6g) the
+       router's checker found five M6 spacing markers between the trunk's
+       wide wire and three nets of the later ECO rounds, which had routed
+       them beside it without a marker (open).
    * - F6
      - 22 pins over 0.32 ns of slew at SS after the ECO, most by under 2%,
        the worst by 36% (ST5); shift-mode hold at the host FIFO crossings
@@ -289,7 +293,8 @@ that shows it.
        arrivals, so a second ECO round repairs hold on the first round's
        extraction, starting, like the first, with a shift-mode session
        (T6f without it left 10 shift-mode hold misses at the host-in
-       FIFO's handshake, worst -15.5 ps).
+       FIFO's handshake, worst -15.5 ps). The final top passes slack
+       and electrical in both modes at SS, TT and FF (ST6g).
    * - F7
      - Two top flops stood in the plain channel between partitions 2 and 3
        (own geometry check, T5), placed there by legalization.

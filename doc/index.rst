@@ -16,3 +16,4 @@ processor die, in ASAP7 at 1.06 GHz. Its documents are listed below.
    interface
    design_review
    integration
+   release_1.0

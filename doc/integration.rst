@@ -34,9 +34,10 @@ specification, section 2). The worst slack of the known-risk paths of
 each level is written by ``make risk-paths`` (section 11).
 
 The channel partition is signed off. Its figures below come from its final
-layout (run R6) and the sign-off run on it (run SR6). The top is not signed
-off, and its figures come from the final top run. Where that run has not
-yet measured a quantity, the section says so.
+layout (run R6) and the sign-off runs on it (runs SR6 and SR6R). The top is
+not signed off, and its figures come from its final layout (run T6g,
+release 1.0) and the sign-off run on it (run ST6g). The top's LEF and its
+Liberty at SS, TT and FF are committed in ``views/``.
 
 2. Pins
 =======
@@ -132,7 +133,7 @@ Each probe clock is forwarded with its probe bus, and the bus launches on
 the clock's rising edge. The probe clock runs from its die pin straight up
 to the partition's ``probe_clk`` pin, where the capture registers stand in
 one cluster, so the block adds a short tree of its own (126.8 to 156.8 ps at
-SS, skew 29.9 ps, run T5). The chip must deliver each probe clock and its
+SS, skew 29.9 ps, run T6g). The chip must deliver each probe clock and its
 bus to the die pins with the window of section 4, measured at the pins.
 
 4. Port timing budgets
@@ -240,13 +241,28 @@ FF      120.6             130.2
 ======  ================  ==================
 
 The figure that the owner balances against is the insertion delay from the
-``core_clk`` pin to the core flops of the whole block at each corner, with
-its earliest and latest sink. It comes from the trunk report of the final top
-run (``make trunk-report``), which reads both levels flat with their
-extracted parasitics and is handed off with the views. The final top of run
-T6 cannot be read flat, because two trunk nets (``core_clk_centre_y``,
-``core_clk_node_east_y``) are left open, so that figure is not yet measured
-on a final top.
+``core_clk`` pin to the core flops and SRAM clock pins of the whole block at
+each corner, with its earliest and latest sink. It comes from the trunk
+report of the final top (``make trunk-report``, run T6g), which reads both
+levels flat with their extracted parasitics and is handed off with the
+views. The figures are the same in ``func`` and ``shift`` mode.
+
+======  ==========  ==========  ==========  ==========
+corner  min (ps)    mean (ps)   max (ps)    skew (ps)
+======  ==========  ==========  ==========  ==========
+SS      452.2       507.1       598.9       146.7
+TT      341.2       399.2       470.0       128.8
+FF      278.4       336.8       395.8       117.4
+======  ==========  ==========  ==========  ==========
+
+The owner balances against the mean: 507.1 ps at SS, 399.2 ps at TT and
+336.8 ps at FF, a spread of 170.3 ps across corners. The latest sink at SS,
+598.9 ps, and the skew, 146.7 ps, miss the specification's 595 ps and
+100 ps (section 12). The partitions' flops lie at 486.8 to 529.2 ps at SS;
+the top's readout tree starts at 452.2 ps and its ungated tree ends at
+598.9 ps. The trunk reaches the four partition gates at 268.5 to 280.7 ps
+and the readout gate at 168.0 ps at SS; the report gives each gate and the
+ungated tree at SS, TT and FF.
 
 6. Resets
 =========
@@ -388,30 +404,34 @@ left out.
 scenario    level             instances  corner  power (mW)  run
 ==========  ================  =========  ======  ==========  ===
 workload    ``trb_channel``   1          TT      64.37       SR6
-workload    ``trb``           1          TT      309.25      ST6
+workload    ``trb``           1          TT      309.29      ST6g
 ==========  ================  =========  ======  ==========  ===
 
 Of the partition's 64.37 mW, 52.89 mW is SRAM power from the typical
 Liberty views and the specification's estimates, so the figure is an
 estimate. The top's figure includes its four partitions at their own
-sign-off figure each. It comes from run T6, whose final layout has two
-open trunk nets, which do not change the simulated activity.
+sign-off figure each.
 
 The regional gates' effect is given in the following table, from register
 activity of the RTL testbench mapped onto the final netlists (``make
-power-modes``, run W1, on the partition of run R6 and the top of run T5),
-in Liberty power at TT without the SRAM estimates. In the idle scenario the
-unit is armed with no trigger and the readout gate is closed; in the gated
-scenario all five gates are closed.
+power-modes``, run W2, on the partition of run R6 and the final top of run
+T6g), in Liberty power at TT without the SRAM estimates. In the idle
+scenario the unit is armed with no trigger and the readout gate is closed;
+in the gated scenario all five gates are closed. Run W1 (the top of run
+T5) gave the same figures within 0.5 mW.
 
 =========================  ========  ================
 scenario                   trb (mW)  trb_channel (mW)
 =========================  ========  ================
-workload                   166.7     34.4
-armed idle                 152.8     35.7
-all gates closed           39.5      7.3
-same, gates held open      167.8     34.7
+workload                   167.3     34.4
+armed idle                 153.1     35.7
+all gates closed           39.8      7.3
+same, gates held open      168.2     34.7
 =========================  ========  ================
+
+The workload figures with the specification's SRAM estimates added (142 mW
+at the top, 30 mW in the partition) are within 0.04% of the sign-off
+figures.
 
 11. Known-risk paths
 ====================
@@ -508,16 +528,138 @@ in every partition instance, and adds the following sets, each at SS and FF:
 * the five gate enables, from ``u_gate_control`` to each gate's enable pin,
 * the host link ports, to and from their slice registers.
 
-These figures come from the final top run. The final top of run T6 is
-refused by the flat read, because the two open trunk nets of section 5
-leave five loaded drivers without parasitics and two partly annotated, so
-the top's figures are not yet measured.
+The top's figures, read flat on the final top (run T6g, ``make
+risk-paths``), are listed in the following table; each row is the worst of
+its sets over the four partitions where a set repeats for each. Every set
+meets setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path set
+     - corner
+     - check
+     - slack (ps)
+     - startpoint
+     - endpoint
+   * - sequencer next-state decision
+     - SS
+     - setup
+     - +18.0
+     - ``u_trigger/match_boundary[6]``
+     - ``u_trigger/state_onehot[5]``
+   * - 
+     - FF
+     - hold
+     - +13.7
+     - ``u_merge/readout_finished``
+     - ``u_trigger/unit_state[1]``
+   * - match crossing, worst channel
+     - SS
+     - setup
+     - +422.9
+     - ``u_channel0/u_comparators/match[3]``
+     - ``u_trigger/match_boundary[3]``
+   * - 
+     - FF
+     - hold
+     - +14.7
+     - ``u_channel3/u_comparators/match[7]``
+     - ``u_trigger/match_boundary[31]``
+   * - freeze and fire crossing, worst channel
+     - SS
+     - setup
+     - +337.9
+     - ``u_trigger/trig_fire``
+     - ``u_channel0/fire``
+   * - 
+     - FF
+     - hold
+     - +74.7
+     - ``u_trigger/trig_freeze``
+     - ``u_channel2/freeze``
+   * - partition gate enables
+     - SS
+     - setup
+     - +246.9
+     - ``u_gate_control/channel_gate_enable[0]``
+     - ``u_gate_channel0/u_gate/ENA``
+   * - 
+     - FF
+     - hold
+     - +181.2
+     - ``u_gate_control/channel_gate_enable[2]``
+     - ``u_gate_channel2/u_gate/ENA``
+   * - readout gate enable
+     - SS
+     - setup
+     - +286.9
+     - ``u_gate_control/readout_gate_enable``
+     - ``u_gate_readout/u_gate/ENA``
+   * - 
+     - FF
+     - hold
+     - +304.1
+     - ``u_gate_control/readout_gate_enable``
+     - ``u_gate_readout/u_gate/ENA``
+   * - host link inputs
+     - SS
+     - setup
+     - +408.6
+     - ``host_in_data[39]``
+     - ``u_host_port/in_port_data[39]``
+   * - 
+     - FF
+     - hold
+     - +10.9
+     - ``host_in_data[27]``
+     - ``u_host_port/in_port_data[27]``
+   * - host_out_ready
+     - SS
+     - setup
+     - +161.3
+     - ``host_out_ready``
+     - ``u_host_port/host_out_data[10]``
+   * - 
+     - FF
+     - hold
+     - +168.0
+     - ``host_out_ready``
+     - ``u_host_port/skid_valid``
+   * - host link outputs
+     - SS
+     - setup
+     - +263.7
+     - ``u_host_port/host_out_valid``
+     - ``host_out_valid``
+   * - 
+     - FF
+     - hold
+     - +141.1
+     - ``u_host_port/host_out_data[51]``
+     - ``host_out_data[51]``
+   * - window-start arithmetic, in every partition
+     - SS
+     - setup
+     - +360.3
+     - ``u_channel0/u_ring/trigger_count[1]``
+     - ``u_channel0/u_reader/start_address[9]``
+   * - 
+     - FF
+     - hold
+     - +21.6
+     - ``u_channel0/u_reader/trailing[0]``
+     - ``u_channel0/u_reader/ring_low[0]``
+
+The partition's own sets read flat in each instance at the top match the
+partition's figures above within 0.1 ps at SS.
 
 12. Open items
 ==============
 
 The top is not signed off. Its open items stand in ``signoff/pending`` with
-their figures and are listed in the following table.
+their figures and are listed in the following table (final top: run T6g,
+sign-off run ST6g).
 
 .. list-table::
    :header-rows: 1
@@ -525,34 +667,33 @@ their figures and are listed in the following table.
    * - item
      - last figure
      - run
-   * - setup and hold at the top
-     - setup -52.3 ps at SS and hold -2.7 ps at FF (ST5), setup +4.5 ps and
-       hold -19.2 ps at 48 endpoints before the ECO stage (T6 route)
-     - ST5, T6 route
-   * - electrical slew at the top
-     - 22 pins over 0.32 ns at SS, worst 0.4346 ns
-     - ST5
-   * - clock slew at the top
-     - 53 of 3,204 clock pins over 60 ps at TT, worst 180.0 ps
-     - ST5
+   * - routing check at the top (no marker)
+     - five M6 spacing markers between the trunk net ``core_clk_centre_y``
+       and three signal nets that the last ECO rounds routed beside it
+     - ST6g
+   * - clock slew at the top's register pins (60 ps at TT)
+     - 18 of 3,468 clock pins over, worst 156.0 ps, on one 60 um leaf at
+       ``u_host_in_fifo/read_data``
+     - ST6g
    * - top static IR drop (2.5% share)
-     - 11.5% on VDD and 16.6% on VSS at sign-off (ST5), 1.03% and 1.05% by
-       the own check with each partition's current at its straps on the new
-       grid of a placed top (T6 place)
-     - ST5, T6 place
-   * - core clock skew across partitions and top (100 ps)
-     - 110.8 ps at SS (T5), top flops up to 572.6 ps against 438 to 481 ps
-       in the partitions (T6 route)
-     - T5, T6 route
-   * - trunk nets of the final top
-     - ``core_clk_centre_y`` and ``core_clk_node_east_y`` open on the final
-       top, so the flat timing near the trunk, the trunk report and the
-       top's risk paths are not valid on it
-     - T6
-   * - top DRC
-     - clean on the 240 of 1,200 windows that the sign-off command draws
-     - T5
+     - sign-off 5.19% on VDD and 6.28% on VSS at the node where the command
+       draws a whole partition's power; 4.81% and 4.42% at the host-out
+       register file (T6d); the own check with the partitions' current at
+       their straps 2.33% and 2.09%
+     - ST6g, T6g
+   * - core clock skew across partitions and top (100 ps at SS)
+     - 146.7 ps: partitions 486.8 to 529.2 ps, the top's readout tree from
+       452.2 ps, its ungated tree to 598.9 ps
+     - T6g
+   * - core clock insertion delay (595 ps at SS)
+     - 598.9 ps at the latest flop of the ungated top tree
+     - T6g
+   * - shift-mode hold at the scan outputs, read flat (own check)
+     - -12.5 ps at ``scan_out[5]`` at FF, 25 endpoints, against the scan
+       clock's mean arrival over both levels; sign-off, which times the
+       partitions by their views, passes
+     - T6g
 
-The host insertion delay, the plain channels and the trunk's layers meet
-their targets on the routed T6 before its ECO stage, and are not yet
-measured on a final top.
+Setup and hold in both modes at SS, TT and FF (setup +13.6 ps at SS, hold
++6.5 ps at FF), electrical limits, DRC, LVS and the partitions' own items
+pass at sign-off (ST6g; the partition: SR6 and SR6R).

@@ -56,6 +56,14 @@ column.
    W1    both         75d369d      power        n/a         n/a        n/a    n/a       n/a    n/a             `w1_power_modes`_
    T6c   trb          fff5820      eco clock    n/r         n/r        n/r    n/r       n/r    n/r             `t6_top_closure`_
    T6d   trb          f734e05      eco          +3.2        0          -39.9  n/r       0      n/r             `t6_top_closure`_
+   ST6d  trb          9ec0108      sign-off     +3.2        0          -39.9  n/a       0      3,045           `t6e_top_eco_rounds`_
+   T6f   trb          455d392      eco2         +14.1       0          -0.2   n/r       0      n/r             `t6e_top_eco_rounds`_
+   T6e   trb          9ec0108      eco          -88.3       -1,423.0   -86.1  n/r       0      n/r             `t6e_top_eco_rounds`_
+   T6g   trb          184681f      eco2         +13.6       0          +6.5   n/r       0      n/r             `t6e_top_eco_rounds`_
+   SR6R  trb_channel  9ec0108      release      +18.4       0          +12.1  n/a       0      4,168           `t6e_top_eco_rounds`_
+   ST6g  trb          184681f      sign-off     +13.6       0          +6.5   n/a       0      3,073           `t6e_top_eco_rounds`_
+   ST6gR trb          184681f      release      +13.6       0          +6.5   n/a       0      3,073           `t6e_top_eco_rounds`_
+   W2    both         184681f      power        n/a         n/a        n/a    n/a       n/a    n/a             `t6e_top_eco_rounds`_
    ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -78,3 +86,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _t5_top_final: t5_top_final.rst
 .. _t6_top_closure: t6_top_closure.rst
 .. _w1_power_modes: w1_power_modes.rst
+.. _t6e_top_eco_rounds: t6e_top_eco_rounds.rst

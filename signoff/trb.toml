@@ -10,6 +10,16 @@ synth = "build/trb/synth.v"
 odb   = "build/trb/final.odb"
 gds   = "build/trb/final.gds"
 
+# The top's hand-off abstract and timing views, committed by make
+# views-commit, against the ones that flow/scripts/views.tcl last wrote
+[[rebuilt]]
+committed = "views/trb.lef"
+built     = "build/trb/views/trb.lef"
+
+[[rebuilt]]
+committed = "views/trb_*.lib"
+built     = "build/trb/views/trb_*.lib"
+
 # ============================================================================
 # Macros
 # ============================================================================

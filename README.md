@@ -9,40 +9,39 @@ sequencer over the matches, freezes every ring, and sends each channel's
 compressed window to the host over a 64-bit valid/ready link. Five regional
 clock gates stop the core clock of idle logic.
 
-<img src="doc/images/trb_channel_final.png" width="160" alt="routed trb_channel">
+<img src="doc/images/trb_final.png" width="480" alt="finished trb top">
 
-The picture is the routed channel partition (run S6): ring banks on the west
-and east edges with their pins facing the centre, the two frame-FIFO
-register files at the south edge beside the probe pins. The finished top of
-run T5, with fill, is in `doc/images/trb_final.png`, and its routed layout
-before the ECO stage in `doc/images/trb_route.png`.
+The picture is the finished top of release 1.0 (run T6g): the four channel
+partitions side by side along the south edge with the plain channels
+between them, the top's band with its six SRAMs along the north edge, and
+the probe and host pins on the south edge. The core clock tree alone is in
+`doc/images/trb_clock_tree.png`, the routed channel partition in
+`doc/images/trb_channel_final.png`.
 
 Test command: `make -j3 ci`
 
 ## Status
 
-The channel partition is signed off: rebuilt from a clean checkout (run
-R6) and signed off again from the project's checkout (run SR6), it gives
-`SIGNOFF PASS trb_channel` with all 28 applicable checks, including DRC,
-LVS, IR drop, equivalence, gate-level simulation and mutants, and meets the
-new die-area goal. The top is not signed off. Its second finished layout
-(run T6, with the fixes for run ST5's misses) reads `SIGNOFF FAIL trb` in
-the whole sign-off run ST6: the ECO's detailed routing left two trunk nets
-open (routing, lvs, parasitics), the trunk's double-width wire breaks the
-deck's M6/M7 width rule (drc), and slack, clock slew, electrical slew and
-IR drop stay open. The flow now routes the trunk's nets afresh in the ECO
-with a wire three times the minimum width, repairs slew with the scan
-enable free, and balances the core clock on the extracted route before the
-ECO. On T6's route that clock stage brought the top's flops to 497.7 to
-525.4 ps and each partition's flops' middle to within 10.4 ps of the
-top's (run T6c), but both of its runs ended on faults of the script, fixed
-since, before its ECO. Run T6d, the ECO's fixes alone on T6's route,
-routed with no marker and every trunk net extracted whole (setup +3.2 ps,
-hold -39.9 ps at FF at 100 endpoints, without the clock stage); it has not
-been signed off. The table gives T6's figures with their
-runs; `runs/t6_top_closure.rst` has the record. The RTL freeze of commit
-f630b80 was lifted once, for the host link's register slices, whose reason
-is run ST5's setup miss.
+Release 1.0 (doc/release_1.0.rst) is the state described here; its commit
+is named under "Release" below. The channel partition is signed off: rebuilt
+from a clean checkout (run R6) and signed off from the project's checkout
+(run SR6), it gives `SIGNOFF PASS trb_channel` with all applicable checks,
+DRC, LVS, IR drop, equivalence, gate-level simulation and mutants included,
+and passes under the release bars too (run SR6R: `SIGNOFF PASS trb_channel`,
+29 passed). The top is not signed off. Its final layout (run T6g: run T6's
+route through the ECO's rounds, the trunk's nets routed afresh at three
+times the minimum width) reads, in the whole sign-off run ST6g,
+`SIGNOFF FAIL trb (not signed off): 27 passed; failed: routing; open: ir,
+clocks`.
+Setup and hold pass in both modes at SS, TT and FF, and so do electrical
+limits, DRC, LVS, parasitics, equivalence, crossings, gate-level simulation,
+bench, coverage, mutants and power. Failed: routing, five M6 spacing
+markers between the trunk's wide wire and three signal nets of the last
+ECO round. Open: clock slew on one 60 um leaf (18 pins), and the sign-off
+IR drop. Among the project's own checks the core clock's skew (146.7 ps)
+and latest insertion (598.9 ps) miss their targets, and the flat read of
+shift mode finds 25 scan outputs 12.5 ps short of hold against the scan
+clock's mean arrival. `runs/t6e_top_eco_rounds.rst` has the record.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -50,32 +49,43 @@ is run ST5's setup miss.
 | top cells (plan) | about 15,000 | 18,866 at synthesis; the plan's figure was an estimate (specification, section 2) | T6 |
 | whole design | about 111,000 placed cells | 123,554 placed (4 x 26,058 + 19,322, as counted by the place stages); 126,990 at synthesis | R6, T6 |
 | channel outline at 53% start | about 100 x 175 um; goal 18,963.1 um2 | 103.9 x 182.5 um, 18,963 um2 | SR6 |
-| die outline | near 2:1, long side south; goal 117,120 um2 | 475.6 x 246.2 um (1.93:1), 117,119.6 um2 | T6 |
-| plain channels between partitions | at most 12 um, only wiring, repeaters and trunk | 9.7 to 10.2 um; routed T6: 189 repeaters and no other cell (T5: 2 flops) | T6 route |
-| channel setup and hold, both modes, SS and FF | met | +18.4 ps setup, +12.1 ps hold, sign-off | SR6 |
-| channel IR drop, DRC, LVS, equivalence, gate-level bench | pass | pass | SR6 |
-| top setup and hold, both modes, SS, TT and FF | met | setup -0.38 ps at SS (2 endpoints, sequencer next state); hold -14.8 ps at FF (288 endpoints, from the partitions behind the open trunk net) | ST6 |
-| top LVS, equivalence, crossings, gate-level bench | pass | LVS fails on the two open trunk nets; equivalence, crossings and gate-level bench pass | ST6 |
-| top DRC | pass | fail: M6.W.3 and M7.W.3 on the trunk's double-width wire (14 markers on 240 of 1,200 windows) | ST6 |
-| core clock trunk layers | M7 up the middle channel, M6 across the band | routed T6: M7 up the channel (91 and 94 um), M6 across (229 um from the centre, 114 um to each node) | T6 route |
-| core insertion delay / skew | 595 ps / 100 ps | T6 routed: top flops 450.4 to 572.6 ps, partitions 438 to 481 ps (134.6 ps); after the ECO's clock stage on T6's route: top 497.7 to 525.4 ps, partitions' middles within 10.4 ps of the top's (not yet routed) | T6 route, T6c |
-| probe insertion delay / skew | 350 ps / 80 ps | 126.8 to 156.8 ps, 29.9 ps at SS | T5 |
-| host insertion delay / skew | 350 ps / 80 ps | 209.2 to 260.9 ps, 51.7 ps at SS (T5: 426.6 to 495.7 ps) | T6 eco |
-| clock slew at register pins (sign-off) | 60 ps at TT | 18 of 3,468 pins over, worst 156.3 ps (one 60 um leaf) (T5: 53 pins, 180.0 ps) | ST6 |
-| gate enable setup and hold, SS and FF | met | met at both corners (T5); not measured on T6, whose open trunk nets stop the flat read | T5 |
-| core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | T1 |
-| SLVT share of cells | at most 32% | 27 of 144,008 cells (0.0%), final top with four final partitions | T5 |
-| top static IR drop | 2.5% (top share) | sign-off 5.19% VDD / 6.22% VSS (T5: 11.5% / 16.6%); own check 1.19% / 1.39% | ST6 |
-| power at TT: workload / armed idle / all gates closed | what the gates save | 166.7 / 152.8 / 39.5 mW, 167.8 mW with the gates held open (Liberty power; T5 top with four R6 partitions) | W1 |
-| captured frames, workload | at least 4,096 | 6,038 | B5 |
-| lost frames, workload | 0 | 0 | B5 |
-| compress rate while staging has room | 100% | 100% | B5 |
-| testbench coverage, lines / branches | 90% / 90% | 99.38% / 98.54% (top); 99.6% / 98.9% (partition) | M5, M4 |
-| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20; partition 28 of 30 / 18 of 20 | M5, SR6 |
+| die outline | near 2:1, long side south; goal 117,120 um2 | 475.6 x 246.2 um (1.93:1), 117,119.6 um2 | T6, ST6g |
+| plain channels between partitions | at most 12 um, only wiring, repeaters and trunk | 9.7 to 10.2 um; 192 repeaters in the middle channel and no other cell | T6g |
+| channel setup and hold, both modes, SS and FF | met | +18.4 ps setup, +12.1 ps hold, sign-off | SR6, SR6R |
+| channel IR drop, DRC, LVS, equivalence, gate-level bench | pass | pass | SR6, SR6R |
+| top setup and hold, both modes, SS, TT and FF | met | setup +13.6 ps at SS, hold +6.5 ps at FF (worst of both modes and three corners) | ST6g |
+| top LVS, equivalence, crossings, gate-level bench | pass | pass | ST6g |
+| top routing check (router's checker afresh) | no marker | 5 M6 spacing markers at the trunk net core_clk_centre_y | ST6g |
+| top DRC | pass | pass (240 of 1,200 windows) | ST6g |
+| core clock trunk layers | M7 up the middle channel, M6 across the band | M7 up the channel, M6 across (routed afresh by the ECO, three times the minimum width) | T6d, T6g |
+| core insertion delay / skew at SS | 595 ps / 100 ps | 452.2 to 598.9 ps, 146.7 ps (partitions 486.8 to 529.2 ps; own clock report, flat) | T6g |
+| probe insertion delay / skew | 350 ps / 80 ps | 126.8 to 156.8 ps, 29.9 ps at SS | T6g |
+| host insertion delay / skew | 350 ps / 80 ps | 209.0 to 261.2 ps, 52.2 ps at SS | T6g |
+| clock slew at register pins (sign-off) | 60 ps at TT | 18 of 3,468 pins over, worst 156.0 ps (one 60 um leaf) | ST6g |
+| electrical slew and capacitance (sign-off) | Liberty and SDC limits | pass in both modes at SS, TT and FF | ST6g |
+| gate enable setup and hold, SS and FF | met | met at both corners; smallest setup +246.9 ps at SS | T6g |
+| core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | T6g |
+| SLVT share of cells | at most 32% | 95 of 145,987 cells (0.1%), final top with four final partitions | T6g |
+| top static IR drop | 2.5% (top share) | sign-off 5.19% VDD / 6.28% VSS at the partitions' single nodes; own check 2.33% / 2.09% at the host-out register file, with the partitions' current at their straps | ST6g, T6g |
+| power at TT, workload | estimate | 309.29 mW (four partitions at 64.37 mW each) | ST6g |
+| power at TT: workload / armed idle / all gates closed | what the gates save | 167.3 / 153.1 / 39.8 mW, 168.2 mW with the gates held open (Liberty power without SRAM estimates; final netlists) | W2 |
+| captured frames, workload | at least 4,096 | 6,038 | ST6g |
+| lost frames, workload | 0 | 0 | ST6g |
+| compress rate while staging has room | 100% | 100% | ST6g |
+| testbench coverage, lines / branches | 90% / 90% | 99.38% / 98.54% (top); 99.6% / 98.9% (partition) | ST6g, M4 |
+| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20; partition 28 of 30 / 18 of 20 | ST6g, SR6 |
 
 All figures above come from the runs listed in [runs/](runs/README.rst),
 at the commit that the runs table gives for each run. Figures that pass
 through an SRAM rest on its typical-only Liberty view and are estimates.
+
+## Release
+
+Release 1.0 is the commit whose message begins "Release 1.0"; the commit
+that follows it names its hash here. `doc/release_1.0.rst` lists what 1.0
+contains, its sign-off verdicts and its open items. Under the release bars
+(`signoff run --release`, run once on each level): `SIGNOFF PASS
+trb_channel` (run SR6R); the top's run is given in the release note.
 
 ## RTL freeze
 
@@ -89,17 +99,25 @@ starting utilization the die is 475.6 x 246.2 um, 0.1171 mm2.
 
 ## What is open
 
-The open items stand in `signoff/pending` with their figures from run
-ST6; `runs/t6_top_closure.rst` gives the cause of each and
-`doc/design_review.rst` (section 3) the fix. Open at the top: the finished
-layout of run T6c and its sign-off run, which carry the fixes for ST6's
-routing, lvs, parasitics and drc failures; setup, hold, electrical slew and
-clock slew until then; the sign-off drop (5.19% and 6.22%) against the own
-check's 1.19% and 1.39%, whose M8 and M9 resistances are not yet compared
-with the command's. The own checks that read both levels flat (flat timing,
-clock report, gate enables, trunk report, risk paths, power in the gate
-scenarios) stop on T6's open trunk nets, so they have run on T5 or on the
-partition only.
+The open items stand in `signoff/pending` with their figures; the record
+`runs/t6e_top_eco_rounds.rst` gives the cause of each and
+`doc/design_review.rst` (section 3) the fixes tried. Open at the top:
+
+- routing: five M6 spacing markers between the trunk's wide wire
+  (`core_clk_centre_y`) and three signal nets that the last ECO rounds
+  routed beside it; the ECO's router reported none. ST6d, whose ECO routed
+  the trunk with its neighbours, passed routing.
+- clock slew: 18 register clock pins over 60 ps at TT on one 60 um leaf.
+- IR drop at sign-off: 5.19% / 6.28% at the nodes where the command draws
+  each partition's whole power; the own check with the partitions' current
+  at their straps reads 2.33% / 2.09%, but the two also differ in the top's
+  cell power, so no 'tool:' reason is claimed.
+- core clock skew 146.7 ps against 100 ps and latest insertion 598.9 ps
+  against 595 ps (own clock report; four attempts recorded in the pending
+  row).
+- shift-mode hold at 25 scan outputs read flat (own check, -12.5 ps against
+  the scan clock's mean arrival over both levels); the sign-off run passes
+  them.
 
 The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
@@ -108,9 +126,11 @@ grid's drop with the partitions' current spread over their straps, scan
 shift through every chain, four-state reset simulation, SLVT share,
 geometry and flops behind the gates, and the known-risk paths' slack
 (`make risk-paths`); `make power-modes` gives power at the workload, armed
-idle and with all gates closed (run W1). Two partition mutants and four top
-mutants survive without a port-visible difference, and
-`runs/b_bench_and_mutants.rst` gives each one with its reason.
+idle and with all gates closed (run W2). On the final top all pass but the
+clock report at SS and the flat shift-mode read at FF, which are the last
+two items above. Two partition mutants and four top mutants survive
+without a port-visible difference, and `runs/b_bench_and_mutants.rst` gives
+each one with its reason.
 
 ## Layout of the repository
 
@@ -126,6 +146,7 @@ mutants survive without a port-visible difference, and
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
+| `views/` | the top's committed hand-off views: LEF and Liberty at SS, TT and FF (generated, run T6g) |
 
 ## Tools
 
@@ -146,8 +167,10 @@ Debian packages that the scripts call besides them.
 | `make channel-backend` | the channel from synthesis to GDS and its views |
 | `make top-backend` | both levels from synthesis to GDS and views |
 | `make signoff` | both levels to GDS, then `signoff run --record` on each level and every own check; fails if any step fails |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the clock reports in `build/handoff` |
-| `make checks` | the project's own checks: flat timing, clock report, gate enables, top grid drop, scan shift through every chain, four-state reset simulation, SLVT share, geometry, flops behind gates |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF (one, for the kit's one extraction corner) and SDC of both levels and the clock and trunk reports in `build/handoff`; commits the top's views to `views/` |
+| `make checks` | the project's own checks: flat timing, clock report, gate enables, top grid drop, scan shift through every chain, four-state reset simulation, SLVT share, geometry, flops behind gates, trunk report, risk paths |
 | `make power-modes` | power at TT in the workload, armed-idle and all-gates-closed scenarios, on the final netlists (about 20 minutes) |
 | `make risk-paths` | worst setup and hold slack of the known-risk paths at SS and FF (also in `make checks`) |
 | `make pictures` | copies the placed and routed layouts, scaled, to `doc/images/` |
+| `make views-commit` | copies the top's LEF and Liberty from `build/trb/views` to `views/` (also run by `make handoff`) |
+| `make path-excerpts` | writes the worst setup and hold path of each mode and level from the sign-off runs to `runs/final_reports/` |
