@@ -22,8 +22,8 @@ Test command: `make -j3 ci`
 
 ## Status
 
-Release 1.0 (doc/release_1.0.rst) is the state described here; its commit
-is named under "Release" below. The channel partition is signed off: rebuilt
+Release 1.0 (commit 7851665, `doc/release_1.0.rst`) is the state described
+here. The channel partition is signed off: rebuilt
 from a clean checkout (run R6) and signed off from the project's checkout
 (run SR6), it gives `SIGNOFF PASS trb_channel` with all applicable checks,
 DRC, LVS, IR drop, equivalence, gate-level simulation and mutants included,
@@ -81,11 +81,15 @@ through an SRAM rest on its typical-only Liberty view and are estimates.
 
 ## Release
 
-Release 1.0 is the commit whose message begins "Release 1.0"; the commit
-that follows it names its hash here. `doc/release_1.0.rst` lists what 1.0
+Release 1.0 is commit 7851665 (tag `v1.0`). `doc/release_1.0.rst` lists what 1.0
 contains, its sign-off verdicts and its open items. Under the release bars
 (`signoff run --release`, run once on each level): `SIGNOFF PASS
-trb_channel` (run SR6R); the top's run is given in the release note.
+trb_channel: 29 passed` (run SR6R) and `SIGNOFF FAIL trb (not signed off):
+28 passed; failed: routing, ir, clocks` (run ST6gR). `make signoff` from a
+clean clone of the release commit has not been run (it rebuilds both levels
+from synthesis over several hours), so the verdicts above are those of the
+runs named, on layouts built stage by stage (records `t6_top_closure` and
+`t6e_top_eco_rounds`).
 
 ## RTL freeze
 
