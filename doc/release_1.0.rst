@@ -111,7 +111,7 @@ the integration notes, section 12.
        ECO rounds, which the ECO's router did not report
    * - clock slew at the top (sign-off)
      - 18 of 3,468 register clock pins over 60 ps at TT, worst 156.0 ps, on
-       one 60 um leaf of the readout tree
+       one 60 um leaf at ``u_host_in_fifo/read_data``
    * - top IR drop (sign-off)
      - 5.19% on VDD and 6.28% on VSS against the top's 2.5%, at the nodes
        where the command draws a partition's whole power; own check with

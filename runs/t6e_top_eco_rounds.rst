@@ -229,9 +229,12 @@ routing (failed)
     (T6f, T6g) beside the trunk's wide wire; their detailed routing had
     ended with no marker. ST6d, whose ECO routed the trunk and its
     neighbours together, passed. A stage that reroutes the named nets alone
-    (``flow/scripts/eco_reroute.tcl``) was started on T6g's ``eco2`` and
-    stopped after 11 minutes, when the release runs' DRC needed the cores;
-    it has not run to its end. The row was added to pending after this run.
+    (``flow/scripts/eco_reroute.tcl``) was started on T6g's ``eco2``
+    twice: the first time stopped after 11 minutes, when the release runs'
+    DRC needed the cores, the second after 43 minutes at eight threads,
+    with 89 markers left after its router's first pass, because the
+    session's time was up. It has not run to its end, and no layout of it
+    was signed off. The row was added to pending after this run.
 clocks (open)
     18 of 3,468 clock pins over 60 ps at TT in both modes, worst 155.99 ps
     at ``u_host_in_fifo/read_data[19]/CLK``: T6's 60 um leaf.
