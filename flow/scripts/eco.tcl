@@ -123,18 +123,17 @@ foreach name $shift_nets {
     dict set touched $name [$block findNet $name]
 }
 
-# The trunk's nets are routed afresh with the rest, under the trunk rule's
-# width as the settings give it now (a database from before run T6c has
-# twice the minimum on M6 and M7, which the deck forbids). On run T6 the
-# ECO's detailed routing patched two of them (core_clk_centre_y and
-# core_clk_node_east_y), and left both open (sign-off lvs and routing).
-# A later round finds them routed under the rule and leaves them.
+# The trunk rule takes the width and spacing that the settings give it now
+# (a database from before run T6c has twice the minimum width on M6 and
+# M7, which the deck forbids), so that new neighbours keep their distance.
+# In the first round the trunk's nets are routed afresh with the rest: on
+# run T6 the ECO's detailed routing patched two of them
+# (core_clk_centre_y and core_clk_node_east_y), and left both open
+# (sign-off lvs and routing). A later round leaves them as they are.
+if {[info exists trunk_ndr]} {
+    apply_trunk_rule
+}
 if {$first_round && [info exists trunk_ndr]} {
-    set rule [$block findNonDefaultRule $trunk_ndr]
-    foreach name $trunk_wide_layers {
-        set layer [[ord::get_db_tech] findLayer $name]
-        [$rule getLayerRule $layer] setWidth [expr {$trunk_width_factor * [$layer getWidth]}]
-    }
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
         if {$rule ne "NULL" && [$rule getName] eq $trunk_ndr} {

@@ -23,10 +23,21 @@ source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
 # functional second round left 10 shift-mode hold misses at FF (worst
 # -15.5 ps, host-in FIFO handshake into its synchronizer) and 5 at host-out
 # data ports, which only the shift constraints time.
+#
+# A round whose leaves were split first (ECO_LEAVES=1, the top's
+# eco_leaves.tcl) starts from that stage's database, and its nets are
+# routed with this stage's own.
 set clock_nets {}
 if {[info exists ::env(ECO_FROM)]} {
     set stage $::env(ECO_STAGE)_shift
-    open_routing_stage $build_dir/$::env(ECO_FROM).odb
+    if {[info exists ::env(ECO_LEAVES)] && $::env(ECO_LEAVES)} {
+        open_routing_stage $build_dir/$::env(ECO_STAGE)_leaves.odb
+        set channel [open $build_dir/$::env(ECO_STAGE)_leaves_nets.txt]
+        set clock_nets [split [string trim [read $channel]] \n]
+        close $channel
+    } else {
+        open_routing_stage $build_dir/$::env(ECO_FROM).odb
+    }
     set spef $build_dir/$::env(ECO_FROM).spef
 } elseif {[info exists eco_clock_first] && $eco_clock_first} {
     set stage eco_shift

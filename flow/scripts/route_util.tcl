@@ -30,6 +30,21 @@ proc design_margins {} {
     return {}
 }
 
+# Width and spacing of the trunk's non-default rule on its wide layers
+proc apply_trunk_rule {} {
+    global trunk_ndr trunk_wide_layers trunk_width_factor trunk_wide_spacing
+    set rule [[ord::get_db_block] findNonDefaultRule $trunk_ndr]
+    if {$rule eq "NULL"} {
+        error "no non-default rule $trunk_ndr"
+    }
+    foreach name $trunk_wide_layers {
+        set layer [[ord::get_db_tech] findLayer $name]
+        set layer_rule [$rule getLayerRule $layer]
+        $layer_rule setWidth [expr {$trunk_width_factor * [$layer getWidth]}]
+        $layer_rule setSpacing [expr {max([$layer_rule getSpacing], round($trunk_wide_spacing * [dbu]))}]
+    }
+}
+
 proc read_built_clock_sdc {} {
     set ::clock_tree_built 1
     read_mode_sdc func

@@ -162,8 +162,18 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR
 	$(call run_stage,eco2_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco ECO_STAGE=eco2)
 	$(call run_stage,eco2,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco ECO_STAGE=eco2)
 
+# A third round splits the leaves that routing left over the clock slew
+# limit (run ST6g), then repairs and routes like the second. REROUTE_NETS
+# may name nets whose wires go as well.
+REROUTE_NETS ?=
+$(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco2.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TOP_FLOW_DIR)/trunk.tcl \
+                       $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
+	$(call run_stage,eco3_leaves,$(TOP_FLOW_DIR)/eco_leaves.tcl,ECO_FROM=eco2 ECO_STAGE=eco3 REROUTE_NETS="$(REROUTE_NETS)")
+	$(call run_stage,eco3_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco2 ECO_STAGE=eco3 ECO_LEAVES=1)
+	$(call run_stage,eco3,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco2 ECO_STAGE=eco3)
+
 # The partition's GDS is merged into the top's
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco2.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco3.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
 	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds

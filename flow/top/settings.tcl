@@ -186,6 +186,11 @@ set trunk_pitch            120.0
 set trunk_ndr              clock_trunk
 set trunk_wide_layers      {M6 M7 M8 M9}
 set trunk_width_factor     3
+# The LEF's spacing table asks 0.072 um beside a wire wider than 0.033 um
+# on M6 and M7, more than the rule's double spacing. The detailed router
+# held neighbours of the trunk to the rule's spacing alone (run ST6g: five
+# M6 markers at 0.064 um beside core_clk_centre_y).
+set trunk_wide_spacing     0.072
 set delay_buffer           BUFx4_ASAP7_75t_L
 set partition_netlist      $::env(CHANNEL_BUILD)/final.v
 set partition_spef         $::env(CHANNEL_BUILD)/final.spef
@@ -202,13 +207,18 @@ set clock_cluster_size     16
 set clock_cluster_diameter 30
 set clock_buffer_distance  40
 set leaf_span              40.0
+# A routed leaf whose slowest clock pin reads more than this at the slow
+# corner is split again by the last ECO round (run ST6g: 18 pins over the
+# 60 ps limit at the typical corner, on four leaves of 60 to 80 um)
+set leaf_slew_limit        60.0
 set hold_margin            10
 # The ECO's clock stage is off: its balance did not survive the ECO's
 # routing (run T6e, 175.7 ps among the top's flops)
 set eco_clock_first        0
 set eco_shift_first        1
-# A second ECO round (eco2) repairs on the first round's extraction
-set eco_last_stage         eco2
+# A second ECO round (eco2) repairs on the first round's extraction, and a
+# third (eco3) splits the leaves that routing left over the slew limit
+set eco_last_stage         eco3
 set shift_hold_margin      10
 set shift_core_latency     0
 set report_clocks          {core_clk probe0_clk probe1_clk probe2_clk probe3_clk host_clk}

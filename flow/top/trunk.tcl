@@ -256,49 +256,59 @@ proc span_groups {sinks span} {
 # largest gaps: cut into equal counts (run T6), one group of an uneven leaf
 # spanned 60 um and held the top's six latest flops.
 proc split_wide_leaves {root span label} {
-    set block [ord::get_db_block]
     set added 0
     foreach leaf [leaf_clock_nets $root] {
         lassign $leaf net leaf_x leaf_y driver
-        if {![is_repeater $driver]} {
-            continue
-        }
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend sinks [list $iterm {*}[pin_centre $iterm]]
-            }
-        }
-        set groups [span_groups $sinks $span]
-        if {[llength $groups] < 2} {
-            continue
-        }
-        set parent [[repeater_input $driver] getNet]
-        set buffer ""
-        foreach members $groups {
-            set x [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 1}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]]) / 2}]
-            set y [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 2}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 2}]]) / 2}]
-            if {$buffer eq ""} {
-                set buffer $driver
-            } else {
-                set name ${label}_leaf_split_[incr added]
-                set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-                set branch [odb::dbNet_create $block ${name}_y]
-                $branch setSigType CLOCK
-                [$buffer findITerm A] connect $parent
-                [$buffer findITerm Y] connect $branch
-                foreach member $members {
-                    set iterm [lindex $member 0]
-                    $iterm disconnect
-                    $iterm connect $branch
-                }
-            }
-            $buffer setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
-            $buffer setPlacementStatus PLACED
+        if {[is_repeater $driver]} {
+            split_leaf $net $driver $span $label added
         }
     }
     puts "$label: $added leaf buffers added to keep each leaf within $span um"
     return $added
+}
+
+# One leaf net cut into groups of at most SPAN um: the driver moves to the
+# first group's centre, and a copy of it on the same parent net drives each
+# further group. COUNTER names the caller's count of added buffers.
+proc split_leaf {net driver span label counter} {
+    upvar $counter added
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list $iterm {*}[pin_centre $iterm]]
+        }
+    }
+    set groups [span_groups $sinks $span]
+    if {[llength $groups] < 2} {
+        return {}
+    }
+    set parent [[repeater_input $driver] getNet]
+    set buffer ""
+    set branches [list $net]
+    foreach members $groups {
+        set x [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 1}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 2}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 2}]]) / 2}]
+        if {$buffer eq ""} {
+            set buffer $driver
+        } else {
+            set name ${label}_leaf_split_[incr added]
+            set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+            set branch [odb::dbNet_create $block ${name}_y]
+            $branch setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $branch
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            lappend branches $branch
+        }
+        $buffer setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
+        $buffer setPlacementStatus PLACED
+    }
+    return [concat [list $parent] $branches]
 }
 
 # The tree builder balances a leaf tree on its own estimate of the wires and
@@ -726,6 +736,7 @@ proc build_trunk {} {
     # width on M6 and M7 (M6.W.3, M7.W.3: run ST6 at twice the width), so
     # the wide wire is trunk_width_factor times the minimum.
     create_ndr -name $trunk_ndr -spacing {*2} -width "M1:M5 *1 M6:M9 *$trunk_width_factor"
+    apply_trunk_rule
     foreach net $::trunk_nets {
         $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule $trunk_ndr]
     }
