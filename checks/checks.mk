@@ -98,14 +98,24 @@ IR_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT
 
 IR_BUMPS ?= signoff/trb_bumps.toml
 
+# Optional per-instance power of the top (the sign-off run's
+# power/instances.tsv), which replaces the default activity and the SRAM
+# estimates below
+IR_INSTANCE_POWER ?=
+
+# Sources are 2 um squares, the width of the M9 straps at each bump, as the
+# sign-off command's drop run places them (1.6 um before)
+IR_BUMP_UM := 2.0
+IR_THREADS := 4
+
 ir-partitions:
 	mkdir -p $(CHECKS_OUT)/ir_partitions
 	IR_DATABASE=$(TOP_FINAL)/final.odb IR_LIBS="$(IR_LIBS)" IR_SDC=constraints/trb.sdc \
-	    IR_BUMPS=$(IR_BUMPS) IR_BUMP_UM=1.6 IR_PARTITION=trb_channel \
+	    IR_BUMPS=$(IR_BUMPS) IR_BUMP_UM=$(IR_BUMP_UM) IR_PARTITION=trb_channel \
 	    IR_PARTITION_MW=$$(awk -F, '$$1 == "trb_channel" && $$2 == "power_mw" {print $$3}' runs/signoff.csv) \
-	    IR_MACRO_MW="fakeram_256x64=4 fakeregfile_64x64=3" \
+	    IR_MACRO_MW="fakeram_256x64=4 fakeregfile_64x64=3" IR_INSTANCE_POWER=$(IR_INSTANCE_POWER) \
 	    IR_LIMIT_PCT=2.5 IR_VOLTS=0.7 IR_OUT=$(CHECKS_OUT)/ir_partitions FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -no_splash -threads 4 -exit checks/ir_partitions.tcl \
+	    IR_THREADS=$(IR_THREADS) openroad -no_init -no_splash -threads $(IR_THREADS) -exit checks/ir_partitions.tcl \
 	    > $(CHECKS_OUT)/ir_partitions/run.log 2>&1; \
 	    status=$$?; grep -E "PASS|FAIL|Error|worst drop" $(CHECKS_OUT)/ir_partitions/run.log; exit $$status
 

@@ -17,12 +17,15 @@
 # each of the top's SRAMs the power that the specification takes for IR
 # analysis (IR_MACRO_MW: master=mW pairs). Without the latter, the SRAMs had
 # no Liberty here and drew nothing (run T6's check).
+# With IR_INSTANCE_POWER (a per-instance table as the sign-off command's
+# power step writes it), every top instance draws the total_w of its row
+# instead, SRAMs included, and IR_MACRO_MW is not used.
 # Sources are squares of IR_BUMP_UM on M9 at the bumps of IR_BUMPS.
 #
 # Inputs (environment): IR_DATABASE, IR_LIBS (typical Liberty files),
 # IR_SDC, IR_BUMPS (TOML with sources.VDD and sources.VSS), IR_PARTITION
 # (master name), IR_PARTITION_MW, IR_MACRO_MW, IR_LIMIT_PCT, IR_VOLTS,
-# IR_OUT.
+# IR_OUT; optional IR_INSTANCE_POWER and IR_THREADS.
 # Prints IR PARTITIONS PASS or FAIL, and fails on any missing input.
 
 foreach name {IR_DATABASE IR_LIBS IR_SDC IR_BUMPS IR_BUMP_UM IR_PARTITION IR_PARTITION_MW IR_MACRO_MW IR_LIMIT_PCT IR_VOLTS IR_OUT} {
@@ -30,7 +33,11 @@ foreach name {IR_DATABASE IR_LIBS IR_SDC IR_BUMPS IR_BUMP_UM IR_PARTITION IR_PAR
         error "ir_partitions.tcl: $name is not set"
     }
 }
-foreach file [concat $::env(IR_DATABASE) $::env(IR_LIBS) $::env(IR_SDC) $::env(IR_BUMPS)] {
+set instance_power ""
+if {[info exists ::env(IR_INSTANCE_POWER)]} {
+    set instance_power $::env(IR_INSTANCE_POWER)
+}
+foreach file [concat $::env(IR_DATABASE) $::env(IR_LIBS) $::env(IR_SDC) $::env(IR_BUMPS) $instance_power] {
     if {![file readable $file]} {
         error "ir_partitions.tcl: cannot read $file"
     }
@@ -51,14 +58,6 @@ if {$stage eq "prepare"} {
     foreach file $::env(IR_LIBS) {
         read_liberty $file
     }
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    # The platform gives M8 and M9 no resistance. They are taken at M7's
-    # 0.401 ohm per square, as the sign-off command takes them (its drop
-    # script), in kohm per um of the minimum width of 0.040 um. The kit's
-    # extraction rules' 8.4 and 8.9 ohm per um, used before, read 16% lower.
-    set_layer_rc -layer M8 -resistance 1.0025e-2
-    set_layer_rc -layer M9 -resistance 1.0025e-2
-    set_layer_rc -via V8 -resistance 6.3e-3
     read_sdc $::env(IR_SDC)
     set_propagated_clock [all_clocks]
 }
@@ -66,6 +65,111 @@ if {$stage eq "prepare"} {
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Grid resistance
+# ----------------------------------------------------------------------------
+
+# Ohm per square and per cut, set on the technology's layers and as layer
+# RC (per um of minimum width), so the solver reads the same figure either
+# way. These are the platform's setRC.tcl values at minimum width, rounded as
+# the sign-off command's drop run takes them. The platform gives M8, M9 and
+# V9 no resistance, so M7's 0.401 ohm per square and V8's 6.3 ohm stand in;
+# the kit's extraction rules' 8.4 and 8.9 ohm per um read 16% lower.
+set grid_ohms {
+    M1 1.268    V1 17.2
+    M2 0.832    V2 17.2
+    M3 0.654    V3 17.2
+    M4 0.487    V4 11.8
+    M5 0.463    V5 11.8
+    M6 0.38     V6 8.2
+    M7 0.401    V7 8.2
+    M8 0.401    V8 6.3
+    M9 0.401    V9 6.3
+}
+if {$stage ne "prepare"} {
+    foreach {layer_name ohms} $grid_ohms {
+        set layer [$tech findLayer $layer_name]
+        $layer setResistance $ohms
+        if {[$layer getType] eq "CUT"} {
+            set_layer_rc -via $layer_name -resistance [expr {$ohms * 1e-3}]
+        } else {
+            set_layer_rc -layer $layer_name -resistance [expr {$ohms * 1e-3 * $dbu / [$layer getWidth]}]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Instance power table
+# ----------------------------------------------------------------------------
+
+# Every instance of the block must have a row with its own master, fill and
+# tap cells aside, and every row an instance, the partitions aside (the
+# prepare stage has taken them out). Returns instance name to watts.
+proc read_instance_power {path block partition} {
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+    if {[lindex $lines 0] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+        error "ir_partitions.tcl: unexpected header in $path: [lindex $lines 0]"
+    }
+    set rows [dict create]
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        if {$line eq ""} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]] || [lindex $fields 5] < 0} {
+            error "ir_partitions.tcl: unparsed line $number in $path: $line"
+        }
+        dict set rows [lindex $fields 0] [list [lindex $fields 1] [lindex $fields 5]]
+    }
+
+    set watts [dict create]
+    set missing {}
+    set exempt 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set master [$inst getMaster]
+        if {[string match ir_load_* [$master getName]]} {
+            continue
+        }
+        if {![dict exists $rows $name]} {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+                incr exempt
+                continue
+            }
+            lappend missing $name
+            continue
+        }
+        lassign [dict get $rows $name] cell power
+        if {$cell ne [$master getName]} {
+            error "ir_partitions.tcl: $name is [$master getName] in the database but $cell in $path"
+        }
+        dict set watts $name $power
+        dict unset rows $name
+    }
+    if {[llength $missing]} {
+        error "ir_partitions.tcl: [llength $missing] instances have no row in $path, first [lindex $missing 0]"
+    }
+    dict for {name row} $rows {
+        if {[lindex $row 0] ne $partition} {
+            error "ir_partitions.tcl: $name of $path is not in the database"
+        }
+    }
+    set total 0.0
+    foreach power [dict values $watts] {
+        set total [expr {$total + $power}]
+    }
+    puts [format "instance power: %d instances from %s, %.3f mW, %d fill and tap cells without a row" \
+        [dict size $watts] $path [expr {$total * 1e3}] $exempt]
+    return $watts
+}
+if {$instance_power ne "" && $stage eq "prepare"} {
+    read_instance_power $instance_power $block $::env(IR_PARTITION)
+}
 
 # ----------------------------------------------------------------------------
 # Bumps
@@ -171,32 +275,45 @@ if {$stage eq "prepare"} {
     set channel [open $out_dir/loads.tcl w]
     puts $channel [list set loads $loads]
     close $channel
-    exec env IR_STAGE=solve openroad -no_init -no_splash -exit [info script] >@stdout 2>@stderr
+    set threads [expr {[info exists ::env(IR_THREADS)] ? $::env(IR_THREADS) : 1}]
+    exec env IR_STAGE=solve openroad -no_init -no_splash -threads $threads -exit [info script] >@stdout 2>@stderr
     exit 0
 }
 source $out_dir/loads.tcl
 
-# The top's SRAMs at the specification's power, on both rails
-set macro_mw [dict create]
-foreach pair $::env(IR_MACRO_MW) {
-    if {![regexp {^([A-Za-z0-9_]+)=([0-9.]+)$} $pair -> master mw]} {
-        error "ir_partitions.tcl: unparsed IR_MACRO_MW entry $pair"
+# Top instances from the power table, SRAMs included
+if {$instance_power ne ""} {
+    set watts [read_instance_power $instance_power $block $::env(IR_PARTITION)]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[dict exists $watts $name]} {
+            psm::set_inst_power $inst [sta::cmd_scene] [dict get $watts $name]
+        }
     }
-    dict set macro_mw $master $mw
-}
-set macro_count [dict create]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $macro_mw $master]} {
-        psm::set_inst_power $inst [sta::cmd_scene] [expr {[dict get $macro_mw $master] * 1e-3}]
-        dict incr macro_count $master
+    puts "IR_MACRO_MW is not used: the SRAMs draw their rows' power"
+} else {
+    # The top's SRAMs at the specification's power, on both rails
+    set macro_mw [dict create]
+    foreach pair $::env(IR_MACRO_MW) {
+        if {![regexp {^([A-Za-z0-9_]+)=([0-9.]+)$} $pair -> master mw]} {
+            error "ir_partitions.tcl: unparsed IR_MACRO_MW entry $pair"
+        }
+        dict set macro_mw $master $mw
     }
-}
-dict for {master mw} $macro_mw {
-    if {![dict exists $macro_count $master]} {
-        error "ir_partitions.tcl: no instance of $master"
+    set macro_count [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $macro_mw $master]} {
+            psm::set_inst_power $inst [sta::cmd_scene] [expr {[dict get $macro_mw $master] * 1e-3}]
+            dict incr macro_count $master
+        }
     }
-    puts [format "%s: %d instances at %s mW each" $master [dict get $macro_count $master] $mw]
+    dict for {master mw} $macro_mw {
+        if {![dict exists $macro_count $master]} {
+            error "ir_partitions.tcl: no instance of $master"
+        }
+        puts [format "%s: %d instances at %s mW each" $master [dict get $macro_count $master] $mw]
+    }
 }
 
 # ----------------------------------------------------------------------------
