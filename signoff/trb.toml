@@ -5,20 +5,24 @@
 include = ["signoff/trb.limits.toml", "signoff/trb_bumps.toml"]
 design  = "design.json"
 
+# The top's build folder; another one is judged with -D top_build=FOLDER
+[vars]
+top_build = "build/trb"
+
 [files]
-synth = "build/trb/synth.v"
-odb   = "build/trb/final.odb"
-gds   = "build/trb/final.gds"
+synth = "$top_build/synth.v"
+odb   = "$top_build/final.odb"
+gds   = "$top_build/final.gds"
 
 # The top's hand-off abstract and timing views, committed by make
 # views-commit, against the ones that flow/scripts/views.tcl last wrote
 [[rebuilt]]
 committed = "views/trb.lef"
-built     = "build/trb/views/trb.lef"
+built     = "$top_build/views/trb.lef"
 
 [[rebuilt]]
 committed = "views/trb_*.lib"
-built     = "build/trb/views/trb_*.lib"
+built     = "$top_build/views/trb_*.lib"
 
 # ============================================================================
 # Macros

@@ -45,6 +45,103 @@ proc apply_trunk_rule {} {
     }
 }
 
+# Wires of the trunk's nets on its wide layers, as {layer xMin yMin xMax yMax}
+# in database units
+proc trunk_wide_shapes {} {
+    global trunk_ndr trunk_wide_layers
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne $trunk_ndr || [$net getWire] eq "NULL"} {
+            continue
+        }
+        foreach shape [wire_shapes [$net getWire]] {
+            if {[lindex $shape 0] in $trunk_wide_layers} {
+                lappend shapes $shape
+            }
+        }
+    }
+    return $shapes
+}
+
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# The detailed router holds neighbours of the trunk's wide wire to the
+# rule's spacing, not to the LEF's wide-wire spacing, even with the rule's
+# spacing raised (run T6i: nine M6 markers at 0.048 to 0.064 um). In a round
+# that keeps the trunk's wires, the global router gets no capacity on the
+# trunk's layer within trunk_keep_off um of its wide wires, so the nets that
+# the round routes pass there on other layers.
+proc keep_off_trunk {} {
+    global trunk_keep_off
+    set margin [expr {round($trunk_keep_off * [dbu])}]
+    set count 0
+    foreach shape [trunk_wide_shapes] {
+        lassign $shape layer x1 y1 x2 y2
+        set_global_routing_region_adjustment \
+            [list [to_um [expr {$x1 - $margin}]] [to_um [expr {$y1 - $margin}]] \
+                  [to_um [expr {$x2 + $margin}]] [to_um [expr {$y2 + $margin}]]] \
+            -layer $layer -adjustment 1.0
+        incr count
+    }
+    puts "keep_off_trunk: $count trunk wires kept clear by $trunk_keep_off um"
+}
+
+# Nets with a wire on a trunk layer nearer to the trunk's wide wires than
+# the LEF's wide-wire spacing
+proc nets_beside_trunk {} {
+    global trunk_wide_spacing trunk_ndr
+    set spacing [expr {round($trunk_wide_spacing * [dbu])}]
+    set trunk [trunk_wide_shapes]
+    set layers [lsort -unique [lmap shape $trunk {lindex $shape 0}]]
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $trunk_ndr} {
+            continue
+        }
+        set near 0
+        foreach shape [wire_shapes [$net getWire]] {
+            lassign $shape layer x1 y1 x2 y2
+            if {$layer ni $layers} {
+                continue
+            }
+            foreach wide $trunk {
+                lassign $wide wide_layer u1 v1 u2 v2
+                set dx [expr {max(0, $u1 - $x2, $x1 - $u2)}]
+                set dy [expr {max(0, $v1 - $y2, $y1 - $v2)}]
+                if {$wide_layer eq $layer && hypot($dx, $dy) < $spacing} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}
+
 proc read_built_clock_sdc {} {
     set ::clock_tree_built 1
     read_mode_sdc func

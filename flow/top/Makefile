@@ -172,8 +172,14 @@ $(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco2.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TO
 	$(call run_stage,eco3_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco2 ECO_STAGE=eco3 ECO_LEAVES=1)
 	$(call run_stage,eco3,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco2 ECO_STAGE=eco3)
 
+# A fourth round repairs the hold misses that the third round's routing of
+# the parent clock nets left (run T6i: 51 endpoints at FF, worst -32.2 ps)
+$(BUILD_DIR)/eco4.odb: $(BUILD_DIR)/eco3.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
+	$(call run_stage,eco4_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco3 ECO_STAGE=eco4)
+	$(call run_stage,eco4,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco3 ECO_STAGE=eco4)
+
 # The partition's GDS is merged into the top's
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco3.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco4.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
 	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds

@@ -14,8 +14,9 @@ source $::env(TOP_FLOW_DIR)/trunk.tcl
 # cut at its gaps, and each new group gets a copy of the leaf buffer on the
 # same parent net, so its arrival stays near its neighbours'. The round's
 # shift-mode session and functional ECO then repair and route on this
-# database. REROUTE_NETS names further nets that lose their wires, for
-# markers that only the sign-off routing check found.
+# database. Signal nets beside the trunk's wide wires lose their wires too
+# and are routed again off the trunk's layer there (keep_off_trunk), and
+# REROUTE_NETS may name further nets.
 foreach name {ECO_FROM ECO_STAGE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco_leaves.tcl: $name is not set"
@@ -53,6 +54,7 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 
+keep_off_trunk
 global_route -start_incremental
 set touched [dict create]
 set added 0
@@ -85,6 +87,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+set beside [nets_beside_trunk]
+foreach net $beside {
+    dict set touched [$net getName] $net
+}
+puts "[llength $beside] signal nets beside the trunk's wide wires: [lmap net $beside {$net getName}]"
 if {[info exists ::env(REROUTE_NETS)]} {
     foreach name $::env(REROUTE_NETS) {
         set net [$block findNet $name]

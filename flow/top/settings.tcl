@@ -191,6 +191,7 @@ set trunk_width_factor     3
 # held neighbours of the trunk to the rule's spacing alone (run ST6g: five
 # M6 markers at 0.064 um beside core_clk_centre_y).
 set trunk_wide_spacing     0.072
+set trunk_keep_off         0.2
 set delay_buffer           BUFx4_ASAP7_75t_L
 set partition_netlist      $::env(CHANNEL_BUILD)/final.v
 set partition_spef         $::env(CHANNEL_BUILD)/final.spef
@@ -216,9 +217,10 @@ set hold_margin            10
 # routing (run T6e, 175.7 ps among the top's flops)
 set eco_clock_first        0
 set eco_shift_first        1
-# A second ECO round (eco2) repairs on the first round's extraction, and a
-# third (eco3) splits the leaves that routing left over the slew limit
-set eco_last_stage         eco3
+# A second ECO round (eco2) repairs on the first round's extraction, a
+# third (eco3) splits the leaves that routing left over the slew limit, and
+# a fourth (eco4) repairs hold on the third's extraction
+set eco_last_stage         eco4
 set shift_hold_margin      10
 set shift_core_latency     0
 set report_clocks          {core_clk probe0_clk probe1_clk probe2_clk probe3_clk host_clk}
