@@ -235,9 +235,11 @@ that shows it.
        497.7 to 525.4 ps and each partition's middle to within 10.4 ps of
        the top's (run T6c), but routing did not hold it: after the ECO's
        routing the top's flops spread from 470.1 to 645.8 ps (run T6e,
-       stopped). Open, with the final top's figure (run T6g, no clock
-       stage): 452.2 to 598.9 ps, 146.7 ps of skew; 18 clock pins over
-       60 ps of slew at TT (ST6g).
+       stopped). The clock slew is fixed on the routed top: a third ECO
+       round splits every leaf whose slowest pin reads over 60 ps on the
+       extracted route (four leaves on T6g), and sign-off clocks passes
+       (ST6i, ST6j). The skew stays open: 452.7 to 597.2 ps, 144.5 ps on
+       the final top (run T6j).
      - run T6 route; runs T6c and T6e; own clock report on the final top
    * - F4
      - Top grid drop 5.01% on VDD and 12.23% on VSS (own check on T5)
@@ -255,9 +257,14 @@ that shows it.
        edge, 23 um beyond the last VSS bump row. The bump array is now the
        one nearest the die's edges (VSS rows from 26.08 um): 2.32% and
        2.08%. Sign-off ``ir`` stays open (5.19% and 6.28% at the
-       partitions' single nodes, 4.81% and 4.42% at that register file);
-       the command and the own check also differ in the top's cell power
-       and the register file's power (record ``t6e_top_eco_rounds``).
+       partitions' single nodes, 4.81% and 4.42% at that register file).
+       With the command's per-instance power the own check itself reads
+       3.06% and 2.83% at that register file, so no 'tool:' reason is
+       claimed. About half of that drop builds up on M8 and M9 north of
+       the last bump rows, and most of the rest below M7, where one M5
+       strap per rail crosses the register file. Open: bumps further north
+       and straps over the register files at the next floorplan (record
+       ``t6i_top_leaves``).
    * - F5
      - The trunk ran up the middle channel on M5, where its double-width
        rule does not apply (T4, T5).
@@ -274,7 +281,11 @@ that shows it.
        trunk net routed afresh by the ECO. On the final top (ST6g) the
        router's checker found five M6 spacing markers between the trunk's
        wide wire and three nets of the later ECO rounds, which had routed
-       them beside it without a marker (open).
+       them beside it without a marker. The router holds those neighbours
+       to the rule's spacing even with it raised to the LEF's 0.072 um
+       (ST6i). Later rounds now free the nets that stand too close and
+       keep the global router off the trunk's layer beside its wide wires;
+       the final top (T6j) still has the markers (open).
    * - F6
      - 22 pins over 0.32 ns of slew at SS after the ECO, most by under 2%,
        the worst by 36% (ST5); shift-mode hold at the host FIFO crossings
