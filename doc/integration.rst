@@ -35,8 +35,8 @@ each level is written by ``make risk-paths`` (section 11).
 
 The channel partition is signed off. Its figures below come from its final
 layout (run R6) and the sign-off runs on it (runs SR6 and SR6R). The top is
-not signed off, and its figures come from its final layout (run T6g,
-release 1.0) and the sign-off run on it (run ST6g). The top's LEF and its
+not signed off, and its figures come from its final layout (run T6j, after
+release 1.0) and the sign-off run on it (run ST6j). The top's LEF and its
 Liberty at SS, TT and FF are committed in ``views/``.
 
 2. Pins
@@ -133,7 +133,7 @@ Each probe clock is forwarded with its probe bus, and the bus launches on
 the clock's rising edge. The probe clock runs from its die pin straight up
 to the partition's ``probe_clk`` pin, where the capture registers stand in
 one cluster, so the block adds a short tree of its own (126.8 to 156.8 ps at
-SS, skew 29.9 ps, run T6g). The chip must deliver each probe clock and its
+SS, skew 29.9 ps, run T6j). The chip must deliver each probe clock and its
 bus to the die pins with the window of section 4, measured at the pins.
 
 4. Port timing budgets
@@ -243,25 +243,25 @@ FF      120.6             130.2
 The figure that the owner balances against is the insertion delay from the
 ``core_clk`` pin to the core flops and SRAM clock pins of the whole block at
 each corner, with its earliest and latest sink. It comes from the trunk
-report of the final top (``make trunk-report``, run T6g), which reads both
+report of the final top (``make trunk-report``, run T6j), which reads both
 levels flat with their extracted parasitics and is handed off with the
 views. The figures are the same in ``func`` and ``shift`` mode.
 
 ======  ==========  ==========  ==========  ==========
 corner  min (ps)    mean (ps)   max (ps)    skew (ps)
 ======  ==========  ==========  ==========  ==========
-SS      452.2       507.1       598.9       146.7
-TT      341.2       399.2       470.0       128.8
-FF      278.4       336.8       395.8       117.4
+SS      452.7       507.9       597.2       144.5
+TT      341.6       400.0       470.8       129.2
+FF      278.8       337.5       395.8       117.1
 ======  ==========  ==========  ==========  ==========
 
-The owner balances against the mean: 507.1 ps at SS, 399.2 ps at TT and
-336.8 ps at FF, a spread of 170.3 ps across corners. The latest sink at SS,
-598.9 ps, and the skew, 146.7 ps, miss the specification's 595 ps and
-100 ps (section 12). The partitions' flops lie at 486.8 to 529.2 ps at SS;
-the top's readout tree starts at 452.2 ps and its ungated tree ends at
-598.9 ps. The trunk reaches the four partition gates at 268.5 to 280.7 ps
-and the readout gate at 168.0 ps at SS; the report gives each gate and the
+The owner balances against the mean: 507.9 ps at SS, 400.0 ps at TT and
+337.5 ps at FF, a spread of 170.4 ps across corners. The latest sink at SS,
+597.2 ps, and the skew, 144.5 ps, miss the specification's 595 ps and
+100 ps (section 12). The partitions' flops lie at 488.8 to 528.8 ps at SS;
+the top's readout tree starts at 452.7 ps and its ungated tree ends at
+597.2 ps. The trunk reaches the four partition gates at 270.6 to 280.2 ps
+and the readout gate at 167.9 ps at SS; the report gives each gate and the
 ungated tree at SS, TT and FF.
 
 6. Resets
@@ -404,7 +404,7 @@ left out.
 scenario    level             instances  corner  power (mW)  run
 ==========  ================  =========  ======  ==========  ===
 workload    ``trb_channel``   1          TT      64.37       SR6
-workload    ``trb``           1          TT      309.29      ST6g
+workload    ``trb``           1          TT      309.28      ST6j
 ==========  ================  =========  ======  ==========  ===
 
 Of the partition's 64.37 mW, 52.89 mW is SRAM power from the typical
@@ -528,7 +528,7 @@ in every partition instance, and adds the following sets, each at SS and FF:
 * the five gate enables, from ``u_gate_control`` to each gate's enable pin,
 * the host link ports, to and from their slice registers.
 
-The top's figures, read flat on the final top (run T6g, ``make
+The top's figures, read flat on the final top (run T6j, ``make
 risk-paths``), are listed in the following table; each row is the worst of
 its sets over the four partitions where a set repeats for each. Every set
 meets setup at SS and hold at FF.
@@ -545,79 +545,79 @@ meets setup at SS and hold at FF.
    * - sequencer next-state decision
      - SS
      - setup
-     - +18.0
+     - +19.0
      - ``u_trigger/match_boundary[6]``
      - ``u_trigger/state_onehot[5]``
    * - 
      - FF
      - hold
-     - +13.7
+     - +20.4
      - ``u_merge/readout_finished``
-     - ``u_trigger/unit_state[1]``
+     - ``u_trigger/unit_state[2]``
    * - match crossing, worst channel
      - SS
      - setup
-     - +422.9
+     - +420.3
      - ``u_channel0/u_comparators/match[3]``
      - ``u_trigger/match_boundary[3]``
    * - 
      - FF
      - hold
-     - +14.7
+     - +14.6
      - ``u_channel3/u_comparators/match[7]``
      - ``u_trigger/match_boundary[31]``
    * - freeze and fire crossing, worst channel
      - SS
      - setup
-     - +337.9
+     - +339.4
      - ``u_trigger/trig_fire``
      - ``u_channel0/fire``
    * - 
      - FF
      - hold
-     - +74.7
+     - +74.8
      - ``u_trigger/trig_freeze``
      - ``u_channel2/freeze``
    * - partition gate enables
      - SS
      - setup
-     - +246.9
+     - +249.3
      - ``u_gate_control/channel_gate_enable[0]``
      - ``u_gate_channel0/u_gate/ENA``
    * - 
      - FF
      - hold
-     - +181.2
+     - +181.1
      - ``u_gate_control/channel_gate_enable[2]``
      - ``u_gate_channel2/u_gate/ENA``
    * - readout gate enable
      - SS
      - setup
-     - +286.9
+     - +289.1
      - ``u_gate_control/readout_gate_enable``
      - ``u_gate_readout/u_gate/ENA``
    * - 
      - FF
      - hold
-     - +304.1
+     - +303.0
      - ``u_gate_control/readout_gate_enable``
      - ``u_gate_readout/u_gate/ENA``
    * - host link inputs
      - SS
      - setup
-     - +408.6
+     - +408.8
      - ``host_in_data[39]``
      - ``u_host_port/in_port_data[39]``
    * - 
      - FF
      - hold
-     - +10.9
+     - +11.1
      - ``host_in_data[27]``
      - ``u_host_port/in_port_data[27]``
    * - host_out_ready
      - SS
      - setup
-     - +161.3
+     - +159.1
      - ``host_out_ready``
      - ``u_host_port/host_out_data[10]``
    * - 
@@ -635,9 +635,9 @@ meets setup at SS and hold at FF.
    * - 
      - FF
      - hold
-     - +141.1
-     - ``u_host_port/host_out_data[51]``
-     - ``host_out_data[51]``
+     - +142.4
+     - ``u_host_port/host_out_data[11]``
+     - ``host_out_data[11]``
    * - window-start arithmetic, in every partition
      - SS
      - setup
@@ -658,8 +658,8 @@ partition's figures above within 0.1 ps at SS.
 ==============
 
 The top is not signed off. Its open items stand in ``signoff/pending`` with
-their figures and are listed in the following table (final top: run T6g,
-sign-off run ST6g).
+their figures and are listed in the following table (final top: run T6j,
+sign-off run ST6j).
 
 .. list-table::
    :header-rows: 1
@@ -668,32 +668,31 @@ sign-off run ST6g).
      - last figure
      - run
    * - routing check at the top (no marker)
-     - five M6 spacing markers between the trunk net ``core_clk_centre_y``
-       and three signal nets that the last ECO rounds routed beside it
-     - ST6g
-   * - clock slew at the top's register pins (60 ps at TT)
-     - 18 of 3,468 clock pins over, worst 156.0 ps, on one 60 um leaf at
-       ``u_host_in_fifo/read_data``
-     - ST6g
+     - ten M6 spacing markers between the trunk net ``core_clk_centre_y``
+       and five signal nets that the ECO rounds routed 0.048 to 0.064 um
+       from its wide wire, where the LEF asks 0.072 um
+     - ST6j
    * - top static IR drop (2.5% share)
      - sign-off 5.19% on VDD and 6.28% on VSS at the node where the command
-       draws a whole partition's power; 4.81% and 4.42% at the host-out
-       register file (T6d); the own check with the partitions' current at
-       their straps 2.33% and 2.09%
-     - ST6g, T6g
+       draws a whole partition's power, and about 4.8% and 4.4% at the
+       host-out register file; the own check on the command's
+       per-instance power reads 3.06% and 2.83% there (T6g), so the top's
+       grid north of the last bump rows misses by itself; the committed
+       own check reads 2.32% and 2.08%
+     - ST6j, T6g, T6j
    * - core clock skew across partitions and top (100 ps at SS)
-     - 146.7 ps: partitions 486.8 to 529.2 ps, the top's readout tree from
-       452.2 ps, its ungated tree to 598.9 ps
-     - T6g
+     - 144.5 ps: partitions 488.8 to 528.8 ps, the top's readout tree from
+       452.7 ps, its ungated tree to 597.2 ps
+     - T6j
    * - core clock insertion delay (595 ps at SS)
-     - 598.9 ps at the latest flop of the ungated top tree
-     - T6g
+     - 597.2 ps at the latest flop of the ungated top tree
+     - T6j
    * - shift-mode hold at the scan outputs, read flat (own check)
-     - -12.5 ps at ``scan_out[5]`` at FF, 25 endpoints, against the scan
+     - -13.0 ps at ``scan_out[5]`` at FF, 25 endpoints, against the scan
        clock's mean arrival over both levels; sign-off, which times the
        partitions by their views, passes
-     - T6g
+     - T6j
 
-Setup and hold in both modes at SS, TT and FF (setup +13.6 ps at SS, hold
-+6.5 ps at FF), electrical limits, DRC, LVS and the partitions' own items
-pass at sign-off (ST6g; the partition: SR6 and SR6R).
+Setup and hold in both modes at SS, TT and FF (setup +11.4 ps at SS, hold
++8.5 ps at FF), clock slew, electrical limits, DRC, LVS and the partitions'
+own items pass at sign-off (ST6j; the partition: SR6 and SR6R).

@@ -15,56 +15,60 @@ column.
 .. table:: Runs
    :widths: auto
 
-   ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
-   run   level        commit       stage        WNS (ps)    TNS (ps)   hold   overflow  DRC    cell area um2   record
-   ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
-   P1    trb_channel  be75cc0      place        +90.8       0          n/r    n/r       n/r    4,274           `p1_channel_first_pass`_
-   P2    trb_channel  c495182      place        +106.5      0          n/r    n/r       n/r    3,766           `p2_channel_eight_comparators`_
-   B1    trb          15035b4      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
-   M1    trb          15035b4      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
-   B2    trb          275cd67      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
-   M2    trb          275cd67      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
-   E1    trb_channel  c495182      early        n/a         n/a        n/a    n/a       n/a    n/a             `p2_channel_eight_comparators`_
-   B3    trb          92c545b      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
-   M3    trb          92c545b      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
-   T1    trb          ce2554c      place        +116.1      0          n/r    n/r       n/r    2,518           `t1_top_first_pass`_
-   P4    trb_channel  a4902c7      place        +112.3      0          n/r    n/r       n/r    3,754           `p4_channel_ring_data`_
-   T2    trb          2aa1b3e      place        +42.5       0          n/r    n/r       n/r    2,585           `t2_top_channel_blockages`_
-   R1    trb_channel  a4902c7      route        +75.1       0          +10.1  0         2      n/r             `r1_channel_first_route`_
-   R2    trb_channel  9778c36      final        +99.3       0          +4.0   0         0      4,115           `r2_channel_bank_gap`_
-   R3    trb_channel  f08312e      final        +12.2       0          +5.6   0         0      4,183           `r3_channel_signoff`_
-   S3    trb_channel  f08312e      sign-off     +12.2       0          +5.6   n/a       0      4,183           `r3_channel_signoff`_
-   T3    trb          f08312e      route        +11.7       0          -11.4  0         24     n/r             `t3_top_trunk_route`_
-   M4    trb_channel  cf47e64      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
-   R5    trb_channel  f630b80      final        +18.4       0          +3.0   0         0      4,159           `r5_channel_grid_eco`_
-   S5    trb_channel  f630b80      sign-off     +18.4       0          +3.0   n/a       0      4,159           `r5_channel_grid_eco`_
-   S6    trb_channel  c63c648      sign-off     +18.4       0          +3.0   n/a       0      4,159           `r5_channel_grid_eco`_
-   T4    trb          c7502c0      route        +13.2       0          -22.0  0         0      n/r             `t4_top_route`_
-   T4b   trb          b07eeb4      final        +14.7       0          -15.0  0         0      n/r             `t5_top_final`_
-   T5    trb          3f095f3      route        -37.4       -157.1     -24.1  0         0      n/r             `t5_top_final`_
-   T5    trb          3f095f3      final        -52.3       -114.6     -2.7   0         0      n/r             `t5_top_final`_
-   ST5   trb          3f095f3      sign-off     -52.3       n/a        -2.7   n/a       0      2,857           `t5_top_final`_
-   B5    trb          f4a6a84      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
-   M5    trb          f4a6a84      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
-   R6    trb_channel  2bcf18d      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t6_top_closure`_
-   SR6   trb_channel  f4a6a84      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t6_top_closure`_
-   T6    trb          f4a6a84      place        +79.4       0          n/r    n/r       n/r    n/r             `t6_top_closure`_
-   T6    trb          f4a6a84      cts          +9.6        0          +3.2   n/r       n/r    n/r             `t6_top_closure`_
-   T6    trb          7e042b5      route        +4.5        0          -19.2  0         0      n/r             `t6_top_closure`_
-   T6    trb          07dbe37      eco          -0.4        -0.5       -14.8  n/r       0      3,044           `t6_top_closure`_
-   ST6   trb          07dbe37      sign-off     -0.4        -0.5       -14.8  n/a       fail   3,044           `t6_top_closure`_
-   W1    both         75d369d      power        n/a         n/a        n/a    n/a       n/a    n/a             `w1_power_modes`_
-   T6c   trb          fff5820      eco clock    n/r         n/r        n/r    n/r       n/r    n/r             `t6_top_closure`_
-   T6d   trb          f734e05      eco          +3.2        0          -39.9  n/r       0      n/r             `t6_top_closure`_
-   ST6d  trb          9ec0108      sign-off     +3.2        0          -39.9  n/a       0      3,045           `t6e_top_eco_rounds`_
-   T6f   trb          455d392      eco2         +14.1       0          -0.2   n/r       0      n/r             `t6e_top_eco_rounds`_
-   T6e   trb          9ec0108      eco          -88.3       -1,423.0   -86.1  n/r       0      n/r             `t6e_top_eco_rounds`_
-   T6g   trb          184681f      eco2         +13.6       0          +6.5   n/r       0      n/r             `t6e_top_eco_rounds`_
-   SR6R  trb_channel  9ec0108      release      +18.4       0          +12.1  n/a       0      4,168           `t6e_top_eco_rounds`_
-   ST6g  trb          184681f      sign-off     +13.6       0          +6.5   n/a       0      3,073           `t6e_top_eco_rounds`_
-   ST6gR trb          184681f      release      +13.6       0          +6.5   n/a       0      3,073           `t6e_top_eco_rounds`_
-   W2    both         184681f      power        n/a         n/a        n/a    n/a       n/a    n/a             `t6e_top_eco_rounds`_
-   ====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
+   =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
+   run    level        commit       stage        WNS (ps)    TNS (ps)   hold   overflow  DRC    cell area um2   record
+   =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
+   P1     trb_channel  be75cc0      place        +90.8       0          n/r    n/r       n/r    4,274           `p1_channel_first_pass`_
+   P2     trb_channel  c495182      place        +106.5      0          n/r    n/r       n/r    3,766           `p2_channel_eight_comparators`_
+   B1     trb          15035b4      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   M1     trb          15035b4      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   B2     trb          275cd67      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   M2     trb          275cd67      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   E1     trb_channel  c495182      early        n/a         n/a        n/a    n/a       n/a    n/a             `p2_channel_eight_comparators`_
+   B3     trb          92c545b      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   M3     trb          92c545b      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   T1     trb          ce2554c      place        +116.1      0          n/r    n/r       n/r    2,518           `t1_top_first_pass`_
+   P4     trb_channel  a4902c7      place        +112.3      0          n/r    n/r       n/r    3,754           `p4_channel_ring_data`_
+   T2     trb          2aa1b3e      place        +42.5       0          n/r    n/r       n/r    2,585           `t2_top_channel_blockages`_
+   R1     trb_channel  a4902c7      route        +75.1       0          +10.1  0         2      n/r             `r1_channel_first_route`_
+   R2     trb_channel  9778c36      final        +99.3       0          +4.0   0         0      4,115           `r2_channel_bank_gap`_
+   R3     trb_channel  f08312e      final        +12.2       0          +5.6   0         0      4,183           `r3_channel_signoff`_
+   S3     trb_channel  f08312e      sign-off     +12.2       0          +5.6   n/a       0      4,183           `r3_channel_signoff`_
+   T3     trb          f08312e      route        +11.7       0          -11.4  0         24     n/r             `t3_top_trunk_route`_
+   M4     trb_channel  cf47e64      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   R5     trb_channel  f630b80      final        +18.4       0          +3.0   0         0      4,159           `r5_channel_grid_eco`_
+   S5     trb_channel  f630b80      sign-off     +18.4       0          +3.0   n/a       0      4,159           `r5_channel_grid_eco`_
+   S6     trb_channel  c63c648      sign-off     +18.4       0          +3.0   n/a       0      4,159           `r5_channel_grid_eco`_
+   T4     trb          c7502c0      route        +13.2       0          -22.0  0         0      n/r             `t4_top_route`_
+   T4b    trb          b07eeb4      final        +14.7       0          -15.0  0         0      n/r             `t5_top_final`_
+   T5     trb          3f095f3      route        -37.4       -157.1     -24.1  0         0      n/r             `t5_top_final`_
+   T5     trb          3f095f3      final        -52.3       -114.6     -2.7   0         0      n/r             `t5_top_final`_
+   ST5    trb          3f095f3      sign-off     -52.3       n/a        -2.7   n/a       0      2,857           `t5_top_final`_
+   B5     trb          f4a6a84      bench        n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   M5     trb          f4a6a84      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `b_bench_and_mutants`_
+   R6     trb_channel  2bcf18d      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t6_top_closure`_
+   SR6    trb_channel  f4a6a84      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t6_top_closure`_
+   T6     trb          f4a6a84      place        +79.4       0          n/r    n/r       n/r    n/r             `t6_top_closure`_
+   T6     trb          f4a6a84      cts          +9.6        0          +3.2   n/r       n/r    n/r             `t6_top_closure`_
+   T6     trb          7e042b5      route        +4.5        0          -19.2  0         0      n/r             `t6_top_closure`_
+   T6     trb          07dbe37      eco          -0.4        -0.5       -14.8  n/r       0      3,044           `t6_top_closure`_
+   ST6    trb          07dbe37      sign-off     -0.4        -0.5       -14.8  n/a       fail   3,044           `t6_top_closure`_
+   W1     both         75d369d      power        n/a         n/a        n/a    n/a       n/a    n/a             `w1_power_modes`_
+   T6c    trb          fff5820      eco clock    n/r         n/r        n/r    n/r       n/r    n/r             `t6_top_closure`_
+   T6d    trb          f734e05      eco          +3.2        0          -39.9  n/r       0      n/r             `t6_top_closure`_
+   ST6d   trb          9ec0108      sign-off     +3.2        0          -39.9  n/a       0      3,045           `t6e_top_eco_rounds`_
+   T6f    trb          455d392      eco2         +14.1       0          -0.2   n/r       0      n/r             `t6e_top_eco_rounds`_
+   T6e    trb          9ec0108      eco          -88.3       -1,423.0   -86.1  n/r       0      n/r             `t6e_top_eco_rounds`_
+   T6g    trb          184681f      eco2         +13.6       0          +6.5   n/r       0      n/r             `t6e_top_eco_rounds`_
+   SR6R   trb_channel  9ec0108      release      +18.4       0          +12.1  n/a       0      4,168           `t6e_top_eco_rounds`_
+   ST6g   trb          184681f      sign-off     +13.6       0          +6.5   n/a       0      3,073           `t6e_top_eco_rounds`_
+   ST6gR  trb          184681f      release      +13.6       0          +6.5   n/a       0      3,073           `t6e_top_eco_rounds`_
+   W2     both         184681f      power        n/a         n/a        n/a    n/a       n/a    n/a             `t6e_top_eco_rounds`_
+   T6i    trb          35110ed      eco3         +13.0       0          -32.2  n/r       0      n/r             `t6i_top_leaves`_
+   ST6i   trb          35110ed      routing      n/a         n/a        n/a    n/a       n/r    n/a             `t6i_top_leaves`_
+   T6j    trb          87d59b4      eco4         +11.4       0          +8.6   n/r       0      n/r             `t6i_top_leaves`_
+   ST6j   trb          87d59b4      sign-off     +11.4       0          +8.5   n/a       0      3,092           `t6i_top_leaves`_
+   =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
 worst hold slack at the fast corner. From run R1 on, WNS and hold are with
@@ -87,3 +91,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _t6_top_closure: t6_top_closure.rst
 .. _w1_power_modes: w1_power_modes.rst
 .. _t6e_top_eco_rounds: t6e_top_eco_rounds.rst
+.. _t6i_top_leaves: t6i_top_leaves.rst
