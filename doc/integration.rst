@@ -414,8 +414,9 @@ sign-off figure each.
 
 The regional gates' effect is given in the following table, from register
 activity of the RTL testbench mapped onto the final netlists (``make
-power-modes``, run W2, on the partition of run R6 and the final top of run
-T6g), in Liberty power at TT without the SRAM estimates. In the idle
+power-modes``, run W3, on the partition of run R6 and the final top of run
+T6j; run W2 on T6g gave the same figures within 0.1 mW), in Liberty power
+at TT without the SRAM estimates. In the idle
 scenario the unit is armed with no trigger and the readout gate is closed;
 in the gated scenario all five gates are closed. Run W1 (the top of run
 T5) gave the same figures within 0.5 mW.

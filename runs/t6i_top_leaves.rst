@@ -232,3 +232,12 @@ between SRAM banks 0 and 1, already reads 2.51% / 2.55% in B. None of this
 was applied to the final top, and none was checked by DRC: the fix belongs
 in the floorplan (bumps and straps over the register files) at the next
 rebuild of the top.
+
+W3: power in the gate scenarios on T6j's netlist
+=================================================
+
+``make power-modes TOP_FINAL=build/t6i`` (R6's partition): at TT, Liberty
+power without the SRAM estimates, workload 167.3 mW, armed idle 153.1 mW,
+all gates closed 39.8 mW, gates held open 168.2 mW at the top, as in run
+W2 on T6g within 0.1 mW. With the SRAM estimates the workload figures are
+within 0.01% (top) and 0.04% (partition) of the sign-off runs'.
