@@ -283,9 +283,10 @@ that shows it.
        wide wire and three nets of the later ECO rounds, which had routed
        them beside it without a marker. The router holds those neighbours
        to the rule's spacing even with it raised to the LEF's 0.072 um
-       (ST6i). Later rounds now free the nets that stand too close and
-       keep the global router off the trunk's layer beside its wide wires;
-       the final top (T6j) still has the markers (open).
+       (ST6i), and freeing the nets that stand too close and routing them
+       again, with the global router's capacity taken beside the wide
+       wire, put them back in the same places (T6k). The final top (T6j)
+       still has the markers (open).
    * - F6
      - 22 pins over 0.32 ns of slew at SS after the ECO, most by under 2%,
        the worst by 36% (ST5); shift-mode hold at the host FIFO crossings

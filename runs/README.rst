@@ -69,6 +69,7 @@ column.
    T6j    trb          87d59b4      eco4         +11.4       0          +8.6   n/r       0      n/r             `t6i_top_leaves`_
    ST6j   trb          87d59b4      sign-off     +11.4       0          +8.5   n/a       0      3,092           `t6i_top_leaves`_
    W3     both         87d59b4      power        n/a         n/a        n/a    n/a       n/a    n/a             `t6i_top_leaves`_
+   T6k    trb          87d59b4      eco5         +11.0       0          +4.6   n/r       0      n/r             `t6i_top_leaves`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

@@ -72,13 +72,11 @@ routing
     wide wire and reported no marker.
 
 The nets that stand closer to the trunk's wide wires than 0.072 um can be
-read from the database: on T6i's ``eco3`` they are exactly the four nets
-that the routing check names. The flow now frees them in the third round
-and, in every later round, gives the global router no capacity on the
-trunk's layer within 0.2 um of its wide wires (``keep_off_trunk``), so that
-the nets it routes pass there on other layers.
+read from the database (``nets_beside_trunk``): on T6i's ``eco3`` they are
+exactly the four nets that the routing check names. Run T6k below tried
+to route them off the trunk's layer there.
 
-T6j: the fourth round (commit 87d59b4 for the Makefile's round)
+T6j: the fourth round
 ================================================================
 
 ``eco_shift.tcl`` and ``eco.tcl`` with ``ECO_FROM=eco3 ECO_STAGE=eco4`` on
@@ -99,11 +97,9 @@ extraction::
 
 T6j is the final top of this record (``build/trb``; views committed in
 ``views/``, pictures ``doc/images/trb_final.png`` and
-``doc/images/trb_clock_tree.png``). Its round was run before the global
-router kept new routes off the trunk (commit 87d59b4), and the third
-round freed only the nets that ST6g had named, so five nets again stand
-closer than 0.072 um to the wide wire (``nets_beside_trunk`` on T6j's
-``eco4``: ``u_merge/net3813``, ``net7186``, ``u_merge/net8094``,
+``doc/images/trb_clock_tree.png``). Five of its nets stand closer than
+0.072 um to the wide wire (``nets_beside_trunk`` on T6j's ``eco4``:
+``u_merge/net3813``, ``net7186``, ``u_merge/net8094``,
 ``u_decoder/net8097``, ``net8512``).
 
 ST6j: sign-off of the final top
@@ -241,3 +237,29 @@ power without the SRAM estimates, workload 167.3 mW, armed idle 153.1 mW,
 all gates closed 39.8 mW, gates held open 168.2 mW at the top, as in run
 W2 on T6g within 0.1 mW. With the SRAM estimates the workload figures are
 within 0.01% (top) and 0.04% (partition) of the sign-off runs'.
+
+T6k: a fifth round to free the trunk's neighbours (not signed off)
+==================================================================
+
+In a copy of T6j's ``eco4`` (build folder ``t6k``), a fifth round ran with
+``ECO_FROM=eco4 ECO_STAGE=eco5`` at four threads beside ST6j (commit
+87d59b4): ``eco_leaves.tcl`` found no leaf over the limit and freed the
+five nets of T6j that stand nearer than 0.072 um to the wide wire, and
+every session of the round first took the global router's capacity on the
+trunk's layer within 0.2 um of its 79 wide wires
+(``set_global_routing_region_adjustment``, 100%). 11 nets went to detailed
+routing, which ended with no marker after 1 h 28 min. On the round's
+extraction: setup +11.0 ps at SS, hold +4.6 ps at FF, core_clk 452.3 -
+596.0 ps (143.6 ps).
+
+``nets_beside_trunk`` on the result still finds five nets:
+``u_merge/net3813``, ``u_merge/net8094``, ``u_decoder/net8097`` and
+``net8512`` back in their old places, and a new hold net ``net8718``;
+only ``net7186`` moved away. ``signoff run signoff/trb.toml --only routing
+-D top_build=build/t6k_route`` on the round's database itself (no fill;
+8 min) agrees: ten M6 markers on exactly those five nets, the same count
+as ST6j.
+The region adjustment therefore does not keep the incremental routes off
+the trunk, and it was taken out of the flow again; the database query
+stays in the third round, where it finds the nets but does not mend them.
+No fill, GDS or other sign-off check was run on T6k.

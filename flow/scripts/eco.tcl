@@ -56,9 +56,6 @@ set before [instance_places]
 set slew_before [sta::max_slew_violation_count]
 set cap_before  [sta::max_capacitance_violation_count]
 
-if {!$first_round && [info exists trunk_ndr]} {
-    keep_off_trunk
-}
 global_route -start_incremental
 repair_design {*}[design_margins]
 

@@ -65,9 +65,6 @@ set block [ord::get_db_block]
 set before [instance_places]
 set hold_before [sta::endpoint_violation_count min]
 set hold_worst  [worst_slack_ps fast min]
-if {[info exists ::env(ECO_FROM)] && [info exists trunk_ndr]} {
-    keep_off_trunk
-}
 global_route -start_incremental
 repair_timing -hold -hold_margin $shift_hold_margin
 

@@ -81,27 +81,6 @@ proc wire_shapes {wire} {
     return $shapes
 }
 
-# The detailed router holds neighbours of the trunk's wide wire to the
-# rule's spacing, not to the LEF's wide-wire spacing, even with the rule's
-# spacing raised (run T6i: nine M6 markers at 0.048 to 0.064 um). In a round
-# that keeps the trunk's wires, the global router gets no capacity on the
-# trunk's layer within trunk_keep_off um of its wide wires, so the nets that
-# the round routes pass there on other layers.
-proc keep_off_trunk {} {
-    global trunk_keep_off
-    set margin [expr {round($trunk_keep_off * [dbu])}]
-    set count 0
-    foreach shape [trunk_wide_shapes] {
-        lassign $shape layer x1 y1 x2 y2
-        set_global_routing_region_adjustment \
-            [list [to_um [expr {$x1 - $margin}]] [to_um [expr {$y1 - $margin}]] \
-                  [to_um [expr {$x2 + $margin}]] [to_um [expr {$y2 + $margin}]]] \
-            -layer $layer -adjustment 1.0
-        incr count
-    }
-    puts "keep_off_trunk: $count trunk wires kept clear by $trunk_keep_off um"
-}
-
 # Nets with a wire on a trunk layer nearer to the trunk's wide wires than
 # the LEF's wide-wire spacing
 proc nets_beside_trunk {} {

@@ -14,9 +14,10 @@ source $::env(TOP_FLOW_DIR)/trunk.tcl
 # cut at its gaps, and each new group gets a copy of the leaf buffer on the
 # same parent net, so its arrival stays near its neighbours'. The round's
 # shift-mode session and functional ECO then repair and route on this
-# database. Signal nets beside the trunk's wide wires lose their wires too
-# and are routed again off the trunk's layer there (keep_off_trunk), and
-# REROUTE_NETS may name further nets.
+# database. Signal nets nearer to the trunk's wide wires than the LEF's
+# wide-wire spacing lose their wires too, and REROUTE_NETS may name further
+# nets. The router put them back in the same places on run T6k, so this
+# finds them but does not yet mend them.
 foreach name {ECO_FROM ECO_STAGE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco_leaves.tcl: $name is not set"
@@ -54,7 +55,6 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 
-keep_off_trunk
 global_route -start_incremental
 set touched [dict create]
 set added 0

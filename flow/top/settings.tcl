@@ -187,11 +187,10 @@ set trunk_ndr              clock_trunk
 set trunk_wide_layers      {M6 M7 M8 M9}
 set trunk_width_factor     3
 # The LEF's spacing table asks 0.072 um beside a wire wider than 0.033 um
-# on M6 and M7, more than the rule's double spacing. The detailed router
-# held neighbours of the trunk to the rule's spacing alone (run ST6g: five
-# M6 markers at 0.064 um beside core_clk_centre_y).
+# on M6 and M7, more than the rule's double spacing, so the rule states it.
+# The detailed router still places neighbours 0.048 to 0.064 um from the
+# wide wire without a marker (runs ST6g, ST6i, T6k).
 set trunk_wide_spacing     0.072
-set trunk_keep_off         0.2
 set delay_buffer           BUFx4_ASAP7_75t_L
 set partition_netlist      $::env(CHANNEL_BUILD)/final.v
 set partition_spef         $::env(CHANNEL_BUILD)/final.spef

@@ -112,9 +112,8 @@ The open items stand in `signoff/pending` with their figures; the record
 - routing: ten M6 spacing markers between the trunk's wide wire
   (`core_clk_centre_y`) and five signal nets that the ECO rounds routed
   0.048 to 0.064 um from it, where the LEF asks 0.072 um; the ECO's router
-  reports none, even with the trunk rule's spacing raised. The flow now
-  frees such nets and keeps the global router off the trunk's layer beside
-  its wide wires in later rounds, which the final top has not been through.
+  reports none, even with the trunk rule's spacing raised. Freeing those
+  nets and routing them again put them back in the same places (run T6k).
 - IR drop at sign-off: 5.19% / 6.28% at the nodes where the command draws
   each partition's whole power. With the command's per-instance power the
   own check reads 3.06% / 2.83% at the host-out register file, north of the
