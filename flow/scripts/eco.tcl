@@ -81,28 +81,7 @@ repair_design {*}[design_margins]
 repair_timing -hold -hold_margin $shift_hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
 
-# Only new and resized cells are legalized; the rest stay locked, so that
-# their nets keep their wires (run T4b: 549 nets rerouted for 41 repairs
-# with every cell free to move). Should that leave a new cell no room, the
-# placement is legalized again with every cell free.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set legalized [expr {![catch {detailed_placement} message]}]
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-if {!$legalized} {
-    puts "eco: legalization with unchanged cells locked failed ($message); legalizing with every cell free"
-    detailed_placement
-}
-check_placement -verbose
+legalize_changed_cells $before
 
 # Every net on a new, moved or resized instance loses its wires and is
 # routed again.

@@ -68,18 +68,7 @@ set hold_worst  [worst_slack_ps fast min]
 global_route -start_incremental
 repair_timing -hold -hold_margin $shift_hold_margin
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed_cells $before
 
 # Nets on new cells lose their wires; the functional ECO routes them with
 # its own.

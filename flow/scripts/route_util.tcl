@@ -136,6 +136,31 @@ proc instance_places {} {
     return $places
 }
 
+# Only new, moved and resized cells are legalized; the rest stay locked, so
+# that their nets keep their wires (run T4b: 549 nets rerouted for 41
+# repairs with every cell free to move). Should that leave a new cell no
+# room, the placement is legalized again with every cell free.
+proc legalize_changed_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set legalized [expr {![catch {detailed_placement} message]}]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {!$legalized} {
+        puts "legalization with unchanged cells locked failed ($message); legalizing with every cell free"
+        detailed_placement
+    }
+    check_placement -verbose
+}
+
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------

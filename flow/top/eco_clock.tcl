@@ -117,20 +117,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # Cells that stayed where they were are locked; new cells and the leaf
 # buffers that the split moved to their groups' centres are legalized
 # (locked, those stood off the site grid in the first T6c run: DPL-0006).
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed_cells $before
 
 # Nets on new or moved cells lose their wires; the functional ECO routes
 # them

@@ -71,21 +71,7 @@ dict for {name leaf} $slow_leaves {
 # Placement and wires
 # ----------------------------------------------------------------------------
 
-# Only the moved and the new leaf buffers are legalized
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed_cells $before
 
 set beside [nets_beside_trunk]
 foreach net $beside {
