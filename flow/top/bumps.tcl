@@ -9,13 +9,22 @@
 # on run T6's floorplan the VSS rows from the south edge (6.08 to 206.08 um)
 # left the host FIFOs at the north edge 23 um beyond the last VSS row, and
 # the own drop check read 2.86% there; the centred rows (26.08 to 226.08 um)
-# read 2.08%. The bumps go to the sign-off configuration as the supply
-# sources of the IR analysis (signoff/trb_bumps.toml).
+# read 2.08%. The regular array is chosen among the straps that span the
+# die, so that the shorter straps of the grid ECO (grid_eco.tcl) leave it as
+# it is. Rows named in bump_extra_rows are added beyond it, each on an M8
+# strap of its net, at the array's columns. The bumps go to the sign-off
+# configuration as the supply sources of the IR analysis
+# (signoff/trb_bumps.toml). BUMPS_DATABASE names the database read (by
+# default the floorplan's).
 
 source $::env(FLOW_SETTINGS)
 source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
 
-read_db $build_dir/floorplan.odb
+if {[info exists ::env(BUMPS_DATABASE)] && $::env(BUMPS_DATABASE) ne ""} {
+    read_db $::env(BUMPS_DATABASE)
+} else {
+    read_db $build_dir/floorplan.odb
+}
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set die_x [to_um [$die xMax]]
@@ -72,8 +81,36 @@ foreach net_name {VDD VSS} {
     if {![llength $columns] || ![llength $rows]} {
         error "bumps.tcl: no M9 or no M8 strap of $net_name"
     }
-    set xs [centred_array [lsort -real -unique [lmap column $columns {lindex $column 0}]] $die_x]
-    set ys [centred_array [lsort -real -unique [lmap row $rows {lindex $row 0}]] $die_y]
+    set spanning_columns {}
+    foreach column $columns {
+        lassign $column x bottom top
+        if {$top - $bottom >= $die_y / 2} {
+            lappend spanning_columns $x
+        }
+    }
+    set spanning_rows {}
+    foreach row $rows {
+        lassign $row y left right
+        if {$right - $left >= $die_x / 2} {
+            lappend spanning_rows $y
+        }
+    }
+    set xs [centred_array [lsort -real -unique $spanning_columns] $die_x]
+    set ys [centred_array [lsort -real -unique $spanning_rows] $die_y]
+    if {[dict exists $bump_extra_rows $net_name]} {
+        foreach y [dict get $bump_extra_rows $net_name] {
+            set found 0
+            foreach row $rows {
+                if {abs([lindex $row 0] - $y) < 0.001} {
+                    set found 1
+                }
+            }
+            if {!$found} {
+                error "bumps.tcl: no M8 strap of $net_name at $y um for an extra bump row"
+            }
+            lappend ys $y
+        }
+    }
     foreach x $xs {
         foreach y $ys {
             # A crossing of two straps of this net

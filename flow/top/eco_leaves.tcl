@@ -17,7 +17,10 @@ source $::env(TOP_FLOW_DIR)/trunk.tcl
 # database. Signal nets nearer to the trunk's wide wires than the LEF's
 # wide-wire spacing lose their wires too, and REROUTE_NETS may name further
 # nets. The router put them back in the same places on run T6k, so this
-# finds them but does not yet mend them.
+# finds them but does not mend them alone. With ECO_TRUNK=1 the trunk's
+# nets lose their wires as well and are routed afresh with their
+# neighbours, as in the first round of run T6d, whose sign-off routing
+# check (ST6d) found no marker beside the wide wire.
 foreach name {ECO_FROM ECO_STAGE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco_leaves.tcl: $name is not set"
@@ -78,6 +81,21 @@ foreach net $beside {
     dict set touched [$net getName] $net
 }
 puts "[llength $beside] signal nets beside the trunk's wide wires: [lmap net $beside {$net getName}]"
+if {[info exists ::env(ECO_TRUNK)] && $::env(ECO_TRUNK)} {
+    apply_trunk_rule
+    set trunk_nets 0
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $trunk_ndr} {
+            dict set touched [$net getName] $net
+            incr trunk_nets
+        }
+    }
+    if {!$trunk_nets} {
+        error "eco_leaves.tcl: ECO_TRUNK is set and no net has the rule $trunk_ndr"
+    }
+    puts "$trunk_nets trunk nets routed afresh"
+}
 if {[info exists ::env(REROUTE_NETS)]} {
     foreach name $::env(REROUTE_NETS) {
         set net [$block findNet $name]

@@ -141,6 +141,17 @@ set row_min_width    5.8
 # first M8 strap lies just inside the partitions' south edge. The partitions
 # are joined from M6 to their M5 pins.
 set bump_pitch       40.0
+
+# Bump rows beyond the regular array, each on an M8 strap of its net (VSS's
+# at 241.08 um is added by the grid ECO, grid_eco.tcl). The host FIFOs'
+# register files stand at the band's north edge (215 to 243 um), beyond the
+# array's last rows (VDD 216.08, VSS 226.08 um). The own drop check, with
+# the sign-off command's instance power and the register files' and SRAMs'
+# configured power, read 2.65% on VDD there with the grid ECO alone and
+# 2.38% with these rows (run T6m's grid on T6j's final). Each row stands 20
+# and 15 um from its net's last, within the specification's bump pitch of
+# 40 um or less.
+set bump_extra_rows  {VDD 236.08 VSS 241.08}
 set straps {
     M5 0.120  0.072  5.400 0.300
     M6 0.288  0.096  5.400 0.513
@@ -218,8 +229,10 @@ set eco_clock_first        0
 set eco_shift_first        1
 # A second ECO round (eco2) repairs on the first round's extraction, a
 # third (eco3) splits the leaves that routing left over the slew limit, and
-# a fourth (eco4) repairs hold on the third's extraction
-set eco_last_stage         eco4
+# a fourth (eco4) repairs hold on the third's extraction; after the grid
+# ECO (grid_eco.tcl) a fifth (eco5) routes the trunk afresh with its
+# neighbours
+set eco_last_stage         eco5
 set shift_hold_margin      10
 set shift_core_latency     0
 set report_clocks          {core_clk probe0_clk probe1_clk probe2_clk probe3_clk host_clk}
