@@ -238,8 +238,9 @@ that shows it.
        stopped). The clock slew is fixed on the routed top: a third ECO
        round splits every leaf whose slowest pin reads over 60 ps on the
        extracted route (four leaves on T6g), and sign-off clocks passes
-       (ST6i, ST6j). The skew stays open: 452.7 to 597.2 ps, 144.5 ps on
-       the final top (run T6j).
+       (ST6i, ST6j, ST6m). The skew stays open: 439.1 to 579.0 ps,
+       139.9 ps on the final top (run T6m, after the fifth round routed the
+       trunk afresh; T6j: 144.5 ps).
      - run T6 route; runs T6c and T6e; own clock report on the final top
    * - F4
      - Top grid drop 5.01% on VDD and 12.23% on VSS (own check on T5)
@@ -259,12 +260,25 @@ that shows it.
        2.08%. Sign-off ``ir`` stays open (5.19% and 6.28% at the
        partitions' single nodes, 4.81% and 4.42% at that register file).
        With the command's per-instance power the own check itself reads
-       3.06% and 2.83% at that register file, so no 'tool:' reason is
-       claimed. About half of that drop builds up on M8 and M9 north of
-       the last bump rows, and most of the rest below M7, where one M5
-       strap per rail crosses the register file. Open: bumps further north
-       and straps over the register files at the next floorplan (record
-       ``t6i_top_leaves``).
+       3.06% and 2.83% at that register file, and 5.09% and 4.67% with
+       the register files' and SRAMs' configured power added as the
+       command adds it. About half of that drop built up on M8 and M9
+       north of the last bump rows, and most of the rest below M7, where
+       one M5 strap per rail crossed the register file. A grid ECO on the
+       routed top (``flow/top/grid_eco.tcl``) adds M8 and M9 straps over
+       the band's centre and M5 and M7 straps over both register files,
+       and the bumps gain a row of each rail beyond the array (VDD at
+       236.08 um, VSS at 241.08 um, on the specification's pitch of 40 um
+       or less): with the command's power the own check reads 2.38% and
+       2.34% (run ST6jG). The command itself then reads at most 1.94% and
+       2.15% at the register files; its worst figures (5.19% and 6.28%)
+       stand at the single nodes where it draws each partition's whole
+       power, and the only other nodes over 2.5% (VSS, up to 3.25%) lie
+       in the middle channel beside them, where the own check reads at
+       most 1.06%. The ir row now gives a 'tool:' reason with these
+       figures (record ``t6m_top_trunk_grid``; final top T6m, sign-off
+       run ST6m: the same figures, and the own check with the command's
+       power 2.38% and 2.34%).
    * - F5
      - The trunk ran up the middle channel on M5, where its double-width
        rule does not apply (T4, T5).
@@ -285,8 +299,11 @@ that shows it.
        to the rule's spacing even with it raised to the LEF's 0.072 um
        (ST6i), and freeing the nets that stand too close and routing them
        again, with the global router's capacity taken beside the wide
-       wire, put them back in the same places (T6k). The final top (T6j)
-       still has the markers (open).
+       wire, put them back in the same places (T6k). A fifth ECO round
+       that routes the trunk's nets afresh together with the nets beside
+       them (as the first round did on T6d) leaves no net within 0.072 um
+       of the wide wires, and sign-off routing passes on the final top
+       (run T6m, sign-off run ST6m).
    * - F6
      - 22 pins over 0.32 ns of slew at SS after the ECO, most by under 2%,
        the worst by 36% (ST5); shift-mode hold at the host FIFO crossings

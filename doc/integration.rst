@@ -35,8 +35,8 @@ each level is written by ``make risk-paths`` (section 11).
 
 The channel partition is signed off. Its figures below come from its final
 layout (run R6) and the sign-off runs on it (runs SR6 and SR6R). The top is
-not signed off, and its figures come from its final layout (run T6j, after
-release 1.0) and the sign-off run on it (run ST6j). The top's LEF and its
+not signed off, and its figures come from its final layout (run T6m, after
+release 1.0) and the sign-off run on it (run ST6m). The top's LEF and its
 Liberty at SS, TT and FF are committed in ``views/``.
 
 2. Pins
@@ -133,7 +133,7 @@ Each probe clock is forwarded with its probe bus, and the bus launches on
 the clock's rising edge. The probe clock runs from its die pin straight up
 to the partition's ``probe_clk`` pin, where the capture registers stand in
 one cluster, so the block adds a short tree of its own (126.8 to 156.8 ps at
-SS, skew 29.9 ps, run T6j). The chip must deliver each probe clock and its
+SS, skew 29.9 ps, run T6m). The chip must deliver each probe clock and its
 bus to the die pins with the window of section 4, measured at the pins.
 
 4. Port timing budgets
@@ -243,26 +243,26 @@ FF      120.6             130.2
 The figure that the owner balances against is the insertion delay from the
 ``core_clk`` pin to the core flops and SRAM clock pins of the whole block at
 each corner, with its earliest and latest sink. It comes from the trunk
-report of the final top (``make trunk-report``, run T6j), which reads both
+report of the final top (``make trunk-report``, run T6m), which reads both
 levels flat with their extracted parasitics and is handed off with the
 views. The figures are the same in ``func`` and ``shift`` mode.
 
 ======  ==========  ==========  ==========  ==========
 corner  min (ps)    mean (ps)   max (ps)    skew (ps)
 ======  ==========  ==========  ==========  ==========
-SS      452.7       507.9       597.2       144.5
-TT      341.6       400.0       470.8       129.2
-FF      278.8       337.5       395.8       117.1
+SS      439.1       489.7       579.0       139.9
+TT      326.8       380.9       451.9       125.0
+FF      263.7       318.4       376.9       113.2
 ======  ==========  ==========  ==========  ==========
 
-The owner balances against the mean: 507.9 ps at SS, 400.0 ps at TT and
-337.5 ps at FF, a spread of 170.4 ps across corners. The latest sink at SS,
-597.2 ps, and the skew, 144.5 ps, miss the specification's 595 ps and
-100 ps (section 12). The partitions' flops lie at 488.8 to 528.8 ps at SS;
-the top's readout tree starts at 452.7 ps and its ungated tree ends at
-597.2 ps. The trunk reaches the four partition gates at 270.6 to 280.2 ps
-and the readout gate at 167.9 ps at SS; the report gives each gate and the
-ungated tree at SS, TT and FF.
+The owner balances against the mean: 489.7 ps at SS, 380.9 ps at TT and
+318.4 ps at FF, a spread of 171.3 ps across corners. The latest sink at SS,
+579.0 ps, meets the specification's 595 ps; the skew, 139.9 ps, misses its
+100 ps (section 12). The partitions' flops lie at 466.9 to 510.9 ps at SS;
+the top's readout tree starts at 439.1 ps and its ungated tree ends at
+579.0 ps. The trunk reaches the four partition gates at 249.0 to 262.6 ps,
+the readout gate at 153.4 ps and the ungated tree's root at 290.4 ps at
+SS; the report gives each gate and the ungated tree at SS, TT and FF.
 
 6. Resets
 =========
@@ -336,18 +336,24 @@ supply pins are the top's M9 straps, 2 um wide and 40 um apart for each
 rail, which run over the full height of the die. Under them, M8 straps
 2 um wide run east to west at a pitch of 20 um for each rail. The static
 IR-drop analysis assumes one bump over each crossing of an M9 strap with an
-M8 strap of its own rail, as the following table gives (run T6's
-floorplan, bumps chosen by ``flow/top/bumps.tcl``). Of the arrays that the
-straps allow, the one whose outer bumps stand nearest the die's edges is
-taken: the VSS rows stand from 26.08 um, not from 6.08 um, so that the
-host FIFOs at the north edge are 3 um, not 23 um, from a VSS row.
+M8 strap of its own rail, as the following table gives (bumps chosen by
+``flow/top/bumps.tcl`` on the grid of the final top, run T6m). Of the
+regular arrays that the full-length straps allow, the one whose outer bumps
+stand nearest the die's edges is taken: the VSS rows stand from 26.08 um,
+not from 6.08 um, so that the host FIFOs at the north edge are nearer a
+VSS row. One more row of each rail stands beyond the array by the north
+edge, over the host FIFOs' register files (VDD at 236.08 um, VSS at
+241.08 um, on the grid ECO's full-width M8 row), within the
+specification's bump pitch of 40 um or less. The grid ECO
+(``flow/top/grid_eco.tcl``) also adds M8 and M9 straps over the band's
+centre and M5 and M7 straps over both register files.
 
-======  =====  ===========================  ===========================
-rail    bumps  x (um), 12 columns at 40 um  y (um), 6 rows at 40 um
-======  =====  ===========================  ===========================
-VDD     72     31.08 to 471.08              16.08 to 216.08
-VSS     72     11.08 to 451.08              26.08 to 226.08
-======  =====  ===========================  ===========================
+======  =====  ===========================  ==========================================
+rail    bumps  x (um), 12 columns at 40 um  y (um), rows
+======  =====  ===========================  ==========================================
+VDD     84     31.08 to 471.08              16.08 to 216.08 at 40 um, and 236.08
+VSS     84     11.08 to 451.08              26.08 to 226.08 at 40 um, and 241.08
+======  =====  ===========================  ==========================================
 
 The analysis holds only where the chip's bumps land on these places. The
 drop is counted from them, and any drop ahead of them belongs to the chip. The
@@ -355,7 +361,12 @@ specification's limit of 3% per rail is shared as 0.5% inside each
 partition, counted from its M5 supply pins, and 2.5% in the top
 (Llanberis-TRB specification, section 8.2). The partition's share is met
 at 0.477% on VDD and 0.488% on VSS (3.34 and 3.41 mV, run SR6). The top's
-share is open (section 12). The analysis takes 6 mW for each 256x128 RAM,
+own drop check, which spreads each partition's current over its M5 straps,
+reads 1.24% on VDD and 1.41% on VSS on the final top (run T6m), and 2.38%
+and 2.34% given the sign-off command's power of each instance. The sign-off
+command draws each partition's whole power at one node at its centre and
+reads over the share there and beside those nodes, so its ir check stays
+open (section 12). The analysis takes 6 mW for each 256x128 RAM,
 4 mW for each 256x64 RAM and 3 mW for each 64x64 register file, which are
 estimates.
 
@@ -404,7 +415,7 @@ left out.
 scenario    level             instances  corner  power (mW)  run
 ==========  ================  =========  ======  ==========  ===
 workload    ``trb_channel``   1          TT      64.37       SR6
-workload    ``trb``           1          TT      309.28      ST6j
+workload    ``trb``           1          TT      309.29      ST6m
 ==========  ================  =========  ======  ==========  ===
 
 Of the partition's 64.37 mW, 52.89 mW is SRAM power from the typical
@@ -414,8 +425,9 @@ sign-off figure each.
 
 The regional gates' effect is given in the following table, from register
 activity of the RTL testbench mapped onto the final netlists (``make
-power-modes``, run W3, on the partition of run R6 and the final top of run
-T6j; run W2 on T6g gave the same figures within 0.1 mW), in Liberty power
+power-modes``, run W4, on the partition of run R6 and the final top of run
+T6m; runs W3 on T6j and W2 on T6g gave the same figures within 0.1 mW), in
+Liberty power
 at TT without the SRAM estimates. In the idle
 scenario the unit is armed with no trigger and the readout gate is closed;
 in the gated scenario all five gates are closed. Run W1 (the top of run
@@ -529,7 +541,7 @@ in every partition instance, and adds the following sets, each at SS and FF:
 * the five gate enables, from ``u_gate_control`` to each gate's enable pin,
 * the host link ports, to and from their slice registers.
 
-The top's figures, read flat on the final top (run T6j, ``make
+The top's figures, read flat on the final top (run T6m, ``make
 risk-paths``), are listed in the following table; each row is the worst of
 its sets over the four partitions where a set repeats for each. Every set
 meets setup at SS and hold at FF.
@@ -546,61 +558,61 @@ meets setup at SS and hold at FF.
    * - sequencer next-state decision
      - SS
      - setup
-     - +19.0
+     - +18.0
      - ``u_trigger/match_boundary[6]``
      - ``u_trigger/state_onehot[5]``
    * - 
      - FF
      - hold
-     - +20.4
+     - +24.3
      - ``u_merge/readout_finished``
      - ``u_trigger/unit_state[2]``
    * - match crossing, worst channel
      - SS
      - setup
-     - +420.3
+     - +413.4
      - ``u_channel0/u_comparators/match[3]``
      - ``u_trigger/match_boundary[3]``
    * - 
      - FF
      - hold
-     - +14.6
+     - +10.0
      - ``u_channel3/u_comparators/match[7]``
      - ``u_trigger/match_boundary[31]``
    * - freeze and fire crossing, worst channel
      - SS
      - setup
-     - +339.4
+     - +345.8
      - ``u_trigger/trig_fire``
      - ``u_channel0/fire``
    * - 
      - FF
      - hold
-     - +74.8
+     - +81.3
      - ``u_trigger/trig_freeze``
      - ``u_channel2/freeze``
    * - partition gate enables
      - SS
      - setup
-     - +249.3
+     - +255.7
      - ``u_gate_control/channel_gate_enable[0]``
      - ``u_gate_channel0/u_gate/ENA``
    * - 
      - FF
      - hold
-     - +181.1
+     - +188.2
      - ``u_gate_control/channel_gate_enable[2]``
      - ``u_gate_channel2/u_gate/ENA``
    * - readout gate enable
      - SS
      - setup
-     - +289.1
+     - +292.1
      - ``u_gate_control/readout_gate_enable``
      - ``u_gate_readout/u_gate/ENA``
    * - 
      - FF
      - hold
-     - +303.0
+     - +300.6
      - ``u_gate_control/readout_gate_enable``
      - ``u_gate_readout/u_gate/ENA``
    * - host link inputs
@@ -618,7 +630,7 @@ meets setup at SS and hold at FF.
    * - host_out_ready
      - SS
      - setup
-     - +159.1
+     - +158.9
      - ``host_out_ready``
      - ``u_host_port/host_out_data[10]``
    * - 
@@ -630,13 +642,13 @@ meets setup at SS and hold at FF.
    * - host link outputs
      - SS
      - setup
-     - +263.7
+     - +263.8
      - ``u_host_port/host_out_valid``
      - ``host_out_valid``
    * - 
      - FF
      - hold
-     - +142.4
+     - +142.6
      - ``u_host_port/host_out_data[11]``
      - ``host_out_data[11]``
    * - window-start arithmetic, in every partition
@@ -659,8 +671,8 @@ partition's figures above within 0.1 ps at SS.
 ==============
 
 The top is not signed off. Its open items stand in ``signoff/pending`` with
-their figures and are listed in the following table (final top: run T6j,
-sign-off run ST6j).
+their figures and are listed in the following table (final top: run T6m,
+sign-off run ST6m).
 
 .. list-table::
    :header-rows: 1
@@ -668,32 +680,23 @@ sign-off run ST6j).
    * - item
      - last figure
      - run
-   * - routing check at the top (no marker)
-     - ten M6 spacing markers between the trunk net ``core_clk_centre_y``
-       and five signal nets that the ECO rounds routed 0.048 to 0.064 um
-       from its wide wire, where the LEF asks 0.072 um
-     - ST6j
-   * - top static IR drop (2.5% share)
-     - sign-off 5.19% on VDD and 6.28% on VSS at the node where the command
-       draws a whole partition's power, and about 4.8% and 4.4% at the
-       host-out register file; the own check on the command's
-       per-instance power reads 3.06% and 2.83% there (T6g), so the top's
-       grid north of the last bump rows misses by itself; the committed
-       own check reads 2.32% and 2.08%
-     - ST6j, T6g, T6j
+   * - top static IR drop at sign-off (2.5% share); the pending row gives
+       a 'tool:' reason
+     - 5.19% on VDD and 6.28% on VSS at the nodes where the command draws
+       a whole partition's power; on VSS 2,305 nodes beside them in the
+       middle channel over 2.5% (worst 3.26%), which the own check with the
+       command's power reads at 1.09% at most; elsewhere at most 1.94% and
+       2.15%, at the host FIFOs' register files. The own check reads
+       1.24% and 1.41%, and 2.38% and 2.34% with the command's power
+     - ST6m, T6m
    * - core clock skew across partitions and top (100 ps at SS)
-     - 144.5 ps: partitions 488.8 to 528.8 ps, the top's readout tree from
-       452.7 ps, its ungated tree to 597.2 ps
-     - T6j
-   * - core clock insertion delay (595 ps at SS)
-     - 597.2 ps at the latest flop of the ungated top tree
-     - T6j
-   * - shift-mode hold at the scan outputs, read flat (own check)
-     - -13.0 ps at ``scan_out[5]`` at FF, 25 endpoints, against the scan
-       clock's mean arrival over both levels; sign-off, which times the
-       partitions by their views, passes
-     - T6j
+     - 139.9 ps: partitions 466.9 to 510.9 ps, the top's readout tree from
+       439.1 ps, its ungated tree to 579.0 ps
+     - T6m
 
-Setup and hold in both modes at SS, TT and FF (setup +11.4 ps at SS, hold
-+8.5 ps at FF), clock slew, electrical limits, DRC, LVS and the partitions'
-own items pass at sign-off (ST6j; the partition: SR6 and SR6R).
+Setup and hold in both modes at SS, TT and FF (setup +12.3 ps at SS, hold
++4.7 ps at FF), routing, clock slew, electrical limits, DRC, LVS and the
+partitions' own items pass at sign-off (ST6m; the partition: SR6 and
+SR6R). The core clock's latest insertion (579.0 ps against 595 ps) and the
+flat read of shift mode at FF pass on T6m; on T6j they missed by 2.2 ps
+and 13.0 ps.

@@ -588,11 +588,13 @@ top        M7         straps at a 10.8 um pitch
 top        M8         straps 2 um wide at a 20 um pitch per rail
 top        M9         straps 2 um wide at a 40 um pitch per rail, fed at each
                       bump
+top        M5 to M9   added over the band's centre and the host FIFOs'
+                      register files on the routed top (grid ECO)
 =========  =========  =========================================================
 
 Each bump stands over a crossing of an M9 strap with an M8 strap of its own
 rail, so that it feeds a via stack directly, with the bumps of each rail on a
-pitch of 40 um (72 per rail). In run T5 every bump stood between M8 straps,
+pitch of 40 um (72 per rail in the regular array). In run T5 every bump stood between M8 straps,
 10 um of M9 away from one for VDD and 30 um for VSS, and the top's drop
 (own check, section 8.2) was 35.1 mV on VDD and 85.6 mV on VSS. M8 at half
 the bump pitch halves the length of M7 that carries a partition's current
@@ -603,6 +605,18 @@ nearest the die's edges is used: with the VSS rows from the south edge
 23 um beyond the last VSS row, and the own drop check on run T6d's final
 read 2.86% on VSS there; with the rows at 26.08 to 226.08 um it read
 2.08%.
+
+Given the sign-off command's power of each instance, with the register
+files' and SRAMs' power of section 8.2 added, the same check read 5.09% on
+VDD and 4.67% on VSS at the host-out register file (run T6g): about half of
+it on M8 and M9 north of the last bump rows, most of the rest below M7,
+where one M5 strap of each rail crossed the register file. So the routed top
+gets a grid ECO: M8 rows and M9 columns over the band's centre, a
+full-width VSS row on M8 at 241.08 um, and M7 and M5 straps over both host
+FIFOs' register files, on tracks that no signal wire uses. One more bump row
+of each rail stands beyond the regular array over the register files (VDD
+at 236.08 um, VSS at 241.08 um; 84 bumps per rail), within the 40 um pitch.
+With both, the check reads 2.38% and 2.34% on that power (run ST6jG).
 
 8.2 Static IR drop
 ------------------

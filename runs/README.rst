@@ -70,6 +70,11 @@ column.
    ST6j   trb          87d59b4      sign-off     +11.4       0          +8.5   n/a       0      3,092           `t6i_top_leaves`_
    W3     both         87d59b4      power        n/a         n/a        n/a    n/a       n/a    n/a             `t6i_top_leaves`_
    T6k    trb          87d59b4      eco5         +11.0       0          +4.6   n/r       0      n/r             `t6i_top_leaves`_
+   ST6jG  trb          f2be5ae      ir           n/a         n/a        n/a    n/a       n/a    n/a             `t6m_top_trunk_grid`_
+   T6l    trb          f218891      eco5         +11.0       0          +4.7   n/r       0      n/r             `t6m_top_trunk_grid`_
+   T6m    trb          f218891      eco5         +12.3       0          +4.7   n/r       0      n/r             `t6m_top_trunk_grid`_
+   ST6m   trb          f2be5ae      sign-off     +12.3       0          +4.7   n/a       0      3,092           `t6m_top_trunk_grid`_
+   W4     both         f2be5ae      power        n/a         n/a        n/a    n/a       n/a    n/a             `t6m_top_trunk_grid`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -94,3 +99,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _w1_power_modes: w1_power_modes.rst
 .. _t6e_top_eco_rounds: t6e_top_eco_rounds.rst
 .. _t6i_top_leaves: t6i_top_leaves.rst
+.. _t6m_top_trunk_grid: t6m_top_trunk_grid.rst

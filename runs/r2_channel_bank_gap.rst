@@ -2,9 +2,9 @@
 .. r2_channel_bank_gap.rst  Channel routed clean with a gap between ring banks
 .. ==========================================================================
 
-=====================================================
+======================================================
 R2: channel routed clean, first sign-off of the layout
-=====================================================
+======================================================
 
 Run R1 left two M4 spacing markers where the upper ring bank of each column
 abutted the lower one. R2 is the same netlist and clock-tree stage with the

@@ -2,9 +2,9 @@
 .. t5_top_final.rst  Top with the trunk's parasitics read, to GDS and sign-off
 .. ==========================================================================
 
-===========================================================
+===============================================================
 T4b and T5: the top to GDS, its first sign-off and clock report
-===========================================================
+===============================================================
 
 T4b: the routed top of T4 with its trunk read
 =============================================

@@ -2,9 +2,9 @@
 .. t6_top_closure.rst  Closure of the top's misses of run ST5, by class
 .. ==========================================================================
 
-=====================================================
+======================================================
 R6 and T6: both levels rebuilt, the top's misses fixed
-=====================================================
+======================================================
 
 Run ST5 left the top with setup and hold misses, clock slew, electrical
 slew and IR drop at sign-off, and core skew, host insertion delay and two

@@ -25,18 +25,18 @@ behind a closed gate saw no clock edge.
 The power per scenario at TT, in mW, is given in the following table
 (Liberty power only; sign-off adds the specification's SRAM estimates).
 
-============  ===========  =======  =====  ==========  =============  =====  =======
-level         scenario     total    clock  sequential  combinational  macro  leakage
-============  ===========  =======  =====  ==========  =============  =====  =======
-trb_channel   workload     34.40    4.72   6.21        0.57           22.89  0.82
-trb_channel   idle         35.65    4.82   6.46        1.07           23.30  0.82
-trb_channel   gated        7.33     0.41   0.50        0.26           6.15   0.82
-trb_channel   gates open   34.72    4.82   6.36        0.26           23.27  0.82
-trb           workload     166.66   22.24  28.88       4.34           111.23 4.07
-trb           idle         152.84   20.93  27.46       4.41           100.07 4.08
-trb           gated        39.51    3.25   3.63        1.15           31.47  4.10
-trb           gates open   167.78   22.85  29.57       1.15           114.20 4.09
-============  ===========  =======  =====  ==========  =============  =====  =======
+============  ===========  =======  =====  ==========  =============  ======  =======
+level         scenario     total    clock  sequential  combinational  macro   leakage
+============  ===========  =======  =====  ==========  =============  ======  =======
+trb_channel   workload     34.40    4.72   6.21        0.57           22.89   0.82
+trb_channel   idle         35.65    4.82   6.46        1.07           23.30   0.82
+trb_channel   gated        7.33     0.41   0.50        0.26           6.15    0.82
+trb_channel   gates open   34.72    4.82   6.36        0.26           23.27   0.82
+trb           workload     166.66   22.24  28.88       4.34           111.23  4.07
+trb           idle         152.84   20.93  27.46       4.41           100.07  4.08
+trb           gated        39.51    3.25   3.63        1.15           31.47   4.10
+trb           gates open   167.78   22.85  29.57       1.15           114.20  4.09
+============  ===========  =======  =====  ==========  =============  ======  =======
 
 With the unit idle, closing all five gates takes the whole design from
 167.8 to 39.5 mW (76%) and one partition from 34.7 to 7.3 mW (79%). Armed

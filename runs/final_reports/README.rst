@@ -7,9 +7,9 @@ Reports of the final runs
 ==============================
 
 Copies of reports that the project's scripts wrote on the final databases:
-the top of run T6j (build folder ``build/t6i``, which ``build/trb`` pointed
+the top of run T6m (build folder ``build/t6m``, which ``build/trb`` pointed
 to) and the partition of run R6. Release 1.0's reports (top of run T6g) are
-in this folder at commit 7851665. Nothing here is
+in this folder at commit 7851665, and run T6j's at commit 0ebdf08. Nothing here is
 edited by hand.
 
 ================================  ==============================================  ===================================
@@ -17,7 +17,7 @@ file                              content                                       
 ================================  ==============================================  ===================================
 ``trb*_setup_*_SS.rpt``           worst setup path at SS in each mode and level   ``make path-excerpts``
 ``trb*_hold_*_FF.rpt``            worst hold path at FF in each mode and level    (``checks/path_excerpt.py``) from
-                                                                                  the sign-off runs ST6j (top) and
+                                                                                  the sign-off runs ST6m (top) and
                                                                                   SR6 (partition)
 ``trunk_report.rpt``              core clock insertion delay at SS, TT and FF,    ``make trunk-report``
                                   trunk delay to each gate, probe and host trees
@@ -25,5 +25,5 @@ file                              content                                       
 ``flat_timing_*.rpt``             both levels read flat, each mode and corner     ``make flat-timing``
 ``gate_enable_{slow,fast}.rpt``   slack at the five gates' enable pins            ``make gate-enable``
 ``risk_paths_trb.rpt``            the known-risk paths, read flat                 ``make risk-paths``
-``power_modes.rpt``               power at TT in the gate scenarios (run W3)      ``make power-modes``
+``power_modes.rpt``               power at TT in the gate scenarios (run W4)      ``make power-modes``
 ================================  ==============================================  ===================================
