@@ -91,14 +91,13 @@ scan:      $(BUILD_DIR)/scan.odb
 place:     $(BUILD_DIR)/place.odb
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEWS) $(TOP_FLOW_DIR)/floorplan.tcl \
-                            $(TOP_FLOW_DIR)/pdn.tcl $(STAGE_SCRIPTS)
+                            $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/grid_eco.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,floorplan,$(TOP_FLOW_DIR)/floorplan.tcl)
 	$(call save_image,floorplan)
 
-# The bumps over the grid, with the grid ECO's straps, go into the sign-off
-# configuration
-bumps: $(BUILD_DIR)/grid.odb $(TOP_FLOW_DIR)/bumps.tcl
-	$(call run_stage,bumps,$(TOP_FLOW_DIR)/bumps.tcl,BUMPS_DATABASE=$(BUILD_DIR)/grid.odb)
+# The bumps over the floorplan's grid go into the sign-off configuration
+bumps: $(BUILD_DIR)/floorplan.odb $(TOP_FLOW_DIR)/bumps.tcl
+	$(call run_stage,bumps,$(TOP_FLOW_DIR)/bumps.tcl)
 	cp $(BUILD_DIR)/reports/bumps.toml $(PROJECT_DIR)/signoff/trb_bumps.toml
 
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb $(SCRIPTS_DIR)/scan.tcl $(STAGE_SCRIPTS)
@@ -179,23 +178,17 @@ $(BUILD_DIR)/eco4.odb: $(BUILD_DIR)/eco3.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DI
 	$(call run_stage,eco4_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco3 ECO_STAGE=eco4)
 	$(call run_stage,eco4,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco3 ECO_STAGE=eco4)
 
-# Supply straps over the band's centre and the host FIFOs' register files
-# (grid_eco.tcl), on tracks that no signal wire uses; the round after it
-# routes around them. Its extraction is the fourth round's, since no signal
-# wire changes.
-$(BUILD_DIR)/grid.odb: $(BUILD_DIR)/eco4.odb $(TOP_FLOW_DIR)/grid_eco.tcl
-	$(call run_stage,grid,$(TOP_FLOW_DIR)/grid_eco.tcl,GRID_FROM=$(BUILD_DIR)/eco4.odb GRID_TO=$(BUILD_DIR)/grid.odb)
-	cp $(BUILD_DIR)/eco4.spef $(BUILD_DIR)/grid.spef
-
 # A fifth round routes the trunk's nets afresh with the signal nets beside
 # their wide wires: the ECO's router left neighbours nearer than the LEF's
 # wide-wire spacing after later rounds (runs ST6g, ST6i, ST6j), and did not
-# when it routed the trunk with them (runs T6d and ST6d, T6l).
-$(BUILD_DIR)/eco5.odb: $(BUILD_DIR)/grid.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TOP_FLOW_DIR)/trunk.tcl \
+# when it routed the trunk with them (runs T6d and ST6d, T6l). The straps
+# of grid_eco.tcl are in the floorplan; run T6m, on a route made without
+# them, got them as a stage between the fourth and fifth rounds.
+$(BUILD_DIR)/eco5.odb: $(BUILD_DIR)/eco4.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TOP_FLOW_DIR)/trunk.tcl \
                        $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
-	$(call run_stage,eco5_leaves,$(TOP_FLOW_DIR)/eco_leaves.tcl,ECO_FROM=grid ECO_STAGE=eco5 ECO_TRUNK=1)
-	$(call run_stage,eco5_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=grid ECO_STAGE=eco5 ECO_LEAVES=1)
-	$(call run_stage,eco5,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=grid ECO_STAGE=eco5)
+	$(call run_stage,eco5_leaves,$(TOP_FLOW_DIR)/eco_leaves.tcl,ECO_FROM=eco4 ECO_STAGE=eco5 ECO_TRUNK=1)
+	$(call run_stage,eco5_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco4 ECO_STAGE=eco5 ECO_LEAVES=1)
+	$(call run_stage,eco5,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco4 ECO_STAGE=eco5)
 
 # The partition's GDS is merged into the top's
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco5.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds

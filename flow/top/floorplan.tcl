@@ -450,6 +450,10 @@ if {$readout_gates != 1} {
 
 source $::env(TOP_FLOW_DIR)/pdn.tcl
 
+# Straps over the band's centre and the host FIFOs' register files, added
+# before placement so that no signal takes their tracks
+source $::env(TOP_FLOW_DIR)/grid_eco.tcl
+
 # The bumps over the grid's M8/M9 crossings are chosen from this database
 # by flow/top/bumps.tcl (make -f flow/top/Makefile bumps).
 

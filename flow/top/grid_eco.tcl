@@ -1,5 +1,5 @@
 # ============================================================================
-# grid_eco.tcl  Supply straps added to the routed top over the band's centre
+# grid_eco.tcl  Supply straps over the band's centre and the host FIFOs
 # ============================================================================
 #
 # The own drop check, given the sign-off command's power of each instance
@@ -8,26 +8,31 @@
 # register file (u_host_out_fifo, 243.9 / 229.1 um), against the top's
 # 2.5%: about 15 mV on M8 and M9 north of the last bump rows, and about
 # 15 mV below M7, where one M5 strap of each rail crosses the register file.
-# This stage adds to the routed database, in this floorplan's coordinates:
-# M8 rows and M9 columns over the band's centre between the bump rows and the
-# north edge, a full-width VSS row on M8 at 241.08 um that a bump row can
-# stand on, and M7 and M5 straps over both host FIFOs' register files, each
-# joined to the grid by via arrays like the floorplan's. The M5 and M7
-# straps take tracks that no signal wire uses there; that is checked before
-# anything is written, and the stage stops otherwise. GRID_FROM names the
-# database read, GRID_TO the one written.
+# This script adds, in this floorplan's coordinates: M8 rows and M9 columns
+# over the band's centre between the bump rows and the north edge, a
+# full-width VSS row on M8 at 241.08 um that a bump row can stand on, and M7
+# and M5 straps over both host FIFOs' register files, each joined to the
+# grid by via arrays like the floorplan's.
+#
+# The floorplan stage sources it after pdngen (no variable set), so that
+# placement and routing see the straps. Run T6m got the same straps as a
+# stage on its routed database: GRID_FROM then names the database read and
+# GRID_TO the one written. The M5 and M7 straps must take tracks that no
+# signal wire uses; that is checked before anything is written, and the
+# script stops otherwise.
 
-foreach name {GRID_FROM GRID_TO} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "grid_eco.tcl: $name is not set"
-    }
+set grid_from [expr {[info exists ::env(GRID_FROM)] ? $::env(GRID_FROM) : ""}]
+set grid_to   [expr {[info exists ::env(GRID_TO)]   ? $::env(GRID_TO)   : ""}]
+if {($grid_from eq "") != ($grid_to eq "")} {
+    error "grid_eco.tcl: set both GRID_FROM and GRID_TO, or neither"
 }
-
-read_db $::env(GRID_FROM)
+if {$grid_from ne ""} {
+    read_db $grid_from
+}
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
-proc dbu {microns} {
+proc grid_dbu {microns} {
     return [expr {round($microns * 1000)}]
 }
 
@@ -46,7 +51,7 @@ set row_west    2.808
 set row_east  467.752
 
 # net  layer  x0  y0  x1  y1 (um)
-set straps [list \
+set grid_straps [list \
     VSS M8 $stub_west 208.080 $stub_east 209.680 \
     VDD M8 $stub_west 212.480 $stub_east 214.080 \
     VSS M8 $stub_west 218.080 $stub_east 219.680 \
@@ -88,10 +93,10 @@ set straps [list \
 set clearance 72
 set signal_layers {M5 M7}
 set keepouts {}
-foreach {net_name layer_name x0 y0 x1 y1} $straps {
+foreach {net_name layer_name x0 y0 x1 y1} $grid_straps {
     if {$layer_name in $signal_layers} {
-        lappend keepouts [list $layer_name [expr {[dbu $x0] - $clearance}] [expr {[dbu $y0] - $clearance}] \
-                                           [expr {[dbu $x1] + $clearance}] [expr {[dbu $y1] + $clearance}]]
+        lappend keepouts [list $layer_name [expr {[grid_dbu $x0] - $clearance}] [expr {[grid_dbu $y0] - $clearance}] \
+                                           [expr {[grid_dbu $x1] + $clearance}] [expr {[grid_dbu $y1] + $clearance}]]
     }
 }
 
@@ -139,8 +144,8 @@ set added [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
     dict set wires $net_name [odb::dbSWire_create [$block findNet $net_name] ROUTED]
 }
-foreach {net_name layer_name x0 y0 x1 y1} $straps {
-    set box [list $layer_name [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+foreach {net_name layer_name x0 y0 x1 y1} $grid_straps {
+    set box [list $layer_name [grid_dbu $x0] [grid_dbu $y0] [grid_dbu $x1] [grid_dbu $y1]]
     odb::dbSBox_create [dict get $wires $net_name] [$tech findLayer $layer_name] {*}[lrange $box 1 end] STRIPE
     dict lappend added $net_name $box
 }
@@ -297,4 +302,6 @@ foreach net_name {VDD VSS} {
 dict for {key count} $counts {
     puts [format "%-36s %4d" $key $count]
 }
-write_db $::env(GRID_TO)
+if {$grid_to ne ""} {
+    write_db $grid_to
+}

@@ -143,7 +143,7 @@ set row_min_width    5.8
 set bump_pitch       40.0
 
 # Bump rows beyond the regular array, each on an M8 strap of its net (VSS's
-# at 241.08 um is added by the grid ECO, grid_eco.tcl). The host FIFOs'
+# at 241.08 um is one of grid_eco.tcl's straps). The host FIFOs'
 # register files stand at the band's north edge (215 to 243 um), beyond the
 # array's last rows (VDD 216.08, VSS 226.08 um). The own drop check, with
 # the sign-off command's instance power and the register files' and SRAMs'
@@ -229,9 +229,8 @@ set eco_clock_first        0
 set eco_shift_first        1
 # A second ECO round (eco2) repairs on the first round's extraction, a
 # third (eco3) splits the leaves that routing left over the slew limit, and
-# a fourth (eco4) repairs hold on the third's extraction; after the grid
-# ECO (grid_eco.tcl) a fifth (eco5) routes the trunk afresh with its
-# neighbours
+# a fourth (eco4) repairs hold on the third's extraction, and a fifth
+# (eco5) routes the trunk afresh with its neighbours
 set eco_last_stage         eco5
 set shift_hold_margin      10
 set shift_core_latency     0
