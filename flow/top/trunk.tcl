@@ -622,7 +622,7 @@ proc tune_chains {target roots} {
 # Builds the trunk on the core clock net. Returns the root nets of the two
 # delay chains: the top's ungated flops and the readout gate.
 proc build_trunk {} {
-    global trunk_buffer trunk_pitch trunk_ndr channel_master gate_master
+    global trunk_buffer trunk_pitch trunk_ndr trunk_width_factor channel_master gate_master
     set block [ord::get_db_block]
     set ::trunk_nets   {}
     set ::trunk_chains [dict create]
