@@ -5,6 +5,7 @@
 source $::env(FLOW_SETTINGS)
 source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
 source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
+source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
 
 # In shift mode one scan clock drives every clock port, so the paths across
 # the host FIFOs, which are asynchronous in functional mode, are timed from
@@ -89,7 +90,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
+end_incremental_routing
 foreach name $clock_nets {
     dict set touched $name [$block findNet $name]
 }

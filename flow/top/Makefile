@@ -113,6 +113,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/scan.odb $(TOP_FLOW_DIR)/place.tcl $(STAGE_
 # ----------------------------------------------------------------------------
 
 ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(SCRIPTS_DIR)/route_util.tcl
+ECO_SCRIPTS   := $(ROUTE_SCRIPTS) $(SCRIPTS_DIR)/eco_route.tcl
 TOP_VIEWS_DIR := $(BUILD_DIR)/views
 TOP_VIEWS     := $(TOP_VIEWS_DIR)/trb.lef \
                  $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/trb_$(corner).lib)
@@ -147,7 +148,7 @@ eco_clock: $(BUILD_DIR)/route.odb $(TOP_FLOW_DIR)/eco_clock.tcl $(TOP_FLOW_DIR)/
            $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
 	$(call run_stage,eco_clock,$(TOP_FLOW_DIR)/eco_clock.tcl)
 
-$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
+$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_SCRIPTS)
 	$(call run_stage,eco_shift,$(SCRIPTS_DIR)/eco_shift.tcl)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_shift.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_SCRIPTS)
@@ -158,7 +159,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_shift.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_
 # it touches.
 # Like the first, it starts with a shift-mode session (run T6f: without it
 # the second round left shift-mode hold misses at the host FIFOs).
-$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_SCRIPTS)
 	$(call run_stage,eco2_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco ECO_STAGE=eco2)
 	$(call run_stage,eco2,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco ECO_STAGE=eco2)
 
@@ -167,14 +168,14 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR
 # may name nets whose wires go as well.
 REROUTE_NETS ?=
 $(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco2.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TOP_FLOW_DIR)/trunk.tcl \
-                       $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
+                       $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_SCRIPTS)
 	$(call run_stage,eco3_leaves,$(TOP_FLOW_DIR)/eco_leaves.tcl,ECO_FROM=eco2 ECO_STAGE=eco3 REROUTE_NETS="$(REROUTE_NETS)")
 	$(call run_stage,eco3_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco2 ECO_STAGE=eco3 ECO_LEAVES=1)
 	$(call run_stage,eco3,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco2 ECO_STAGE=eco3)
 
 # A fourth round repairs the hold misses that the third round's routing of
 # the parent clock nets left (run T6i: 51 endpoints at FF, worst -32.2 ps)
-$(BUILD_DIR)/eco4.odb: $(BUILD_DIR)/eco3.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
+$(BUILD_DIR)/eco4.odb: $(BUILD_DIR)/eco3.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_SCRIPTS)
 	$(call run_stage,eco4_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco3 ECO_STAGE=eco4)
 	$(call run_stage,eco4,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco3 ECO_STAGE=eco4)
 
@@ -185,7 +186,7 @@ $(BUILD_DIR)/eco4.odb: $(BUILD_DIR)/eco3.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DI
 # of grid_eco.tcl are in the floorplan; run T6m, on a route made without
 # them, got them as a stage between the fourth and fifth rounds.
 $(BUILD_DIR)/eco5.odb: $(BUILD_DIR)/eco4.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TOP_FLOW_DIR)/trunk.tcl \
-                       $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ROUTE_SCRIPTS)
+                       $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_SCRIPTS)
 	$(call run_stage,eco5_leaves,$(TOP_FLOW_DIR)/eco_leaves.tcl,ECO_FROM=eco4 ECO_STAGE=eco5 ECO_TRUNK=1)
 	$(call run_stage,eco5_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco4 ECO_STAGE=eco5 ECO_LEAVES=1)
 	$(call run_stage,eco5,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco4 ECO_STAGE=eco5)
