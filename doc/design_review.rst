@@ -240,8 +240,14 @@ that shows it.
        extracted route (four leaves on T6g), and sign-off clocks passes
        (ST6i, ST6j, ST6m). The skew stays open: 439.1 to 579.0 ps,
        139.9 ps on the final top (run T6m, after the fifth round routed the
-       trunk afresh; T6j: 144.5 ps).
-     - run T6 route; runs T6c and T6e; own clock report on the final top
+       trunk afresh; T6j: 144.5 ps). Its late end hangs below
+       ``clknet_3_0_0_core_clk_top_delay_1_y``, which the third round's
+       leaf split left with 154 of 176 um on M2 to M5 (43 to 54 ps later
+       to its far loads than on T6g). Cutting the core trees' slow nets
+       with copies of their drivers on the parent net (run T6n) made the
+       skew 173.4 ps, since the copies slowed that parent net.
+     - run T6 route; runs T6c, T6e and T6n; own clock report on the final
+       top
    * - F4
      - Top grid drop 5.01% on VDD and 12.23% on VSS (own check on T5)
        against the top's 2.5%; VSS 2.4 times VDD.

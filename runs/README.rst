@@ -75,6 +75,11 @@ column.
    T6m    trb          f218891      eco5         +12.3       0          +4.7   n/r       0      n/r             `t6m_top_trunk_grid`_
    ST6m   trb          f2be5ae      sign-off     +12.3       0          +4.7   n/a       0      3,092           `t6m_top_trunk_grid`_
    W4     both         f2be5ae      power        n/a         n/a        n/a    n/a       n/a    n/a             `t6m_top_trunk_grid`_
+   ST6mI  trb          d6bbcec      ir           n/a         n/a        n/a    n/a       n/a    n/a             `t7_clean_rebuild`_
+   R7     trb_channel  d6bbcec      final        +18.4       0          +14.0  0         0      4,168           `t7_clean_rebuild`_
+   SR7    trb_channel  d6bbcec      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t7_clean_rebuild`_
+   T7     trb          e7423f4      route        -12.2       -48.6      -21.4  0         0      n/r             `t7_clean_rebuild`_
+   T6n    trb          8b25b28      eco6         -41.1       -243.3     -66.8  n/r       0      n/r             `t7_clean_rebuild`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -100,3 +105,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _t6e_top_eco_rounds: t6e_top_eco_rounds.rst
 .. _t6i_top_leaves: t6i_top_leaves.rst
 .. _t6m_top_trunk_grid: t6m_top_trunk_grid.rst
+.. _t7_clean_rebuild: t7_clean_rebuild.rst

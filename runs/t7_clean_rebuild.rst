@@ -1,0 +1,202 @@
+.. ==========================================================================
+.. t7_clean_rebuild.rst  Both levels rebuilt by make from a clean clone
+.. ==========================================================================
+
+=================================================================
+R7, SR7 and T7: both levels rebuilt by make from a clean clone
+=================================================================
+
+The final top T6m (record ``t6m_top_trunk_grid``) was built stage by stage:
+its route came from an older clock-tree stage, and its grid straps were
+added by a stage on the routed database. Neither is what ``make`` runs
+from a clean checkout. This record follows the rebuild of both levels by
+``make`` from a clean clone, and the runs made beside it.
+
+The grid straps move into the floorplan (commit e319b80)
+========================================================
+
+On a route made from synthesis, signal wires may take the tracks that
+``flow/top/grid_eco.tcl`` gives its M5 and M7 straps over the host FIFOs'
+register files, and the stage would stop (it checks the tracks first). The
+floorplan stage now sources the same script after ``pdngen``, with
+``GRID_FROM`` and ``GRID_TO`` unset, so that placement and routing see the
+straps. The stage between the fourth and fifth ECO rounds left make's
+chain (``eco5`` now reads ``eco4``), and ``make bumps`` reads the
+floorplan. Tried on the top's floorplan (build folder ``fp_grid``, two
+threads): the script added the same vias as T6m's grid stage (VDD: 10 V5,
+10 V6, 56 V7, 54 V8 and 36 V4 arrays; VSS: 10, 10, 88, 78 and 38), and
+``bumps.tcl`` on that floorplan wrote ``signoff/trb_bumps.toml``
+unchanged (84 bumps per rail).
+
+ST6mI: the sign-off drop again
+==============================
+
+The command's 'tool:' row was tried again on T6m's final with the
+command's version 1.6d (``signoff run signoff/trb.toml --only ir -j4``,
+12 min)::
+
+    fail drop/VDD: 5.185 % (at most 2.5), 36.3 mV at u_channel3 (408.354, 95.58)
+    fail drop/VSS: 6.2843 % (at most 2.5), 44 mV at u_channel2 (294.114, 95.584)
+
+The same figures at the same single partition nodes as ST6m; the row
+stays, with this run added to its text.
+
+R7: the partition from a clean clone
+====================================
+
+A clone of commit d6bbcec in its own folder, fast-forwarded to e319b80
+before the top's floorplan stage (the two commits differ only in
+``flow/top``), ran ``make -j2 channel-backend top-synth NUM_CORES=11``.
+The partition went from synthesis to its views in 65 minutes at eleven
+threads (route 33 min, ECO 20 min). Its netlist, DEF, LEF and the slow
+and fast Liberty views are byte for byte those of the partition build in
+the project's checkout (eight threads) that T6m and ST6m used; only the
+SPEF's header differs. So the partition rebuilds exactly, at eight and at
+eleven threads. The ECO stage's summary reads the same: setup
++18.4 ps at SS, hold +14.0 ps at FF, core_clk 199.2 - 229.6 ps (30.4 ps)
+at SS, no routing marker.
+
+SR7: the partition's sign-off in the clone
+==========================================
+
+``make signoff-channel SIGNOFF_J=4`` in the clone, beside the top's
+rebuild (the sign-off command 1.6d, 28 min at four jobs)::
+
+    SIGNOFF PASS trb_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_ns=0.018414 hold_slack_ns=0.012089 power_mw=64.369 die_area_um2=18963
+
+The figures that ``--record`` wrote equal those in ``runs/signoff.csv``
+(the clone's copy was left unchanged). As in run R6, the lock check reads
+N/A in a clone outside the project's folder, since the locked limits are
+found beside the project's folder only; the same partition passes the lock
+check from the project's checkout (runs SR6, SR6R).
+
+T7: the top from a clean clone
+==============================
+
+``make top-backend NUM_CORES=11`` in the clone, after the partition. The
+top's synthesis ran beside the partition (one minute). Floorplan (with
+the straps above), scan and placement took 8 minutes: 18,866 cells at
+synthesis as T6, 19,325 placed with 3,468 flops, 71.0% utilization, WNS
++77.7 ps at SS on the placement estimate.
+
+The clock-tree stage then stopped at once::
+
+    Error: cts.tcl, 19 can't read "trunk_width_factor": no such variable
+
+The trunk rule's width factor (commit 043c785) came in after T6's
+clock-tree stage had run, and ``build_trunk`` reads it without declaring
+it global; no later run had built the trunk again. Fixed in commit
+e7423f4; the clone was fast-forwarded and ``make top-backend`` started
+again from the clock-tree stage (placement kept). The stage then ran to
+its end (8 min): core_clk 444.6 - 497.8 ps at SS on the estimate (53.2 ps),
+host_clk 242.5 - 273.8 ps (31.3 ps), setup +9.5 ps at SS, one hold
+endpoint at -0.5 ps at FF; the shift-mode session after it (1 min) left
+hold at +9.2 ps at FF in shift mode.
+
+The route stage (1 h 53 min at eleven threads) found no overflow in global
+routing and left, after detailed routing (markers 10,624, 1,648, 1,278,
+54, 5, 5, 0 over the passes):
+
+=========================  ==================  ==================
+figure at the route stage  T7                  T6
+=========================  ==================  ==================
+setup WNS at SS            -12.2 ps            +4.5 ps
+hold WNS at FF             -21.4 ps (22)       -19.2 ps (48)
+core_clk at SS             420.2 - 532.1 ps    450.4 - 572.6 ps
+core_clk skew at SS        111.9 ps            122.2 ps
+host_clk at SS             211.8 - 255.7 ps    207.8 - 259.3 ps
+routing markers            0                   0
+=========================  ==================  ==================
+
+(T6's figures from its own route stage, for comparison; the ECO rounds
+repair the setup and hold misses that extraction shows.)
+
+The first ECO session (shift-mode hold) then stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+A copy of the session that let the router finish (build folder
+``t7_dev``) showed why: 91 hold buffers, 185 nets to route, and one
+overflowing gcell on M2 in the whole die (total overflow 1). The
+incremental global router stops on any overflow, where the route stage's
+detailed router clears such a cell in its own passes. ECO sessions now end
+their incremental global routing in ``end_incremental_routing``
+(``flow/scripts/eco_route.tcl``, commit 8b25b28), which lets the router
+finish with congestion and stops above ten overflowing gcells; the
+detailed routing after it fails its stage on any marker. A copy with the
+limit at 0 stopped on the same database, as it should::
+
+    Error: eco_shift_limit0.tcl, 93 end_incremental_routing: 1 overflowing gcells after incremental global routing (limit 0)
+
+and the stage itself, resumed in the clone, read
+``incremental global routing: 1 overflowing gcells (limit 10)``. The
+functional session's incremental routing on the same copy passed as it
+stands (its repair: 94 slew misses, setup -12.2 to +13.0 ps at SS, 17
+hold buffers). The clone was fast-forwarded and ``make top-backend``
+went on from that session, the route kept.
+
+(progress below)
+
+The core clock's late end on T6m
+================================
+
+Read from T6m's extracted route in sta (both netlists flat, SS), to find
+where the skew of 139.9 ps comes from:
+
+* the top's latest flops (559.5 to 579.0 ps) all hang below one net of
+  the ungated tree, ``clknet_3_0_0_core_clk_top_delay_1_y``: its driver at
+  223.2 / 199.5 um reaches loads up to 90 um east, and they arrive up to
+  64 ps after the driver, with input slews up to 192 ps. Through that net
+  the loads arrive 43 to 54 ps later than on T6g
+  (``clkbuf_leaf_29_core_clk_top_delay_1_y``: 72.9 ps from the net's
+  driver to its own output on T6g, 126.5 ps on T6m), while the trunk
+  above it became 19 to 24 ps earlier (fifth round);
+* the net's wires: 98 of 166 um on M6 and M7 on T6's route and T6g, 22
+  of 176 um on T6m. The third round (T6i), whose leaf split gave it a new
+  load, left its global route guides on M2 to M5
+  (``eco3_leaves.odb``), and the detailed router followed them;
+* the early end is the readout tree's leaves below
+  ``clkbuf_1_1_1_readout_clk`` (439.1 to 466 ps).
+
+The same kind of split tried again on T6m's ``eco5`` (one leaf of that
+net cut in four, in a session of its own, two threads) got guides for
+the net mostly on M6 and M7 (182 of about 260 um), with the clock range
+set as the flow sets it and with the signal range narrowed to M6 - M7
+alike. So the low guides of T6i came from that run's conditions, which
+were not found here; the pending row for the skew gives this cause, and
+no fifth attempt at the skew was made.
+
+T6n: a fifth attempt at the skew on T6m
+=======================================
+
+``eco_leaves.tcl`` with ``ECO_SKEW=1`` (commit 8b25b28) on a copy of
+T6m's ``eco5`` at four threads, then the round's shift-mode and
+functional sessions and the final stage (build folder ``t6n``). Measured
+on ``eco5``'s extraction: four nets of the core trees without flops had a
+load over 100 ps of slew at SS (``clknet_3_0_0``, ``clknet_3_1_0`` and
+``clknet_3_2_0_core_clk_top_delay_1_y``, ``clknet_4_3__leaf_readout_clk``)
+and were cut into groups of at most 50 um, nine copies of their drivers
+on their parent nets; one readout leaf (``clknet_leaf_52_readout_clk``,
+439.1 ps, 23.7 ps before the partitions' earliest flop) got a copy of its
+driver behind it. The shift-mode session added 231 hold buffers (67
+endpoints, worst -45.0 ps at FF on the estimate of the new nets); the
+functional session, with its detailed routing, took 1 h 50 min and ended
+with no marker. On its extraction, and in the own checks on its final:
+
+=========================  ==================  ==================
+figure                     T6n                 T6m
+=========================  ==================  ==================
+core_clk at SS (flat)      456.0 - 629.3 ps    439.1 - 579.0 ps
+core_clk skew at SS        173.4 ps            139.9 ps
+setup WNS at SS (flat)     -41.1 ps            pass
+hold at SS, func (flat)    -26.4 ps            pass
+=========================  ==================  ==================
+
+The cut moved the slowness one level up: all nine copies hang on
+``clknet_1_0_0_core_clk_top_delay_1_y``, and the buffers on that net
+reached their outputs up to 144 ps after its driver's (49 ps on T6m), so
+the flops below that net moved from 507.0 - 579.0 ps to 518.4 - 629.3 ps,
+while the early end rose by 16.9 ps (the delayed leaf's flops now at
+477.5 - 483.0 ps). The attempt is the fifth in the pending row; make's
+chain does not set ``ECO_SKEW``, and T6m stays the final top.

@@ -46,6 +46,22 @@ own check with the command's power reads within the share. Among the
 project's own checks only the core clock's skew (139.9 ps against 100 ps)
 misses its target. `runs/t6m_top_trunk_grid.rst` has the record.
 
+Both levels are being rebuilt by `make` from a clean clone (record
+`runs/t7_clean_rebuild.rst`). The partition rebuilt byte for byte from
+synthesis (run R7: the same netlist, DEF, LEF and Liberty views as the
+partition under T6m) and signs off there (run SR7: `SIGNOFF PASS
+trb_channel: 27 passed`, the lock check N/A outside the project's folder).
+The top's rebuild (run T7) stopped first in its clock-tree stage on a
+variable that the trunk rule had added after T6's clock tree was built
+(fixed, commit e7423f4), then in its first ECO session, whose incremental
+global routing stops on any overflow and found one M2 gcell (ECO sessions
+now allow up to ten, commit 8b25b28). It has since routed with no marker
+(setup -12.2 ps and hold -21.4 ps before the ECO rounds, core skew
+111.9 ps at that stage) and was in its first ECO round when this was
+written, so `make signoff` from a clean checkout has still not given its
+verdicts. The floorplan stage now adds the grid straps that T6m got as an
+ECO stage, so that the rebuilt top is placed and routed around them.
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | cells per channel (plan) | 8 to 16 comparators, about 24,000 cells | 8 comparators, 27,031 at synthesis | R6 |
@@ -120,12 +136,16 @@ The open items stand in `signoff/pending` with their figures; the record
   check with the command's per-instance power reads 2.38% / 2.34% (run
   T6m). Since the command is the sign-off, the top is not signed off while
   this row stands; the own check stands in for the top's share.
-- core clock skew 139.9 ps against 100 ps (own clock report; four attempts
+- core clock skew 139.9 ps against 100 ps (own clock report; five attempts
   recorded in the pending row). The latest insertion, 579.0 ps, now meets
-  595 ps.
+  595 ps. The late end hangs below one net of the ungated tree that the
+  third ECO round left mostly on M2 to M5; a fifth attempt on T6m's route
+  (run T6n: cutting the slow nets of the core trees) made it worse, 173.4
+  ps, and is not in the flow's chain.
 - the final top is not make-reproducible: T6's route came from an older
-  clock-tree stage. `make signoff` has not been run from a clean checkout
-  of the top; the partition was rebuilt so in run R6.
+  clock-tree stage, and T6m's grid straps were added by a stage on the
+  routed database. The rebuild of the top by `make` from a clean clone
+  (run T7) is under way; the partition was rebuilt so in runs R6 and R7.
 
 The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
