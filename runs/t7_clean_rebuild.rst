@@ -136,7 +136,25 @@ stands (its repair: 94 slew misses, setup -12.2 to +13.0 ps at SS, 17
 hold buffers). The clone was fast-forwarded and ``make top-backend``
 went on from that session, the route kept.
 
-(progress below)
+The shift-mode session then passed (29 hold misses in shift mode, worst
+-16.6 ps at FF, 230 cells added, one overflowing gcell). The functional
+session repaired 94 slew misses, took setup from -12.2 to +13.0 ps at SS
+with three resized cells and added 17 hold buffers; 655 nets went to
+detailed routing: 4,355 markers after the first pass, 294 after the
+second, and in the third the router stopped::
+
+    [ERROR DRT-1231] Pin u_merge/bank_write_data\[137\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 145 DRT-1231
+
+This is the stop that the sign-off command's closing notes describe for
+an ECO's detailed routing on a routed block, whose remedy is to destroy
+the wires of the nets at that pin as well and route again. The ECO stage
+(``flow/scripts/eco.tcl``) does not do that yet. It is also the
+partition's ECO stage, and make compares dates, so changing it rebuilds
+the partition's ECO stage and views (the same content) and then the
+whole top from its floorplan in the clone; the change therefore waits
+for a way to judge the partition's views by content. The rebuild was
+stopped there, its database up to ``eco_shift.odb`` kept in the clone.
 
 The core clock's late end on T6m
 ================================

@@ -55,11 +55,12 @@ The top's rebuild (run T7) stopped first in its clock-tree stage on a
 variable that the trunk rule had added after T6's clock tree was built
 (fixed, commit e7423f4), then in its first ECO session, whose incremental
 global routing stops on any overflow and found one M2 gcell (ECO sessions
-now allow up to ten, commit 8b25b28). It has since routed with no marker
-(setup -12.2 ps and hold -21.4 ps before the ECO rounds, core skew
-111.9 ps at that stage) and was in its first ECO round when this was
-written, so `make signoff` from a clean checkout has still not given its
-verdicts. The floorplan stage now adds the grid straps that T6m got as an
+now allow up to ten, commit 8b25b28). It routed with no marker (setup
+-12.2 ps and hold -21.4 ps before the ECO rounds, core skew 111.9 ps at
+that stage), and its first functional ECO round then stopped in detailed
+routing on a pin without an access point (DRT-1231), which the ECO stage
+does not yet handle. So `make signoff` from a clean checkout has still
+not given its verdicts. The floorplan stage now adds the grid straps that T6m got as an
 ECO stage, so that the rebuilt top is placed and routed around them.
 
 | target (specification) | limit | measured | run |
@@ -145,7 +146,9 @@ The open items stand in `signoff/pending` with their figures; the record
 - the final top is not make-reproducible: T6's route came from an older
   clock-tree stage, and T6m's grid straps were added by a stage on the
   routed database. The rebuild of the top by `make` from a clean clone
-  (run T7) is under way; the partition was rebuilt so in runs R6 and R7.
+  (run T7) reached its first ECO round and stopped there (DRT-1231, a pin
+  without an access point in the ECO's detailed routing); the partition
+  was rebuilt so in runs R6 and R7.
 
 The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
