@@ -102,8 +102,9 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(SCRIPTS_DIR)/route.tcl $(ROUTE_SC
 # The GDS is written last, after final.odb, final.def, final.v and final.spef
 # Slew and capacitance left after extraction are repaired on the routed
 # database, and the touched nets routed again
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_SCRIPTS)
-	$(call run_stage,eco,$(SCRIPTS_DIR)/eco.tcl)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_route.tcl \
+                      $(SCRIPTS_DIR)/run_eco.sh $(ROUTE_SCRIPTS)
+	cd $(PROJECT_DIR) && OPENROAD=$(OPENROAD) $(SCRIPTS_DIR)/run_eco.sh eco $(SCRIPTS_DIR)/eco.tcl
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS)
 	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl)

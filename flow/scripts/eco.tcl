@@ -5,6 +5,7 @@
 source $::env(FLOW_SETTINGS)
 source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
 source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
+source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
 
 # A level that sets eco_shift_first starts from the shift-mode hold repair
 # (eco_shift.tcl), whose new nets are left for this stage to route.
@@ -120,12 +121,16 @@ if {$first_round && [info exists trunk_ndr]} {
         }
     }
 }
+# Nets at which an earlier session of this stage stopped with DRT-1231
+foreach net [eco_drt_nets $stage] {
+    dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
+end_incremental_routing
 puts [format "eco: %d slew, %d capacitance, %d setup and %d hold violations before, %d nets rerouted" \
     $slew_before $cap_before $setup_before $hold_before [dict size $touched]]
 
@@ -138,7 +143,7 @@ puts [format "eco: %d slew, %d capacitance, %d setup and %d hold violations befo
 set drc_report $reports_dir/${stage}_drc.rpt
 file delete -force $drc_report
 if {[dict size $touched]} {
-    detailed_route \
+    eco_detailed_route $stage \
         -droute_end_iter $route_iterations \
         -output_drc $drc_report \
         -verbose 1

@@ -35,3 +35,78 @@ proc end_incremental_routing {} {
     puts "incremental global routing: $total overflowing gcells (limit $::eco_overflow_limit)"
     return $total
 }
+
+# The detailed router of an ECO session on a routed block can stop with
+# DRT-1231 (a pin without an access point) on a net that the ECO did not
+# touch, once a later pass rips that net up: on run T7's first functional
+# round, in the third pass, at the scan-enable pin of a merge-unit flop.
+# The named net keeps its wires until the session is run again, so the
+# session writes the net's name to <stage>_drt_nets.txt, leaves the flag
+# <stage>_drt_retry for make to run the stage again, and stops. The next
+# session routes the nets in that file afresh with the ones that it
+# touches. A net that has no wires already, or a message that cannot be
+# read, stops the stage without the flag.
+proc eco_drt_nets_file {stage} {
+    return $::build_dir/${stage}_drt_nets.txt
+}
+
+# The nets that earlier sessions of this stage named, as database nets
+proc eco_drt_nets {stage} {
+    set file [eco_drt_nets_file $stage]
+    if {![file exists $file]} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set channel [open $file]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    set nets {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_drt_nets: net $name of $file is not in the database"
+        }
+        lappend nets $net
+    }
+    puts "detailed routing: [llength $nets] nets named by earlier DRT-1231 stops routed afresh"
+    return $nets
+}
+
+# Runs detailed_route with the given arguments. On DRT-1231 it records the
+# pin's net for the next session and stops.
+proc eco_detailed_route {stage args} {
+    set log $::reports_dir/${stage}_droute.log
+    file delete -force $::build_dir/${stage}_drt_retry
+    if {![catch {tee -file $log [list detailed_route {*}$args]} message options]} {
+        return
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        return -options $options $message
+    }
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set term_name [string range $pin [expr {$slash + 1}] end]
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco_detailed_route: instance $inst_name of DRT-1231 pin $pin not found"
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco_detailed_route: DRT-1231 pin $pin has no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] eq "NULL"} {
+        error "eco_detailed_route: DRT-1231 at pin $pin, whose net [$net getName] was routed afresh already"
+    }
+    set channel [open [eco_drt_nets_file $stage] a]
+    puts $channel [$net getName]
+    close $channel
+    set channel [open $::build_dir/${stage}_drt_retry w]
+    puts $channel $pin
+    close $channel
+    error "detailed routing stopped with DRT-1231 at pin $pin: net [$net getName] is routed afresh when the stage runs again"
+}

@@ -73,12 +73,43 @@ $(CHANNEL_VIEWS)/trb_channel.lef:
 # ----------------------------------------------------------------------------
 
 VIEWS         := $(CHANNEL_VIEWS)/trb_channel.lef
+
+# What the top reads of the partition: its views, netlist, parasitics and
+# database (the GDS is written from the database). The top's stages depend
+# on a stamp of their content, which changes only when one of them does, so
+# that a partition stage run again with the same result (a flow script of
+# both levels changed) leaves the top as it is. A new stamp takes the date
+# of the newest of the files, as a dependency on the files would.
+PARTITION_FILES := $(VIEWS) $(foreach corner,slow typ fast,$(CHANNEL_VIEWS)/trb_channel_$(corner).lib) \
+                   $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/final.v $(CHANNEL_BUILD)/final.spef
+PARTITION_STAMP := $(BUILD_DIR)/partition.md5
+
+.PHONY: partition_stamp FORCE
+partition_stamp: $(PARTITION_STAMP)
+
+# The partition's flow writes the rest with the abstract
+$(filter-out $(VIEWS),$(PARTITION_FILES)): $(VIEWS)
+	test -f $@
+
+$(PARTITION_STAMP): $(PARTITION_FILES) FORCE
+	mkdir -p $(BUILD_DIR)
+	{ md5sum $(filter-out %.spef,$(PARTITION_FILES)); \
+	  grep -v '^\*DATE' $(CHANNEL_BUILD)/final.spef | md5sum | sed 's|-$$|final.spef without its date|'; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; \
+	elif [ -f $@ ]; then mv $@.new $@; \
+	else mv $@.new $@; touch -r "$$(ls -t $(PARTITION_FILES) | head -1)" $@; fi
+
 STAGE_SCRIPTS := $(FLOW_SETTINGS) $(SCRIPTS_DIR)/flow_util.tcl $(SDC)
 
 define run_stage
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	cd $(PROJECT_DIR) && $(3) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) \
 	    -exit -log $(BUILD_DIR)/logs/$(1).log $(2)
+endef
+
+# An ECO session, run again while its detailed routing stops on DRT-1231
+define run_eco
+	cd $(PROJECT_DIR) && $(3) OPENROAD=$(OPENROAD) $(SCRIPTS_DIR)/run_eco.sh $(1) $(2)
 endef
 
 define save_image
@@ -90,7 +121,7 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 scan:      $(BUILD_DIR)/scan.odb
 place:     $(BUILD_DIR)/place.odb
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEWS) $(TOP_FLOW_DIR)/floorplan.tcl \
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(PARTITION_STAMP) $(TOP_FLOW_DIR)/floorplan.tcl \
                             $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/grid_eco.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,floorplan,$(TOP_FLOW_DIR)/floorplan.tcl)
 	$(call save_image,floorplan)
@@ -114,6 +145,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/scan.odb $(TOP_FLOW_DIR)/place.tcl $(STAGE_
 
 ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(SCRIPTS_DIR)/route_util.tcl
 ECO_SCRIPTS   := $(ROUTE_SCRIPTS) $(SCRIPTS_DIR)/eco_route.tcl
+ECO_RUN       := $(ECO_SCRIPTS) $(SCRIPTS_DIR)/run_eco.sh
 TOP_VIEWS_DIR := $(BUILD_DIR)/views
 TOP_VIEWS     := $(TOP_VIEWS_DIR)/trb.lef \
                  $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/trb_$(corner).lib)
@@ -128,7 +160,7 @@ backend:   top_views
 # then hold is repaired again in shift mode, in a session of its own.
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/trunk.tcl \
                       $(SCRIPTS_DIR)/cts_shift.tcl $(SCRIPTS_DIR)/partition_latency.tcl \
-                      $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
+                      $(ROUTE_SCRIPTS) $(PARTITION_STAMP)
 	$(call run_stage,cts,$(TOP_FLOW_DIR)/cts.tcl)
 	$(call run_stage,cts_shift,$(SCRIPTS_DIR)/cts_shift.tcl)
 
@@ -145,39 +177,39 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(SCRIPTS_DIR)/route.tcl $(ROUTE_SC
 # had routed its nets. A level that sets eco_clock_first runs it by hand
 # (make -f flow/top/Makefile eco_clock) before eco_shift.
 eco_clock: $(BUILD_DIR)/route.odb $(TOP_FLOW_DIR)/eco_clock.tcl $(TOP_FLOW_DIR)/trunk.tcl \
-           $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
+           $(ROUTE_SCRIPTS) $(PARTITION_STAMP)
 	$(call run_stage,eco_clock,$(TOP_FLOW_DIR)/eco_clock.tcl)
 
 $(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_SCRIPTS)
 	$(call run_stage,eco_shift,$(SCRIPTS_DIR)/eco_shift.tcl)
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_shift.odb $(SCRIPTS_DIR)/eco.tcl $(ROUTE_SCRIPTS)
-	$(call run_stage,eco,$(SCRIPTS_DIR)/eco.tcl)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_shift.odb $(SCRIPTS_DIR)/eco.tcl $(ECO_RUN)
+	$(call run_eco,eco,$(SCRIPTS_DIR)/eco.tcl)
 
 # A second round repairs what the first round's extraction shows (run T6d:
 # the trunk routed afresh left 100 hold misses at FF), and routes only what
 # it touches.
 # Like the first, it starts with a shift-mode session (run T6f: without it
 # the second round left shift-mode hold misses at the host FIFOs).
-$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_SCRIPTS)
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_RUN)
 	$(call run_stage,eco2_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco ECO_STAGE=eco2)
-	$(call run_stage,eco2,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco ECO_STAGE=eco2)
+	$(call run_eco,eco2,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco ECO_STAGE=eco2)
 
 # A third round splits the leaves that routing left over the clock slew
 # limit (run ST6g), then repairs and routes like the second. REROUTE_NETS
 # may name nets whose wires go as well.
 REROUTE_NETS ?=
 $(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco2.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TOP_FLOW_DIR)/trunk.tcl \
-                       $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_SCRIPTS)
+                       $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_RUN)
 	$(call run_stage,eco3_leaves,$(TOP_FLOW_DIR)/eco_leaves.tcl,ECO_FROM=eco2 ECO_STAGE=eco3 REROUTE_NETS="$(REROUTE_NETS)")
 	$(call run_stage,eco3_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco2 ECO_STAGE=eco3 ECO_LEAVES=1)
-	$(call run_stage,eco3,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco2 ECO_STAGE=eco3)
+	$(call run_eco,eco3,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco2 ECO_STAGE=eco3)
 
 # A fourth round repairs the hold misses that the third round's routing of
 # the parent clock nets left (run T6i: 51 endpoints at FF, worst -32.2 ps)
-$(BUILD_DIR)/eco4.odb: $(BUILD_DIR)/eco3.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_SCRIPTS)
+$(BUILD_DIR)/eco4.odb: $(BUILD_DIR)/eco3.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_RUN)
 	$(call run_stage,eco4_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco3 ECO_STAGE=eco4)
-	$(call run_stage,eco4,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco3 ECO_STAGE=eco4)
+	$(call run_eco,eco4,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco3 ECO_STAGE=eco4)
 
 # A fifth round routes the trunk's nets afresh with the signal nets beside
 # their wide wires: the ECO's router left neighbours nearer than the LEF's
@@ -186,13 +218,13 @@ $(BUILD_DIR)/eco4.odb: $(BUILD_DIR)/eco3.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DI
 # of grid_eco.tcl are in the floorplan; run T6m, on a route made without
 # them, got them as a stage between the fourth and fifth rounds.
 $(BUILD_DIR)/eco5.odb: $(BUILD_DIR)/eco4.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TOP_FLOW_DIR)/trunk.tcl \
-                       $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_SCRIPTS)
+                       $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_shift.tcl $(ECO_RUN)
 	$(call run_stage,eco5_leaves,$(TOP_FLOW_DIR)/eco_leaves.tcl,ECO_FROM=eco4 ECO_STAGE=eco5 ECO_TRUNK=1)
 	$(call run_stage,eco5_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco4 ECO_STAGE=eco5 ECO_LEAVES=1)
-	$(call run_stage,eco5,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco4 ECO_STAGE=eco5)
+	$(call run_eco,eco5,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco4 ECO_STAGE=eco5)
 
 # The partition's GDS is merged into the top's
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco5.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(CHANNEL_BUILD)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco5.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(PARTITION_STAMP)
 	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds
