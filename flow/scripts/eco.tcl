@@ -158,6 +158,9 @@ if {[file exists $drc_report]} {
 set open_nets [expr {[design_is_routed] ? 0 : 1}]
 if {$markers || $open_nets} {
     write_db $build_dir/${stage}_failed.odb
+    if {$markers && !$open_nets && [eco_record_marker_nets $stage $drc_report [dict keys $touched]]} {
+        error "the ECO's routing left $markers DRC markers on nets that kept their wires; they are routed afresh when the stage runs again"
+    }
     error "the ECO's routing left $markers DRC markers, unrouted nets $open_nets"
 }
 write_stage $stage

@@ -42,7 +42,7 @@ proc end_incremental_routing {} {
 # round, in the third pass, at the scan-enable pin of a merge-unit flop.
 # The named net keeps its wires until the session is run again, so the
 # session writes the net's name to <stage>_drt_nets.txt, leaves the flag
-# <stage>_drt_retry for make to run the stage again, and stops. The next
+# <stage>_drt_retry for run_eco.sh to run the stage again, and stops. The next
 # session routes the nets in that file afresh with the ones that it
 # touches. A net that has no wires already, or a message that cannot be
 # read, stops the stage without the flag.
@@ -68,7 +68,7 @@ proc eco_drt_nets {stage} {
         }
         lappend nets $net
     }
-    puts "detailed routing: [llength $nets] nets named by earlier DRT-1231 stops routed afresh"
+    puts "detailed routing: [llength $nets] nets named by earlier sessions of this stage routed afresh"
     return $nets
 }
 
@@ -105,8 +105,47 @@ proc eco_detailed_route {stage args} {
     set channel [open [eco_drt_nets_file $stage] a]
     puts $channel [$net getName]
     close $channel
-    set channel [open $::build_dir/${stage}_drt_retry w]
-    puts $channel $pin
-    close $channel
+    eco_drt_retry $stage "DRT-1231 at pin $pin"
     error "detailed routing stopped with DRT-1231 at pin $pin: net [$net getName] is routed afresh when the stage runs again"
+}
+
+# Leaves the flag that makes run_eco.sh run the stage again, with a reason
+proc eco_drt_retry {stage reason} {
+    set channel [open $::build_dir/${stage}_drt_retry w]
+    puts $channel $reason
+    close $channel
+}
+
+# The detailed router can also end with markers on a net that kept its
+# wires: on run T7's second functional round, six 'Rect Only' markers on
+# the trunk's M6 wire (core_clk_centre_y), which the round had not touched
+# and which the first round had routed afresh without a marker. The nets
+# that the markers name and that kept their wires in this session go to
+# <stage>_drt_nets.txt, to be routed afresh when the stage runs again;
+# supply nets and nets routed afresh already are left out. Returns the
+# number of nets recorded, and leaves the flag if there are any.
+proc eco_record_marker_nets {stage drc_report afresh} {
+    set channel [open $drc_report]
+    set text [read $channel]
+    close $channel
+    set block [ord::get_db_block]
+    set names {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_record_marker_nets: net $name of $drc_report is not in the database"
+        }
+        if {[$net getSigType] in {POWER GROUND} || $name in $afresh || $name in $names} {
+            continue
+        }
+        lappend names $name
+    }
+    if {![llength $names]} {
+        return 0
+    }
+    set channel [open [eco_drt_nets_file $stage] a]
+    puts $channel [join $names \n]
+    close $channel
+    eco_drt_retry $stage "routing markers on [join $names {, }]"
+    return [llength $names]
 }

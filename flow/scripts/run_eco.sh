@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_eco.sh  Runs an ECO stage's session, and again while it stops on DRT-1231
+# run_eco.sh  Runs an ECO stage's session, and again while its routing asks for it
 # ============================================================================
 #
 # usage: run_eco.sh STAGE SCRIPT
@@ -9,10 +9,11 @@
 # session. BUILD_DIR, NUM_CORES and OPENROAD come from the environment, with
 # whatever the session reads itself (ECO_FROM, ECO_STAGE, ...).
 #
-# A session whose detailed routing stops on DRT-1231 writes the pin's net to
-# STAGE_drt_nets.txt and leaves the flag STAGE_drt_retry (eco_route.tcl); the
-# next session routes those nets afresh with its own. Any other failure, or
-# the flag still there after the last session, fails the stage.
+# A session whose detailed routing stops on DRT-1231, or ends with markers on
+# nets that kept their wires, writes those nets to STAGE_drt_nets.txt and
+# leaves the flag STAGE_drt_retry with the reason (eco_route.tcl); the next
+# session routes those nets afresh with its own. Any other failure, or the
+# flag still there after the last session, fails the stage.
 
 set -o pipefail -eu
 
@@ -38,7 +39,7 @@ for session in $(seq 1 $sessions); do
     if [ ! -f "$retry_flag" ]; then
         exit 1
     fi
-    echo "run_eco.sh: $stage stopped on DRT-1231 at pin $(cat "$retry_flag") (session $session of $sessions)"
+    echo "run_eco.sh: $stage stopped: $(cat "$retry_flag") (session $session of $sessions)"
 done
-echo "run_eco.sh: $stage still stops on DRT-1231 after $sessions sessions" >&2
+echo "run_eco.sh: $stage still stops after $sessions sessions: $(cat "$retry_flag")" >&2
 exit 1
