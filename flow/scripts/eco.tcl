@@ -185,7 +185,9 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
 }
 if {$partial} {
     file rename -force $build_dir/$stage.odb $build_dir/${stage}_failed.odb
-    report_parasitic_annotation -report_unannotated
+    if {[eco_record_partial_nets $stage [dict keys $touched]]} {
+        error "$partial drivers are partially annotated in $stage.spef; their nets are routed afresh when the stage runs again"
+    }
     error "$partial drivers are partially annotated in $stage.spef"
 }
 report_stage $stage

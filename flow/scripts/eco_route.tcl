@@ -102,10 +102,7 @@ proc eco_detailed_route {stage args} {
     if {[$net getWire] eq "NULL"} {
         error "eco_detailed_route: DRT-1231 at pin $pin, whose net [$net getName] was routed afresh already"
     }
-    set channel [open [eco_drt_nets_file $stage] a]
-    puts $channel [$net getName]
-    close $channel
-    eco_drt_retry $stage "DRT-1231 at pin $pin"
+    eco_record_nets $stage [list [$net getName]] {} "DRT-1231 at pin $pin"
     error "detailed routing stopped with DRT-1231 at pin $pin: net [$net getName] is routed afresh when the stage runs again"
 }
 
@@ -116,36 +113,106 @@ proc eco_drt_retry {stage reason} {
     close $channel
 }
 
+# Records nets for the next session of the stage to route afresh, and leaves
+# the flag with the reason. Supply nets and nets routed afresh in this
+# session (afresh) are left out. A net with a non-default rule brings every
+# net with the same rule: on run T7's second round, the trunk net
+# core_clk_centre_y routed afresh alone left the neighbouring trunk net
+# core_clk_node_west_y, which meets it at core_clk_tap_1, extracting in
+# pieces, where the first round, which routes all trunk nets afresh
+# together, left them clean. Returns the number of nets recorded.
+proc eco_record_nets {stage names afresh reason} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_record_nets: net $name is not in the database"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    set rules {}
+    foreach net $nets {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] ni $rules} {
+            lappend rules [$rule getName]
+        }
+    }
+    if {[llength $rules]} {
+        foreach net [$block getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL" && [$rule getName] in $rules} {
+                lappend nets $net
+            }
+        }
+    }
+    set recorded {}
+    foreach net $nets {
+        set name [$net getName]
+        if {$name ni $afresh && $name ni $recorded} {
+            lappend recorded $name
+        }
+    }
+    if {![llength $recorded]} {
+        return 0
+    }
+    set channel [open [eco_drt_nets_file $stage] a]
+    puts $channel [join $recorded \n]
+    close $channel
+    eco_drt_retry $stage "$reason; routed afresh next: [join $recorded {, }]"
+    return [llength $recorded]
+}
+
 # The detailed router can also end with markers on a net that kept its
 # wires: on run T7's second functional round, six 'Rect Only' markers on
 # the trunk's M6 wire (core_clk_centre_y), which the round had not touched
 # and which the first round had routed afresh without a marker. The nets
-# that the markers name and that kept their wires in this session go to
-# <stage>_drt_nets.txt, to be routed afresh when the stage runs again;
-# supply nets and nets routed afresh already are left out. Returns the
-# number of nets recorded, and leaves the flag if there are any.
+# that the markers name go to eco_record_nets.
 proc eco_record_marker_nets {stage drc_report afresh} {
     set channel [open $drc_report]
     set text [read $channel]
     close $channel
-    set block [ord::get_db_block]
     set names {}
     foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco_record_marker_nets: net $name of $drc_report is not in the database"
-        }
-        if {[$net getSigType] in {POWER GROUND} || $name in $afresh || $name in $names} {
-            continue
-        }
         lappend names $name
     }
-    if {![llength $names]} {
-        return 0
+    return [eco_record_nets $stage $names $afresh "routing markers"]
+}
+
+# A net whose wires extract in pieces leaves some of its loads without
+# parasitics. The nets of the drivers that OpenSTA's annotation report
+# lists as partially annotated go to eco_record_nets.
+proc eco_record_partial_nets {stage afresh} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    puts $report
+    set lines [split $report \n]
+    set start [lsearch -regexp $lines {^Found \d+ partially unannotated drivers}]
+    if {$start < 0} {
+        error "eco_record_partial_nets: no partially unannotated drivers in the annotation report"
     }
-    set channel [open [eco_drt_nets_file $stage] a]
-    puts $channel [join $names \n]
-    close $channel
-    eco_drt_retry $stage "routing markers on [join $names {, }]"
-    return [llength $names]
+    set block [ord::get_db_block]
+    set names {}
+    foreach line [lrange $lines [expr {$start + 1}] end] {
+        if {![regexp {^ (\S+)$} $line -> pin]} {
+            continue
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco_record_partial_nets: driver $pin not found"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco_record_partial_nets: driver $pin has no net"
+        }
+        lappend names [[$iterm getNet] getName]
+    }
+    if {![llength $names]} {
+        error "eco_record_partial_nets: no driver read from the annotation report"
+    }
+    return [eco_record_nets $stage $names $afresh "partially annotated nets"]
 }
