@@ -156,6 +156,154 @@ whole top from its floorplan in the clone; the change therefore waits
 for a way to judge the partition's views by content. The rebuild was
 stopped there, its database up to ``eco_shift.odb`` kept in the clone.
 
+The ECO stage routes a DRT-1231 net afresh (commit 7af8b0e)
+===========================================================
+
+Two changes let the rebuild go on from ``eco_shift.odb``:
+
+* ``eco_detailed_route`` (``flow/scripts/eco_route.tcl``) runs the ECO's
+  detailed routing; on DRT-1231 it reads the pin from the router's log,
+  writes the pin's net to ``<stage>_drt_nets.txt``, leaves a flag and
+  stops the session. ``flow/scripts/run_eco.sh`` then runs the session
+  again (at most three sessions); the next session repeats its repair,
+  which gives the same result at the same thread count, and destroys the
+  wires of the named nets with those of the nets that it touches. A net
+  already without wires, an unread message or any other failure stops
+  the stage. Tried with a stand-in for the router on ``eco_shift.odb``
+  (the pin's instance and net found: ``net4939``, 58 scan-enable loads)
+  and with a stand-in for the OpenROAD session (three sessions that stop
+  on DRT-1231 fail the stage; any other failure fails it at once; a stop
+  followed by a pass passes). The functional session also ends its
+  incremental global routing through ``end_incremental_routing`` now.
+* The top's stages depend on ``partition.md5``, a stamp of the content
+  of what they read of the partition (LEF, the three Liberty views,
+  ``final.odb``, ``final.v``, and ``final.spef`` without its date line),
+  rewritten only when that content changes. A new stamp takes the date of
+  the newest of those files, as the dependency on the files did.
+
+In the clone, fast-forwarded to 7af8b0e, the stamp was made first (dated
+as the partition's views, before the top's floorplan); ``make signoff
+NUM_CORES=11 SIGNOFF_J=11`` then ran the partition's ECO, final and view
+stages again (``eco.tcl`` had changed; 22 min) with the same summary
+(setup +18.4 ps, hold +14.0 ps, 252 nets rerouted, no marker), the stamp
+stayed as it was, and the top went on from its shift-mode ECO session
+(run again since ``eco_route.tcl`` had changed: one overflowing gcell, as
+before) without its earlier stages running again.
+
+The first functional round then ran as before (the same repair: 8 slew,
+9 setup and 2 hold misses before, 655 nets) and stopped on the same pin in
+the third pass of its detailed routing, after 38 minutes::
+
+    Error: eco.tcl, 150 detailed routing stopped with DRT-1231 at pin u_merge/bank_write_data\[137\]$_DFF_P_/SE: net net4939 is routed afresh when the stage runs again
+    run_eco.sh: eco stopped on DRT-1231 at pin u_merge/bank_write_data\[137\]$_DFF_P_/SE (session 1 of 3)
+
+The second session repeated the repair (656 nets, the scan-enable net
+``net4939`` with 58 loads added) and routed with no stop: markers 3,782,
+282, 182, 8, 2, 2 and 0 over seven passes, 45 minutes of detailed
+routing. On its extraction:
+
+=========================  ============================
+figure after round 1       T7
+=========================  ============================
+setup WNS at SS            -38.1 ps (TNS -215.5 ps)
+hold WNS at FF             -6.7 ps (1 endpoint)
+core_clk at SS             420.8 - 532.1 ps (111.3 ps)
+host_clk at SS             213.2 - 256.2 ps (43.1 ps)
+routing markers            0
+=========================  ============================
+
+The worst setup path (``u_merge/active_channel[0]`` to
+``u_merge/written_words[8]``) runs through seven wire buffers that the
+repair had placed on the estimate; the second round repairs what the
+extraction shows.
+
+The second round's routing leaves markers on the trunk (commit d662b82)
+=======================================================================
+
+The second round's shift-mode session added 16 hold buffers (one miss,
+-6.7 ps at FF); its functional session repaired 2 slew and 9 setup misses
+and routed 45 nets. Detailed routing went through 17 passes (markers 481,
+59, 48, 26, 22, 22, then 12 in every pass from the sixth) and ended with
+six 'Rect Only' markers, all on the M6 wire of the trunk net
+``core_clk_centre_y`` at about (181.9, 186.9) and (219.4, 187.2) um::
+
+    Error: eco.tcl, 162 the ECO's routing left 6 DRC markers, unrouted nets 0
+
+The round had not touched that net; the first round had routed it afresh
+with the trunk rule and left it clean. The ECO session now records the
+nets that leftover markers name, when they kept their wires in the
+session, and ``run_eco.sh`` runs it again with those nets routed afresh,
+as for DRT-1231 (``eco_record_marker_nets`` in ``eco_route.tcl``).
+Tried on the failed round's database and report: the trunk net recorded
+and the flag left; with the net among those routed afresh already, and
+with a report that names only the supply nets, nothing recorded; a net
+that is not in the database stops the stage.
+
+The change touched ``eco.tcl``, ``eco_route.tcl`` and ``run_eco.sh``,
+which the first round's rule and the shift-mode session's rule read by
+date. The new code acts only when a session ends with markers, and the
+first round ended with none, so it would give the same database; the
+clone's ``eco_shift.odb`` and ``eco.odb`` were therefore given new dates
+by hand (``touch``) instead of being made again, and the top's chain went
+on with ``make -f flow/top/Makefile backend NUM_CORES=11`` from the second
+round. The partition's ECO stage, which reads the same scripts, is left
+for ``make signoff`` to run again (its content is compared by the stamp).
+
+The second round's first session under the new scripts repeated the
+failed one exactly as far as it was let run (the shift-mode session's 16
+hold buffers and 31 nets, the same repair, 373 markers at 80% of the
+first pass, as before), and was stopped there: it would have ended with
+the same six markers after about 70 minutes. The second session, which
+``run_eco.sh`` would have run next, was started by hand with the same
+environment as make's rule, ``eco2_drt_nets.txt`` holding
+``core_clk_centre_y``.
+
+That session (45 minutes) repeated the repair (46 nets with the trunk
+net) and routed to no marker in 19 passes (531, 53, 41, 18, 13, 13, 6,
+then 3 in eleven passes, then 0), but its extraction stopped the stage::
+
+    Found 1 partially unannotated drivers.
+     core_clk_node_west/Y
+      core_clk_tap_1/A
+    Error: eco.tcl, 190 1 drivers are partially annotated in eco2.spef
+
+The west node's trunk net ``core_clk_node_west_y``, which meets
+``core_clk_centre_y`` at ``core_clk_tap_1`` (180.0, 189.3 um), a few
+microns from the markers, had kept its wires and now extracted in
+pieces. The first round routes the ten trunk nets afresh together and
+left them clean. So (commit 9a452d3) a session whose extraction finds
+partially annotated drivers records their nets as it does for markers,
+and a recorded net with a non-default rule brings every net with that
+rule: with the trunk rule, the ten trunk nets. Tried on the failed
+session's database and extraction: the partial driver's net and the nine
+other trunk nets recorded; the markers of the first session's report
+record the ten trunk nets; with all ten routed afresh already, nothing.
+Under this code make's second session of the round routes the ten trunk
+nets afresh; that session was started by hand as before (``eco2_drt_nets.txt``
+holding the ten nets, the first round's databases dated after the
+scripts again).
+
+It passed (53 minutes; 55 nets; markers 542, 38, 27, 7, 6, 6 and 0 over
+seven passes; no partially annotated driver). On its extraction:
+
+=========================  ============================
+figure after round 2       T7
+=========================  ============================
+setup WNS at SS            +6.0 ps (TNS 0)
+hold WNS at FF             +9.9 ps (no endpoint)
+core_clk at SS             420.7 - 532.3 ps (111.6 ps)
+core_clk at FF             251.8 - 339.1 ps (87.2 ps)
+host_clk at SS             213.1 - 256.0 ps (42.9 ps)
+routing markers            0
+=========================  ============================
+
+``make -f flow/top/Makefile backend NUM_CORES=11`` then went on from the
+third round, and was stopped in it (its process group ended) with the
+databases through ``eco2.odb`` kept in the clone. Still to run there: the
+third to fifth rounds, the final and view stages, the partition's ECO,
+final and view stages again (their scripts changed; the stamp decides
+whether the top follows), and the sign-off runs of ``make signoff``.
+
 The core clock's late end on T6m
 ================================
 

@@ -51,17 +51,26 @@ Both levels are being rebuilt by `make` from a clean clone (record
 synthesis (run R7: the same netlist, DEF, LEF and Liberty views as the
 partition under T6m) and signs off there (run SR7: `SIGNOFF PASS
 trb_channel: 27 passed`, the lock check N/A outside the project's folder).
-The top's rebuild (run T7) stopped first in its clock-tree stage on a
-variable that the trunk rule had added after T6's clock tree was built
-(fixed, commit e7423f4), then in its first ECO session, whose incremental
-global routing stops on any overflow and found one M2 gcell (ECO sessions
-now allow up to ten, commit 8b25b28). It routed with no marker (setup
--12.2 ps and hold -21.4 ps before the ECO rounds, core skew 111.9 ps at
-that stage), and its first functional ECO round then stopped in detailed
-routing on a pin without an access point (DRT-1231), which the ECO stage
-does not yet handle. So `make signoff` from a clean checkout has still
-not given its verdicts. The floorplan stage now adds the grid straps that T6m got as an
-ECO stage, so that the rebuilt top is placed and routed around them.
+The top's rebuild (run T7) met five stops that stage-by-stage runs had not
+shown, each now handled in the flow: a variable that the trunk rule had
+added after T6's clock tree was built (commit e7423f4); one overflowing
+gcell in an ECO session's incremental global routing (ECO sessions allow
+up to ten, commit 8b25b28); a pin without an access point (DRT-1231) in
+the first ECO round's detailed routing; six markers on the trunk's wide M6
+wire left by the second round's; and, once that trunk net alone was
+routed afresh, a neighbouring trunk net extracting in pieces. An ECO
+session now routes afresh the nets that such a stop names, all ten trunk
+nets when one of them is named, and runs again (commits 7af8b0e, d662b82
+and 9a452d3). The top's stages now judge the partition by a stamp of its
+content, so that a partition stage run again with the same result leaves
+the top as it is. The rebuild stands after its second ECO round (setup
++6.0 ps at SS, hold +9.9 ps at FF, no routing marker, core skew 111.6 ps
+at SS), with two of its sessions started by hand and two databases
+re-dated as the record says; the third to fifth rounds, the final stage
+and the sign-off runs are still to come. So `make signoff` from a clean
+checkout has still not given its verdicts. The floorplan stage now adds the grid straps that T6m
+got as an ECO stage, so that the rebuilt top is placed and routed around
+them.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -146,9 +155,11 @@ The open items stand in `signoff/pending` with their figures; the record
 - the final top is not make-reproducible: T6's route came from an older
   clock-tree stage, and T6m's grid straps were added by a stage on the
   routed database. The rebuild of the top by `make` from a clean clone
-  (run T7) reached its first ECO round and stopped there (DRT-1231, a pin
-  without an access point in the ECO's detailed routing); the partition
-  was rebuilt so in runs R6 and R7.
+  (run T7) has passed its first two ECO rounds, after the flow learned to
+  route afresh the nets that a DRT-1231 stop, leftover markers or a net
+  extracting in pieces name (all ten trunk nets when one of them is
+  named); the third to fifth rounds, the final stage and the sign-off
+  runs are still to run. The partition was rebuilt so in runs R6 and R7.
 
 The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
