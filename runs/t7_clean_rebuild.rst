@@ -283,7 +283,7 @@ nets afresh; that session was started by hand as before (``eco2_drt_nets.txt``
 holding the ten nets, the first round's databases dated after the
 scripts again).
 
-It passed (53 minutes; 55 nets; markers 542, 38, 27, 7, 6, 6 and 0 over
+It passed (45 minutes; 55 nets; markers 542, 38, 27, 7, 6, 6 and 0 over
 seven passes; no partially annotated driver). On its extraction:
 
 =========================  ============================
@@ -299,7 +299,10 @@ routing markers            0
 
 ``make -f flow/top/Makefile backend NUM_CORES=11`` then went on from the
 third round, and was stopped in it (its process group ended) with the
-databases through ``eco2.odb`` kept in the clone. Still to run there: the
+databases through ``eco2.odb`` kept in the clone. Before the stop, the
+round's leaf stage found no routed leaf over 60 ps of slew at SS (nothing
+split), and its shift-mode session added one cell (no hold miss, 8.5 ps
+at FF); its functional session was in detailed routing. Still to run there: the
 third to fifth rounds, the final and view stages, the partition's ECO,
 final and view stages again (their scripts changed; the stamp decides
 whether the top follows), and the sign-off runs of ``make signoff``.
