@@ -7,6 +7,56 @@ source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
 source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
 source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
 
+# Each instance's nets, pin by pin
+proc instance_connections {} {
+    set connections [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set connections [$inst getName] $nets
+    }
+    return $connections
+}
+
+# Signal nets that a pin of an instance with the same cell joined or left
+# since the snapshot (removed nets are left out)
+proc changed_connection_nets {before} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            continue
+        }
+        set old [dict get $before $name]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![dict exists $old $pin]} {
+                continue
+            }
+            set net [$iterm getNet]
+            set now [expr {$net eq "NULL" ? "" : [$net getName]}]
+            if {$now ne [dict get $old $pin]} {
+                lappend names $now [dict get $old $pin]
+            }
+        }
+    }
+    set nets {}
+    foreach name [lsort -unique $names] {
+        if {$name eq ""} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # A level that sets eco_shift_first starts from the shift-mode hold repair
 # (eco_shift.tcl), whose new nets are left for this stage to route.
 #
@@ -54,6 +104,7 @@ set block [ord::get_db_block]
 # repair on global routes could only estimate. Nets that the repair adds
 # are estimated until they are routed.
 set before [instance_places]
+set connections_before [instance_connections]
 set slew_before [sta::max_slew_violation_count]
 set cap_before  [sta::max_capacitance_violation_count]
 
@@ -101,6 +152,29 @@ foreach inst [$block getInsts] {
 }
 foreach name $shift_nets {
     dict set touched $name [$block findNet $name]
+}
+# The setup repair's pin swap changes an instance's connections without
+# moving or resizing it, and a repair move or an undone one can take a
+# net's wires. Run T7's fourth round had one pin swap as its only change
+# (u_merge/_6648_, pins B and C) and, from its shift-mode session, a net
+# without wires after a hold repair that added no cell
+# (u_host_in_fifo/u_write/_022_): with no net in the list the router did
+# not run, and the stage stopped on three nets without wires. So a net that
+# a pin of an unchanged cell joined or left, and every signal net of two
+# pins or more without wires, is routed too. In the rounds before, such
+# nets had lost their wires as well and the router, run for the other
+# nets, routed them (the first and second rounds of run T7 swapped
+# u_merge/_6650_'s pins A1 and A2, and both nets came out with new wires).
+foreach net [changed_connection_nets $connections_before] {
+    dict set touched [$net getName] $net
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set touched [$net getName] $net
+    }
 }
 
 # The trunk rule takes the width and spacing that the settings give it now
