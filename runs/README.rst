@@ -82,6 +82,8 @@ column.
    T6n    trb          8b25b28      eco6         -41.1       -243.3     -66.8  n/r       0      n/r             `t7_clean_rebuild`_
    T7     trb          7af8b0e      eco          -38.1       -215.5     -6.7   0         0      n/r             `t7_clean_rebuild`_
    T7     trb          9a452d3      eco2         +6.0        0          +9.9   0         0      n/r             `t7_clean_rebuild`_
+   SR7b   trb_channel  9a452d3      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t7_clean_rebuild`_
+   T7     trb          9a452d3      eco3         +6.8        0          +10.0  0         0      n/r             `t7_clean_rebuild`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

@@ -307,6 +307,70 @@ third to fifth rounds, the final and view stages, the partition's ECO,
 final and view stages again (their scripts changed; the stamp decides
 whether the top follows), and the sign-off runs of ``make signoff``.
 
+The third round, and a pin swap in the fourth (commit fe5c6c9)
+==============================================================
+
+The partition's ECO, final and view stages ran again under commit 9a452d3
+(``make channel-backend NUM_CORES=11`` in the clone, on four cores beside
+the top, 48 min) and gave the same content: the seven sums that the top's
+stamp takes were unchanged. ``make signoff-channel SIGNOFF_J=4`` on it (run
+SR7b, 34 min) read as SR7::
+
+    SIGNOFF PASS trb_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``make -f flow/top/Makefile backend NUM_CORES=11`` then ran the third
+round. Its leaf stage split nothing, its shift-mode session added one cell
+(two nets), and its functional session (one slew buffer, two cells
+resized, six nets) ran 20 passes of detailed routing in 1 h 12 min,
+markers 127, 44, 34, 20 and down to three 'Rect Only' markers on M6, on a
+trunk net that the round had not touched, as in the second round.
+``run_eco.sh`` recorded the ten trunk nets, and the round's second session
+routed them afresh (39 min, markers 187, 23, 13 and down to 0 over six
+passes). On its extraction:
+
+=========================  ============================
+figure after round 3       T7
+=========================  ============================
+setup WNS at SS            +6.8 ps (TNS 0)
+hold WNS at FF             +10.0 ps (no endpoint)
+core_clk at SS             420.7 - 532.2 ps (111.4 ps)
+core_clk at FF             251.9 - 339.0 ps (87.1 ps)
+host_clk at SS             213.1 - 256.1 ps (42.9 ps)
+routing markers            0
+=========================  ============================
+
+The fourth round stopped two minutes in. Its shift-mode session found no
+hold miss and added no cell, but its hold repair left
+``u_host_in_fifo/u_write/_022_`` without wires (global routing gave it a
+guide of 88 um; the session's list of nets to route stayed empty). The
+functional session's setup repair made one pin swap, on
+``u_merge/_6648_`` (pins B and C, nets ``u_merge/_3704_`` and
+``u_merge/net4148``), and nothing else; both nets lost their wires with
+it. The stage builds its list of nets to route from new, moved and
+resized cells, so the list was empty, the detailed router did not run,
+and the check after it stopped the stage::
+
+    Error: eco.tcl, 165 the ECO's routing left 0 DRC markers, unrouted nets 1
+
+``eco4_failed.odb`` has those three nets without wires. The first and
+second rounds had swapped ``u_merge/_6650_``'s pins A1 and A2 (and back
+again); both nets came out of each round with new wires, routed by the
+router that ran for the other nets.
+
+Commit fe5c6c9 adds to the list every net that a pin of an unchanged cell
+joined or left, and every signal net of two pins or more without wires.
+Read on the clone's databases with a script that compares each round's
+input and output (not committed): of the nets whose pins changed in the
+first three rounds (156, 16 and 2), all are on new, moved or resized cells
+but the two of the ``_6650_`` swap, which had lost their wires; and
+``eco.odb``, ``eco2.odb`` and ``eco3.odb`` have no net without wires. In
+those rounds the change only adds nets that had no wires and that the
+router routed anyway, so the three databases were re-dated (touch, in
+order) instead of being made again; the partition's ECO, final and view
+stages, which read ``eco.tcl`` too, run again. Seen on ``eco4_shift.odb``:
+a snapshot with no change gives no net; swapping the nets of a NAND2's
+pins A and B gives those two nets.
+
 The core clock's late end on T6m
 ================================
 
