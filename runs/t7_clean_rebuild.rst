@@ -371,6 +371,39 @@ stages, which read ``eco.tcl`` too, run again. Seen on ``eco4_shift.odb``:
 a snapshot with no change gives no net; swapping the nets of a NAND2's
 pins A and B gives those two nets.
 
+The fourth round under commit fe5c6c9
+=====================================
+
+``make channel-backend NUM_CORES=11`` ran the partition's ECO, final and
+view stages again under the new ``eco.tcl`` (41 min on four cores): the
+same 252 nets routed, the same content (the stamp's seven sums
+unchanged), and ``make signoff-channel SIGNOFF_J=4`` on it (run SR7c, 31
+min) read ``SIGNOFF PASS trb_channel: 27 passed`` again, with the same
+figures.
+
+The top's chain went on from the fourth round (``eco.odb`` to ``eco3.odb``
+re-dated as above). Its shift-mode session repeated the one before (no
+cell, ``u_host_in_fifo/u_write/_022_`` left without wires); its functional
+session made the same pin swap and now listed three nets. Its detailed
+routing (19 passes, 59 min) ended with three 'Rect Only' markers on M6,
+this time on ``core_clk_node_east_y`` at (345.37, 186.34) um, a trunk net
+that the round had not touched: the second, third and fourth rounds each
+left such markers on a trunk net and each passed once the ten trunk nets
+were routed afresh. The second session routed the ten trunk nets afresh
+with the three (42 min, markers 126, 10, 10, 2, 2 and 0). On its
+extraction:
+
+=========================  ============================
+figure after round 4       T7
+=========================  ============================
+setup WNS at SS            +5.7 ps (TNS 0)
+hold WNS at FF             +10.0 ps (no endpoint)
+core_clk at SS             420.7 - 532.2 ps (111.5 ps)
+core_clk at FF             251.9 - 339.0 ps (87.1 ps)
+host_clk at SS             213.1 - 256.0 ps (42.9 ps)
+routing markers            0
+=========================  ============================
+
 The core clock's late end on T6m
 ================================
 
