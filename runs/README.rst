@@ -86,6 +86,8 @@ column.
    T7     trb          9a452d3      eco3         +6.8        0          +10.0  0         0      n/r             `t7_clean_rebuild`_
    SR7c   trb_channel  fe5c6c9      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t7_clean_rebuild`_
    T7     trb          fe5c6c9      eco4         +5.7        0          +10.0  0         0      n/r             `t7_clean_rebuild`_
+   T7     trb          fe5c6c9      final        -4.4        -7.7       +10.0  0         0      n/r             `t7_clean_rebuild`_
+   ST7    trb          fe5c6c9      sign-off     -4.4        -7.7       +10.0  n/a       0      3,104           `t7_clean_rebuild`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

@@ -389,7 +389,13 @@ routing (19 passes, 59 min) ended with three 'Rect Only' markers on M6,
 this time on ``core_clk_node_east_y`` at (345.37, 186.34) um, a trunk net
 that the round had not touched: the second, third and fourth rounds each
 left such markers on a trunk net and each passed once the ten trunk nets
-were routed afresh. The second session routed the ten trunk nets afresh
+were routed afresh. Read from the databases (``eco4_shift.odb`` against
+``eco4_failed.odb``): the router had ripped up and laid again the piece of
+``core_clk_node_east_y`` at the markers, where its M7 wire now comes down
+to the wide M6 wire at x = 345.42 um instead of 345.68 um; so its repair
+passes take up pieces of trunk nets that lie in their regions, although
+the round does not list them, and the new piece's via leaves a shape that
+is not a rectangle. The second session routed the ten trunk nets afresh
 with the three (42 min, markers 126, 10, 10, 2, 2 and 0). On its
 extraction:
 
@@ -403,6 +409,89 @@ core_clk at FF             251.9 - 339.0 ps (87.1 ps)
 host_clk at SS             213.1 - 256.0 ps (42.9 ps)
 routing markers            0
 =========================  ============================
+
+The fifth round and the final stage
+===================================
+
+The fifth round's leaf stage found no leaf over 60 ps and no signal net
+beside the trunk's wide wires, and took the ten trunk nets' wires; its
+shift-mode session added one hold buffer (12 nets to route); its
+functional session (one pin swap, 14 nets) routed them in one session (37
+min; markers 118, 6, 6, 2, 2 and 0). The final stage and the three view
+sessions followed (6 min in all; the chain ended at 23:45). On the final
+stage's extraction (``reports/final.rpt``):
+
+=========================  ============================
+figure after round 5       T7
+=========================  ============================
+setup WNS at SS            -4.4 ps (TNS -7.7 ps, 3 endpoints)
+hold WNS at FF             +10.0 ps (no endpoint)
+core_clk at SS             420.7 - 532.2 ps (111.5 ps)
+core_clk at FF             251.8 - 339.0 ps (87.2 ps)
+host_clk at SS             213.2 - 256.0 ps (42.9 ps)
+routing markers            0
+cells                      23,029 without fill (71.3%)
+=========================  ============================
+
+The three setup misses end at ``u_merge/written_words[8]``, ``[5]`` and
+``[7]``, all from ``u_merge/active_channel[0]``
+through ``u_merge/_6648_`` and ``u_merge/_6650_``, the two cells whose
+pins the setup repair swapped in the first, second, fourth and fifth
+rounds, and through seven wire buffers; the launch clock arrives at 441.0
+ps and the capture clock at 386.5 ps (less 35.3 ps of common path). The
+round repairs on the fourth round's extraction (the pin swap took the
+path to the 10 ps margin there) and then routes the trunk afresh, which
+moves this path by about 15 ps; no repair follows in the chain. Each of
+the second to fourth rounds ended the same way, with the ten trunk nets
+routed afresh after their repair, and came out at +6.0, +6.8 and +5.7 ps.
+The picture is ``doc/images/t7_final.png`` (the final stage's image,
+scaled as ``make pictures`` scales the final top's).
+
+ST7 and C7: the sign-off run and the own checks on T7
+=====================================================
+
+``make views-commit`` in the clone (T7's Liberty views differ from the
+committed T6m views; its LEF is the same), then the steps of
+``make signoff`` side by side instead of one after another, to gain
+time: ``make signoff-top SIGNOFF_J=11`` (run ST7, 43 min) on eleven cores
+and ``make -k -j4 checks`` (run C7, 30 min) on four, both with
+``CHANNEL_DATABASE=build/trb_channel/final.odb
+TOP_DATABASE=build/trb/final.odb``; ``signoff-channel`` had run as SR7c.
+ST7 reads::
+
+    SIGNOFF FAIL trb (not signed off): 26 passed; failed: slack, electrical; open: ir; not applicable: lock, frozen, antenna, faults, record
+    fail setup/func/SS: -0.004442 ns (at least 0), u_merge/active_channel[0]$_SDFFE_PP0P_/QN to u_merge/written_words[8]$_SDFFE_PP0P_/D; 3 of 8245 endpoints miss, by 0.007656 ns in all
+    fail slew/func/SS: 1 pins over; worst u_host_port/in_port_data[57]$_DFF_P_/D 0.3506 ns (at most 0.32)
+    fail drop/VDD: 5.185 % (at most 2.5), 36.3 mV at u_channel3 (408.354, 95.58) [open: tool: ...]
+    fail drop/VSS: 6.2844 % (at most 2.5), 44 mV at u_channel2 (294.114, 95.584) [open: tool: ...]
+    setup_slack_ns=-0.004442 hold_slack_ns=0.010035 power_mw=309.05 cell_area_um2=3104.2 wire_length_um=4.0685e+05
+
+The slew miss stands in every mode and corner (0.3373 ns at FF). The pin
+is driven by ``wire5237`` (BUFx12f) over a long wire; each ECO round
+counted one slew miss before its repair and the repair left it (its
+``repair_design`` reads wire-load estimates, EST-0027, for nets that the
+extraction times). Routing, clocks, DRC (240 of 1,200 windows), LVS,
+equivalence, crossings, gate-level simulation, bench, coverage, mutants,
+power, goals and levels pass; ``rebuilt`` passes against the views that
+``views-commit`` put in the clone. The drop is ST6m's to the digit, at the
+same single partition nodes.
+
+C7, the own checks on the same databases: flat timing fails functional
+setup at SS (-4.4 ps, the same 3 endpoints) and passes functional hold
+and both shift-mode checks; the clock report fails at SS on the core
+clock (420.7 - 532.2 ps, skew 111.5 ps against 100 ps; T6m 139.9 ps) and
+passes at FF; probe 126.8 - 156.7 ps (29.9 ps) and host 213.2 - 256.0 ps
+(42.9 ps) pass; gate enables at SS and FF, the grid drop with the
+partitions' current on their straps (1.137% VDD, 1.285% VSS), scan shift
+through the ten top chains and the two partition chains, the four-state
+reset (three sequences), SLVT share, gated flops, geometry and the
+known-risk paths pass.
+
+T7 is not taken as the final top: T6m signs off its timing and slew and
+T7 does not. What it shows: ``make`` from a clean clone gives a top whose
+core skew is 28.4 ps lower than T6m's and whose timing ends within 4.4
+ps, and the chain's last round routes the trunk afresh after its repair,
+with no repair after it.
 
 The core clock's late end on T6m
 ================================

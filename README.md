@@ -46,31 +46,36 @@ own check with the command's power reads within the share. Among the
 project's own checks only the core clock's skew (139.9 ps against 100 ps)
 misses its target. `runs/t6m_top_trunk_grid.rst` has the record.
 
-Both levels are being rebuilt by `make` from a clean clone (record
+Both levels have been rebuilt by `make` from a clean clone (record
 `runs/t7_clean_rebuild.rst`). The partition rebuilt byte for byte from
 synthesis (run R7: the same netlist, DEF, LEF and Liberty views as the
-partition under T6m) and signs off there (run SR7: `SIGNOFF PASS
-trb_channel: 27 passed`, the lock check N/A outside the project's folder).
-The top's rebuild (run T7) met five stops that stage-by-stage runs had not
-shown, each now handled in the flow: a variable that the trunk rule had
-added after T6's clock tree was built (commit e7423f4); one overflowing
-gcell in an ECO session's incremental global routing (ECO sessions allow
-up to ten, commit 8b25b28); a pin without an access point (DRT-1231) in
-the first ECO round's detailed routing; six markers on the trunk's wide M6
-wire left by the second round's; and, once that trunk net alone was
-routed afresh, a neighbouring trunk net extracting in pieces. An ECO
-session now routes afresh the nets that such a stop names, all ten trunk
-nets when one of them is named, and runs again (commits 7af8b0e, d662b82
-and 9a452d3). The top's stages now judge the partition by a stamp of its
-content, so that a partition stage run again with the same result leaves
-the top as it is. The rebuild stands after its second ECO round (setup
-+6.0 ps at SS, hold +9.9 ps at FF, no routing marker, core skew 111.6 ps
-at SS), with two of its sessions started by hand and two databases
-re-dated as the record says; the third to fifth rounds, the final stage
-and the sign-off runs are still to come. So `make signoff` from a clean
-checkout has still not given its verdicts. The floorplan stage now adds the grid straps that T6m
-got as an ECO stage, so that the rebuilt top is placed and routed around
-them.
+partition under T6m), came out with the same content each time its ECO,
+final and view stages ran again under a changed ECO script, and signs off
+there (runs SR7, SR7b, SR7c: `SIGNOFF PASS trb_channel: 27 passed`, the
+lock check N/A outside the project's folder). The top's rebuild (run T7)
+met six stops that stage-by-stage runs had not shown, each now handled in
+the flow: a variable that the trunk rule had added after T6's clock tree
+was built (commit e7423f4); one overflowing gcell in an ECO session's
+incremental global routing (commit 8b25b28); a pin without an access
+point (DRT-1231); markers on the trunk's wide M6 wire left by the second,
+third and fourth rounds' routing, which had taken up pieces of trunk nets
+that the rounds did not list; a neighbouring trunk net extracting in
+pieces (commits 7af8b0e, d662b82 and 9a452d3: the session runs again with
+the nets named, all ten trunk nets when one of them is named); and a
+round whose only change was a pin swap, where the router did not run
+(commit fe5c6c9: nets that a pin of an unchanged cell joined or left, and
+nets without wires, are routed). The top's stages judge the partition by
+a stamp of its content. T7 reached its final stage and views (chain ended
+2026-12-27 23:45), with two of its sessions started by hand and four
+databases re-dated after script changes, as the record says. Its whole sign-off run ST7 and the
+own checks on it (run C7) are in the record; T7 does not replace T6m: it
+misses setup at SS by 4.4 ps (3 endpoints, `u_merge/written_words`, after
+the fifth round's fresh trunk routing with no repair after it) and the
+slew limit at one pin (`u_host_port/in_port_data[57]`, 0.351 ns against
+0.32 ns), while its core skew, 111.5 ps, is 28.4 ps better than T6m's.
+So `make signoff` from a clean checkout has not yet given a top that
+signs off. The floorplan stage adds the grid straps that T6m got as an
+ECO stage.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -154,12 +159,16 @@ The open items stand in `signoff/pending` with their figures; the record
   ps, and is not in the flow's chain.
 - the final top is not make-reproducible: T6's route came from an older
   clock-tree stage, and T6m's grid straps were added by a stage on the
-  routed database. The rebuild of the top by `make` from a clean clone
-  (run T7) has passed its first two ECO rounds, after the flow learned to
-  route afresh the nets that a DRT-1231 stop, leftover markers or a net
-  extracting in pieces name (all ten trunk nets when one of them is
-  named); the third to fifth rounds, the final stage and the sign-off
-  runs are still to run. The partition was rebuilt so in runs R6 and R7.
+  routed database. The rebuild by `make` from a clean clone (run T7)
+  reached its final stage and its sign-off run (ST7), but misses setup at
+  SS by 4.4 ps at three `u_merge/written_words` endpoints and the slew
+  limit at one host-port flop input (0.351 ns against 0.32 ns, behind a
+  wire buffer that each ECO round's repair left as it was); its core skew
+  is 111.5 ps. The chain's last round routes the ten trunk nets afresh
+  after its repair and nothing repairs after it, and the ECO's detailed
+  routing takes up pieces of trunk nets in every later round, so that
+  each round ends with the trunk routed afresh after its repair (record
+  `t7_clean_rebuild`). The partition was rebuilt so in runs R6 and R7.
 
 The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
