@@ -6,9 +6,14 @@ source $::env(FLOW_SETTINGS)
 source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
 source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
 
-# The last ECO round's database: eco, or the round that a level's settings
-# name in eco_last_stage
-set final_from [expr {[info exists eco_last_stage] ? $eco_last_stage : "eco"}]
+# The last ECO round's database: eco, the round that a level's settings
+# name in eco_last_stage, or the stage that FINAL_FROM names (the top's
+# last stage, eco_trim.tcl, which is not a round of eco.tcl)
+if {[info exists ::env(FINAL_FROM)]} {
+    set final_from $::env(FINAL_FROM)
+} else {
+    set final_from [expr {[info exists eco_last_stage] ? $eco_last_stage : "eco"}]
+}
 open_routing_stage $build_dir/$final_from.odb
 
 # ----------------------------------------------------------------------------

@@ -223,9 +223,16 @@ $(BUILD_DIR)/eco5.odb: $(BUILD_DIR)/eco4.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TO
 	$(call run_stage,eco5_shift,$(SCRIPTS_DIR)/eco_shift.tcl,ECO_FROM=eco4 ECO_STAGE=eco5 ECO_LEAVES=1)
 	$(call run_eco,eco5,$(SCRIPTS_DIR)/eco.tcl,ECO_FROM=eco4 ECO_STAGE=eco5)
 
+# A last stage repairs what the fifth round's routing left without a full
+# round (run T7: setup -4.4 ps at the slow corner on three endpoints, one
+# pin over the slew limit): threshold swaps for setup, which keep every
+# wire, and one buffer on each net over the slew limit (eco_trim.tcl).
+$(BUILD_DIR)/eco6.odb: $(BUILD_DIR)/eco5.odb $(TOP_FLOW_DIR)/eco_trim.tcl $(TOP_FLOW_DIR)/trunk.tcl $(ECO_SCRIPTS)
+	$(call run_stage,eco6,$(TOP_FLOW_DIR)/eco_trim.tcl,ECO_FROM=eco5 ECO_STAGE=eco6)
+
 # The partition's GDS is merged into the top's
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco5.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(PARTITION_STAMP)
-	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco6.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(PARTITION_STAMP)
+	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl,FINAL_FROM=eco6)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds
 	test -f $@

@@ -1,0 +1,338 @@
+# ============================================================================
+# eco_trim.tcl  Last ECO stage of the top: setup by threshold swap, slew by
+#               one buffer on each net over the limit
+# ============================================================================
+#
+# The fifth round routes the trunk afresh after its repair, so whatever that
+# routing leaves is not repaired (run T7: setup -4.4 ps at the slow corner
+# on three u_merge/written_words endpoints, and one pin over the slew limit,
+# u_host_port/in_port_data[57]/D at 0.351 ns, behind a wire buffer whose
+# net detours over a partition). A full ECO round here would route the
+# trunk again with the same result. This stage changes as little as the
+# wires allow, on the fifth round's extraction:
+#
+#   - setup is repaired by threshold-voltage swaps alone, which keep each
+#     cell's footprint and pins, so no wire changes;
+#   - a net whose load pin is over the slew limit gets one buffer at the
+#     middle of its driver-to-load path, and only that net and the new one
+#     are routed.
+#
+# The repairs of the earlier rounds read wire-load estimates for the nets
+# they change (EST-0027) and saw no slew over the limit on that net; here
+# the pins come from the extracted parasitics.
+#
+# ECO_FROM names the round whose database and extraction are read, and
+# ECO_STAGE this stage's database.
+
+source $::env(FLOW_SETTINGS)
+source $::env(PROJECT_DIR)/flow/scripts/flow_util.tcl
+source $::env(PROJECT_DIR)/flow/scripts/route_util.tcl
+source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
+source $::env(TOP_FLOW_DIR)/trunk.tcl
+
+set from  $::env(ECO_FROM)
+set stage $::env(ECO_STAGE)
+if {$stage eq $from} {
+    error "ECO_STAGE must differ from ECO_FROM ($stage)"
+}
+open_routing_stage $build_dir/$from.odb
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $build_dir/$from.spef
+}
+read_built_clock_sdc
+set block [ord::get_db_block]
+set changes_file $reports_dir/${stage}_changes.txt
+set changes {}
+
+# ----------------------------------------------------------------------------
+# Setup: threshold-voltage swaps only
+# ----------------------------------------------------------------------------
+
+# A master's pins as {name {layer xMin yMin xMax yMax} ...}, to compare
+# footprints
+proc master_pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                lappend boxes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend shapes [$mterm getName] [lsort $boxes]
+    }
+    return $shapes
+}
+
+proc same_footprint {old new} {
+    return [expr {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]
+                  && [master_pin_shapes $old] eq [master_pin_shapes $new]}]
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+}
+set setup_wns_before [worst_slack_ps slow max]
+set setup_before [sta::endpoint_violation_count max]
+set hold_wns_before [worst_slack_ps fast min]
+set hold_before [sta::endpoint_violation_count min]
+
+# The global router follows every change from here (a swap without it
+# stopped OpenROAD in the router's callback)
+set before [instance_places]
+global_route -start_incremental
+
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+
+set swaps 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        error "the threshold swap added instance $name"
+    }
+    lassign [dict get $masters_before $name] master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        error "the threshold swap moved instance $name"
+    }
+    if {[$inst getMaster] eq $master} {
+        continue
+    }
+    if {![same_footprint $master [$inst getMaster]]} {
+        error "the threshold swap changed the footprint of $name ([$master getName] to [[$inst getMaster] getName])"
+    }
+    incr swaps
+    lappend changes "swap $name [$master getName] [[$inst getMaster] getName]"
+}
+if {[dict size $masters_before] != [llength [$block getInsts]]} {
+    error "the threshold swap removed instances"
+}
+puts [format "eco_trim: %d threshold swaps, setup WNS slow %.1f -> %.1f ps, hold WNS fast %.1f -> %.1f ps" \
+    $swaps $setup_wns_before [worst_slack_ps slow max] $hold_wns_before [worst_slack_ps fast min]]
+
+# ----------------------------------------------------------------------------
+# Slew: one buffer on each net over the limit
+# ----------------------------------------------------------------------------
+
+# Pins over the maximum slew limit at the slow corner, read from the
+# violator report; a line that cannot be read stops the stage.
+proc slew_violator_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow -digits 2
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report \n] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [string match "Pin *" $line] || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $line -> pin]} {
+            error "slew_violator_pins: cannot read the line '$line'"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Whether a point (in microns) lies in the core and outside every block
+# and macro
+proc placeable_point {x_um y_um} {
+    set x [expr {round($x_um * [dbu])}]
+    set y [expr {round($y_um * [dbu])}]
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+        return 0
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The middle (in microns) of a driver-to-load path of two legs, vertical leg first and
+# then horizontal first, whichever puts it on a placeable point; the
+# channels between the partitions run north to south.
+proc buffer_point {driver load} {
+    lassign [pin_centre $driver] dx dy
+    lassign [pin_centre $load] lx ly
+    set half [expr {(abs($lx - $dx) + abs($ly - $dy)) / 2}]
+    set vertical [expr {abs($ly - $dy)}]
+    set horizontal [expr {abs($lx - $dx)}]
+    set sy [expr {$ly >= $dy ? 1 : -1}]
+    set sx [expr {$lx >= $dx ? 1 : -1}]
+    # vertical first
+    if {$half <= $vertical} {
+        set first [list $dx [expr {$dy + $sy * $half}]]
+    } else {
+        set first [list [expr {$dx + $sx * ($half - $vertical)}] $ly]
+    }
+    # horizontal first
+    if {$half <= $horizontal} {
+        set second [list [expr {$dx + $sx * $half}] $dy]
+    } else {
+        set second [list $lx [expr {$dy + $sy * ($half - $horizontal)}]]
+    }
+    foreach point [list $first $second] {
+        if {[placeable_point {*}$point]} {
+            return $point
+        }
+    }
+    error "buffer_point: neither middle of the path from [iterm_name $driver] to [iterm_name $load] ($first, $second) is placeable"
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set touched [dict create]
+set buffers 0
+set slew_pins [slew_violator_pins]
+set slew_before [llength $slew_pins]
+foreach pin_name $slew_pins {
+    set pins [get_pins -quiet $pin_name]
+    if {[llength $pins] != 1} {
+        error "slew pin $pin_name matches [llength $pins] pins"
+    }
+    set load [sta::sta_to_db_pin $pins]
+    if {$load eq "NULL" || ![$load isInputSignal]} {
+        error "slew pin $pin_name is not an input pin of a cell"
+    }
+    set net [$load getNet]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+        error "slew pin $pin_name: net [$net getName] has [llength $drivers] cell drivers and [llength [$net getBTerms]] ports"
+    }
+    set driver [lindex $drivers 0]
+    if {![is_repeater [$driver getInst]] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "slew pin $pin_name: driver [iterm_name $driver] is not a buffer"
+    }
+    # The new buffer is the driver's own master, half way along the path
+    set master [[$driver getInst] getMaster]
+    lassign [buffer_point $driver $load] x_um y_um
+    set x [expr {round($x_um * [dbu])}]
+    set y [expr {round($y_um * [dbu])}]
+    set name ${stage}_slew_buffer_$buffers
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${stage}_slew_net_$buffers]
+    $out setSigType SIGNAL
+    $load disconnect
+    $load connect $out
+    foreach iterm [$buffer getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            $iterm connect $net
+        } else {
+            $iterm connect $out
+        }
+    }
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set touched [$net getName] $net
+    dict set touched [$out getName] $out
+    lappend changes [format "buffer %s %s at (%.2f, %.2f) um on net %s before %s, new net %s" \
+        $name [$master getName] $x_um $y_um [$net getName] $pin_name [$out getName]]
+    incr buffers
+}
+
+if {$buffers} {
+    legalize_changed_cells $before
+}
+# The legalizer may move only the new buffers: a swapped cell that moved
+# would leave its wires behind
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [$inst getLocation] ne [lindex [dict get $masters_before $name] 1]} {
+        error "legalization moved instance $name"
+    }
+}
+# Only the buffered nets lose their wires
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+end_incremental_routing
+
+set channel [open $changes_file w]
+puts $channel "# Changes of stage $stage on $from (eco_trim.tcl)"
+puts $channel [join $changes \n]
+close $channel
+puts [format "eco_trim: %d slew pins before, %d buffers, %d nets routed" \
+    $slew_before $buffers [dict size $touched]]
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the buffered nets
+# ----------------------------------------------------------------------------
+
+if {[info exists trunk_ndr]} {
+    apply_trunk_rule
+}
+set drc_report $reports_dir/${stage}_drc.rpt
+file delete -force $drc_report
+if {[dict size $touched]} {
+    eco_detailed_route $stage \
+        -droute_end_iter $route_iterations \
+        -output_drc $drc_report \
+        -verbose 1
+}
+set markers 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+set open_nets [expr {[design_is_routed] ? 0 : 1}]
+if {$markers || $open_nets} {
+    write_db $build_dir/${stage}_failed.odb
+    error "the routing of the buffered nets left $markers DRC markers, unrouted nets $open_nets"
+}
+write_stage $stage
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/$stage.spef
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $build_dir/$stage.spef
+}
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "cannot read the parasitic annotation report:\n$annotation"
+}
+if {$partial} {
+    file rename -force $build_dir/$stage.odb $build_dir/${stage}_failed.odb
+    error "$partial drivers are partially annotated in $stage.spef"
+}
+set slew_after [llength [slew_violator_pins]]
+report_stage $stage
+report_routing_stage $stage [list \
+    "setup violations before" $setup_before \
+    "hold violations before" $hold_before \
+    "threshold swaps" $swaps \
+    "slew pins before" $slew_before \
+    "slew pins after" $slew_after \
+    "slew buffers" $buffers \
+    "nets rerouted" [dict size $touched] \
+    "routing DRC markers" $markers]
