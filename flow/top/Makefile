@@ -225,10 +225,12 @@ $(BUILD_DIR)/eco5.odb: $(BUILD_DIR)/eco4.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TO
 
 # A last stage repairs what the fifth round's routing left without a full
 # round (run T7: setup -4.4 ps at the slow corner on three endpoints, one
-# pin over the slew limit): threshold swaps for setup, which keep every
-# wire, and one buffer on each net over the slew limit (eco_trim.tcl).
-$(BUILD_DIR)/eco6.odb: $(BUILD_DIR)/eco5.odb $(TOP_FLOW_DIR)/eco_trim.tcl $(TOP_FLOW_DIR)/trunk.tcl $(ECO_SCRIPTS)
-	$(call run_stage,eco6,$(TOP_FLOW_DIR)/eco_trim.tcl,ECO_FROM=eco5 ECO_STAGE=eco6)
+# pin over the slew limit): one buffer on each net over the slew limit,
+# routed, then threshold swaps for setup, which change no wire, timed on
+# the extraction of the stage's own routing (eco_trim.tcl). Its routing
+# runs again, like the rounds', while it leaves markers on nets it kept.
+$(BUILD_DIR)/eco6.odb: $(BUILD_DIR)/eco5.odb $(TOP_FLOW_DIR)/eco_trim.tcl $(TOP_FLOW_DIR)/trunk.tcl $(ECO_RUN)
+	$(call run_eco,eco6,$(TOP_FLOW_DIR)/eco_trim.tcl,ECO_FROM=eco5 ECO_STAGE=eco6)
 
 # The partition's GDS is merged into the top's
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco6.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(PARTITION_STAMP)

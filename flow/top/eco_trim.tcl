@@ -1,25 +1,33 @@
 # ============================================================================
-# eco_trim.tcl  Last ECO stage of the top: setup by threshold swap, slew by
-#               one buffer on each net over the limit
+# eco_trim.tcl  Last ECO stage of the top: slew by one buffer on each net
+#               over the limit, then setup by threshold swaps that change
+#               no wire
 # ============================================================================
 #
 # The fifth round routes the trunk afresh after its repair, so whatever that
 # routing leaves is not repaired (run T7: setup -4.4 ps at the slow corner
 # on three u_merge/written_words endpoints, and one pin over the slew limit,
 # u_host_port/in_port_data[57]/D at 0.351 ns, behind a wire buffer whose
-# net detours over a partition). A full ECO round here would route the
-# trunk again with the same result. This stage changes as little as the
-# wires allow, on the fifth round's extraction:
+# net detours over a partition). This stage, on the fifth round's
+# extraction:
 #
-#   - setup is repaired by threshold-voltage swaps alone, which keep each
-#     cell's footprint and pins, so no wire changes;
-#   - a net whose load pin is over the slew limit gets one buffer at the
-#     middle of its driver-to-load path, and only that net and the new one
-#     are routed.
+#   - gives a net whose load pin is over the slew limit one buffer at the
+#     middle of its driver-to-load path and routes the buffered nets. The
+#     detailed router goes over the whole block again even for two nets and
+#     can leave markers on the trunk (run T7, the stage's first version:
+#     nine 'Rect Only' markers on M6 and M7 from the fourth pass on), so a
+#     session that ends with markers records their nets for the next
+#     session to route afresh, as the ECO rounds do (run_eco.sh);
+#   - then, on the extraction of that routing, repairs setup by
+#     threshold-voltage swaps alone. A swap keeps the cell's footprint and
+#     pins, so no wire changes and the repair is timed on the wires that
+#     the stage ends with. Swapped before routing instead, the first
+#     version's two swaps would have been timed on wires that the routing
+#     then replaced.
 #
-# The repairs of the earlier rounds read wire-load estimates for the nets
-# they change (EST-0027) and saw no slew over the limit on that net; here
-# the pins come from the extracted parasitics.
+# The repairs of the ECO rounds read wire-load estimates for the nets they
+# change (EST-0027) and saw no slew over the limit on that net; here the
+# pins come from the extracted parasitics.
 #
 # ECO_FROM names the round whose database and extraction are read, and
 # ECO_STAGE this stage's database.
@@ -41,79 +49,10 @@ foreach corner [dict keys $corner_libs] {
 }
 read_built_clock_sdc
 set block [ord::get_db_block]
-set changes_file $reports_dir/${stage}_changes.txt
 set changes {}
 
 # ----------------------------------------------------------------------------
-# Setup: threshold-voltage swaps only
-# ----------------------------------------------------------------------------
-
-# A master's pins as {name {layer xMin yMin xMax yMax} ...}, to compare
-# footprints
-proc master_pin_shapes {master} {
-    set shapes {}
-    foreach mterm [$master getMTerms] {
-        set boxes {}
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                set layer [$box getTechLayer]
-                lappend boxes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        lappend shapes [$mterm getName] [lsort $boxes]
-    }
-    return $shapes
-}
-
-proc same_footprint {old new} {
-    return [expr {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]
-                  && [master_pin_shapes $old] eq [master_pin_shapes $new]}]
-}
-
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
-}
-set setup_wns_before [worst_slack_ps slow max]
-set setup_before [sta::endpoint_violation_count max]
-set hold_wns_before [worst_slack_ps fast min]
-set hold_before [sta::endpoint_violation_count min]
-
-# The global router follows every change from here (a swap without it
-# stopped OpenROAD in the router's callback)
-set before [instance_places]
-global_route -start_incremental
-
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
-
-set swaps 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name]} {
-        error "the threshold swap added instance $name"
-    }
-    lassign [dict get $masters_before $name] master location orient
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-        error "the threshold swap moved instance $name"
-    }
-    if {[$inst getMaster] eq $master} {
-        continue
-    }
-    if {![same_footprint $master [$inst getMaster]]} {
-        error "the threshold swap changed the footprint of $name ([$master getName] to [[$inst getMaster] getName])"
-    }
-    incr swaps
-    lappend changes "swap $name [$master getName] [[$inst getMaster] getName]"
-}
-if {[dict size $masters_before] != [llength [$block getInsts]]} {
-    error "the threshold swap removed instances"
-}
-puts [format "eco_trim: %d threshold swaps, setup WNS slow %.1f -> %.1f ps, hold WNS fast %.1f -> %.1f ps" \
-    $swaps $setup_wns_before [worst_slack_ps slow max] $hold_wns_before [worst_slack_ps fast min]]
-
-# ----------------------------------------------------------------------------
-# Slew: one buffer on each net over the limit
+# Procedures
 # ----------------------------------------------------------------------------
 
 # Pins over the maximum slew limit at the slow corner, read from the
@@ -158,9 +97,13 @@ proc placeable_point {x_um y_um} {
     return 1
 }
 
-# The middle (in microns) of a driver-to-load path of two legs, vertical leg first and
-# then horizontal first, whichever puts it on a placeable point; the
-# channels between the partitions run north to south.
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The middle (in microns) of a driver-to-load path of two legs, vertical
+# leg first and then horizontal first, whichever puts it on a placeable
+# point; the channels between the partitions run north to south.
 proc buffer_point {driver load} {
     lassign [pin_centre $driver] dx dy
     lassign [pin_centre $load] lx ly
@@ -169,13 +112,11 @@ proc buffer_point {driver load} {
     set horizontal [expr {abs($lx - $dx)}]
     set sy [expr {$ly >= $dy ? 1 : -1}]
     set sx [expr {$lx >= $dx ? 1 : -1}]
-    # vertical first
     if {$half <= $vertical} {
         set first [list $dx [expr {$dy + $sy * $half}]]
     } else {
         set first [list [expr {$dx + $sx * ($half - $vertical)}] $ly]
     }
-    # horizontal first
     if {$half <= $horizontal} {
         set second [list [expr {$dx + $sx * $half}] $dy]
     } else {
@@ -189,9 +130,74 @@ proc buffer_point {driver load} {
     error "buffer_point: neither middle of the path from [iterm_name $driver] to [iterm_name $load] ($first, $second) is placeable"
 }
 
-proc iterm_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# A master's pins as {name {layer xMin yMin xMax yMax} ...}, to compare
+# footprints
+proc master_pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                lappend boxes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend shapes [$mterm getName] [lsort $boxes]
+    }
+    return $shapes
 }
+
+proc same_footprint {old new} {
+    return [expr {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]
+                  && [master_pin_shapes $old] eq [master_pin_shapes $new]}]
+}
+
+# Master, location and orientation of every instance, by name
+proc instance_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+    }
+    return $masters
+}
+
+# Extracts the routed block and reads the parasitics at every corner. A net
+# that extracts in pieces stops the session and is routed afresh by the
+# next (run_eco.sh).
+proc extract_stage {spef afresh} {
+    global corner_libs rcx_rules stage build_dir
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+    foreach corner [dict keys $corner_libs] {
+        read_spef -corner $corner $spef
+    }
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        error "cannot read the parasitic annotation report:\n$annotation"
+    }
+    if {$partial} {
+        write_db $build_dir/${stage}_failed.odb
+        if {[eco_record_partial_nets $stage $afresh]} {
+            error "$partial drivers are partially annotated in $spef; their nets are routed afresh when the stage runs again"
+        }
+        error "$partial drivers are partially annotated in $spef"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Slew: one buffer on each net over the limit
+# ----------------------------------------------------------------------------
+
+set setup_wns_from [worst_slack_ps slow max]
+set setup_from [sta::endpoint_violation_count max]
+set hold_wns_from [worst_slack_ps fast min]
+set hold_from [sta::endpoint_violation_count min]
+
+set before [instance_places]
+global_route -start_incremental
 
 set touched [dict create]
 set buffers 0
@@ -254,85 +260,124 @@ foreach pin_name $slew_pins {
 if {$buffers} {
     legalize_changed_cells $before
 }
-# The legalizer may move only the new buffers: a swapped cell that moved
-# would leave its wires behind
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters_before $name] && [$inst getLocation] ne [lindex [dict get $masters_before $name] 1]} {
+    if {[dict exists $before $name] && [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
         error "legalization moved instance $name"
     }
 }
-# Only the buffered nets lose their wires
+# The buffered nets, and the nets that an earlier session of this stage
+# named, lose their wires
+foreach net [eco_drt_nets $stage] {
+    dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 end_incremental_routing
-
-set channel [open $changes_file w]
-puts $channel "# Changes of stage $stage on $from (eco_trim.tcl)"
-puts $channel [join $changes \n]
-close $channel
 puts [format "eco_trim: %d slew pins before, %d buffers, %d nets routed" \
     $slew_before $buffers [dict size $touched]]
-
-# ----------------------------------------------------------------------------
-# Detailed routing of the buffered nets
-# ----------------------------------------------------------------------------
 
 if {[info exists trunk_ndr]} {
     apply_trunk_rule
 }
 set drc_report $reports_dir/${stage}_drc.rpt
 file delete -force $drc_report
+set markers 0
 if {[dict size $touched]} {
     eco_detailed_route $stage \
         -droute_end_iter $route_iterations \
         -output_drc $drc_report \
         -verbose 1
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report]
+        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    set open_nets [expr {[design_is_routed] ? 0 : 1}]
+    if {$markers || $open_nets} {
+        write_db $build_dir/${stage}_failed.odb
+        if {$markers && !$open_nets && [eco_record_marker_nets $stage $drc_report [dict keys $touched]]} {
+            error "the routing left $markers DRC markers on nets that kept their wires; they are routed afresh when the stage runs again"
+        }
+        error "the routing left $markers DRC markers, unrouted nets $open_nets"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_stage $build_dir/${stage}_routed.spef [dict keys $touched]
 }
-set markers 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
+set setup_wns_routed [worst_slack_ps slow max]
+set hold_wns_routed [worst_slack_ps fast min]
+
+# ----------------------------------------------------------------------------
+# Setup: threshold-voltage swaps on the extraction of the stage's wires
+# ----------------------------------------------------------------------------
+
+set masters_before [instance_masters]
+set setup_before [sta::endpoint_violation_count max]
+set hold_before [sta::endpoint_violation_count min]
+
+# The global router follows every change (a swap without it stopped
+# OpenROAD in the router's callback); a swap changes no connection, so no
+# net is routed again.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+end_incremental_routing
+
+set swaps 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        error "the threshold swap added instance $name"
+    }
+    lassign [dict get $masters_before $name] master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        error "the threshold swap moved instance $name"
+    }
+    if {[$inst getMaster] eq $master} {
+        continue
+    }
+    if {![same_footprint $master [$inst getMaster]]} {
+        error "the threshold swap changed the footprint of $name ([$master getName] to [[$inst getMaster] getName])"
+    }
+    incr swaps
+    lappend changes "swap $name [$master getName] [[$inst getMaster] getName]"
 }
-set open_nets [expr {[design_is_routed] ? 0 : 1}]
-if {$markers || $open_nets} {
-    write_db $build_dir/${stage}_failed.odb
-    error "the routing of the buffered nets left $markers DRC markers, unrouted nets $open_nets"
+if {[dict size $masters_before] != [llength [$block getInsts]]} {
+    error "the threshold swap removed instances"
 }
+puts [format "eco_trim: %d threshold swaps, setup WNS slow %.1f -> %.1f ps, hold WNS fast %.1f -> %.1f ps" \
+    $swaps $setup_wns_routed [worst_slack_ps slow max] $hold_wns_routed [worst_slack_ps fast min]]
+
+set channel [open $reports_dir/${stage}_changes.txt w]
+puts $channel "# Changes of stage $stage on $from (eco_trim.tcl)"
+puts $channel [join $changes \n]
+close $channel
+
 write_stage $stage
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/$stage.spef
-foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $build_dir/$stage.spef
+# The swaps changed no wire; the stage's parasitics are extracted once more
+# from the database it keeps.
+if {![dict size $touched]} {
+    define_process_corner -ext_model_index 0 X
 }
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "cannot read the parasitic annotation report:\n$annotation"
-}
-if {$partial} {
-    file rename -force $build_dir/$stage.odb $build_dir/${stage}_failed.odb
-    error "$partial drivers are partially annotated in $stage.spef"
-}
+extract_stage $build_dir/$stage.spef [dict keys $touched]
 set slew_after [llength [slew_violator_pins]]
 report_stage $stage
 report_routing_stage $stage [list \
-    "setup violations before" $setup_before \
-    "hold violations before" $hold_before \
-    "threshold swaps" $swaps \
+    "setup WNS slow from $from (ps)" [format %.1f $setup_wns_from] \
+    "hold WNS fast from $from (ps)" [format %.1f $hold_wns_from] \
+    "setup WNS slow after routing (ps)" [format %.1f $setup_wns_routed] \
+    "hold WNS fast after routing (ps)" [format %.1f $hold_wns_routed] \
     "slew pins before" $slew_before \
     "slew pins after" $slew_after \
     "slew buffers" $buffers \
     "nets rerouted" [dict size $touched] \
-    "routing DRC markers" $markers]
+    "routing DRC markers" $markers \
+    "setup violations before swaps" $setup_before \
+    "threshold swaps" $swaps]
