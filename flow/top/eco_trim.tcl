@@ -12,12 +12,13 @@
 # extraction:
 #
 #   - gives a net whose load pin is over the slew limit one buffer at the
-#     middle of its driver-to-load path and routes the buffered nets. The
-#     detailed router goes over the whole block again even for two nets and
-#     can leave markers on the trunk (run T7, the stage's first version:
-#     nine 'Rect Only' markers on M6 and M7 from the fourth pass on), so a
-#     session that ends with markers records their nets for the next
-#     session to route afresh, as the ECO rounds do (run_eco.sh);
+#     middle of its driver-to-load path and routes the buffered nets with
+#     the trunk's nets afresh. The detailed router goes over the whole
+#     block again even for two nets and, with the trunk's wires kept, left
+#     markers on them (run T7, the stage's first version: nine 'Rect Only'
+#     markers on M6 and M7 from the fourth pass on). A session that still
+#     ends with markers records their nets for the next session to route
+#     afresh, as the ECO rounds do (run_eco.sh);
 #   - then, on the extraction of that routing, repairs setup by
 #     threshold-voltage swaps alone. A swap keeps the cell's footprint and
 #     pins, so no wire changes and the repair is timed on the wires that
@@ -267,9 +268,22 @@ foreach inst [$block getInsts] {
     }
 }
 # The buffered nets, and the nets that an earlier session of this stage
-# named, lose their wires
+# named, lose their wires. So do the trunk's nets when anything is routed:
+# the detailed router's later passes took up pieces of trunk wires that
+# the stage had kept and left 'Rect Only' markers on them (the stage's
+# first version, and the second to fourth ECO rounds of run T7), while the
+# fifth round, which routed the trunk afresh with the rest, ended without
+# a marker in one session.
 foreach net [eco_drt_nets $stage] {
     dict set touched [$net getName] $net
+}
+if {[dict size $touched] && [info exists trunk_ndr]} {
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $trunk_ndr} {
+            dict set touched [$net getName] $net
+        }
+    }
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
