@@ -332,12 +332,13 @@ set masters_before [instance_masters]
 set setup_before [sta::endpoint_violation_count max]
 set hold_before [sta::endpoint_violation_count min]
 
-# The global router follows every change (a swap without it stopped
-# OpenROAD in the router's callback); a swap changes no connection, so no
-# net is routed again.
-global_route -start_incremental
+# The swaps run outside incremental global routing. Ending it takes the
+# wires of every net on a swapped cell (the stage's second version: nine
+# nets of u_merge/_6648_ and _6650_ left without wires, found by the own
+# flat timing check), and a swap before the global router has run at all
+# stops OpenROAD in the router's callback (the first version), which the
+# incremental session above always prevents.
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
-end_incremental_routing
 
 set swaps 0
 foreach inst [$block getInsts] {
@@ -360,6 +361,16 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $masters_before] != [llength [$block getInsts]]} {
     error "the threshold swap removed instances"
+}
+set unwired {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unwired [$net getName]
+    }
+}
+if {[llength $unwired] || ![design_is_routed]} {
+    error "after the threshold swaps [llength $unwired] nets have no wires: [lrange $unwired 0 9]"
 }
 puts [format "eco_trim: %d threshold swaps, setup WNS slow %.1f -> %.1f ps, hold WNS fast %.1f -> %.1f ps" \
     $swaps $setup_wns_routed [worst_slack_ps slow max] $hold_wns_routed [worst_slack_ps fast min]]
