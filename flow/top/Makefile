@@ -226,11 +226,13 @@ $(BUILD_DIR)/eco5.odb: $(BUILD_DIR)/eco4.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TO
 # A last stage repairs what the fifth round's routing left without a full
 # round (run T7: setup -4.4 ps at the slow corner on three endpoints, one
 # pin over the slew limit): one buffer on each net over the slew limit,
-# routed, then threshold swaps for setup, which change no wire, timed on
-# the extraction of the stage's own routing (eco_trim.tcl). Its routing
-# runs again, like the rounds', while it leaves markers on nets it kept.
-$(BUILD_DIR)/eco6.odb: $(BUILD_DIR)/eco5.odb $(TOP_FLOW_DIR)/eco_trim.tcl $(TOP_FLOW_DIR)/trunk.tcl $(ECO_RUN)
+# routed with the trunk afresh, then threshold swaps for setup, which change
+# no wire, chosen on the extraction of the stage's own routing
+# (eco_trim.tcl) and applied in a session of their own (eco_swap.tcl).
+$(BUILD_DIR)/eco6.odb: $(BUILD_DIR)/eco5.odb $(TOP_FLOW_DIR)/eco_trim.tcl $(TOP_FLOW_DIR)/eco_swap.tcl \
+                       $(TOP_FLOW_DIR)/trunk.tcl $(ECO_RUN)
 	$(call run_eco,eco6,$(TOP_FLOW_DIR)/eco_trim.tcl,ECO_FROM=eco5 ECO_STAGE=eco6)
+	$(call run_stage,eco6_swap,$(TOP_FLOW_DIR)/eco_swap.tcl,ECO_STAGE=eco6)
 
 # The partition's GDS is merged into the top's
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco6.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(PARTITION_STAMP)

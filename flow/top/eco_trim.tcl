@@ -19,12 +19,12 @@
 #     markers on M6 and M7 from the fourth pass on). A session that still
 #     ends with markers records their nets for the next session to route
 #     afresh, as the ECO rounds do (run_eco.sh);
-#   - then, on the extraction of that routing, repairs setup by
-#     threshold-voltage swaps alone. A swap keeps the cell's footprint and
-#     pins, so no wire changes and the repair is timed on the wires that
-#     the stage ends with. Swapped before routing instead, the first
-#     version's two swaps would have been timed on wires that the routing
-#     then replaced.
+#   - then, on the extraction of that routing, chooses threshold-voltage
+#     swaps for setup, which eco_swap.tcl applies. A swap keeps the cell's
+#     footprint and pins, so no wire changes and the repair is timed on the
+#     wires that the stage ends with. Swapped before routing instead, the
+#     first version's two swaps would have been timed on wires that the
+#     routing then replaced.
 #
 # The repairs of the ECO rounds read wire-load estimates for the nets they
 # change (EST-0027) and saw no slew over the limit on that net; here the
@@ -129,38 +129,6 @@ proc buffer_point {driver load} {
         }
     }
     error "buffer_point: neither middle of the path from [iterm_name $driver] to [iterm_name $load] ($first, $second) is placeable"
-}
-
-# A master's pins as {name {layer xMin yMin xMax yMax} ...}, to compare
-# footprints
-proc master_pin_shapes {master} {
-    set shapes {}
-    foreach mterm [$master getMTerms] {
-        set boxes {}
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                set layer [$box getTechLayer]
-                lappend boxes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        lappend shapes [$mterm getName] [lsort $boxes]
-    }
-    return $shapes
-}
-
-proc same_footprint {old new} {
-    return [expr {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]
-                  && [master_pin_shapes $old] eq [master_pin_shapes $new]}]
-}
-
-# Master, location and orientation of every instance, by name
-proc instance_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
-    }
-    return $masters
 }
 
 # Extracts the routed block and reads the parasitics at every corner. A net
@@ -325,84 +293,65 @@ set setup_wns_routed [worst_slack_ps slow max]
 set hold_wns_routed [worst_slack_ps fast min]
 
 # ----------------------------------------------------------------------------
-# Setup: threshold-voltage swaps on the extraction of the stage's wires
+# Setup: threshold swaps chosen on the extraction of the stage's wires
 # ----------------------------------------------------------------------------
 
-set masters_before [instance_masters]
-set setup_before [sta::endpoint_violation_count max]
-set hold_before [sta::endpoint_violation_count min]
+# The routed block is kept as it is, and the repair only chooses the swaps:
+# in this session the repair takes the wires of every net on a cell it
+# swaps (the stage's second and third versions: nine nets of
+# u_merge/_6648_ and _6650_ without wires, inside and outside incremental
+# global routing alike). eco_swap.tcl applies the list in a session of its
+# own, where a swap of the master alone keeps the wires.
+global_connect
+write_db $build_dir/${stage}_routed.odb
+if {![dict size $touched]} {
+    file copy -force $build_dir/$from.spef $build_dir/${stage}_routed.spef
+}
 
-# The swaps run outside incremental global routing. Ending it takes the
-# wires of every net on a swapped cell (the stage's second version: nine
-# nets of u_merge/_6648_ and _6650_ left without wires, found by the own
-# flat timing check), and a swap before the global router has run at all
-# stops OpenROAD in the router's callback (the first version), which the
-# incremental session above always prevents.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set setup_before [sta::endpoint_violation_count max]
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
 
-set swaps 0
+set swaps {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name]} {
         error "the threshold swap added instance $name"
     }
-    lassign [dict get $masters_before $name] master location orient
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-        error "the threshold swap moved instance $name"
+    set master [$inst getMaster]
+    if {[$master getName] ne [dict get $masters_before $name]} {
+        lappend swaps [list $name [dict get $masters_before $name] [$master getName]]
     }
-    if {[$inst getMaster] eq $master} {
-        continue
-    }
-    if {![same_footprint $master [$inst getMaster]]} {
-        error "the threshold swap changed the footprint of $name ([$master getName] to [[$inst getMaster] getName])"
-    }
-    incr swaps
-    lappend changes "swap $name [$master getName] [[$inst getMaster] getName]"
 }
 if {[dict size $masters_before] != [llength [$block getInsts]]} {
     error "the threshold swap removed instances"
 }
-set unwired {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend unwired [$net getName]
-    }
-}
-if {[llength $unwired] || ![design_is_routed]} {
-    error "after the threshold swaps [llength $unwired] nets have no wires: [lrange $unwired 0 9]"
-}
-puts [format "eco_trim: %d threshold swaps, setup WNS slow %.1f -> %.1f ps, hold WNS fast %.1f -> %.1f ps" \
-    $swaps $setup_wns_routed [worst_slack_ps slow max] $hold_wns_routed [worst_slack_ps fast min]]
+puts [format "eco_trim: %d threshold swaps chosen, setup WNS slow %.1f -> %.1f ps" \
+    [llength $swaps] $setup_wns_routed [worst_slack_ps slow max]]
 
-set channel [open $reports_dir/${stage}_changes.txt w]
-puts $channel "# Changes of stage $stage on $from (eco_trim.tcl)"
-puts $channel [join $changes \n]
+set channel [open $build_dir/${stage}_swaps.txt w]
+foreach swap $swaps {
+    puts $channel $swap
+}
 close $channel
 
-write_stage $stage
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-# The swaps changed no wire; the stage's parasitics are extracted once more
-# from the database it keeps.
-if {![dict size $touched]} {
-    define_process_corner -ext_model_index 0 X
-}
-extract_stage $build_dir/$stage.spef [dict keys $touched]
-set slew_after [llength [slew_violator_pins]]
-report_stage $stage
-report_routing_stage $stage [list \
+set channel [open $reports_dir/${stage}_trim.txt w]
+puts $channel "# Stage $stage on $from (eco_trim.tcl), before its threshold swaps"
+foreach {label value} [list \
     "setup WNS slow from $from (ps)" [format %.1f $setup_wns_from] \
     "hold WNS fast from $from (ps)" [format %.1f $hold_wns_from] \
     "setup WNS slow after routing (ps)" [format %.1f $setup_wns_routed] \
     "hold WNS fast after routing (ps)" [format %.1f $hold_wns_routed] \
+    "setup violations after routing" $setup_before \
     "slew pins before" $slew_before \
-    "slew pins after" $slew_after \
     "slew buffers" $buffers \
     "nets rerouted" [dict size $touched] \
     "routing DRC markers" $markers \
-    "setup violations before swaps" $setup_before \
-    "threshold swaps" $swaps]
+    "threshold swaps chosen" [llength $swaps]] {
+    puts $channel [format "%-40s %10s" $label $value]
+}
+puts $channel [join $changes \n]
+close $channel
