@@ -106,7 +106,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DI
                       $(SCRIPTS_DIR)/run_eco.sh $(ROUTE_SCRIPTS)
 	cd $(PROJECT_DIR) && OPENROAD=$(OPENROAD) $(SCRIPTS_DIR)/run_eco.sh eco $(SCRIPTS_DIR)/eco.tcl
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/def_stubs.py $(ROUTE_SCRIPTS)
 	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds

@@ -108,13 +108,27 @@ set channel [open $build_dir/final.lyt w]
 puts -nonewline $channel $tech
 close $channel
 
+# KLayout ends a path at a last point with a zero extension, where the
+# database keeps the default extension of the point before it, so a stub
+# shorter than half a wire width lost metal in the GDS (run ST7c's lvs: six
+# wire ends 6 nm short). Such stubs are dropped from the streamed copy of
+# the DEF.
+set half_width [expr {[[[ord::get_db_tech] findLayer M1] getWidth] / 2}]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getWidth] > 0} {
+        set half_width [expr {min($half_width, [$layer getWidth] / 2)}]
+    }
+}
+puts [exec python3 $::env(PROJECT_DIR)/flow/scripts/def_stubs.py \
+    $build_dir/final.def $build_dir/final_stream.def $half_width]
+
 # The register files and RAMs have no layout in the platform, so their cells
 # stay empty in the GDS and are allowed to.
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 set failed [catch {
     exec klayout -zz \
         -rd design_name=$design \
-        -rd in_def=$build_dir/final.def \
+        -rd in_def=$build_dir/final_stream.def \
         -rd in_files=[join $cell_gds { }] \
         -rd seal_file= \
         -rd out_file=$build_dir/final.gds \

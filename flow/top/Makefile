@@ -235,7 +235,8 @@ $(BUILD_DIR)/eco6.odb: $(BUILD_DIR)/eco5.odb $(TOP_FLOW_DIR)/eco_trim.tcl $(TOP_
 	$(call run_stage,eco6_swap,$(TOP_FLOW_DIR)/eco_swap.tcl,ECO_STAGE=eco6)
 
 # The partition's GDS is merged into the top's
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco6.odb $(SCRIPTS_DIR)/final.tcl $(ROUTE_SCRIPTS) $(PARTITION_STAMP)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco6.odb $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/def_stubs.py $(ROUTE_SCRIPTS) \
+                          $(PARTITION_STAMP)
 	$(call run_stage,final,$(SCRIPTS_DIR)/final.tcl,FINAL_FROM=eco6)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds
