@@ -286,6 +286,12 @@ if {[dict size $touched]} {
         }
         error "the routing left $markers DRC markers, unrouted nets $open_nets"
     }
+    # Extraction drops the router's patches from the database (run T7's
+    # eco6 under b027c2e kept its block after extracting it, and the
+    # sign-off router's checker found 15,199 M2 minimum-area markers), so
+    # the routed block is kept first.
+    global_connect
+    write_db $build_dir/${stage}_routed.odb
     define_process_corner -ext_model_index 0 X
     extract_stage $build_dir/${stage}_routed.spef [dict keys $touched]
 }
@@ -302,9 +308,9 @@ set hold_wns_routed [worst_slack_ps fast min]
 # u_merge/_6648_ and _6650_ without wires, inside and outside incremental
 # global routing alike). eco_swap.tcl applies the list in a session of its
 # own, where a swap of the master alone keeps the wires.
-global_connect
-write_db $build_dir/${stage}_routed.odb
 if {![dict size $touched]} {
+    global_connect
+    write_db $build_dir/${stage}_routed.odb
     file copy -force $build_dir/$from.spef $build_dir/${stage}_routed.spef
 }
 
