@@ -88,6 +88,13 @@ column.
    T7     trb          fe5c6c9      eco4         +5.7        0          +10.0  0         0      n/r             `t7_clean_rebuild`_
    T7     trb          fe5c6c9      final        -4.4        -7.7       +10.0  0         0      n/r             `t7_clean_rebuild`_
    ST7    trb          fe5c6c9      sign-off     -4.4        -7.7       +10.0  n/a       0      3,104           `t7_clean_rebuild`_
+   T7     trb          b5269c4      eco6         n/r         n/r        n/r    0         0      n/r             `t7_clean_rebuild`_
+   T7     trb          b027c2e      eco6         +16.2       0          +10.0  0         0      n/r             `t7_clean_rebuild`_
+   T7     trb          b027c2e      final        +16.2       0          +10.0  0         0      n/r             `t7_clean_rebuild`_
+   W5     both         b027c2e      power        n/a         n/a        n/a    n/a       n/a    n/a             `t7_clean_rebuild`_
+   C7b    both         b027c2e      checks       pass        n/a        pass   n/a       n/a    n/a             `t7_clean_rebuild`_
+   SR7d   trb_channel  b027c2e      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t7_clean_rebuild`_
+   ST7c   trb          b027c2e      sign-off     pass        0          pass   n/a       n/r    n/r             `t7_clean_rebuild`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

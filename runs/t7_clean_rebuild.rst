@@ -491,7 +491,217 @@ T7 is not taken as the final top: T6m signs off its timing and slew and
 T7 does not. What it shows: ``make`` from a clean clone gives a top whose
 core skew is 28.4 ps lower than T6m's and whose timing ends within 4.4
 ps, and the chain's last round routes the trunk afresh after its repair,
-with no repair after it.
+with no repair after it. The last stage below mends both misses.
+
+The last stage, eco6 (commits 902d5c8 to b027c2e)
+=================================================
+
+ST7's two misses were read on the fifth round's database (``eco5.odb``
+with its extraction, in sta at SS). The fifth round repairs on the
+fourth round's extraction and then routes the trunk afresh, and nothing
+repairs what that routing leaves. The slew miss is a wire problem:
+``wire5237`` (BUFx12f, in the middle channel at 235.8 / 92.1 um) drives
+one load, ``u_host_port/in_port_data[57]`` at 208.5 / 191.4 um, over a net
+that runs down the channel on M3 to 47 um, across ``u_channel1`` on M6
+and up over it on M7 for 144 um (45.6 fF of wire, 115.8 ps of wire delay,
+0.351 ns at the pin). A stronger driver does not help a slew that the
+wire's resistance makes. Each round's ``repair_design`` had counted the
+pin and left it, because it times the nets that it changes on wire-load
+estimates (EST-0027).
+
+A new stage after the fifth round, ``eco6`` (``flow/top/eco_trim.tcl``),
+now stands in make's chain before the final stage. ``final.tcl`` reads
+the stage that ``FINAL_FROM`` names, since a change to the top's settings
+would rebuild the top from its floorplan. The stage works in three steps:
+
+1. A net whose load is over the slew limit at SS gets one buffer of its
+   driver's master at the middle of the driver-to-load path, taken
+   vertical leg first (the channels run north to south) and else
+   horizontal leg first. A middle over a partition or macro stops the
+   stage, and only new cells may move in legalization.
+2. The buffered nets are routed with the ten trunk nets afresh, under
+   ``run_eco.sh`` like the rounds.
+3. Setup is repaired by threshold swaps alone, which keep every wire.
+   ``repair_timing -setup -sequence vt_swap`` chooses them on the
+   extraction of that routing, and a session of its own
+   (``flow/top/eco_swap.tcl``) applies the list to the routed block by
+   swapping masters. It checks that every swap keeps the cell's place,
+   size and pin shapes and that no signal net is left without wires, and
+   extracts the parasitics again.
+
+Seen on a bad input: the reader of the slew violator report, fed a report
+with an extra word after ``(VIOLATED)`` and one with a line ``Scene:
+slow`` (``tclsh`` with the procedure taken from the script and the report
+stubbed), stopped on each with the line it could not read, and returned
+the one pin of the good report. The wire check stopped the stage under
+d5ccd66 on the nine nets described below.
+
+Three versions ran before the one that stands:
+
+* 902d5c8 swapped before routing and kept the trunk's wires. Run by hand
+  on ``eco5`` as ``eco6x`` (eight threads), it swapped ``u_merge/_6648_``
+  (OA211x2) and ``u_merge/_6650_`` (OAI21x1) from LVT to SLVT, which took
+  setup from -4.4 to +16.2 ps on the old wires, and put the buffer at
+  236.4 / 155.6 um in the middle channel. The detailed router's first
+  pass then went over the whole block (20 min and 2 h 36 min of CPU time,
+  as much as the route stage's first pass, because the router lays every
+  net again) and ended with 199 markers. Its fourth and fifth passes left
+  nine 'Rect Only' markers on the trunk's M7 and then M6 wires, as in
+  rounds 2 to 4. The run was stopped in its sixth pass, with the first
+  make run of the stage (seven threads, the same 199 markers). Swaps timed
+  on wires that routing then replaces are worth little, so the stage now
+  routes first, with the trunk afresh as the fifth round does (10956b7,
+  b5269c4), and swaps last.
+* b5269c4 ran by make in the clone (``make -f flow/top/Makefile backend
+  NUM_CORES=14``). ``final.tcl`` had changed, so the partition's final
+  and view stages ran again first under 902d5c8 (``make channel-backend
+  NUM_CORES=7``, 4 min) with the same content, and the top's stamp stayed.
+  ``eco6`` routed in one session of 31 min (12 nets; markers 159, 6, 6, 2,
+  2 and 0), read -4.4 ps after routing, the fifth round's figure, and
+  +16.2 ps after the same two swaps. The own flat timing check then found
+  nine loaded drivers without parasitics, the nine nets of the two swapped
+  cells. Read from ``eco6.odb``: those nets had no wires. The swaps ran
+  inside an incremental global routing session, and ending it takes the
+  wires of every net on a changed cell, though it routes none of them
+  (seen on ``eco5``: one swap, four nets without wires after
+  ``global_route -end_incremental``, none before). The sign-off run and
+  the checks that had started on it were stopped.
+* d5ccd66 swapped outside that session, after a started and ended
+  incremental session (seen on ``eco5``: two master swaps after one keep
+  every wire, and a swap before the global router has run at all stopped
+  OpenROAD in the router's callback in the first version's first try).
+  Run by make, it routed as before (31 min, the same markers) and its new
+  check stopped the stage: the repair had taken the same nine nets' wires
+  again. So it is the repair itself that takes them.
+* b027c2e keeps the routed block (``eco6_routed.odb``), lets the repair
+  only choose the swaps (``eco6_swaps.txt``) and applies them in the
+  session of ``eco_swap.tcl``. Tried on ``eco5`` first (one thread, 2
+  min): the two swaps, no net without wires, setup +16.2 ps and hold
+  +10.0 ps on the new extraction.
+
+The ECO rounds repair inside their incremental session as well, and their
+changed cells' nets lose their wires in the same way; ``eco.tcl`` routes
+every net of a new, moved or resized cell, and since fe5c6c9 every net
+without wires, so the rounds were not affected.
+
+Run by make in the clone at b027c2e (``make -f flow/top/Makefile backend
+NUM_CORES=14``, 03:09 to 03:53): ``eco6`` routed in one session of 35 min
+(12 nets, markers 159, 6, 6, 2, 2 and 0, the same as before), the swap
+session took 2 min, and the final and view stages followed.
+``reports/eco6_trim.txt`` and ``reports/eco6_changes.txt`` list the
+buffer (``eco6_slew_buffer_0``, BUFx12f at 236.40 / 155.63 um in the
+middle channel, on ``net5235`` before ``u_host_port/in_port_data[57]/D``)
+and the two swaps. Read from ``final.odb``: every net of the two swapped
+cells has its wires, and no signal net is without them. The figures, from
+the stage's and the final stage's extraction (``reports/eco6_trim.txt``,
+``reports/eco6.rpt``, ``reports/final.rpt``), are listed in the following
+table.
+
+=================================  ==================  ==================
+figure                             eco5 (ST7)          eco6 and final
+=================================  ==================  ==================
+setup WNS at SS, after routing     -4.4 ps             -4.4 ps
+setup WNS at SS, after the swaps   n/a                 +16.2 ps (TNS 0)
+hold WNS at FF                     +10.0 ps            +10.0 ps
+hold WNS at SS                     n/r                 +13.6 ps
+pins over the slew limit at SS     1                   0
+core_clk at SS                     420.7 - 532.2 ps    420.7 - 532.2 ps
+core_clk at FF                     251.8 - 339.0 ps    251.8 - 339.0 ps
+host_clk at SS                     213.2 - 256.0 ps    213.1 - 256.0 ps
+routing markers                    0                   0
+cells without fill                 23,029              23,030
+SLVT cells (top)                   85                  87
+=================================  ==================  ==================
+
+The routing with the trunk afresh gave the fifth round's timing again to
+the tenth of a picosecond, clock trees included, so the stage's swaps were
+chosen on the wires that the final top has.
+
+ST7b, SR7d, ST7c, C7b and W5: the sign-off runs and own checks on T7 under b027c2e
+===================================================================================
+
+``make views-commit`` put T7's views into the clone's ``views/``; then
+the steps of ``make signoff`` ran as separate ``make`` calls, all with
+``CHANNEL_DATABASE=build/trb_channel/final.odb
+TOP_DATABASE=build/trb/final.odb``.
+
+ST7b (``make signoff-top SIGNOFF_J=8``, beside the checks and the power
+modes) was stopped after 23 minutes. Its ``ir`` check had passed at 1.94%
+/ 2.15%, because the command had drawn no power for the four partitions
+(``u_channel0`` to ``u_channel3`` at 0.0 W in its drop script, 51.6 mW in
+all against 309 mW). The command takes a partition's power from the
+partition's own sign-off run on the same GDS, and the partition's final
+stage had run again when ``final.tcl`` changed. Its database was the same
+(the SHA-256 in SR7c's inputs), but its GDS carries the date of writing.
+So the partition's sign-off ran again first (SR7d, ``make signoff-channel
+SIGNOFF_J=10``, 12 min)::
+
+    SIGNOFF PASS trb_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +18.4 ps, hold +12.1 ps and 64.369 mW, as SR7c. Then the top's
+(ST7c, ``make signoff-top SIGNOFF_J=14``) was stopped after 31 minutes,
+in its DRC, with these results::
+
+    PASS rebuilt, size, equiv, structure, design, bench, coverage, placement, gatesim, rtl, grid,
+         parasitics, electrical, slack, corners, crossings, power, mutants, macros, exceptions,
+         clocks, constrained, sdc
+    OPEN ir: drop/VDD 5.185 %, drop/VSS 6.2844 % (the 'tool:' row, as ST6m and ST7)
+    FAIL lvs: 6 wires, vias or pins of the database are missing from the GDS: on M2 at
+         272.454 189.495 um, on M2 at 224.574 192.663 um, ... and 1 more
+    FAIL routing: 5 of 21 items passed; Min_Area/M2 15199, Corner_Spacing/M3 2440,
+         Corner_Spacing/M4 822, Corner_Spacing/M2 254, Corner_Spacing/M5 183, ...
+
+Slack and electrical pass: setup and hold in both modes at SS, TT and FF,
+and no pin over the slew limit. The two failures come from the way the
+layout was written, and both were traced to the databases:
+
+* lvs: each missing shape is the last 6 nm of a wire end. The DEF ends
+  those paths with a point 3 nm beyond the one before it and a zero
+  extension (for example ``( 224580 * ) ( 224577 * 0 )``). The database
+  keeps the default extension of the point before, so its shape reaches
+  224.571 um, while KLayout, which streams the GDS from the DEF, ends the
+  path at 224.577 um. The top's DEF has nine such stubs of at most 9 nm
+  (half the narrowest wire), six of them 3 nm; the partition's has one.
+  Commit 9f5c3a1: the final stage streams the GDS from a copy of the DEF
+  without those stubs (``flow/scripts/def_stubs.py``), which gives the
+  database's metal.
+* routing: ``eco6_routed.odb`` has no patch in its nets, against 41,013 in
+  ``eco5.odb`` (counted in the DEF of each). ``eco_trim.tcl`` wrote the
+  routed block after extracting it, and extraction drops the router's
+  patches from the database, as the route stage notes. Commit bf2caa3:
+  the routed block is written before extraction.
+
+The partition's final and view stages ran again under 9f5c3a1 (4 min,
+the same database, netlist, parasitics and views; the stamp stayed).
+
+C7b, the own checks on the same databases (``make -k -j4 checks``, 33
+min), are not touched by either fault, since they read the database,
+netlist and parasitics. Flat timing passes in both modes at SS and FF.
+The clock report fails at SS on the core clock, as on the fifth round
+(420.7 - 532.2 ps, skew 111.5 ps against 100 ps; partitions 427.2 to
+460.0 ps, top readout tree 420.7 to 512.0 ps, ungated tree 426.4 to 532.2
+ps), and passes at FF. Probe 126.8 - 156.8 ps (29.9 ps) and host 213.1 -
+256.0 ps (42.9 ps) pass. Gate enables at SS and FF (smallest setup +263.7
+ps), the grid drop with the partitions' current on their straps (1.137%
+VDD, 1.285% VSS), scan shift through the ten top chains and the two
+partition chains, the four-state reset (three sequences), SLVT share (99
+of 146,066 cells), flops behind the gates (94.9%), geometry (236
+repeaters in the middle channel and no other cell) and the known-risk
+paths pass. The trunk report gives the core clock's insertion delay as
+minimum, mean and maximum: 420.7 / 446.2 / 532.2 ps at SS, 313.4 / 340.5
+/ 410.0 ps at TT and 251.8 / 280.1 / 339.0 ps at FF, the same in both
+modes.
+
+W5 (``make power-modes POWER_THREADS=2``, 15 min, on T7's final
+netlists): the top at TT draws 167.0 mW at the workload, 153.1 mW armed
+and idle, 39.7 mW with all five gates closed and 167.9 mW with the gates
+held open. With the specification's SRAM estimates the workload comes to
+309.05 mW, within 0.01% of the sign-off figure.
+
+The stage ``eco6`` and the final stage run again under bf2caa3 (the
+clone checked out 1e9b1ea, an earlier form of that commit with the same
+flow files), with the partition's sign-off again beside them (SR7e) and
+the top's after (ST7d).
 
 The core clock's late end on T6m
 ================================

@@ -73,8 +73,15 @@ misses setup at SS by 4.4 ps (3 endpoints, `u_merge/written_words`, after
 the fifth round's fresh trunk routing with no repair after it) and the
 slew limit at one pin (`u_host_port/in_port_data[57]`, 0.351 ns against
 0.32 ns), while its core skew, 111.5 ps, is 28.4 ps better than T6m's.
-So `make signoff` from a clean checkout has not yet given a top that
-signs off. The floorplan stage adds the grid straps that T6m got as an
+A last stage after the fifth round (`eco6`,
+`flow/top/eco_trim.tcl` and `flow/top/eco_swap.tcl`: one buffer on the
+net over the slew limit, two threshold swaps that change no wire) mends
+both on T7: setup +16.2 ps at SS, hold +10.0 ps at FF, no pin over the
+slew limit. Its sign-off run ST7c passes slack and electrical but found
+six wire ends 6 nm short in the GDS and the router's patches lost from
+the stage's database, both fixed in the flow (commits 9f5c3a1 and
+bf2caa3), and the stage is being run again. So `make signoff` from a
+clean checkout has not yet given a top that signs off. The floorplan stage adds the grid straps that T6m got as an
 ECO stage.
 
 | target (specification) | limit | measured | run |
