@@ -245,9 +245,11 @@ that shows it.
        leaf split left with 154 of 176 um on M2 to M5 (43 to 54 ps later
        to its far loads than on T6g). Cutting the core trees' slow nets
        with copies of their drivers on the parent net (run T6n) made the
-       skew 173.4 ps, since the copies slowed that parent net.
+       skew 173.4 ps, since the copies slowed that parent net. The top
+       rebuilt by ``make`` from a clean clone (run T7), now the final top,
+       reads 420.7 to 532.2 ps at SS, 111.5 ps, still over 100 ps.
      - run T6 route; runs T6c, T6e and T6n; own clock report on the final
-       top
+       top (run C7b on T7)
    * - F4
      - Top grid drop 5.01% on VDD and 12.23% on VSS (own check on T5)
        against the top's 2.5%; VSS 2.4 times VDD.
@@ -329,7 +331,14 @@ that shows it.
        extraction, starting, like the first, with a shift-mode session
        (T6f without it left 10 shift-mode hold misses at the host-in
        FIFO's handshake, worst -15.5 ps). The final top passes slack
-       and electrical in both modes at SS, TT and FF (ST6g).
+       and electrical in both modes at SS, TT and FF (ST6g). The rebuild
+       by ``make`` (run T7) ended its fifth round with one pin over the
+       slew limit (0.351 ns behind a wire buffer whose net detours over a
+       partition, which every round's repair timed on wire-load estimates)
+       and setup -4.4 ps at SS. A last stage gives that net a buffer half
+       way along it and repairs setup by threshold swaps, which change no
+       wire (``eco_trim.tcl``, ``eco_swap.tcl``): no pin over the limit,
+       setup +16.2 ps, hold +10.0 ps (run T7, sign-off run ST7d).
    * - F7
      - Two top flops stood in the plain channel between partitions 2 and 3
        (own geometry check, T5), placed there by legalization.

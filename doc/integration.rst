@@ -35,8 +35,9 @@ each level is written by ``make risk-paths`` (section 11).
 
 The channel partition is signed off. Its figures below come from its final
 layout (run R6) and the sign-off runs on it (runs SR6 and SR6R). The top is
-not signed off, and its figures come from its final layout (run T6m, after
-release 1.0) and the sign-off run on it (run ST6m). The top's LEF and its
+not signed off, and its figures come from its final layout (run T7, built
+by ``make`` from a clean clone) and the sign-off run on it (run ST7d). The
+partition's sign-off run on the same files is SR7e. The top's LEF and its
 Liberty at SS, TT and FF are committed in ``views/``.
 
 2. Pins
@@ -45,8 +46,9 @@ Liberty at SS, TT and FF are committed in ``views/``.
 Every signal pin is on the south edge, on M5, 0.024 um wide and 0.300 um
 deep from the edge, and faces the processor array. The host link is on the
 same edge, because it reaches the block through the array's hub. The die
-is 475.632 x 246.240 um (run T6). The groups are listed from west to east in
-the following table, with the centres of their first and last pins.
+is 475.632 x 246.240 um (run T7, as measured by the geometry check of run
+C7b). The groups are listed from west to east in the following table, with
+the centres of their first and last pins.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +92,8 @@ The 157 pins of the middle group stand at a pitch of 0.192 um, centred on the
 channel between partitions 1 and 2. Each probe pin stands on the free M5
 track nearest below the partition pin that it feeds, so the probe bus drops
 straight into its partition. The probe pins are therefore not on a fixed
-pitch (0.240 um for most of them in run T6). The order and pitch are set in
+pitch (0.240 um for most of them). Every pin of run T7 stands where it stood
+in runs T6 and T6m. The order and pitch are set in
 the top's flow settings (``middle_order``, ``middle_pitch``, ``pin_layer``)
 and the pins are placed by the floorplan stage.
 
@@ -133,8 +136,11 @@ Each probe clock is forwarded with its probe bus, and the bus launches on
 the clock's rising edge. The probe clock runs from its die pin straight up
 to the partition's ``probe_clk`` pin, where the capture registers stand in
 one cluster, so the block adds a short tree of its own (126.8 to 156.8 ps at
-SS, skew 29.9 ps, run T6m). The chip must deliver each probe clock and its
-bus to the die pins with the window of section 4, measured at the pins.
+SS, skew 29.9 ps, run C7b on T7). The chip must deliver each probe clock and
+its bus to the die pins with the window of section 4, measured at the pins.
+The host clock reaches its 510 flops at 213.1 to 256.0 ps at SS (mean
+236.8 ps, skew 42.9 ps) and its one register-file clock pin at 262.2 ps
+(run C7b).
 
 4. Port timing budgets
 ======================
@@ -243,26 +249,41 @@ FF      120.6             130.2
 The figure that the owner balances against is the insertion delay from the
 ``core_clk`` pin to the core flops and SRAM clock pins of the whole block at
 each corner, with its earliest and latest sink. It comes from the trunk
-report of the final top (``make trunk-report``, run T6m), which reads both
-levels flat with their extracted parasitics and is handed off with the
-views. The figures are the same in ``func`` and ``shift`` mode.
+report of the final top (``make trunk-report``, run C7b on T7), which reads
+both levels flat with their extracted parasitics and is handed off with the
+views. The figures cover 20,566 flops and 29 SRAM clock pins and are the
+same in ``func`` and ``shift`` mode.
 
 ======  ==========  ==========  ==========  ==========
 corner  min (ps)    mean (ps)   max (ps)    skew (ps)
 ======  ==========  ==========  ==========  ==========
-SS      439.1       489.7       579.0       139.9
-TT      326.8       380.9       451.9       125.0
-FF      263.7       318.4       376.9       113.2
+SS      420.7       446.2       532.2       111.5
+TT      313.4       340.5       410.0       96.6
+FF      251.8       280.1       339.0       87.2
 ======  ==========  ==========  ==========  ==========
 
-The owner balances against the mean: 489.7 ps at SS, 380.9 ps at TT and
-318.4 ps at FF, a spread of 171.3 ps across corners. The latest sink at SS,
-579.0 ps, meets the specification's 595 ps; the skew, 139.9 ps, misses its
-100 ps (section 12). The partitions' flops lie at 466.9 to 510.9 ps at SS;
-the top's readout tree starts at 439.1 ps and its ungated tree ends at
-579.0 ps. The trunk reaches the four partition gates at 249.0 to 262.6 ps,
-the readout gate at 153.4 ps and the ungated tree's root at 290.4 ps at
-SS; the report gives each gate and the ungated tree at SS, TT and FF.
+The owner balances against the mean, which is 446.2 ps at SS, 340.5 ps at
+TT and 280.1 ps at FF, a spread of 166.1 ps across corners. The latest sink
+at SS, 532.2 ps, meets the specification's 595 ps. The skew at SS, 111.5
+ps, misses its 100 ps (section 12). The partitions' flops lie at 427.2 to
+460.0 ps at SS, the top's readout tree starts at 420.7 ps, and its ungated
+tree ends at 532.2 ps.
+
+The trunk's delay from the ``core_clk`` pin to the clock pin of each
+regional gate and to the first buffer of the ungated top tree, behind the
+top's delay chain, is given in the following table (same report, ``func``
+mode).
+
+=============================  ========  ========  ========
+trunk end                      SS (ps)   TT (ps)   FF (ps)
+=============================  ========  ========  ========
+``u_gate_channel0``            211.1     165.6     139.9
+``u_gate_channel1``            211.6     166.1     140.3
+``u_gate_channel2``            211.0     165.6     139.8
+``u_gate_channel3``            209.4     164.1     138.4
+``u_gate_readout``             151.9     113.9     92.5
+ungated top tree               227.6     172.2     140.7
+=============================  ========  ========  ========
 
 6. Resets
 =========
@@ -304,8 +325,9 @@ nothing, until that clock runs again.
 
 The block has full scan in ten chains, one for each clock domain of each
 partition and of the top, so that each chain shifts on one clock tree. The
-chains are listed in the following table, with their lengths counted in the
-scan chain lists of runs T6 and R6.
+chains are listed in the following table, with their lengths as counted by
+the scan shift check of run C7b, which shifts a pattern through every chain
+of T7's final netlists.
 
 =============  ==========  ===============  =========================  =========
 chain          level       clock tree       partition pins             flops
@@ -337,16 +359,17 @@ rail, which run over the full height of the die. Under them, M8 straps
 2 um wide run east to west at a pitch of 20 um for each rail. The static
 IR-drop analysis assumes one bump over each crossing of an M9 strap with an
 M8 strap of its own rail, as the following table gives (bumps chosen by
-``flow/top/bumps.tcl`` on the grid of the final top, run T6m). Of the
+``flow/top/bumps.tcl`` on the floorplan of the final top, run T7, the same
+84 bumps per rail as on the grid of run T6m). Of the
 regular arrays that the full-length straps allow, the one whose outer bumps
 stand nearest the die's edges is taken: the VSS rows stand from 26.08 um,
 not from 6.08 um, so that the host FIFOs at the north edge are nearer a
 VSS row. One more row of each rail stands beyond the array by the north
 edge, over the host FIFOs' register files (VDD at 236.08 um, VSS at
-241.08 um, on the grid ECO's full-width M8 row), within the
-specification's bump pitch of 40 um or less. The grid ECO
-(``flow/top/grid_eco.tcl``) also adds M8 and M9 straps over the band's
-centre and M5 and M7 straps over both register files.
+241.08 um, on the full-width M8 row of ``flow/top/grid_eco.tcl``), within
+the specification's bump pitch of 40 um or less. That script, which the
+floorplan stage runs after the regular grid, also adds M8 and M9 straps over
+the band's centre and M5 and M7 straps over both register files.
 
 ======  =====  ===========================  ==========================================
 rail    bumps  x (um), 12 columns at 40 um  y (um), rows
@@ -362,8 +385,11 @@ partition, counted from its M5 supply pins, and 2.5% in the top
 (Llanberis-TRB specification, section 8.2). The partition's share is met
 at 0.477% on VDD and 0.488% on VSS (3.34 and 3.41 mV, run SR6). The top's
 own drop check, which spreads each partition's current over its M5 straps,
-reads 1.24% on VDD and 1.41% on VSS on the final top (run T6m), and 2.38%
-and 2.34% given the sign-off command's power of each instance. The sign-off
+reads 1.137% on VDD and 1.285% on VSS on the final top (7.96 and 9.00 mV,
+run C7b on T7). Given the sign-off command's power of each instance, the
+same check read 2.38% and 2.34% on run T6m. That form of the check has not
+been run on T7, because run C7b runs the check with its default inputs
+only. The sign-off
 command draws each partition's whole power at one node at its centre and
 reads over the share there and beside those nodes, so its ir check stays
 open (section 12). The analysis takes 6 mW for each 256x128 RAM,
@@ -401,7 +427,8 @@ gives what opens each gate.
 
 The decoder opens a channel's gate and waits two cycles before any access
 to it. In ``shift`` mode ``scan_en`` opens every gate. The count of core
-flops behind the gates is 94.9% against the specification's 90% (run T1).
+flops behind the gates is 94.9% (19,507 of 20,566, with 1,059 ungated)
+against the specification's 90% (run C7b on T7).
 
 10. Power
 =========
@@ -415,7 +442,7 @@ left out.
 scenario    level             instances  corner  power (mW)  run
 ==========  ================  =========  ======  ==========  ===
 workload    ``trb_channel``   1          TT      64.37       SR6
-workload    ``trb``           1          TT      309.29      ST6m
+workload    ``trb``           1          TT      309.05      ST7d
 ==========  ================  =========  ======  ==========  ===
 
 Of the partition's 64.37 mW, 52.89 mW is SRAM power from the typical
@@ -425,21 +452,19 @@ sign-off figure each.
 
 The regional gates' effect is given in the following table, from register
 activity of the RTL testbench mapped onto the final netlists (``make
-power-modes``, run W4, on the partition of run R6 and the final top of run
-T6m; runs W3 on T6j and W2 on T6g gave the same figures within 0.1 mW), in
-Liberty power
-at TT without the SRAM estimates. In the idle
-scenario the unit is armed with no trigger and the readout gate is closed;
-in the gated scenario all five gates are closed. Run W1 (the top of run
-T5) gave the same figures within 0.5 mW.
+power-modes``, run W5, on the partition of run R7 and the final top of run
+T7), in Liberty power at TT without the SRAM estimates. In the idle
+scenario the unit is armed with no trigger and the readout gate is closed.
+In the gated scenario all five gates are closed. Run W4, on the top of run
+T6m, gave the same figures within 0.3 mW.
 
 =========================  ========  ================
 scenario                   trb (mW)  trb_channel (mW)
 =========================  ========  ================
-workload                   167.3     34.4
+workload                   167.0     34.4
 armed idle                 153.1     35.7
-all gates closed           39.8      7.3
-same, gates held open      168.2     34.7
+all gates closed           39.7      7.3
+same, gates held open      167.9     34.7
 =========================  ========  ================
 
 The workload figures with the specification's SRAM estimates added (142 mW
@@ -541,8 +566,8 @@ in every partition instance, and adds the following sets, each at SS and FF:
 * the five gate enables, from ``u_gate_control`` to each gate's enable pin,
 * the host link ports, to and from their slice registers.
 
-The top's figures, read flat on the final top (run T6m, ``make
-risk-paths``), are listed in the following table; each row is the worst of
+The top's figures, read flat on the final top (run C7b on T7, ``make
+risk-paths``), are listed in the following table. Each row is the worst of
 its sets over the four partitions where a set repeats for each. Every set
 meets setup at SS and hold at FF.
 
@@ -558,106 +583,106 @@ meets setup at SS and hold at FF.
    * - sequencer next-state decision
      - SS
      - setup
-     - +18.0
+     - +16.2
      - ``u_trigger/match_boundary[6]``
-     - ``u_trigger/state_onehot[5]``
-   * - 
+     - ``u_trigger/gen_counter[0].pending_clear``
+   * -
      - FF
      - hold
-     - +24.3
+     - +18.5
      - ``u_merge/readout_finished``
      - ``u_trigger/unit_state[2]``
    * - match crossing, worst channel
      - SS
      - setup
-     - +413.4
-     - ``u_channel0/u_comparators/match[3]``
-     - ``u_trigger/match_boundary[3]``
-   * - 
+     - +389.2
+     - ``u_channel0/u_comparators/match[1]``
+     - ``u_trigger/match_boundary[1]``
+   * -
      - FF
      - hold
      - +10.0
-     - ``u_channel3/u_comparators/match[7]``
-     - ``u_trigger/match_boundary[31]``
+     - ``u_channel2/u_comparators/match[7]``
+     - ``u_trigger/match_boundary[23]``
    * - freeze and fire crossing, worst channel
      - SS
      - setup
-     - +345.8
-     - ``u_trigger/trig_fire``
-     - ``u_channel0/fire``
-   * - 
+     - +262.3
+     - ``u_trigger/trig_freeze``
+     - ``u_channel0/freeze``
+   * -
      - FF
      - hold
-     - +81.3
+     - +80.3
      - ``u_trigger/trig_freeze``
      - ``u_channel2/freeze``
    * - partition gate enables
      - SS
      - setup
-     - +255.7
+     - +263.7
      - ``u_gate_control/channel_gate_enable[0]``
      - ``u_gate_channel0/u_gate/ENA``
-   * - 
+   * -
      - FF
      - hold
-     - +188.2
+     - +192.4
      - ``u_gate_control/channel_gate_enable[2]``
      - ``u_gate_channel2/u_gate/ENA``
    * - readout gate enable
      - SS
      - setup
-     - +292.1
+     - +331.6
      - ``u_gate_control/readout_gate_enable``
      - ``u_gate_readout/u_gate/ENA``
-   * - 
+   * -
      - FF
      - hold
-     - +300.6
+     - +269.6
      - ``u_gate_control/readout_gate_enable``
      - ``u_gate_readout/u_gate/ENA``
    * - host link inputs
      - SS
      - setup
-     - +408.8
-     - ``host_in_data[39]``
-     - ``u_host_port/in_port_data[39]``
-   * - 
+     - +396.3
+     - ``host_in_data[35]``
+     - ``u_host_port/in_port_data[35]``
+   * -
      - FF
      - hold
-     - +11.1
-     - ``host_in_data[27]``
-     - ``u_host_port/in_port_data[27]``
+     - +12.6
+     - ``host_in_valid``
+     - ``u_host_port/in_port_valid``
    * - host_out_ready
      - SS
      - setup
-     - +158.9
+     - +168.0
      - ``host_out_ready``
-     - ``u_host_port/host_out_data[10]``
-   * - 
+     - ``u_host_port/host_out_data[42]``
+   * -
      - FF
      - hold
-     - +168.0
+     - +166.6
      - ``host_out_ready``
      - ``u_host_port/skid_valid``
    * - host link outputs
      - SS
      - setup
-     - +263.8
+     - +300.6
      - ``u_host_port/host_out_valid``
      - ``host_out_valid``
-   * - 
+   * -
      - FF
      - hold
-     - +142.6
-     - ``u_host_port/host_out_data[11]``
-     - ``host_out_data[11]``
+     - +115.0
+     - ``u_host_port/host_out_data[5]``
+     - ``host_out_data[5]``
    * - window-start arithmetic, in every partition
      - SS
      - setup
      - +360.3
      - ``u_channel0/u_ring/trigger_count[1]``
      - ``u_channel0/u_reader/start_address[9]``
-   * - 
+   * -
      - FF
      - hold
      - +21.6
@@ -671,8 +696,8 @@ partition's figures above within 0.1 ps at SS.
 ==============
 
 The top is not signed off. Its open items stand in ``signoff/pending`` with
-their figures and are listed in the following table (final top: run T6m,
-sign-off run ST6m).
+their figures and are listed in the following table (final top: run T7,
+sign-off run ST7d).
 
 .. list-table::
    :header-rows: 1
@@ -682,21 +707,21 @@ sign-off run ST6m).
      - run
    * - top static IR drop at sign-off (2.5% share); the pending row gives
        a 'tool:' reason
-     - 5.19% on VDD and 6.28% on VSS at the nodes where the command draws
-       a whole partition's power; on VSS 2,305 nodes beside them in the
-       middle channel over 2.5% (worst 3.26%), which the own check with the
-       command's power reads at 1.09% at most; elsewhere at most 1.94% and
-       2.15%, at the host FIFOs' register files. The own check reads
-       1.24% and 1.41%, and 2.38% and 2.34% with the command's power
-     - ST6m, T6m
+     - 5.185% on VDD and 6.2844% on VSS at the nodes where the command draws
+       a whole partition's power (ST7d, as ST6m). On T6m's grid, which T7's
+       floorplan has, VSS read over 2.5% at 2,305 nodes beside them in the
+       middle channel (worst 3.26%), which the own check with the command's
+       power read at 1.09% at most, and elsewhere at most 1.94% and 2.15%
+       (ST6m). The own check reads 1.137% and 1.285% on T7 (C7b), and read
+       2.38% and 2.34% on T6m with the command's power
+     - ST7d, C7b, ST6m
    * - core clock skew across partitions and top (100 ps at SS)
-     - 139.9 ps: partitions 466.9 to 510.9 ps, the top's readout tree from
-       439.1 ps, its ungated tree to 579.0 ps
-     - T6m
+     - 111.5 ps: partitions 427.2 to 460.0 ps, the top's readout tree from
+       420.7 ps, its ungated tree to 532.2 ps (T6m: 139.9 ps)
+     - C7b
 
-Setup and hold in both modes at SS, TT and FF (setup +12.3 ps at SS, hold
-+4.7 ps at FF), routing, clock slew, electrical limits, DRC, LVS and the
-partitions' own items pass at sign-off (ST6m; the partition: SR6 and
-SR6R). The core clock's latest insertion (579.0 ps against 595 ps) and the
-flat read of shift mode at FF pass on T6m; on T6j they missed by 2.2 ps
-and 13.0 ps.
+Setup and hold in both modes at SS, TT and FF (setup +16.2 ps at SS, hold
++10.0 ps at FF), routing, clock slew, electrical limits, DRC, LVS and the
+partitions' own items pass at sign-off (ST7d; the partition: SR7e). The
+core clock's latest insertion (532.2 ps against 595 ps) and the flat
+reads of both modes at SS and FF pass on T7 (C7b).

@@ -95,6 +95,10 @@ column.
    C7b    both         b027c2e      checks       pass        n/a        pass   n/a       n/a    n/a             `t7_clean_rebuild`_
    SR7d   trb_channel  b027c2e      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t7_clean_rebuild`_
    ST7c   trb          b027c2e      sign-off     pass        0          pass   n/a       n/r    n/r             `t7_clean_rebuild`_
+   T7     trb          bf2caa3      eco6         +16.2       0          +10.0  0         0      n/r             `t7_clean_rebuild`_
+   T7     trb          bf2caa3      final        +16.2       0          +10.0  0         0      n/r             `t7_clean_rebuild`_
+   SR7e   trb_channel  bf2caa3      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t7_clean_rebuild`_
+   ST7d   trb          bf2caa3      sign-off     +16.2       0          +10.0  n/a       0      3,104           `t7_clean_rebuild`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

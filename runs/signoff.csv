@@ -2,19 +2,19 @@ name,figure,value
 trb,bench_capture_frames,6038
 trb,bench_capture_lost_frames,0
 trb,bench_compress_rate_pct,100
-trb,cell_area_um2,3091.88
+trb,cell_area_um2,3104.46
 trb,core_area_um2,115565
 trb,die_area_um2,117120
 trb,excepted_endpoints,118
 trb,exceptions,10
-trb,hold_slack_ns,0.004684
+trb,hold_slack_ns,0.010035
 trb,max_delays_ns,1.743
 trb,period_ns,0.943
-trb,power_mw,309.285
-trb,setup_slack_ns,0.012252
+trb,power_mw,309.054
+trb,setup_slack_ns,0.016205
 trb,synth_cells,18866
 trb,timed_endpoints,16642
-trb,wire_length_um,401774
+trb,wire_length_um,406764
 trb_channel,bench_capture_frames,6038
 trb_channel,bench_capture_lost_frames,0
 trb_channel,bench_compress_rate_pct,100

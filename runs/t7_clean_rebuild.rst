@@ -703,6 +703,34 @@ clone checked out 1e9b1ea, an earlier form of that commit with the same
 flow files), with the partition's sign-off again beside them (SR7e) and
 the top's after (ST7d).
 
+SR7e and ST7d: T7 under bf2caa3
+===============================
+
+``eco6`` ran again at fourteen threads, as under b027c2e, with the final
+and view stages after it (``make -f flow/top/Makefile backend
+NUM_CORES=14``), and the partition's sign-off beside it (SR7e, ``make
+signoff-channel SIGNOFF_J=4``, on the partition's GDS streamed under
+9f5c3a1). A first start at eleven threads was stopped after four minutes,
+so that the routing would repeat b027c2e's. Its netlist and parasitics came out as those of the final under b027c2e, byte for byte (the SPEF without its date), so C7b and W5 stand for this final as well; its nets now hold 41,015 patches, and the GDS stream dropped two zero-extension stubs. Then ``make
+views-commit`` and the top's sign-off (ST7d, ``make signoff-top
+SIGNOFF_J=15``). SR7e reads::
+
+    SIGNOFF PASS trb_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+ST7d reads::
+
+    SIGNOFF OPEN trb (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, faults, record
+
+with setup +16.2 ps and hold +10.0 ps (worst of both modes and three
+corners), power 309.05 mW, DRC on 240 of 1,200 windows, and the drop 5.185% / 6.2844% at the
+partitions' single nodes under the 'tool:' row. T7 is now the final top:
+it is the layout that ``make`` builds from the committed files, it passes
+everything that T6m passed, and its core skew is 28.4 ps lower. Its views
+are in ``views/``, its pictures are ``doc/images/trb_final.png`` and
+``doc/images/trb_clock_tree.png``, ``runs/signoff.csv`` holds SR7e's and
+ST7d's figures, and ``runs/final_reports/`` the worst paths of both runs
+(``make path-excerpts``).
+
 The core clock's late end on T6m
 ================================
 
