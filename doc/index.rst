@@ -17,3 +17,4 @@ processor die, in ASAP7 at 1.06 GHz. Its documents are listed below.
    design_review
    integration
    release_1.0
+   release_1.1

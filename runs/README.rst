@@ -99,6 +99,11 @@ column.
    T7     trb          bf2caa3      final        +16.2       0          +10.0  0         0      n/r             `t7_clean_rebuild`_
    SR7e   trb_channel  bf2caa3      sign-off     +18.4       0          +12.1  n/a       0      4,168           `t7_clean_rebuild`_
    ST7d   trb          bf2caa3      sign-off     +16.2       0          +10.0  n/a       0      3,104           `t7_clean_rebuild`_
+   ST7dI  trb          bf2caa3      ir           n/a         n/a        n/a    n/a       n/a    n/a             `r8_release`_
+   SR7R   trb_channel  3763cc2      release      +18.4       0          +12.1  n/a       0      4,168           `r8_release`_
+   ST7R   trb          3763cc2      release      +16.2       0          +10.0  n/a       0      3,104           `r8_release`_
+   R8     trb_channel  3763cc2      final        +18.4       0          +14.0  0         0      4,168           `r8_release`_
+   R8     trb          3763cc2      route        -12.2       -48.6      -21.4  0         0      n/r             `r8_release`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -125,3 +130,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _t6i_top_leaves: t6i_top_leaves.rst
 .. _t6m_top_trunk_grid: t6m_top_trunk_grid.rst
 .. _t7_clean_rebuild: t7_clean_rebuild.rst
+.. _r8_release: r8_release.rst

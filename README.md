@@ -22,8 +22,8 @@ Test command: `make -j3 ci`
 
 ## Status
 
-The state described here comes after release 1.0 (commit 7851665,
-`doc/release_1.0.rst`). Both levels were rebuilt by `make` from a clean
+The state described here is that of release 1.1 (commit 3763cc2,
+`doc/release_1.1.rst`). Both levels were rebuilt by `make` from a clean
 clone, and their layouts are the final ones (record
 `runs/t7_clean_rebuild.rst`).
 
@@ -106,17 +106,20 @@ through an SRAM rest on its typical-only Liberty view and are estimates.
 
 ## Release
 
-Release 1.0 is commit 7851665 (tag `v1.0`). `doc/release_1.0.rst` lists what 1.0
-contains, its sign-off verdicts and its open items. Under the release bars
-(`signoff run --release`, run once on each level): `SIGNOFF PASS
-trb_channel: 29 passed` (run SR6R) and `SIGNOFF FAIL trb (not signed off):
-28 passed; failed: routing, ir, clocks` (run ST6gR). `make signoff` from a
-clean clone of the release commit has not been run (it rebuilds both levels
-from synthesis over several hours), so the verdicts above are those of the
-runs named, on layouts built stage by stage (records `t6_top_closure` and
-`t6e_top_eco_rounds`). Since the release the top's final layout, its views
-in `views/` and its figures above are those of run T7, which `make` built
-from a clean clone; `signoff run --release` has not been run on it.
+Release 1.1 is commit 3763cc2 (tag `v1.1`), whose top is run T7 and whose
+channel partition is run R7's. `doc/release_1.1.rst` lists what 1.1
+contains, its sign-off verdicts and its open items; the note and the
+records of the release's runs (`runs/r8_release.rst`) came in the commits
+after the release commit and change no file that the flow reads. Under the
+release bars (`signoff run --release`, run once on each level, in a clean
+clone of 3763cc2): `SIGNOFF PASS trb_channel: 28 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults` (run SR7R) and
+`SIGNOFF FAIL trb (not signed off): 29 passed; failed: ir; not applicable: lock, frozen, antenna, faults` (run ST7R).
+`make signoff` from a clean clone of 3763cc2 (run R8) has not yet run to
+its end; see "What is open".
+
+Release 1.0 is commit 7851665 (tag `v1.0`, `doc/release_1.0.rst`), with
+run T6g as its top.
 
 ## RTL freeze
 
@@ -149,10 +152,16 @@ The open items stand in `signoff/pending` with their figures; the record
   C7b; five attempts recorded in the pending row). The latest insertion,
   532.2 ps, meets 595 ps. The top's ungated tree ends 72.2 ps after the
   partitions' latest flops.
-- `make signoff` has run as its separate steps (`top-backend`,
-  `signoff-channel`, `signoff-top`, `checks`) in a clean clone, not as one
-  command, and the top's chain was restarted by hand at the stages that
-  changed, as the record says.
+- `make signoff` from a clean clone of the release commit has not yet
+  given its verdicts. Run R8 (`make signoff NUM_CORES=12 SIGNOFF_J=12` in
+  a fresh clone of 3763cc2, record `runs/r8_release.rst`) rebuilt the
+  partition and the top through its second ECO round (eco2), and was in the third round's routing when stopped; the partition's files and the top's databases through the clock tree
+  equal T7's byte for byte, and the routed top's DEF equals T7's. The whole command takes about eleven hours
+  of chain at twelve threads, more than one working session, so it was
+  stopped there with its stages saved; `make signoff` run again in the
+  same clone goes on from the first stage not yet written. T7 itself was
+  built by the same flow as separate make calls, with restarts by hand at
+  the stages that changed (record `runs/t7_clean_rebuild.rst`).
 
 The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
