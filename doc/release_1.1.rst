@@ -142,16 +142,22 @@ passes on the release's layouts (runs ST7d, SR7e, C7b).
 ==================================================
 
 * ``make signoff`` from a clean clone of the release commit (run R8,
-  ``make signoff NUM_CORES=12 SIGNOFF_J=12`` in a fresh clone of 3763cc2)
-  rebuilt the channel partition to its views and the top through
-  its second ECO round (eco2), and was in the third round's routing when stopped, and was then stopped with its stages saved: the whole command
-  needs about eleven hours at twelve threads. The partition's netlist, database, DEF and views equal R7's byte
-  for byte, the top's databases through the clock tree equal T7's, and
-  the routed top's DEF equals T7's (record ``r8_release``). Its sign-off verdicts are
-  therefore not yet those of one ``make signoff``; the verdicts above are
-  those of the runs named, on the layouts that ``make`` built in the
-  clean clone of record ``t7_clean_rebuild``, stage by stage, with the
-  restarts that record gives.
+  ``make signoff NUM_CORES=12 SIGNOFF_J=12`` in a fresh clone of 3763cc2,
+  over two working sessions, since the whole command needs about eleven
+  hours at twelve threads) rebuilt both levels to GDS and views. The
+  partition's netlist, database, DEF and views equal R7's byte for byte,
+  and its sign-off step reads ``SIGNOFF PASS trb_channel: 27 passed``
+  (run SR8). The top's databases through the clock tree equal T7's and
+  the routed top's DEF equals T7's, but its ECO rounds routed differently
+  from the first ECO session on, so its final top is a layout of its own
+  (setup +10.5 ps at SS, hold +10.0 ps at FF, core skew 111.5 ps; the
+  own checks, run C8, read as on T7: all pass but the core skew). The
+  top's sign-off step of R8 has not yet given a valid verdict (record
+  ``r8_release``: run ST8x ran with the partition's report missing and is
+  not valid). The verdicts above are those of the runs named, on the
+  layouts that ``make`` built in the clean clone of record
+  ``t7_clean_rebuild``, stage by stage, with the restarts that record
+  gives.
 * ``signoff run --release`` ran once on each level, on the release commit
   (SR7R, ST7R).
 * The pending row of the top's IR drop names run ST7dI in its reason; the

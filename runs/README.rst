@@ -104,6 +104,10 @@ column.
    ST7R   trb          3763cc2      release      +16.2       0          +10.0  n/a       0      3,104           `r8_release`_
    R8     trb_channel  3763cc2      final        +18.4       0          +14.0  0         0      4,168           `r8_release`_
    R8     trb          3763cc2      route        -12.2       -48.6      -21.4  0         0      n/r             `r8_release`_
+   R8     trb          3763cc2      final        +10.5       0          +10.0  0         0      n/r             `r8_release`_
+   SR8    trb_channel  3763cc2      sign-off     +18.4       0          +12.1  n/a       0      4,168           `r8_release`_
+   C8     both         3763cc2      checks       pass        n/a        pass   n/a       n/a    n/a             `r8_release`_
+   ST8x   trb          3763cc2      sign-off     n/a         n/a        n/a    n/a       n/a    n/a             `r8_release`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

@@ -59,18 +59,107 @@ R8: ``make signoff`` from a clean clone of 3763cc2
 ==================================================
 
 ``make signoff NUM_CORES=12 SIGNOFF_J=12`` in a fresh clone of 3763cc2,
-started 06:44, on twelve cores. The partition reached its views in 63 min:
-its final.v, final.def, final.odb, LEF and three Liberty views equal R7's
-(the clean clone's) byte for byte, the SPEF without its date too; the
-GDS differs only in its dates. The top's floorplan, scan, place and cts
-databases equal T7's byte for byte (T7 ran them at eleven threads). The
-route stage's database differs in 182 bytes, but its log (without times)
-and its DEF equal T7's. The first ECO round stopped on DRT-1231 at
-u_merge/bank_write_data[137]/SE, as T7's did, and its second session
-passed (nets file equal to T7's). The second round's first session ended
-with markers and the ten trunk nets routed afresh in the next, as in T7.
-The run was stopped at 14:30 in the third round's routing (make deleted
-the unfinished target), with eco2.odb written; later stages, the sign-off
-runs and the own checks were not reached. Not compared: eco.odb and
-eco2.odb against T7's (time ran out). Run again in the same clone, make
-goes on from eco3.
+on twelve cores, ran in two working sessions. The whole command needs
+about eleven hours at twelve threads, more than one session; make goes on
+from the first stage not yet written.
+
+First session (06:44 to 14:30)
+------------------------------
+
+The partition reached its views in 63 min: its final.v, final.def,
+final.odb, LEF and three Liberty views equal R7's (the clean clone's) byte
+for byte, the SPEF without its date too; the GDS differs only in its
+dates. The top's floorplan, scan, place and cts databases equal T7's byte
+for byte (T7 ran them at eleven threads). The route stage's database
+differs in 182 bytes, but its log (without times) and its DEF equal T7's.
+The hold repair ahead of the first ECO round (``eco_shift``) wrote the
+same log and the same list of nets as T7's. The run was stopped at 14:30
+in the third ECO round's routing (make deleted the unfinished target).
+
+The ECO rounds differ from T7's from the first ECO session on. That
+session's incremental global routing reads other track capacities than
+T7's (M2 906,022 against 906,066, 7,918,619 in all against 7,919,125) and
+reroutes 658 nets (14,125 um) against T7's 655 (13,158 um); its detailed
+routing, and so every later figure, differs from there. The session
+reads ``route.odb``, and T7 ran its ECO rounds at eleven threads where R8
+ran them at twelve; which of the two makes the difference was not
+traced. The ECO databases and parasitics of R8 therefore differ from T7's
+(``eco.spef``, without its date, in about 1.17 million diff lines of
+slightly other values), while each round stopped and ran again as T7's
+did:
+
+.. table:: ECO rounds of the top, R8 against T7 (each round's summary line, SS setup and FF hold)
+   :widths: auto
+
+   =====  ======================  ======================  =========  =========  ===========================================
+   round  T7 WNS / TNS (ps)       R8 WNS / TNS (ps)       T7 hold    R8 hold    sessions (both runs)
+   =====  ======================  ======================  =========  =========  ===========================================
+   eco    -38.1 / -215.5          -23.0 / -101.8          -6.7       -7.2       2: DRT-1231 at ``u_merge/bank_write_data[137]/SE``
+   eco2   +6.0 / 0                -1.0 / -1.0             +9.9       +10.0      2: markers, the ten trunk nets afresh
+   eco3   +6.8 / 0                -1.2 / -1.2             +10.0      +8.4       2: markers, the ten trunk nets afresh
+   eco4   +5.7 / 0                +2.8 / 0                +10.0      +10.0      2: markers, the ten trunk nets afresh
+   eco5   -4.4 / -7.7             +10.5 / 0               +10.0      +10.0      1; R8's found 27 slew pins before repair, T7's 1
+   eco6   +16.2 / 0               +10.5 / 0               +10.0      +10.0      1; R8: no swap (WNS already +10.5), T7: 2 swaps
+   =====  ======================  ======================  =========  =========  ===========================================
+
+T7's eco6 is its run under bf2caa3 at fourteen threads (record
+``t7_clean_rebuild``); R8's is the stage as 3763cc2 has it, at twelve.
+
+Second session (from 14:51)
+---------------------------
+
+The same command, run again in the same clone at 14:51, went on from the
+third ECO round: its leaf and shift-hold sessions ran again, and its
+routing stopped on markers and ran again with the ten trunk nets afresh,
+as in the first session and in T7.
+
+Beside it, on three other cores, the partition's sign-off step of
+``make signoff`` ran by itself (``make signoff-channel SIGNOFF_J=3`` in the
+clone, 16:24 to 17:05, run SR8), since the partition was done::
+
+    SIGNOFF PASS trb_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its 16 figures, written with ``--record``, left ``runs/signoff.csv``
+unchanged: they equal SR7e's (setup +18.4 ps at SS, 64.369 mW, cell area
+4,168.4 um2).
+
+The top's backend then ended: ``eco5`` in one session (18:37), ``eco6``
+in one session with no threshold swap (19:13), the final stage (19:15)
+and the three timing views (19:19). The final stage reads setup +10.5 ps
+at SS (T7: +16.2 ps), hold +10.0 ps at FF and +13.8 ps at SS, core clock
+insertion 420.7 to 532.1 ps at SS (skew 111.5 ps, as T7's), host clock
+213.2 to 256.4 ps (skew 43.2 ps). Against the committed views (T7's), the
+rebuilt LEF is equal byte for byte, the Liberty views differ in about 500
+lines each, and the netlist in 102.
+
+The last steps of ``make signoff`` ran as separate ``make`` calls, with
+the databases that ``make signoff`` passes them: when make signoff
+started its partition sign-off step (19:19), it was stopped, and the
+top's sign-off step (``make signoff-top SIGNOFF_J=11``, eleven cores) and
+the own checks (``make -k -j4 checks``, four cores) ran side by side.
+
+C8, the own checks on R8's databases (19:20 to 19:48): all pass but the
+clock report at SS, which reads the same core skew as T7's, 111.5 ps
+against 100 ps (insertion 420.7 to 532.1 ps), the listed miss of the
+pending row. Flat timing: functional setup +10.5 ps at SS and hold
++1.9 ps at FF (C7b: +16.2 ps and +2.2 ps), shift hold +21.2 ps at SS and
++1.9 ps at FF; the top grid's drop with the partitions' current over
+their straps 1.137% on VDD and 1.285% on VSS, as C7b; scan shift through
+all ten top chains and both partition chains, the three four-state reset
+sequences, SLVT share, geometry, flops behind the gates, gate enables at
+SS and FF, and the known-risk paths at both levels pass, and the trunk
+report was written.
+
+ST8x, the top's sign-off step of that split, is not a valid run. Make
+signoff was stopped once its partition step's process had started, and
+the command empties its output folder as it starts: SR8's report was
+gone, and ST8x's IR check drew no power at the partitions (0.0 W each
+against 64.37 mW each in ST7R; 51.6 mW in all against 309 mW). It read
+1.94% on VDD, and its ir check passed on that, a figure that says
+nothing about the grid under the partitions' current. ST8x was stopped at 19:48 and is not entered in
+``runs/signoff.csv``. The partition's step then ran again (run SR8b,
+``make signoff-channel SIGNOFF_J=11``) and the top's after it (run ST8,
+``make signoff-top SIGNOFF_J=11``) in that order, from 19:48.
+
+ST8 was still running when this record was written; its verdict is not
+entered here.

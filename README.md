@@ -115,8 +115,12 @@ release bars (`signoff run --release`, run once on each level, in a clean
 clone of 3763cc2): `SIGNOFF PASS trb_channel: 28 passed; not applicable:
 lock, frozen, antenna, rebuilt, levels, faults` (run SR7R) and
 `SIGNOFF FAIL trb (not signed off): 29 passed; failed: ir; not applicable: lock, frozen, antenna, faults` (run ST7R).
-`make signoff` from a clean clone of 3763cc2 (run R8) has not yet run to
-its end; see "What is open".
+`make signoff` from a clean clone of 3763cc2 (run R8, two working
+sessions) has rebuilt both levels to GDS and views and run the
+partition's sign-off (`SIGNOFF PASS trb_channel: 27 passed`, run SR8) and
+the own checks (run C8: all pass but the core skew, 111.5 ps, as on T7);
+the top's sign-off step of R8 has not yet given a valid verdict. See
+"What is open".
 
 Release 1.0 is commit 7851665 (tag `v1.0`, `doc/release_1.0.rst`), with
 run T6g as its top.
@@ -153,15 +157,24 @@ The open items stand in `signoff/pending` with their figures; the record
   532.2 ps, meets 595 ps. The top's ungated tree ends 72.2 ps after the
   partitions' latest flops.
 - `make signoff` from a clean clone of the release commit has not yet
-  given its verdicts. Run R8 (`make signoff NUM_CORES=12 SIGNOFF_J=12` in
-  a fresh clone of 3763cc2, record `runs/r8_release.rst`) rebuilt the
-  partition and the top through its second ECO round (eco2), and was in the third round's routing when stopped; the partition's files and the top's databases through the clock tree
-  equal T7's byte for byte, and the routed top's DEF equals T7's. The whole command takes about eleven hours
-  of chain at twelve threads, more than one working session, so it was
-  stopped there with its stages saved; `make signoff` run again in the
-  same clone goes on from the first stage not yet written. T7 itself was
-  built by the same flow as separate make calls, with restarts by hand at
-  the stages that changed (record `runs/t7_clean_rebuild.rst`).
+  given the top's verdict. Run R8 (`make signoff NUM_CORES=12
+  SIGNOFF_J=12` in a fresh clone of 3763cc2, record `runs/r8_release.rst`)
+  took two working sessions, since the whole command needs about eleven
+  hours at twelve threads; make went on from the first stage not yet
+  written. The partition's files equal R7's byte for byte, and its
+  sign-off step reads `SIGNOFF PASS trb_channel: 27 passed` (run SR8). The
+  top's databases through the route stage equal T7's (the route
+  database's DEF), but its ECO rounds routed differently from the first
+  ECO session on (cause not traced: T7 ran them at eleven threads, R8 at
+  twelve, and the two route databases differ in 182 bytes), so R8's final top is a layout of its own: setup +10.5 ps at SS
+  (T7: +16.2 ps), hold +10.0 ps at FF, core skew 111.5 ps, LEF equal to
+  the committed one, Liberty views differing in about 500 lines each. The
+  own checks on it (run C8) read as on T7: all pass but the core skew.
+  The top's sign-off step ran first with the partition's report missing
+  (run ST8x: make signoff was stopped at its partition step after that
+  step had emptied its folder, so the IR check drew no power at the
+  partitions); it is not a valid run, and the steps ran again in order
+  (SR8b, ST8).
 
 The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
