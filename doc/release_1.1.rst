@@ -152,9 +152,14 @@ passes on the release's layouts (runs ST7d, SR7e, C7b).
   from the first ECO session on, so its final top is a layout of its own
   (setup +10.5 ps at SS, hold +10.0 ps at FF, core skew 111.5 ps; the
   own checks, run C8, read as on T7: all pass but the core skew). The
-  top's sign-off step of R8 has not yet given a valid verdict (record
-  ``r8_release``: run ST8x ran with the partition's report missing and is
-  not valid). The verdicts above are those of the runs named, on the
+  top's sign-off step of R8 (run ST8; record ``r8_release``, where run
+  ST8x, made with the partition's report missing, is set aside as not
+  valid) fails two checks that pass on T7: rebuilt (the committed Liberty
+  views are T7's, and R8's differ beyond 1%) and electrical (slew over
+  0.32 ns at TT and FF on 13 and 26 pins, worst 0.3455 ns at FF; the
+  flow's last stage looks for slew misses at the slow corner only). So
+  ``make signoff`` from a clean clone does not reproduce the top's stated
+  verdict; the ir row reads as on T7. The verdicts above are those of the runs named, on the
   layouts that ``make`` built in the clean clone of record
   ``t7_clean_rebuild``, stage by stage, with the restarts that record
   gives.

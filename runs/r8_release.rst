@@ -161,5 +161,39 @@ nothing about the grid under the partitions' current. ST8x was stopped at 19:48 
 ``make signoff-channel SIGNOFF_J=11``) and the top's after it (run ST8,
 ``make signoff-top SIGNOFF_J=11``) in that order, from 19:48.
 
-ST8 was still running when this record was written; its verdict is not
-entered here.
+SR8b (19:48 to 20:02) reads as SR8::
+
+    SIGNOFF PASS trb_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+ST8 (from 20:02) gives R8's top a failing verdict, whatever its last
+checks read: two checks fail that pass in ST7d, besides the open ir row.
+
+* ir (open, its 'tool:' row): 5.185% on VDD at ``u_channel3``'s node and
+  6.2844% on VSS at ``u_channel2``'s, the same figures as ST7d, ST7dI and
+  ST7R, now with the partitions' power drawn.
+* rebuilt fails, 1 of 4: the committed LEF equals R8's, but the committed
+  Liberty views, T7's, differ from R8's beyond 1% in 34 entries at SS, 25
+  at TT and 24 at FF; the entries that the report names first are
+  host-link input constraints (``host_in_data[58]`` setup at FF, -43.13
+  against -34.92 ps).
+  The views follow the layout, and R8's layout is not T7's.
+* electrical fails on slew at TT and FF, in both modes: 13 pins over
+  0.32 ns at TT and 26 at FF, worst ``u_packetizer/_3146_/A2``, 0.3239 ns
+  at TT and 0.3455 ns at FF; SS passes. The last stage
+  (``flow/top/eco_trim.tcl``) looks for slew misses at the slow corner
+  only (``report_check_types -max_slew -violators -scenes slow``), and
+  found one, which it buffered; T7's layout had none at TT or FF, R8's
+  has these. This is a weakness of the flow that T7 did not show: a
+  rebuild whose routing differs can end with slew misses at the typical
+  and fast corners that no stage looks for.
+* Slack (36 of 36), routing, clocks, grid, power, parasitics, corners,
+  bench, coverage, mutants, gate-level simulation, equivalence and the
+  other checks that had ended by 20:21 pass. DRC and LVS were still
+  running when this record was written.
+
+So ``make signoff`` from a clean clone of 3763cc2 does not give the
+verdicts that the release note states: its partition reads as stated
+(PASS), its top reads SIGNOFF FAIL on rebuilt and electrical, with ir
+open as stated. Not done: an ECO stage on R8's layout for the TT and FF
+slew misses, and a flow change that has the last stage read every
+corner; the committed views stay T7's, since T7 is the release's top.

@@ -119,8 +119,8 @@ lock, frozen, antenna, rebuilt, levels, faults` (run SR7R) and
 sessions) has rebuilt both levels to GDS and views and run the
 partition's sign-off (`SIGNOFF PASS trb_channel: 27 passed`, run SR8) and
 the own checks (run C8: all pass but the core skew, 111.5 ps, as on T7);
-the top's sign-off step of R8 has not yet given a valid verdict. See
-"What is open".
+the top's sign-off step of R8 (run ST8) fails rebuilt and electrical,
+which pass on T7. See "What is open".
 
 Release 1.0 is commit 7851665 (tag `v1.0`, `doc/release_1.0.rst`), with
 run T6g as its top.
@@ -156,8 +156,8 @@ The open items stand in `signoff/pending` with their figures; the record
   C7b; five attempts recorded in the pending row). The latest insertion,
   532.2 ps, meets 595 ps. The top's ungated tree ends 72.2 ps after the
   partitions' latest flops.
-- `make signoff` from a clean clone of the release commit has not yet
-  given the top's verdict. Run R8 (`make signoff NUM_CORES=12
+- `make signoff` from a clean clone of the release commit does not give
+  the top's verdict stated above. Run R8 (`make signoff NUM_CORES=12
   SIGNOFF_J=12` in a fresh clone of 3763cc2, record `runs/r8_release.rst`)
   took two working sessions, since the whole command needs about eleven
   hours at twelve threads; make went on from the first stage not yet
@@ -173,8 +173,17 @@ The open items stand in `signoff/pending` with their figures; the record
   The top's sign-off step ran first with the partition's report missing
   (run ST8x: make signoff was stopped at its partition step after that
   step had emptied its folder, so the IR check drew no power at the
-  partitions); it is not a valid run, and the steps ran again in order
-  (SR8b, ST8).
+  partitions); it is not a valid run, and the steps ran again in order.
+  The partition again reads PASS (SR8b). The top's run ST8 fails two
+  checks that pass on T7, so `make signoff` from a clean clone does not
+  give the README's verdict for the top: rebuilt (the committed Liberty
+  views are T7's, and R8's differ beyond 1% in 24 to 34 entries) and
+  electrical (slew over 0.32 ns at TT and FF on 13 and 26 pins, worst
+  `u_packetizer/_3146_/A2`, 0.3455 ns at FF). The flow's last stage
+  looks for slew misses at the slow corner only, so a rebuild whose
+  routing differs from T7's can end with slew misses at TT and FF that
+  no stage repairs; that weakness is open. The ir row reads as on T7
+  (5.185% / 6.2844%).
 
 The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
