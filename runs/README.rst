@@ -109,7 +109,7 @@ column.
    C8     both         3763cc2      checks       pass        n/a        pass   n/a       n/a    n/a             `r8_release`_
    ST8x   trb          3763cc2      sign-off     n/a         n/a        n/a    n/a       n/a    n/a             `r8_release`_
    SR8b   trb_channel  3763cc2      sign-off     +18.4       0          +12.1  n/a       0      4,168           `r8_release`_
-   ST8    trb          3763cc2      sign-off     pass        0          pass   n/a       n/r    n/r             `r8_release`_
+   ST8    trb          3763cc2      sign-off     +10.5       0          +9.1   n/a       0      3,105           `r8_release`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

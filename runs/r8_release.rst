@@ -188,8 +188,19 @@ checks read: two checks fail that pass in ST7d, besides the open ir row.
   and fast corners that no stage looks for.
 * Slack (36 of 36), routing, clocks, grid, power, parasitics, corners,
   bench, coverage, mutants, gate-level simulation, equivalence and the
-  other checks that had ended by 20:21 pass. DRC and LVS were still
-  running when this record was written.
+  other checks that had ended by 20:21 pass, and so do LVS (7 of 7) and
+  DRC (3 of 3, 2,708 s), which ended last.
+
+ST8's last line (20:02 to 20:47)::
+
+    SIGNOFF FAIL trb (not signed off): 26 passed; failed: electrical, rebuilt; open: ir; not applicable: lock, frozen, antenna, faults, record
+
+The figures that ST8 wrote with ``--record`` into the clone's
+``runs/signoff.csv`` differ from ST7d's in setup slack (+10.5 against
++16.2 ps), hold slack (+9.1 against +10.0 ps), cell area (3,104.97
+against 3,104.46 um2), wire length (407,082 against 406,764 um) and power
+(309.059 against 309.054 mW); the committed file keeps ST7d's, since T7
+is the release's top.
 
 So ``make signoff`` from a clean clone of 3763cc2 does not give the
 verdicts that the release note states: its partition reads as stated
