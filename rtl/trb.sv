@@ -87,6 +87,7 @@ module trb
   logic [2:0]          unit_state;
   logic [CHANNELS-1:0] channel_enable;
   logic                arm_window;
+  logic                command_busy;
   logic [CHANNELS-1:0] config_access;
   logic                read_pending;
   logic                packetizer_idle;
@@ -161,6 +162,8 @@ module trb
   logic                 out_read_valid;
   logic                 out_read_ready;
   logic [WORD_BITS-1:0] out_read_data;
+  logic                 out_taken;
+  logic                 out_drained;
 
   trb_host_port u_host_port (
     .host_clk       (host_clk),
@@ -177,40 +180,46 @@ module trb
     .out_read_ready (out_read_ready),
     .host_out_valid (host_out_valid),
     .host_out_data  (host_out_data),
-    .host_out_ready (host_out_ready)
+    .host_out_ready (host_out_ready),
+    .out_taken      (out_taken)
   );
 
   // Hold-off on the host side shows as write_ready low, and on the core side
-  // as read_valid low, so only the readout side's busy is used.
+  // as read_valid low, so only the readout side's busy is used. Only the
+  // outbound FIFO counts the words that the host takes.
   /* verilator lint_off PINCONNECTEMPTY */
   trb_link_fifo u_host_in_fifo (
-    .write_clk   (host_clk),
-    .write_rst   (host_reset),
-    .write_valid (in_write_valid),
-    .write_ready (in_write_ready),
-    .write_data  (in_write_data),
-    .write_busy  (),
-    .read_clk    (core_clk),
-    .read_rst    (core_reset),
-    .read_valid  (in_read_valid),
-    .read_ready  (in_read_ready),
-    .read_data   (in_read_data),
-    .read_busy   ()
+    .write_clk     (host_clk),
+    .write_rst     (host_reset),
+    .write_valid   (in_write_valid),
+    .write_ready   (in_write_ready),
+    .write_data    (in_write_data),
+    .write_busy    (),
+    .read_clk      (core_clk),
+    .read_rst      (core_reset),
+    .read_valid    (in_read_valid),
+    .read_ready    (in_read_ready),
+    .read_data     (in_read_data),
+    .read_busy     (),
+    .read_taken    (1'b0),
+    .write_drained ()
   );
 
   trb_link_fifo u_host_out_fifo (
-    .write_clk   (readout_clk),
-    .write_rst   (core_reset),
-    .write_valid (out_write_valid),
-    .write_ready (out_write_ready),
-    .write_data  (out_write_data),
-    .write_busy  (out_write_busy),
-    .read_clk    (host_clk),
-    .read_rst    (host_reset),
-    .read_valid  (out_read_valid),
-    .read_ready  (out_read_ready),
-    .read_data   (out_read_data),
-    .read_busy   ()
+    .write_clk     (readout_clk),
+    .write_rst     (core_reset),
+    .write_valid   (out_write_valid),
+    .write_ready   (out_write_ready),
+    .write_data    (out_write_data),
+    .write_busy    (out_write_busy),
+    .read_clk      (host_clk),
+    .read_rst      (host_reset),
+    .read_valid    (out_read_valid),
+    .read_ready    (out_read_ready),
+    .read_data     (out_read_data),
+    .read_busy     (),
+    .read_taken    (out_taken),
+    .write_drained (out_drained)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -266,6 +275,7 @@ module trb
     .response_take       (response_take),
     .readout_clock_on    (readout_gate_enable),
     .channel_gate_enable (channel_gate_enable),
+    .command_busy        (command_busy),
     .read_pending        (read_pending)
   );
 
@@ -327,6 +337,7 @@ module trb
     .sequencer_state    (sequencer_state),
     .counter_value      (counter_value),
     .arm_window         (arm_window),
+    .command_busy       (command_busy),
     .trig_arm           (trig_arm),
     .trig_fire          (trig_fire),
     .trig_freeze        (trig_freeze),
@@ -387,6 +398,7 @@ module trb
     .credit_return    (credit_return),
     .stream_finished  (stream_finished),
     .packetizer_idle  (packetizer_idle),
+    .host_out_drained (out_drained),
     .readout_finished (readout_finished)
   );
 

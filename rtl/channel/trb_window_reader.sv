@@ -79,9 +79,11 @@ module trb_window_reader
   // first stage loads while the ring is frozen and the trigger pointer is
   // latched, and holds still from then on, so later stages read it freely.
   // window_stage marks the stages filled from those inputs.
+  // Both counts wrap at 4,096, so their distance is taken at their own
+  // width. It stays under 2,048 frames and is therefore never negative.
   always_ff @(posedge clk) begin
     if (freeze & trigger_valid) begin
-      trailing      <= SUM_BITS'(frame_count - trigger_count);
+      trailing      <= SUM_BITS'(OFFSET_BITS'(frame_count - trigger_count));
       capture_low   <= trigger_wrapped ? -DEPTH : -SUM_BITS'(trigger_count[RING_ADDRESS_BITS-1:0]);
       requested     <= length > LENGTH_BITS'(RING_DEPTH) ? DEPTH : SUM_BITS'(length);
       requested_low <= -SUM_BITS'(pre);

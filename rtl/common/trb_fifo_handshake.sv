@@ -43,23 +43,26 @@ module trb_fifo_handshake (
 
   // own reset: a full four-phase exchange inside the reset
   // An unknown phase falls to the default item, so the exchange also starts
-  // from an unknown state in a four-state simulation.
+  // from an unknown state in a four-state simulation. A new request waits for
+  // the partner's acknowledge of the last hold to fall.
   always_comb begin
     phase_next = phase;
     case (phase)
-      IDLE:    if (rst)               phase_next = REQUEST;
-      REQUEST: if (peer_acknowledge)  phase_next = RELEASE;
-      RELEASE: if (!peer_acknowledge) phase_next = DONE;
-      DONE:    if (!rst)              phase_next = IDLE;
-      default:                        phase_next = REQUEST;
+      IDLE:    if (rst & !peer_acknowledge) phase_next = REQUEST;
+      REQUEST: if (peer_acknowledge)        phase_next = RELEASE;
+      RELEASE: if (!peer_acknowledge)       phase_next = DONE;
+      DONE:    if (!rst)                    phase_next = IDLE;
+      default:                              phase_next = REQUEST;
     endcase
   end
 
   // The hold trails the phase by one cycle, so the pointer cleared on leaving
-  // REQUEST has settled before the partner sees the hold fall.
+  // REQUEST has settled before the partner sees the hold fall. It is raised
+  // again in DONE until the reset ends. A side that powers up in RELEASE or
+  // DONE skips its own exchange, and this hold still clears the partner.
   always_ff @(posedge clk) begin
     phase <= phase_next;
-    hold  <= phase == REQUEST;
+    hold  <= phase == REQUEST | (phase == DONE & rst);
   end
 
   // partner reset: stop, clear the own pointer, then acknowledge

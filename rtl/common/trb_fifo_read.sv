@@ -22,7 +22,8 @@ module trb_fifo_read
   output logic                         hold,
   output logic                         acknowledge,
   input  logic                         partner_hold,
-  input  logic                         partner_acknowledge
+  input  logic                         partner_acknowledge,
+  output logic                         pointer_clear
 );
 
   logic                         clear;
@@ -47,6 +48,8 @@ module trb_fifo_read
     .open                (open),
     .busy                (read_busy)
   );
+
+  assign pointer_clear = clear;
 
   // write pointer from the write domain
   for (genvar i = 0; i < FIFO_POINTER_BITS; i++) begin : g_sync

@@ -137,6 +137,8 @@ module trb_frame_fifo
   // Read side
   // ==========================================================================
 
+  // The pointer clear serves the link FIFO's drain count alone
+  /* verilator lint_off PINCONNECTEMPTY */
   trb_fifo_read u_read (
     .clk                 (read_clk),
     .rst                 (read_rst),
@@ -152,8 +154,10 @@ module trb_frame_fifo
     .hold                (read_hold),
     .acknowledge         (read_acknowledge),
     .partner_hold        (write_hold),
-    .partner_acknowledge (write_acknowledge)
+    .partner_acknowledge (write_acknowledge),
+    .pointer_clear       ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge read_clk) begin
     if (read_load) begin
@@ -190,12 +194,15 @@ module trb_frame_fifo
   // Frames ahead of the noted pointer are discarded. A distance of more than
   // a FIFO depth is a stale note from an arm that the write domain never saw,
   // and discards nothing.
+  // A probe reset notes pointer 0 at once, and its acknowledge can arrive
+  // before the reset exchange has cleared read_count. The count is therefore
+  // dropped while that exchange runs, which empties the FIFO anyway.
   assign flush_distance = flush_target - read_count;
   assign stale          = flush_distance[FIFO_POINTER_BITS-1] & flush_distance[FIFO_ADDRESS_BITS-1:0] != '0;
   assign flush_discard  = discard_count != '0;
 
   always_ff @(posedge read_clk) begin
-    if (read_rst) begin
+    if (read_rst | read_busy) begin
       discard_count <= '0;
     end else if (flush_loaded) begin
       discard_count <= stale ? '0 : flush_distance;

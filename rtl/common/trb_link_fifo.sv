@@ -17,7 +17,9 @@ module trb_link_fifo
   output logic                 read_valid,
   input  logic                 read_ready,
   output logic [WORD_BITS-1:0] read_data,
-  output logic                 read_busy
+  output logic                 read_busy,
+  input  logic                 read_taken,
+  output logic                 write_drained
 );
 
   logic                         write_enable;
@@ -32,10 +34,16 @@ module trb_link_fifo
   logic                         read_hold;
   logic                         read_acknowledge;
   logic                         read_load;
+  logic                         read_clear;
   logic [WORD_BITS-1:0]         ram_data;
+  logic [FIFO_POINTER_BITS-1:0] write_count;
+  logic [FIFO_POINTER_BITS-1:0] taken_count;
+  logic [FIFO_POINTER_BITS-1:0] taken_count_plus;
+  logic [FIFO_POINTER_BITS-1:0] taken_gray;
+  logic [FIFO_POINTER_BITS-1:0] taken_gray_sync;
+  logic [FIFO_POINTER_BITS-1:0] taken_pointer;
 
-  // The pointer counts serve the frame FIFO's arm flush alone, so both
-  // sides leave them open here.
+  // The read count serves the frame FIFO's arm flush alone
   /* verilator lint_off PINCONNECTEMPTY */
 
   // write side
@@ -45,7 +53,7 @@ module trb_link_fifo
     .write_valid         (write_valid),
     .write_ready         (write_ready),
     .write_busy          (write_busy),
-    .write_count         (),
+    .write_count         (write_count),
     .ram_enable          (write_enable),
     .ram_address         (write_address),
     .write_gray          (write_gray),
@@ -85,7 +93,8 @@ module trb_link_fifo
     .hold                (read_hold),
     .acknowledge         (read_acknowledge),
     .partner_hold        (write_hold),
-    .partner_acknowledge (write_acknowledge)
+    .partner_acknowledge (write_acknowledge),
+    .pointer_clear       (read_clear)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -95,5 +104,40 @@ module trb_link_fifo
       read_data <= ram_data;
     end
   end
+
+  // ==========================================================================
+  // Drain
+  // ==========================================================================
+
+  // Words taken beyond the read side count in Gray code and are cleared
+  // with the read pointer, so the write side compares them only outside a
+  // reset exchange, as it does the read pointer.
+  assign taken_count_plus = taken_count + 1'b1;
+
+  always_ff @(posedge read_clk) begin
+    if (read_clear) begin
+      taken_count <= '0;
+      taken_gray  <= '0;
+    end else if (read_taken) begin
+      taken_count <= taken_count_plus;
+      taken_gray  <= taken_count_plus ^ (taken_count_plus >> 1);
+    end
+  end
+
+  for (genvar i = 0; i < FIFO_POINTER_BITS; i++) begin : g_sync_taken
+    trb_sync u_sync (
+      .clk (write_clk),
+      .d   (taken_gray[i]),
+      .q   (taken_gray_sync[i])
+    );
+  end
+
+  always_ff @(posedge write_clk) begin
+    for (int i = 0; i < FIFO_POINTER_BITS; i++) begin
+      taken_pointer[i] <= ^(taken_gray_sync >> i);
+    end
+  end
+
+  assign write_drained = !write_busy & write_count == taken_pointer;
 
 endmodule

@@ -38,6 +38,7 @@ module trb_decoder
   input  logic                                response_take,
   input  logic                                readout_clock_on,
   input  logic [CHANNELS-1:0]                 channel_gate_enable,
+  input  logic                                command_busy,
   output logic                                read_pending
 );
 
@@ -64,7 +65,8 @@ module trb_decoder
     EXECUTE,
     OPEN,
     ISSUE,
-    WAIT_READ
+    WAIT_READ,
+    SETTLE
   } decoder_state_t;
 
   decoder_state_t          state;
@@ -143,7 +145,10 @@ module trb_decoder
         DATA: begin
           if (in_valid) begin
             cfg_wdata <= in_data;
-            if (target_top) begin
+            if (target_top & (cfg_addr == REG_CONTROL)) begin
+              register_write <= 1'b1;
+              state          <= SETTLE;
+            end else if (target_top) begin
               register_write <= 1'b1;
               state          <= HEADER;
             end else if (target_channel & config_open & gate_settled[channel]) begin
@@ -187,6 +192,13 @@ module trb_decoder
         end
         WAIT_READ: begin
           if (rvalid_boundary[channel]) begin
+            state <= HEADER;
+          end
+        end
+        // The sequencer applies ARM and FORCE_FIRE a few cycles after the
+        // write, so the next packet waits until they have taken effect.
+        SETTLE: begin
+          if (!command_busy) begin
             state <= HEADER;
           end
         end

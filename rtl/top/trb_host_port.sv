@@ -21,7 +21,8 @@ module trb_host_port
   output logic                 out_read_ready,
   output logic                 host_out_valid,
   output logic [WORD_BITS-1:0] host_out_data,
-  input  logic                 host_out_ready
+  input  logic                 host_out_ready,
+  output logic                 out_taken
 );
 
   logic flush;
@@ -121,6 +122,7 @@ module trb_host_port
   assign out_next_valid = skid_valid | out_read_taken;
   assign out_next_data  = skid_valid ? skid_data : out_read_data;
   assign out_load       = host_out_ready | !host_out_valid;
+  assign out_taken      = host_out_valid & host_out_ready;
 
   always_ff @(posedge host_clk) begin
     if (flush) begin

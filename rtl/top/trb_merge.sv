@@ -34,6 +34,7 @@ module trb_merge
   input  logic                                               credit_return,
   input  logic                                               stream_finished,
   input  logic                                               packetizer_idle,
+  input  logic                                               host_out_drained,
   output logic                                               readout_finished
 );
 
@@ -125,8 +126,10 @@ module trb_merge
             end
           end
         end
+        // The readout lasts until the host has taken its last word, so a
+        // host reset before then restarts it.
         default: begin
-          readout_finished <= packetizer_idle;
+          readout_finished <= packetizer_idle & host_out_drained;
         end
       endcase
     end

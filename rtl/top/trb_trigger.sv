@@ -25,6 +25,7 @@ module trb_trigger
   output logic [STATE_BITS-1:0]                     sequencer_state,
   output logic [COUNTERS-1:0][COUNTER_BITS-1:0]     counter_value,
   output logic                                      arm_window,
+  output logic                                      command_busy,
 
   output logic                                      trig_arm,
   output logic                                      trig_fire,
@@ -352,5 +353,8 @@ module trb_trigger
   end
 
   assign arm_window = arm_pending | trig_arm;
+
+  // A command from CONTROL has taken every effect once this falls
+  assign command_busy = arm_command | force_fire_command | arm_window | force_pending;
 
 endmodule
