@@ -4,6 +4,7 @@
     "rtl/trb_pkg.sv",
     "rtl/top/trb_top_pkg.sv",
     "rtl/common/trb_clock_gate.sv",
+    "rtl/common/trb_fifo_drain.sv",
     "rtl/common/trb_fifo_handshake.sv",
     "rtl/common/trb_fifo_ram.sv",
     "rtl/common/trb_fifo_read.sv",

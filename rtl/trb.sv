@@ -150,20 +150,22 @@ module trb
   // Host link
   // ==========================================================================
 
-  logic                 in_write_valid;
-  logic                 in_write_ready;
-  logic [WORD_BITS-1:0] in_write_data;
-  logic                 in_read_valid;
-  logic                 in_read_ready;
-  logic [WORD_BITS-1:0] in_read_data;
-  logic                 out_write_valid;
-  logic                 out_write_ready;
-  logic [WORD_BITS-1:0] out_write_data;
-  logic                 out_read_valid;
-  logic                 out_read_ready;
-  logic [WORD_BITS-1:0] out_read_data;
-  logic                 out_taken;
-  logic                 out_drained;
+  logic                         in_write_valid;
+  logic                         in_write_ready;
+  logic [WORD_BITS-1:0]         in_write_data;
+  logic                         in_read_valid;
+  logic                         in_read_ready;
+  logic [WORD_BITS-1:0]         in_read_data;
+  logic                         out_write_valid;
+  logic                         out_write_ready;
+  logic [WORD_BITS-1:0]         out_write_data;
+  logic                         out_read_valid;
+  logic                         out_read_ready;
+  logic [WORD_BITS-1:0]         out_read_data;
+  logic                         out_taken;
+  logic                         out_read_clear;
+  logic [FIFO_POINTER_BITS-1:0] out_write_count;
+  logic                         out_drained;
 
   trb_host_port u_host_port (
     .host_clk       (host_clk),
@@ -185,8 +187,7 @@ module trb
   );
 
   // Hold-off on the host side shows as write_ready low, and on the core side
-  // as read_valid low, so only the readout side's busy is used. Only the
-  // outbound FIFO counts the words that the host takes.
+  // as read_valid low, so only the readout side's busy is used.
   /* verilator lint_off PINCONNECTEMPTY */
   trb_link_fifo u_host_in_fifo (
     .write_clk     (host_clk),
@@ -201,8 +202,8 @@ module trb
     .read_ready    (in_read_ready),
     .read_data     (in_read_data),
     .read_busy     (),
-    .read_taken    (1'b0),
-    .write_drained ()
+    .read_clear    (),
+    .write_count   ()
   );
 
   trb_link_fifo u_host_out_fifo (
@@ -218,10 +219,21 @@ module trb
     .read_ready    (out_read_ready),
     .read_data     (out_read_data),
     .read_busy     (),
-    .read_taken    (out_taken),
-    .write_drained (out_drained)
+    .read_clear    (out_read_clear),
+    .write_count   (out_write_count)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // A readout ends once the host has taken its last word
+  trb_fifo_drain u_host_out_drain (
+    .read_clk      (host_clk),
+    .read_clear    (out_read_clear),
+    .read_taken    (out_taken),
+    .write_clk     (readout_clk),
+    .write_busy    (out_write_busy),
+    .write_count   (out_write_count),
+    .write_drained (out_drained)
+  );
 
   // ==========================================================================
   // Decoder and registers

@@ -139,8 +139,9 @@ from   = ["u_host_in_fifo.u_read.read_gray", "u_host_in_fifo.u_read.u_handshake.
           "u_host_in_fifo.u_write.u_handshake.hold", "u_host_in_fifo.u_write.write_gray",
           "u_host_out_fifo.u_read.read_gray", "u_host_out_fifo.u_read.u_handshake.acknowledge",
           "u_host_out_fifo.u_read.u_handshake.hold", "u_host_out_fifo.u_write.u_handshake.acknowledge",
-          "u_host_out_fifo.u_write.u_handshake.hold", "u_host_out_fifo.u_write.write_gray"]
-reason = "Gray pointers and reset handshakes of the two host FIFOs between core_clk and host_clk, each into a trb_sync"
+          "u_host_out_fifo.u_write.u_handshake.hold", "u_host_out_fifo.u_write.write_gray",
+          "u_host_out_drain.taken_gray"]
+reason = "Gray pointers, the outbound count of words taken by the host, and reset handshakes of the two host FIFOs between core_clk and host_clk, each into a trb_sync"
 
 [[crossing]]
 scheme = "reset"

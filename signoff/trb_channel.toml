@@ -96,4 +96,4 @@ reason = "raw probe reset into its synchronizer"
 scheme = "qualified"
 from   = ["u_fifo.flush_pointer"]
 to     = ["u_fifo.flush_target"]
-reason = "flush pointer held while the arm handshake completes"
+reason = "flush pointer held from its note until the core side has taken it after the arm acknowledge; a probe reset that sets it to 0 meanwhile also starts the FIFO's reset exchange, during which the core side drops what it took"

@@ -5,21 +5,21 @@
 module trb_link_fifo
   import trb_pkg::*;
 (
-  input  logic                 write_clk,
-  input  logic                 write_rst,
-  input  logic                 write_valid,
-  output logic                 write_ready,
-  input  logic [WORD_BITS-1:0] write_data,
-  output logic                 write_busy,
+  input  logic                         write_clk,
+  input  logic                         write_rst,
+  input  logic                         write_valid,
+  output logic                         write_ready,
+  input  logic [WORD_BITS-1:0]         write_data,
+  output logic                         write_busy,
 
-  input  logic                 read_clk,
-  input  logic                 read_rst,
-  output logic                 read_valid,
-  input  logic                 read_ready,
-  output logic [WORD_BITS-1:0] read_data,
-  output logic                 read_busy,
-  input  logic                 read_taken,
-  output logic                 write_drained
+  input  logic                         read_clk,
+  input  logic                         read_rst,
+  output logic                         read_valid,
+  input  logic                         read_ready,
+  output logic [WORD_BITS-1:0]         read_data,
+  output logic                         read_busy,
+  output logic                         read_clear,
+  output logic [FIFO_POINTER_BITS-1:0] write_count
 );
 
   logic                         write_enable;
@@ -34,14 +34,7 @@ module trb_link_fifo
   logic                         read_hold;
   logic                         read_acknowledge;
   logic                         read_load;
-  logic                         read_clear;
   logic [WORD_BITS-1:0]         ram_data;
-  logic [FIFO_POINTER_BITS-1:0] write_count;
-  logic [FIFO_POINTER_BITS-1:0] taken_count;
-  logic [FIFO_POINTER_BITS-1:0] taken_count_plus;
-  logic [FIFO_POINTER_BITS-1:0] taken_gray;
-  logic [FIFO_POINTER_BITS-1:0] taken_gray_sync;
-  logic [FIFO_POINTER_BITS-1:0] taken_pointer;
 
   // The read count serves the frame FIFO's arm flush alone
   /* verilator lint_off PINCONNECTEMPTY */
@@ -104,40 +97,5 @@ module trb_link_fifo
       read_data <= ram_data;
     end
   end
-
-  // ==========================================================================
-  // Drain
-  // ==========================================================================
-
-  // Words taken beyond the read side count in Gray code and are cleared
-  // with the read pointer, so the write side compares them only outside a
-  // reset exchange, as it does the read pointer.
-  assign taken_count_plus = taken_count + 1'b1;
-
-  always_ff @(posedge read_clk) begin
-    if (read_clear) begin
-      taken_count <= '0;
-      taken_gray  <= '0;
-    end else if (read_taken) begin
-      taken_count <= taken_count_plus;
-      taken_gray  <= taken_count_plus ^ (taken_count_plus >> 1);
-    end
-  end
-
-  for (genvar i = 0; i < FIFO_POINTER_BITS; i++) begin : g_sync_taken
-    trb_sync u_sync (
-      .clk (write_clk),
-      .d   (taken_gray[i]),
-      .q   (taken_gray_sync[i])
-    );
-  end
-
-  always_ff @(posedge write_clk) begin
-    for (int i = 0; i < FIFO_POINTER_BITS; i++) begin
-      taken_pointer[i] <= ^(taken_gray_sync >> i);
-    end
-  end
-
-  assign write_drained = !write_busy & write_count == taken_pointer;
 
 endmodule
