@@ -56,22 +56,29 @@ set changes {}
 # Procedures
 # ----------------------------------------------------------------------------
 
-# Pins over the maximum slew limit at the slow corner, read from the
-# violator report; a line that cannot be read stops the stage.
+# Pins over the maximum slew limit at any corner, read from each corner's
+# violator report; a line that cannot be read stops the stage. The limit is
+# the same at every corner, and a rebuilt layout can miss it at the typical
+# and fast corners alone (run R8: 13 pins at TT and 26 at FF, none at SS).
 proc slew_violator_pins {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -scenes slow -digits 2
-    set report [sta::redirect_string_end]
+    global corner_libs
     set pins {}
-    foreach line [split $report \n] {
-        set line [string trim $line]
-        if {$line eq "" || $line eq "max slew" || [string match "Pin *" $line] || [regexp {^-+$} $line]} {
-            continue
+    foreach corner [dict keys $corner_libs] {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -scenes $corner -digits 2
+        set report [sta::redirect_string_end]
+        foreach line [split $report \n] {
+            set line [string trim $line]
+            if {$line eq "" || $line eq "max slew" || [string match "Pin *" $line] || [regexp {^-+$} $line]} {
+                continue
+            }
+            if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $line -> pin]} {
+                error "slew_violator_pins: cannot read the line '$line'"
+            }
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
         }
-        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $line -> pin]} {
-            error "slew_violator_pins: cannot read the line '$line'"
-        }
-        lappend pins $pin
     }
     return $pins
 }
