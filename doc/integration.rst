@@ -298,8 +298,10 @@ them are listed in the following table.
 reset               minimum length               rule
 ==================  ===========================  ==================================
 ``core_rst_n``      32 cycles of the slowest of  must be followed by a host reset
-                    core, host and each probe    that ends after it, because the
-                    clock                        host link stays closed until then
+                    core, host and each probe    that ends at least 32 host cycles
+                    clock                        after ``core_rst_n`` rises,
+                                                 because the host link stays
+                                                 closed until then
 ``host_rst_n``      32 cycles of the slower of   may be applied alone, and reopens
                     host and core                a link closed by a core reset
 ``probeK_rst_n``    32 cycles of the slower of   may be applied alone, and keeps

@@ -32,7 +32,8 @@ Inputs of a clock domain are sampled on the rising edge of that clock.
 +------------------------+-----+-------+--------------+------------------------------------------+
 | port                   | dir | width | clock        | function                                 |
 +========================+=====+=======+==============+==========================================+
-| ``probeK_clk``         | in  | 1     |              | probe clock K (K = 0 to 3), up to 1 GHz  |
+| ``probeK_clk``         | in  | 1     |              | probe clock K (K = 0 to 3), up to 1 GHz, |
+|                        |     |       |              | may run slower or stop                   |
 +------------------------+-----+-------+--------------+------------------------------------------+
 | ``probeK_rst_n``       | in  | 1     | async        | probe domain K reset, active low         |
 +------------------------+-----+-------+--------------+------------------------------------------+
@@ -56,7 +57,8 @@ Inputs of a clock domain are sampled on the rising edge of that clock.
 +------------------------+-----+-------+--------------+------------------------------------------+
 | ``host_out_data``      | out | 64    | host_clk     | outbound word                            |
 +------------------------+-----+-------+--------------+------------------------------------------+
-| ``host_clk``           | in  | 1     |              | host link clock, 600 MHz                 |
+| ``host_clk``           | in  | 1     |              | host link clock, at most 600 MHz, may    |
+|                        |     |       |              | stop                                     |
 +------------------------+-----+-------+--------------+------------------------------------------+
 | ``host_rst_n``         | in  | 1     | async        | host domain reset, active low            |
 +------------------------+-----+-------+--------------+------------------------------------------+
@@ -221,7 +223,7 @@ counter and ``L`` its limit.
 | 0    | plain     | condition true: advance                                          |
 +------+-----------+------------------------------------------------------------------+
 | 1    | events    | condition true: N increments; advance on the event that makes    |
-|      |           | N equal to L (L of 0 or 1 advances on the first event)           |
+|      |           | N equal to L (L of 0 or 1 advances on every event, whatever N)   |
 +------+-----------+------------------------------------------------------------------+
 | 2    | timeout   | condition true: advance. Otherwise N increments, and the state   |
 |      |           | fails in the cycle in which N becomes equal to L                 |
@@ -271,8 +273,10 @@ The trigger frame T of channel k is the frame that was in that channel's
 compare stage in the cycle whose matches fired the sequencer (or in the
 cycle of a forced fire). If the stage held no frame then, T is the next
 frame that the channel captures. So a frame that makes a condition with
-``FIRE`` true is its own channel's trigger frame, and the four trigger
-frames were presented to the channels within one core cycle of each other.
+``FIRE`` true is its own channel's trigger frame. A frame sampled at a probe
+edge reaches the compare stage in the core cycle that begins at the fifth
+core edge after the second probe edge that follows (the sixth where a
+synchronizer resolves late), in every channel.
 
 4.5 Trace window
 ----------------
@@ -289,11 +293,11 @@ capture that are still in the ring:
 * written: up to offset ``P - 1``.
 
 The window is the intersection of the three. For an empty window the start
-offset is the lower bound of the first two. Otherwise its first offset is the
-*start offset* (a signed number, negative or zero unless the trigger frame
-was overwritten) and its size is the *window length* (0 to 1,024). Both are
-reported in every trace packet header and in ``CH_STATUS``. ``POST_COUNT``
-is at most 1,023, so P stays below 2,048.
+offset is the greater of the first two lower bounds. Otherwise its first
+offset is the *start offset* (a signed number, negative or zero unless the
+trigger frame was overwritten) and its size is the *window length* (0 to
+1,024). Both are reported in every trace packet header and in
+``CH_STATUS``. ``POST_COUNT`` is at most 1,023, so P stays below 2,048.
 
 4.6 Readout
 -----------
@@ -382,11 +386,14 @@ one data word. The header fields are listed below.
 | 7:0    | address | register word address                                        |
 +--------+---------+--------------------------------------------------------------+
 
-Accesses are carried out in arrival order. A read's response is queued
-before the next inbound packet is decoded. When no trace packet is in
-progress and ``host_out_ready`` is 1, the response header is presented on
-``host_out`` at most 23 host cycles after the host edge that takes the read
-header.
+Header bits not listed are ignored. Accesses are carried out in arrival
+order. A read's response is queued before the next inbound packet is
+decoded. When no trace packet is in progress and ``host_out_ready`` is 1,
+the response header is presented on ``host_out`` at most 23 host cycles
+after the host edge that takes the read header. During readout the response
+waits at most for the trace packet in progress, and with ``host_out_ready``
+at 1 it is presented at most 220 host cycles after the host edge that takes
+the read header.
 
 6.3 Outbound packets
 --------------------
@@ -419,8 +426,9 @@ given in the following table.
 |        | from 0                      |                                       |
 +--------+-----------------------------+---------------------------------------+
 
-A read response's header is followed by exactly one data word. A window of
-length 0 is sent as one trace packet with no data words and both flags set.
+Header bits not listed are 0. A read response's header is followed by
+exactly one data word. A window of length 0 is sent as one trace packet with
+no data words and both flags set.
 
 7. Registers
 ============
@@ -476,6 +484,8 @@ opens before each access. Their map is given below.
 +=======+====================+========+======================================================+
 | 0x00  | ``CH_STATUS``      | RO     | 10:0 window length, 27:16 start offset, 41:32        |
 |       |                    |        | trigger frame address, 57:48 ring write pointer      |
+|       |                    |        | (address of the next frame, ``CAPTURE_FRAMES`` mod   |
+|       |                    |        | 1,024)                                               |
 +-------+--------------------+--------+------------------------------------------------------+
 | 0x01  | ``WINDOW``         | RW     | 9:0 ``PRE``, 26:16 ``LENGTH`` (above 1,024 acts as   |
 |       |                    |        | 1,024) (config)                                      |
@@ -536,8 +546,9 @@ address or resource.
 +---------------------------------------------+---------------------------------------------------+
 | host reset in mid-packet, outbound          | see section 9                                     |
 +---------------------------------------------+---------------------------------------------------+
-| probe frame during that channel's probe     | not captured and not counted                      |
-| reset                                       |                                                   |
+| probe frame during that channel's probe     | not captured and not counted, nor, possibly, the  |
+| reset                                       | frames of the two probe cycles before             |
+|                                             | ``probeK_rst_n`` falls                            |
 +---------------------------------------------+---------------------------------------------------+
 | counter increment in the cycle of an entry  | the clear wins                                    |
 | with ``CLEAR``                              |                                                   |
@@ -593,7 +604,8 @@ that next edge, at which ``host_in_ready`` was still 1. Outbound, the words
 in the output and skid registers are discarded, except a word that the host
 takes at that next edge. These words count as words in flight, so the rules
 for packets cut by a reset (section 8) apply to them as to words in the host
-FIFOs.
+FIFOs. After ``core_rst_n`` falls, ``host_in_ready`` and ``host_out_valid``
+are 0 from the tenth host edge at the latest.
 
 Every regional clock gate is held open from the first stage of the core
 reset pipeline until two cycles after its last, while its channel's probe
@@ -604,8 +616,8 @@ completes whether or not the unit behind the gate is enabled.
 Host link framing after a core reset. The host cannot see that the core
 side has restarted in mid-packet, so after a core reset both host ports stay
 closed (``host_in_ready`` and ``host_out_valid`` at 0) until a host reset
-that ends after the core reset has ended. The host must therefore follow
-each core reset with a host reset. The power-on sequence is: assert all
-resets, release ``core_rst_n`` and the probe resets, then release
-``host_rst_n`` at least 32 host cycles later. Resets pulsed together
+that ends at least 32 host cycles after ``core_rst_n`` rises. The host must
+therefore follow each core reset with a host reset. The power-on sequence
+is: assert all resets, release ``core_rst_n`` and the probe resets, then
+release ``host_rst_n`` at least 32 host cycles later. Resets pulsed together
 with equal lengths leave the link closed until the next host reset.
