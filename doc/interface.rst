@@ -177,7 +177,7 @@ only by an arm.
 +------+-------------+------------------------------------------------------------------+
 | 3    | ``READOUT`` | rings frozen, windows are compressed and sent                    |
 +------+-------------+------------------------------------------------------------------+
-| 4    | ``DONE``    | every enabled channel's last packet has entered the host-out FIFO|
+| 4    | ``DONE``    | the host has taken the last word of the readout                  |
 +------+-------------+------------------------------------------------------------------+
 
 The arm (``CONTROL.ARM``) clears the sequencer state, its counters, every
@@ -305,10 +305,12 @@ trigger frame was overwritten) and its size is the *window length* (0 to
 In ``READOUT`` the enabled channels are read out one at a time, in order of
 channel number. Each window is compressed frame by frame, and the words are
 sent in trace packets of at most 128 data words, so that a packet is
-complete in staging before its header is sent. When every enabled channel's
-last packet has entered the host-out FIFO, the unit moves to ``DONE``. While
-staging has room, each channel's compressor consumes one window frame per
-core cycle.
+complete in staging before its header is sent. While staging has room, each
+channel's compressor consumes one window frame per core cycle. The unit
+moves to ``DONE`` once the host has taken the last word of every enabled
+channel's last packet, from the sixth core edge at the latest after the
+host edge that takes it. Until then a host reset restarts the readout
+(section 9).
 
 5. Compressed stream
 ====================
@@ -532,6 +534,11 @@ address or resource.
 +---------------------------------------------+---------------------------------------------------+
 | two reads in a row                          | responses in request order                        |
 +---------------------------------------------+---------------------------------------------------+
+| access right behind a write to ``CONTROL``  | decoded once the write's ``ARM`` and              |
+|                                             | ``FORCE_FIRE`` have taken effect, at most five    |
+|                                             | core cycles after the write, so it sees the new   |
+|                                             | unit state, sequencer state and counters          |
++---------------------------------------------+---------------------------------------------------+
 | fire and freeze in one cycle                | with ``POST_COUNT`` 0 the freeze follows the fire |
 |                                             | by one cycle, as in section 4.4                   |
 +---------------------------------------------+---------------------------------------------------+
@@ -619,5 +626,8 @@ closed (``host_in_ready`` and ``host_out_valid`` at 0) until a host reset
 that ends at least 32 host cycles after ``core_rst_n`` rises. The host must
 therefore follow each core reset with a host reset. The power-on sequence
 is: assert all resets, release ``core_rst_n`` and the probe resets, then
-release ``host_rst_n`` at least 32 host cycles later. Resets pulsed together
-with equal lengths leave the link closed until the next host reset.
+release ``host_rst_n`` at least 32 host cycles later. Whatever state the
+flops and memories power up in, this sequence leaves the unit ``IDLE`` with
+every register at 0 and every FIFO empty, and no word leaves on
+``host_out`` before one is asked for. Resets pulsed together with equal
+lengths leave the link closed until the next host reset.

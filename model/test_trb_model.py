@@ -254,6 +254,11 @@ class WindowTest(unittest.TestCase):
     def test_full_ring(self):
         self.assertEqual(model.window(1023, 1024, 2000, 1), (-1023, 1024))
 
+    def test_capture_count_past_4096(self):
+        self.assertEqual(model.window(24, 60, 4094, 5), (-24, 29))
+        self.assertEqual(model.window(24, 60, 3697, 970), (-24, 60))
+        self.assertEqual(model.window(24, 60, 70000, 5), (-24, 29))
+
     def test_length_above_ring_acts_as_ring(self):
         channel = model.ChannelRegisters()
         channel.window = 2047 << 16 | 5
