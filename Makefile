@@ -15,9 +15,10 @@ export NUM_CORES
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Runs side by side under make -j3: the testbench checks, the channel flow
-# through placement with its checks, and the top's synthesis.
-ci: model bench mutants early
+# Runs side by side under make -j3: the testbench checks, the FIFO power-on
+# check, the channel flow through placement with its checks, and the top's
+# synthesis.
+ci: model bench mutants fifo-power-on early
 
 # ----------------------------------------------------------------------------
 # Model and testbench

@@ -9,9 +9,9 @@ TOP_DATABASE     ?= build/trb/place.odb
 TOP_CHAINS       ?= build/trb/scan_chains.txt
 CHECKS_OPENROAD  := openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: checks scan-shift four-state slvt-share geometry gated-flops
+.PHONY: checks scan-shift four-state fifo-power-on slvt-share geometry gated-flops
 
-checks: scan-shift four-state slvt-share geometry gated-flops
+checks: scan-shift four-state fifo-power-on slvt-share geometry gated-flops
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -30,6 +30,11 @@ scan-shift:
 
 four-state:
 	python3 checks/reset_four_state.py --out $(CHECKS_OUT)/four_state
+
+# Both handshake phases of each FIFO from all four values, with every other
+# flop and RAM word random, through the power-on sequence
+fifo-power-on:
+	python3 checks/fifo_power_on.py --out $(CHECKS_OUT)/fifo_power_on
 
 # ----------------------------------------------------------------------------
 # Layout targets
