@@ -524,6 +524,7 @@ module trb_tb;
   localparam int SERVICE_STATUS    = 5;
   localparam int SERVICE_CHECK     = 6;
   localparam int SERVICE_REGISTERS = 7;
+  localparam int SERVICE_COMMAND   = 8;
 
   int          service_kind;
   int          service_target;
@@ -588,6 +589,12 @@ module trb_tb;
     request_service(SERVICE_REGISTERS, 0, 0, '0, '0, "");
   endtask
 
+  // A CONTROL write and, in the next host cycle, a read
+  task automatic control_then_read(logic [63:0] control, int target, int address, output logic [63:0] data);
+    request_service(SERVICE_COMMAND, target, address, control, '0, "");
+    take_response(data);
+  endtask
+
   task automatic run_expect_read(int target, int address, logic [63:0] expected, string what);
     logic [63:0] data;
     run_send_read(target, address);
@@ -605,6 +612,18 @@ module trb_tb;
     if (int'(raw[2:0]) != unit || (sequencer >= 0 && int'(raw[6:4]) != sequencer) ||
         (flags != '1 && (raw & 64'h700) != flags))
       fail($sformatf("%s: STATUS %h, expected unit %0d sequencer %0d flags %h", what, raw, unit, sequencer, flags));
+  endtask
+
+  realtime command_accept_time;
+
+  task automatic run_control_then_read(logic [63:0] control, int target, int address);
+    run_host_send(write_header(TARGET_TOP, REG_CONTROL));
+    run_host_send(control);
+    command_accept_time = last_accept_time;
+    run_send_read(target, address);
+    if (last_accept_time - command_accept_time > 1.5 * host_period_ns)
+      fail($sformatf("read header taken %0.3f ns after the CONTROL data word, expected the next host cycle",
+                     last_accept_time - command_accept_time));
   endtask
 
   initial
@@ -627,6 +646,8 @@ module trb_tb;
           run_expect_status(service_target, service_address, service_word, service_text);
         SERVICE_CHECK:
           run_check_capture(service_text);
+        SERVICE_COMMAND:
+          run_control_then_read(service_word, service_target, service_address);
         default:
           raw_read_channel_registers();
       endcase
@@ -861,6 +882,8 @@ module trb_tb;
   int      cap_expect_lost [4];
   bit      cap_check_post;
   bit      cap_backlog;
+  realtime cap_release     [4];
+  int      release_frames  [4];
 
   // frames of one channel whose capture is uncertain or forbidden
   realtime zone_first [4][64];
@@ -912,6 +935,7 @@ module trb_tb;
       cap_pre[k]         = shadow_pre[k];
       cap_length[k]      = shadow_length[k];
       cap_expect_lost[k] = 0;
+      cap_release[k]     = -1.0;
       zone_count[k]      = 0;
       add_zone(k, -1.0, cap_arm_time, FRAME_NEVER);
       add_zone(k, cap_arm_time, armed_by + 4.0 * probe_period_ns[k] + 4.0 * core_period_ns, FRAME_MAYBE);
@@ -1110,6 +1134,30 @@ module trb_tb;
     return 2.0 * core_period_ns + 3.0 * slower;
   endfunction
 
+  // After a probe reset in a capture whose window holds every captured
+  // frame, each frame sampled from the release on must be in the window in
+  // order, and the window must start at ring address 0.
+  task automatic check_release(int k, int length, int offset, int total, int trigger_address);
+    int first;
+    int position;
+    first    = frame_at(k, cap_release[k]);
+    position = -1;
+    for (int i = 0; i < length && position < 0; i++)
+      if (decoded[i] == sent_frame(k, first))
+        position = i;
+    if (position < 0)
+      fail($sformatf("channel %0d frame %0d, the first sampled after the probe reset released at %0.3f ns, is not in the window of %0d frames",
+                     k, first, cap_release[k], length));
+    for (int i = position; i < length; i++)
+      if (decoded[i] != sent_frame(k, first + i - position))
+        fail($sformatf("channel %0d window frame %0d is not frame %0d, the frame sampled %0d probe edges after the release at %0.3f ns",
+                       k, i, first + i - position, i - position + 1, cap_release[k]));
+    if (length != total || offset != -trigger_address)
+      fail($sformatf("channel %0d window of %0d frames at offset %0d, CAPTURE_FRAMES %0d, trigger frame address %0d, expected the whole capture from ring address 0",
+                     k, length, offset, total, trigger_address));
+    release_frames[k] = length - position;
+  endtask
+
   // Checks one channel's window against its log and its registers.
   task automatic check_channel(int k);
     int      length;
@@ -1127,6 +1175,7 @@ module trb_tb;
     int      expected_frames;
     int      t;
     int      found;
+    int      first_armed;
     realtime span;
     realtime nominal;
     real     margin;
@@ -1162,6 +1211,8 @@ module trb_tb;
       fail($sformatf("channel %0d window of %0d frames with no frame captured", k, length));
 
     decode_window(k, length);
+    if (cap_release[k] >= 0.0)
+      check_release(k, length, offset, total, trigger_address);
     locate_window(k, length);
     window_frames[k] = length;
 
@@ -1192,9 +1243,12 @@ module trb_tb;
       return;
 
     // frames captured before the trigger frame, placed by its ring address
+    // Frames sampled before the arm are never captured, so the count starts
+    // at the arm rather than at the oldest frame of a long log.
+    first_armed = frame_at(k, cap_arm_time);
     before_low  = 0;
     before_high = 0;
-    for (int j = oldest_frame(k); j < t; j++) begin
+    for (int j = first_armed; j < t; j++) begin
       case (frame_class(k, j))
         FRAME_MUST: begin
           before_low  = before_low + 1;
@@ -1235,7 +1289,7 @@ module trb_tb;
     // A window that reaches back to the first frame of the capture leaves
     // out no frame that had to be captured.
     if (length > 0 && offset == -captured_before)
-      for (int j = oldest_frame(k); j < window_index[k][0]; j++)
+      for (int j = first_armed; j < window_index[k][0]; j++)
         if (frame_class(k, j) == FRAME_MUST)
           fail($sformatf("channel %0d frame %0d sampled at %0.3f ns is missing before the window",
                          k, j, sent_time(k, j)));
@@ -1641,6 +1695,7 @@ module trb_tb;
   task automatic test_registers();
     logic [63:0] data;
     int          headers;
+    int          windows;
     random_state = seed_state(seed, 11);
     $display("registers: reset values, every register type, ignored writes and arms, bad packets, read order");
     power_on();
@@ -1847,6 +1902,41 @@ module trb_tb;
     cap_force_time = last_accept_time;
     finish_capture("enable, arm and fire in one write", 20000.0);
     expect_read(TARGET_TOP, REG_CONTROL, 64'h8, "CONTROL after the combined write");
+
+    // The host-cycle delay moves the write over the phases of the core clock
+    $display("  FORCE_FIRE while ARMED with a STATUS read right behind, at 12 clock phases");
+    clear_states();
+    set_post_count(0);
+    headers = u_monitor.trace_headers;
+    for (int delay = 0; delay < 12; delay++) begin
+      reg_write(TARGET_TOP, REG_CONTROL, CONTROL_ARM);
+      #20.0;
+      expect_status(UNIT_ARMED, 0, '0, "armed with a program that never fires");
+      repeat (delay)
+        @(posedge host_clk);
+      control_then_read(64'hF | CONTROL_FORCE_FIRE, TARGET_TOP, REG_STATUS, data);
+      if (int'(data[2:0]) < UNIT_FIRED || int'(data[2:0]) > UNIT_DONE)
+        fail($sformatf("STATUS read right behind CONTROL = 0x20F while ARMED, after %0d host cycles, reads %h, expected unit state FIRED or later",
+                       delay, data));
+      wait_unit(UNIT_DONE, 1000.0, "forced fire with no channel enabled");
+    end
+    if (u_monitor.trace_headers != headers)
+      fail("forced fires with no channel enabled sent trace packets");
+
+    $display("  ARM and FORCE_FIRE from IDLE with a STATUS read right behind");
+    pulse_core_reset_minimum();
+    reopen_link();
+    clear_shadows();
+    windows = u_monitor.window_count;
+    control_then_read(64'hF | CONTROL_ARM | CONTROL_FORCE_FIRE, TARGET_TOP, REG_STATUS, data);
+    if (int'(data[2:0]) < UNIT_FIRED || int'(data[2:0]) > UNIT_DONE)
+      fail($sformatf("STATUS read right behind CONTROL = 0x30F in IDLE reads %h, expected unit state FIRED or later", data));
+    shadow_enable    = 4'hF;
+    last_accept_time = command_accept_time;
+    start_capture(4'hF);
+    cap_window_base = windows;
+    cap_force_time  = command_accept_time;
+    finish_capture("arm and fire from IDLE, empty windows", 10000.0);
   endtask
 
   int unmapped_top     [] = '{8'h04, 8'h07, 8'h20, 8'h3F, 8'h80, 8'hFF};
@@ -2115,6 +2205,37 @@ module trb_tb;
     finish_capture($sformatf("channel %0d fires with POST_COUNT %0d and full frame FIFOs", k, post), 20000.0);
   endtask
 
+  // A capture leaves the sequencer in state 1 with counter 1 near 240, and
+  // the read that follows the next arm must see state 0 and counter 1 at 0.
+  task automatic rearm_then_read(int address);
+    int          index;
+    logic [63:0] data;
+    string       what;
+    what = $sformatf("read of address %02h right behind CONTROL = 0x101 in DONE", address);
+    clear_states();
+    reg_write(TARGET_TOP, REG_COUNTER_LIMIT + 1, 64'd100000);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b0, 1'b0), match_bit(0, 0));
+    set_state(1, state_control(2, 1, 1, MODE_TIMEOUT, 1'b0, 1'b0, 1'b1), '0);
+    arm(4'h1);
+    inject_marker(0, 2'b10, 15'h00A0, 1, 1, index);
+    #(240.0 * core_period_ns);
+    force_fire();
+    finish_capture("sequencer left in state 1", 10000.0);
+    expect_status(UNIT_DONE, 1, '0, "sequencer left in state 1");
+    expect_counter(1, 200, 400, "timeout counter left running");
+
+    control_then_read(64'h1 | CONTROL_ARM, TARGET_TOP, address, data);
+    if (address == REG_STATUS && (int'(data[2:0]) != UNIT_ARMED || data[6:4] != 3'd0))
+      fail($sformatf("%s: STATUS %h, expected unit ARMED and sequencer state 0", what, data));
+    if (address != REG_STATUS && data !== 64'h0)
+      fail($sformatf("%s: COUNTER_VALUE 1 is %0d, expected 0", what, data));
+    shadow_enable    = 4'h1;
+    last_accept_time = command_accept_time;
+    start_capture(4'h1);
+    force_fire();
+    finish_capture("capture after the arm", 10000.0);
+  endtask
+
   task automatic test_sequencer();
     int index;
     int first0;
@@ -2303,6 +2424,10 @@ module trb_tb;
     if (u_monitor.trace_headers != index)
       fail("FORCE_FIRE in DONE sent trace packets");
 
+    $display("  ARM from DONE with a read of STATUS or COUNTER_VALUE 1 right behind");
+    rearm_then_read(REG_STATUS);
+    rearm_then_read(REG_COUNTER_VALUE + 1);
+
     $display("  trigger loop with full frame FIFOs: every ring stops at edge 5, B within N of A across channels");
     for (int k = 0; k < 4; k++)
       set_window(k, 16, 32);
@@ -2433,6 +2558,55 @@ module trb_tb;
       fail($sformatf("only %0d words were taken with host_out_ready toggling", u_monitor.words_seen - words));
     check_capture("long stalls, then host_out_ready toggling");
     ready_percent = 100;
+
+    $display("  capture count passing a multiple of 4,096 between the trigger frame and the freeze");
+    wrap_case(4094, 0);
+    wrap_case(3697, 1023);
+  endtask
+
+  // Channel 1 alone presents a frame at every probe edge from well after the
+  // arm, so exactly A frames are captured before the marked one.
+  task automatic wrap_case(int preceding, int post);
+    int    start;
+    int    written;
+    int    expected_first;
+    int    expected_frames;
+    string what;
+    what = $sformatf("channel 1 fires after A = %0d frames with POST_COUNT %0d", preceding, post);
+    for (int k = 0; k < 4; k++)
+      set_traffic(k, PATTERN_MISS, 0);
+    set_window(1, 24, 60);
+    set_post_count(post);
+    set_marker_comparator(1, 2, 15'h0B02, 1'b0);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(1, 2));
+    arm(4'h2);
+    #100.0;
+    start              = sent_count(1);
+    marker_halves[1]   = 2'b01;
+    marker_identity[1] = 15'h0B02;
+    marker_count[1]    = 1;
+    marker_stride[1]   = 1;
+    marker_first[1]    = start + preceding;
+    set_traffic(1, PATTERN_MISS, 100);
+    cap_trigger_channel = 1;
+    cap_trigger_index   = start + preceding;
+    finish_capture(what, 30000.0);
+
+    written = int'(capture_frames[1]) - preceding;
+    if (frames_before[1] != preceding || window_index[1][0] < start)
+      fail($sformatf("%s: %0d frames captured before the trigger frame", what, frames_before[1]));
+    if ((preceding % 4096) + written <= 4096)
+      fail($sformatf("%s: P = %0d, so no multiple of 4,096 lies between the trigger frame and the freeze",
+                     what, written));
+    window_bounds(24, 60, preceding, written, expected_first, expected_frames);
+    if (u_monitor.slot_offset[1] != -24 || u_monitor.slot_length[1] != expected_frames ||
+        signed_offset(ch_status[1][27:16]) != -24 || int'(ch_status[1][10:0]) != expected_frames)
+      fail($sformatf("%s: trace headers give start %0d length %0d, CH_STATUS %h, expected start -24 length %0d (P %0d)",
+                     what, u_monitor.slot_offset[1], u_monitor.slot_length[1], ch_status[1], expected_frames, written));
+    for (int i = 0; i < expected_frames; i++)
+      if (window_index[1][i] != start + preceding - 24 + i)
+        fail($sformatf("%s: window frame %0d is frame %0d, expected %0d", what, i,
+                       window_index[1][i] - start, preceding - 24 + i));
   endtask
 
   // ==========================================================================
@@ -2731,6 +2905,8 @@ module trb_tb;
   endtask
 
   task automatic test_reset_host();
+    logic [63:0] data;
+    realtime     released;
     $display("reset_host: inside an inbound packet, in a channel access, inside an outbound packet, first access after release");
     power_on();
 
@@ -2828,6 +3004,54 @@ module trb_tb;
     if (u_monitor.window_count != cap_window_base)
       fail("a host reset after DONE resent windows");
     expect_status(UNIT_DONE, -1, '0, "host reset after DONE");
+
+    $display("  host reset while the last packet waits in the host-out FIFO");
+    clear_states();
+    set_traffic(0, PATTERN_MISS, 100);
+    set_window(0, 10, 16);
+    set_post_count(20);
+    arm(4'h1);
+    #200.0;
+    force_fire();
+    stall_after_first_header();
+    #2000.0;
+    cap_window_base = u_monitor.window_count;
+    pulse_host_reset_minimum();
+    released      = $realtime;
+    ready_percent = 100;
+    forget_reads();
+    while (u_monitor.window_count == cap_window_base) begin
+      @(posedge host_clk);
+      if ($realtime > released + 10000.0)
+        fail("host reset while the last packet waited in the host-out FIFO: no complete window within 10000 ns of the release");
+    end
+    check_capture("host reset with the last packet not yet taken");
+
+    $display("  the readout lasts until the host has taken the last word");
+    arm(4'h1);
+    #200.0;
+    force_fire();
+    stall_after_first_header();
+    #1000.0;
+    send_read(TARGET_TOP, REG_STATUS);
+    #200.0;
+    ready_percent = 100;
+    take_response(data);
+    if (int'(data[2:0]) != UNIT_READOUT)
+      fail($sformatf("STATUS %h read while the window's words wait on host_out, expected unit READOUT", data));
+    finish_capture("window held on host_out", 10000.0);
+  endtask
+
+  // host_out_ready falls at the edge that takes the first trace header
+  task automatic stall_after_first_header();
+    while (!(host_out_valid === 1'b1 && host_out_ready === 1'b1 && host_out_data[63:60] == HEADER_TRACE &&
+             host_out_data[55]))
+      @(negedge host_clk);
+    ready_percent = 0;
+    @(posedge host_clk);
+    #0.1;
+    if (!u_monitor.window_open || u_monitor.slot_words[u_monitor.current_channel] != 0)
+      fail("host_out_ready did not stop the readout after the first trace header");
   endtask
 
   // ==========================================================================
@@ -2896,6 +3120,54 @@ module trb_tb;
     if (captured + lost > presented || captured + lost < presented - slack)
       fail($sformatf("%s: channel %0d presented %0d frames, captured %0d and lost %0d",
                      what, k, presented, captured, lost));
+  endtask
+
+  // Probe reset in each probe cycle after an arm
+  localparam int RESET_SWEEP_FIRST  = 0;
+  localparam int RESET_SWEEP_LAST   = 21;
+  localparam int RESET_SWEEP_FRAMES = 80;
+
+  // Frames that a capture passes through the frame FIFO after its last
+  // reset must come to 64 to 127 modulo 128, kept away from both ends.
+  function automatic bit fifo_count_fits(int frames);
+    return frames % 128 >= 72 && frames % 128 <= 112;
+  endfunction
+
+  task automatic probe_reset_after_arm(int k, int cycles);
+    realtime asserted;
+    realtime released;
+    int      accepted;
+    string   what;
+    what     = $sformatf("probe reset of channel %0d %0d probe cycles after the arm", k, cycles);
+    accepted = host_in_accepted + 2;
+    fork
+      begin
+        reg_write(TARGET_TOP, REG_CONTROL, 64'(1 << k) | CONTROL_ARM);
+        shadow_enable = 1 << k;
+        start_capture(1 << k);
+      end
+      begin
+        wait (host_in_accepted >= accepted);
+        repeat (cycles)
+          @(posedge probe_clk[k]);
+        #0.1;
+        probe_rst_n[k] = 1'b0;
+        asserted       = $realtime;
+        #(probe_reset_minimum(k));
+        probe_rst_n[k] = 1'b1;
+        released       = $realtime;
+      end
+    join
+    add_zone(k, asserted - 12.0 * probe_period_ns[k], asserted + 3.0 * probe_period_ns[k], FRAME_MAYBE);
+    add_zone(k, asserted + 3.0 * probe_period_ns[k], released, FRAME_NEVER);
+    cap_release[k] = released;
+    while (sent_count(k) < frame_at(k, released) + RESET_SWEEP_FRAMES)
+      #1.0;
+    force_fire();
+    finish_capture(what, 30000.0);
+    if (!fifo_count_fits(release_frames[k]))
+      fail($sformatf("%s: %0d frames after the release leave the frame FIFO outside the swept case",
+                     what, release_frames[k]));
   endtask
 
   localparam int  FULL_SEGMENTS   = 3;
@@ -3088,6 +3360,23 @@ module trb_tb;
         check_conservation(k, segment_first[segment], segment_last[segment], lost, 0,
                            $sformatf("frame FIFO full, segment %0d", segment));
       end
+
+    // A first capture from a probe reset leaves the FIFO count that each
+    // step of the sweep then leaves for the next.
+    $display("  channel 0 reset in each probe cycle after an arm, its frame FIFO at a count of 64 to 127 modulo 128");
+    set_window(0, 512, 1024);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), '0);
+    pulse_probe_reset(0, 0.0, 1'b1);
+    #20.0;
+    arm(4'h1);
+    while (sent_count(0) < frame_at(0, cap_arm_time) + RESET_SWEEP_FRAMES + 20)
+      #1.0;
+    force_fire();
+    finish_capture("channel 0 capture ahead of the sweep", 30000.0);
+    if (!fifo_count_fits(int'(capture_frames[0])))
+      fail($sformatf("%0d frames captured ahead of the sweep leave the frame FIFO outside the swept case", capture_frames[0]));
+    for (int cycles = RESET_SWEEP_FIRST; cycles <= RESET_SWEEP_LAST; cycles++)
+      probe_reset_after_arm(0, cycles);
   endtask
 
   // ==========================================================================
@@ -3124,9 +3413,26 @@ module trb_tb;
 
   task automatic test_reset_all();
     real length;
+    int  latency;
     $display("reset_all: every reset at its minimum length together, from a random state, then a full capture");
     random_state = seed_state(seed, 23);
     power_on();
+
+    $display("  power-on sequence: no unrequested word, first read in time, every register 0");
+    latency = int'((u_monitor.response_header_time[0] - last_accept_time) / host_period_ns + 0.5);
+    if (u_monitor.response_count != 1 || u_monitor.words_seen != 2)
+      fail($sformatf("%0d words on host_out after the power-on sequence, 2 expected for the read of ID",
+                     u_monitor.words_seen));
+    if (latency > READ_LATENCY_LIMIT)
+      fail($sformatf("first read after the power-on sequence answered after %0d host cycles, at most %0d allowed",
+                     latency, READ_LATENCY_LIMIT));
+    expect_reset_values();
+    verify_all(1'b1, "after the power-on sequence");
+    #100.0;
+    if (u_monitor.words_seen != 2 * u_monitor.response_count || u_monitor.response_count != responses_taken)
+      fail($sformatf("%0d words on host_out for %0d requested reads after the power-on sequence",
+                     u_monitor.words_seen, responses_taken));
+
     for (int iteration = 0; iteration < 3; iteration++) begin
       ready_percent = random_range(30, 100);
       random_start(random_range(1, 15));
