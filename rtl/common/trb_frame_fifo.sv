@@ -176,13 +176,18 @@ module trb_frame_fifo
   // into a discard count in the cycle after.
   assign read_flushed = flush_wait & !flush_loaded & arm_acknowledge_sync == arm_toggle;
 
+  // The arm toggle keeps its value through a core reset. Cleared there, it
+  // could return to the value that the probe side last saw while the probe
+  // clock was stopped, and the next arm would then look like no change.
+  always_ff @(posedge read_clk) begin
+    arm_toggle <= arm_toggle ^ (arm & !read_rst);
+  end
+
   always_ff @(posedge read_clk) begin
     if (read_rst) begin
-      arm_toggle   <= 1'b0;
       flush_wait   <= 1'b0;
       flush_loaded <= 1'b0;
     end else begin
-      arm_toggle   <= arm_toggle ^ arm;
       flush_wait   <= arm | (flush_wait & !flush_loaded);
       flush_loaded <= read_flushed & !arm;
     end
