@@ -3173,6 +3173,11 @@ module trb_tb;
   localparam int  FULL_SEGMENTS   = 3;
   localparam real FULL_SEGMENT_NS = 180.0;
 
+  // The specification gives no length for the frame FIFO's hold-off after a
+  // stopped probe clock runs again, and the bench allows this much.
+  localparam real RESTART_HOLD_NS = 40.0;
+  localparam int  RESTART_FRAMES  = 48;
+
   task automatic test_reset_probe();
     realtime     stop_time;
     realtime     restart_time;
@@ -3181,6 +3186,7 @@ module trb_tb;
     realtime     segment_last  [FULL_SEGMENTS];
     int          segment_lost  [FULL_SEGMENTS][4];
     int          lost;
+    int          first_frame;
     logic [63:0] data;
     $display("reset_probe: each channel alone, release swept over the core phase, idle channels armed at the release, stopped partner clocks, frame FIFOs held full");
     power_on();
@@ -3304,6 +3310,13 @@ module trb_tb;
     // of its cycles, and frames before that are discarded uncounted.
     check_conservation(0, restart_time, restart_time + 40.0, int'(lost_frames[0]), 4, "probe clock restarted");
 
+    // An arm flushes every frame FIFO, enabled or not, so this one makes
+    // the capture below the third arm of channel 0 since the core reset.
+    $display("  arm with no channel enabled");
+    arm(4'h0);
+    force_fire();
+    wait_unit(UNIT_DONE, 1000.0, "forced fire with no channel enabled");
+
     // The core clock leaves out every other pulse while every probe presents
     // a frame in each cycle, so the frame FIFOs fill and stay full while the
     // core side reads. The probes then go idle until the FIFOs have drained,
@@ -3360,6 +3373,39 @@ module trb_tb;
         check_conservation(k, segment_first[segment], segment_last[segment], lost, 0,
                            $sformatf("frame FIFO full, segment %0d", segment));
       end
+
+    // Channel 0 was armed three times since the last core reset, and its
+    // last capture lost frames. The arm below must still flush its frame
+    // FIFO and clear the count. Frames are presented only once the FIFO's
+    // hold-off after the restart is over, so none may be lost, and the
+    // window must hold every frame presented after the restart, in order.
+    $display("  core reset after an odd number of arms with probe clock 0 stopped, arm before it runs again");
+    set_traffic(0, PATTERN_QUIET, 0);
+    repeat (3)
+      @(posedge probe_clk[0]);
+    #0.2;
+    probe_running[0] = 1'b0;
+    pulse_core_reset_minimum();
+    reopen_link();
+    clear_shadows();
+    set_window(0, 512, 1024);
+    set_post_count(10);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), '0);
+    arm(4'h1);
+    #10.0;
+    probe_running[0] = 1'b1;
+    restart_time     = $realtime;
+    #(RESTART_HOLD_NS);
+    set_traffic(0, PATTERN_QUIET, 100);
+    cap_release[0] = restart_time;
+    first_frame    = sent_count(0);
+    while (sent_count(0) < first_frame + RESTART_FRAMES)
+      #1.0;
+    force_fire();
+    finish_capture("probe clock 0 restarted after an odd number of arms", 30000.0);
+    if (release_frames[0] != window_frames[0] || window_index[0][0] != first_frame)
+      fail($sformatf("channel 0 window of %0d frames starts at frame %0d, expected frame %0d, the first after the restart",
+                     window_frames[0], window_index[0][0], first_frame));
 
     // A first capture from a probe reset leaves the FIFO count that each
     // step of the sweep then leaves for the next.
