@@ -121,12 +121,15 @@ repair_timing -setup -setup_margin $setup_margin -sequence unbuffer,sizeup,swap,
 set hold_before [sta::endpoint_violation_count min]
 repair_timing -hold -hold_margin $hold_margin
 
-# The nets that these repairs changed are routed globally before the
-# shift-mode repair reads them. Run R9's partition stopped in that repair on
-# a net whose global route the hold buffers had cut (RSZ-0074 on
-# u_fifo/write_count[6]: route to 1 pin, expected 2).
-end_incremental_routing
-global_route -start_incremental
+# The shift-mode repair estimates the nets it changes from placement, and
+# the extracted parasitics are read again for the rest. On the global
+# routes it stopped in run R9's partition on a net whose pins all lie in
+# one gcell (RSZ-0074, u_ring/_0522_ after a hold buffer: route to 1 pin,
+# expected 2), also with those routes made afresh.
+estimate_parasitics -placement
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $spef
+}
 
 # The scan enable is held at 0 in functional mode, so the timer gives its
 # nets no slew: run T6's sign-off found nine scan-enable pins of the merge
