@@ -38,7 +38,11 @@ layout (run R6) and the sign-off runs on it (runs SR6 and SR6R). The top is
 not signed off, and its figures come from its final layout (run T7, built
 by ``make`` from a clean clone) and the sign-off run on it (run ST7d). The
 partition's sign-off run on the same files is SR7e. The top's LEF and its
-Liberty at SS, TT and FF are committed in ``views/``.
+Liberty at SS, TT and FF are committed in ``views/``. These are the layouts
+of release 1.1. The RTL has since been mended in six places (the run record
+``r9_fault_mends``), which change no port, pin or clock; the layouts of
+both levels are being rebuilt from it, and the figures here are replaced
+once the top's rebuild is signed off.
 
 2. Pins
 =======

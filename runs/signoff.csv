@@ -15,19 +15,19 @@ trb,setup_slack_ns,0.016205
 trb,synth_cells,18866
 trb,timed_endpoints,16642
 trb,wire_length_um,406764
-trb_channel,bench_capture_frames,6038
+trb_channel,bench_capture_frames,6061
 trb_channel,bench_capture_lost_frames,0
 trb_channel,bench_compress_rate_pct,100
-trb_channel,cell_area_um2,4168.38
-trb_channel,core_area_um2,18129.4
-trb_channel,die_area_um2,18963.1
+trb_channel,cell_area_um2,4172.46
+trb_channel,core_area_um2,18082.7
+trb_channel,die_area_um2,18915.4
 trb_channel,excepted_endpoints,92
 trb_channel,exceptions,10
-trb_channel,hold_slack_ns,0.012089
+trb_channel,hold_slack_ns,0.011895
 trb_channel,max_delays_ns,1.8
 trb_channel,period_ns,0.943
-trb_channel,power_mw,64.3688
-trb_channel,setup_slack_ns,0.018414
-trb_channel,synth_cells,27031
-trb_channel,timed_endpoints,21054
-trb_channel,wire_length_um,242081
+trb_channel,power_mw,64.5495
+trb_channel,setup_slack_ns,0.039216
+trb_channel,synth_cells,26690
+trb_channel,timed_endpoints,21050
+trb_channel,wire_length_um,234823
