@@ -110,6 +110,12 @@ column.
    ST8x   trb          3763cc2      sign-off     n/a         n/a        n/a    n/a       n/a    n/a             `r8_release`_
    SR8b   trb_channel  3763cc2      sign-off     +18.4       0          +12.1  n/a       0      4,168           `r8_release`_
    ST8    trb          3763cc2      sign-off     +10.5       0          +9.1   n/a       0      3,105           `r8_release`_
+   M9     trb          2947d24      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r9_fault_mends`_
+   R9     trb_channel  e6a5979      final        +39.4       0          +13.9  0         0      4,173           `r9_fault_mends`_
+   SR9    trb_channel  e6a5979      sign-off     +39.2       0          +11.9  n/a       0      4,172           `r9_fault_mends`_
+   R9     trb          e6a5979      route        +31.4       0          -12.5  0         0      3,015           `r9_fault_mends`_
+   R9     trb          e6a5979      eco          +41.0       0          +8.6   0         0      3,041           `r9_fault_mends`_
+   R9     trb          e6a5979      eco2         +40.9       0          +9.9   0         0      3,042           `r9_fault_mends`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -137,3 +143,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _t6m_top_trunk_grid: t6m_top_trunk_grid.rst
 .. _t7_clean_rebuild: t7_clean_rebuild.rst
 .. _r8_release: r8_release.rst
+.. _r9_fault_mends: r9_fault_mends.rst

@@ -195,3 +195,43 @@ are listed below. Survivors 15, 16 and 99 are as listed in the record
 
 The figures that SR9 wrote with ``--record`` are the partition's rows of
 ``runs/signoff.csv``.
+
+The own checks that need only the partition ran on R9's final database:
+scan shift through both chains (``SCAN SHIFT PASS: 2 chains``, 4,401 and
+360 flops) and the SLVT share (2 of 30,571 cells). The four-state reset
+check on the mended RTL passes its three sequences. The checks that read
+the top (flat timing, clock report, gate enables, grid, geometry, gated
+flops, risk paths, trunk report) wait for the top's rebuild.
+
+CI (``.ci/run`` in a clean clone of a91999d with an empty HOME) passed in
+6 min; its coverage and mutant figures, with the bench of d599a5a, equal
+M9's.
+
+The top
+=======
+
+``make top-backend NUM_CORES=12`` started in the same clone once the
+partition's views were written (09:03), beside SR9. The partition's smaller
+outline gives a die of 475.2 x 246.2 um (117,013 um2 against the goal of
+117,120). The stages ran as follows.
+
+.. table:: The top's stages in R9 (flow reports; SS setup, FF hold, core clock at SS)
+
+   ==========  ===========  ========  =========  ======  ===================  ==================================
+   stage       ended        setup     hold       cells   core clock           note
+   ==========  ===========  ========  =========  ======  ===================  ==================================
+   place       about 09:08  +109.9    n/r        19,422  ideal
+   cts         about 09:10  +13.6     +3.3       21,450
+   route       09:40        +31.4     -12.5      22,437  413.9 to 517.3 ps    no overflow, 39 hold misses
+   eco         10:14        +41.0     +8.6       22,775  412.7 to 515.9 ps    two sessions (DRT-1231 at
+                                                                              ``u_host_in_fifo/read_data[45]``,
+                                                                              as on T7 and R8)
+   eco2        10:46        +40.9     +9.9       22,790  414.7 to 518.4 ps    103.7 ps of core skew
+   ==========  ===========  ========  =========  ======  ===================  ==================================
+
+The first ECO round's setup, +41.0 ps, stands against -38.1 ps on T7 and
+-23.0 ps on R8 at the same stage. The flow's own reading of the core skew
+stays above 100 ps (103.2 to 103.7 ps; the own clock report read 111.5 ps
+on T7). The third round had started when this record was written. The
+rounds after it, the final and view stages, the top's sign-off and its own
+checks have not run.

@@ -22,10 +22,30 @@ Test command: `make -j3 ci`
 
 ## Status
 
-The state described here is that of release 1.1 (commit 3763cc2,
-`doc/release_1.1.rst`). Both levels were rebuilt by `make` from a clean
-clone, and their layouts are the final ones (record
-`runs/t7_clean_rebuild.rst`).
+Six RTL faults against the interface specification were mended after
+release 1.1 (commits 7a1e967, 1674905 and 2947d24; record
+`runs/r9_fault_mends.rst`): the trace window when the capture count passes
+a multiple of 4,096, the FIFO reset handshake from its power-up phase, a
+probe reset right after an arm, a host reset after the last packet but
+before the host had it, a read right behind a `CONTROL` write, and an arm
+after a core reset with the probe clock stopped. Each has a test that fails
+on the RTL before its mend: five in the testbench and the FIFO power-on
+check (`make fifo-power-on`, in CI). On the mended RTL the bench passes its
+twelve runs, coverage reads 99.39% of lines and 98.57% of branches, and
+26 of 30 mutants (18 of 20 in control logic) are caught.
+
+Both levels are being rebuilt from the mended RTL (run R9, `make` in a
+clean clone of e6a5979). The rebuilt channel partition is signed off:
+`SIGNOFF PASS trb_channel: 27 passed` (run SR9). The top's rebuild had
+finished two of its five ECO rounds when this was written (setup +40.9 ps
+at SS, hold +9.9 ps at FF, flow reports). Until it is finished and signed
+off, the top's figures below are those of release 1.1's top (run T7,
+commit 3763cc2), whose layout holds the RTL before the mends, and `views/`
+holds T7's views.
+
+The rest of this section describes release 1.1 (commit 3763cc2,
+`doc/release_1.1.rst`), whose levels were rebuilt by `make` from a clean
+clone (record `runs/t7_clean_rebuild.rst`).
 
 The channel partition is signed off. Rebuilt from synthesis (run R7: the
 same netlist, DEF, LEF and Liberty views as run R6), it reads `SIGNOFF PASS
@@ -70,14 +90,14 @@ found no partition power and was stopped).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| cells per channel (plan) | 8 to 16 comparators, about 24,000 cells | 8 comparators, 27,031 at synthesis | R6 |
+| cells per channel (plan) | 8 to 16 comparators, about 24,000 cells | 8 comparators, 26,690 at synthesis (mended RTL; 27,031 before) | SR9 |
 | top cells (plan) | about 15,000 | 18,866 at synthesis; the plan's figure was an estimate (specification, section 2) | T6 |
 | whole design | about 111,000 placed cells | 123,557 placed (4 x 26,058 + 19,325, as counted by the place stages); 126,990 at synthesis | R7, T7 |
-| channel outline at 53% start | about 100 x 175 um; goal 18,963.1 um2 | 103.9 x 182.5 um, 18,963 um2 | SR6 |
+| channel outline at 53% start | about 100 x 175 um; goal 18,963.1 um2 | 103.8 x 182.3 um, 18,915 um2 (mended RTL) | SR9 |
 | die outline | near 2:1, long side south; goal 117,120 um2 | 475.6 x 246.2 um (1.93:1), 117,119.6 um2 | T7, ST7d |
 | plain channels between partitions | at most 12 um, only wiring, repeaters and trunk | 9.7 to 10.2 um; 236 repeaters in the middle channel and no other cell | C7b |
-| channel setup and hold, both modes, SS and FF | met | +18.4 ps setup, +12.1 ps hold, sign-off | SR6, SR6R, SR7e |
-| channel IR drop, DRC, LVS, equivalence, gate-level bench | pass | pass | SR6, SR6R, SR7e |
+| channel setup and hold, both modes, SS and FF | met | +39.2 ps setup, +11.9 ps hold, sign-off (mended RTL) | SR9 |
+| channel IR drop, DRC, LVS, equivalence, gate-level bench | pass | pass (mended RTL) | SR9 |
 | top setup and hold, both modes, SS, TT and FF | met | setup +16.2 ps at SS, hold +10.0 ps at FF (worst of both modes and three corners) | ST7d |
 | top LVS, equivalence, crossings, gate-level bench | pass | pass | ST7d |
 | top routing check (router's checker afresh) | no marker | no marker (ST6j: 10 M6 spacing markers beside the trunk's wide wire, mended by routing the trunk afresh with its neighbours) | ST7d |
@@ -97,8 +117,8 @@ found no partition power and was stopped).
 | captured frames, workload | at least 4,096 | 6,038 | ST7d |
 | lost frames, workload | 0 | 0 | ST7d |
 | compress rate while staging has room | 100% | 100% | ST7d |
-| testbench coverage, lines / branches | 90% / 90% | 99.38% / 98.54% (top); 99.6% / 98.9% (partition) | ST7d, SR7e |
-| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20; partition 28 of 30 / 18 of 20 | ST7d, SR7e |
+| testbench coverage, lines / branches | 90% / 90% | 99.39% / 98.57% (top); 99.56% / 98.90% (partition), mended RTL and bench | M9, SR9 |
+| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20; partition 27 of 30 / 16 of 20, mended RTL and bench | M9, SR9 |
 
 All figures above come from the runs listed in [runs/](runs/README.rst),
 at the commit that the runs table gives for each run. Figures that pass
@@ -127,18 +147,28 @@ run T6g as its top.
 
 ## RTL freeze
 
-The RTL was frozen at commit f630b80. One change has come since, with its
-reason from a report: run ST5 missed setup by 52.3 ps from the input port
-`host_out_ready` through eight gates into the host-out register file's read
-enable, so every host link port now has a register slice (commit f4a6a84,
-interface specification, section 6.1). Any further RTL change needs a
-reason from a report, a review or a failing test. At the partitions' 53%
+The RTL was frozen at commit f630b80. Two sets of changes have come since,
+each with its reason from a report or a failing test: run ST5 missed setup
+by 52.3 ps from the input port `host_out_ready` through eight gates into the
+host-out register file's read enable, so every host link port now has a
+register slice (commit f4a6a84, interface specification, section 6.1); and
+the six mends of faults against the interface specification after release
+1.1 (commits 7a1e967, 1674905, 2947d24; record `runs/r9_fault_mends.rst`).
+Any further RTL change needs a reason from a report, a review or a failing
+test. At the partitions' 53%
 starting utilization the die is 475.6 x 246.2 um, 0.1171 mm2.
 
 ## What is open
 
+The top's layout on the mended RTL is not finished (run R9, record
+`runs/r9_fault_mends.rst`), so the top's sign-off, its own checks, the
+integration notes' figures and the committed views still describe release
+1.1's top T7. The partition's mutant survivor 98 (the probe side's
+handshake acknowledge stuck at 1) has no test yet; by reading it shows at
+no port.
+
 The open items stand in `signoff/pending` with their figures; the record
-`runs/t7_clean_rebuild.rst` gives the final top's figures and
+`runs/t7_clean_rebuild.rst` gives release 1.1's top figures and
 `doc/design_review.rst` (section 3) the fixes tried. Open at the top:
 
 - IR drop at sign-off (row with a 'tool:' reason): the command draws each
@@ -189,8 +219,9 @@ The project's own checks run from `make checks`, outside CI, on the final
 databases: flat timing across both levels, clock insertion delay and skew
 with the trunk report for the top-level owner, gate-enable slack, the top
 grid's drop with the partitions' current spread over their straps, scan
-shift through every chain, four-state reset simulation, SLVT share,
-geometry and flops behind the gates, and the known-risk paths' slack
+shift through every chain, four-state reset simulation, the FIFO power-on
+check (also in CI), SLVT share, geometry and flops behind the gates, and
+the known-risk paths' slack
 (`make risk-paths`); `make power-modes` gives power at the workload, armed
 idle and with all gates closed (run W5, on T7's netlists). On the final
 top (run C7b on T7) all pass but the clock report at SS, which is the core
@@ -226,7 +257,7 @@ Debian packages that the scripts call besides them.
 
 | target | does |
 |---|---|
-| `make ci` | model tests, `signoff --only lock,design,bench`, coverage and mutants, the channel flow through placement with its checks, `signoff --early` on both levels |
+| `make ci` | model tests, `signoff --only lock,design,bench`, coverage and mutants, the FIFO power-on check, the channel flow through placement with its checks, `signoff --early` on both levels |
 | `make bench` | the testbench's twelve runs under `signoff` |
 | `make channel` | channel synthesis, floorplan, scan, placement and the floorplan and flow checks |
 | `make top-place` | top synthesis, partition views, floorplan, scan and placement |
@@ -234,7 +265,8 @@ Debian packages that the scripts call besides them.
 | `make top-backend` | both levels from synthesis to GDS and views |
 | `make signoff` | both levels to GDS, then `signoff run --record` on each level and every own check; fails if any step fails |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF (one, for the kit's one extraction corner) and SDC of both levels and the clock and trunk reports in `build/handoff`; commits the top's views to `views/` |
-| `make checks` | the project's own checks: flat timing, clock report, gate enables, top grid drop, scan shift through every chain, four-state reset simulation, SLVT share, geometry, flops behind gates, trunk report, risk paths |
+| `make checks` | the project's own checks: flat timing, clock report, gate enables, top grid drop, scan shift through every chain, four-state reset simulation, FIFO power-on check, SLVT share, geometry, flops behind gates, trunk report, risk paths |
+| `make fifo-power-on` | each two-clock FIFO through the power-on sequence from all 16 pairs of handshake phases, the rest of its state random (Icarus, about 15 s) |
 | `make power-modes` | power at TT in the workload, armed-idle and all-gates-closed scenarios, on the final netlists (about 20 minutes) |
 | `make risk-paths` | worst setup and hold slack of the known-risk paths at SS and FF (also in `make checks`) |
 | `make pictures` | copies the placed and routed layouts, scaled, to `doc/images/` |
