@@ -147,8 +147,10 @@ module fifo_power_on_tb;
   logic [DATA_BITS-1:0]         read_data;
   logic                         read_busy;
 
-  // link FIFO outputs for the drain count, not checked here
+  // link FIFO ports for the drain count, not checked here: the count
+  // outside the FIFO reads as cleared
   logic                         read_clear;
+  logic                         read_count_cleared = 1'b1;
   logic [FIFO_POINTER_BITS-1:0] write_count;
 
   // frame FIFO arm flush

@@ -166,6 +166,9 @@ module trb
   logic                         out_read_clear;
   logic [FIFO_POINTER_BITS-1:0] out_write_count;
   logic                         out_drained;
+  logic                         out_trace;
+  logic                         out_count_cleared;
+  logic                         trace_idle;
 
   trb_host_port u_host_port (
     .host_clk       (host_clk),
@@ -202,8 +205,9 @@ module trb
     .read_ready    (in_read_ready),
     .read_data     (in_read_data),
     .read_busy     (),
-    .read_clear    (),
-    .write_count   ()
+    .read_clear         (),
+    .read_count_cleared (1'b1),
+    .write_count        ()
   );
 
   trb_link_fifo u_host_out_fifo (
@@ -219,19 +223,24 @@ module trb
     .read_ready    (out_read_ready),
     .read_data     (out_read_data),
     .read_busy     (),
-    .read_clear    (out_read_clear),
-    .write_count   (out_write_count)
+    .read_clear         (out_read_clear),
+    .read_count_cleared (out_count_cleared),
+    .write_count        (out_write_count)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // A readout ends once the host has taken its last word
+  // A readout ends once the host has taken its last trace word. The mark is
+  // forgotten outside the readout, so each readout marks its own words.
   trb_fifo_drain u_host_out_drain (
     .read_clk      (host_clk),
     .read_clear    (out_read_clear),
     .read_taken    (out_taken),
+    .read_cleared  (out_count_cleared),
     .write_clk     (readout_clk),
     .write_busy    (out_write_busy),
     .write_count   (out_write_count),
+    .write_mark    (out_trace),
+    .write_forget  (unit_state != UNIT_READOUT),
     .write_drained (out_drained)
   );
 
@@ -409,7 +418,7 @@ module trb
     .stream_ended     (stream_ended),
     .credit_return    (credit_return),
     .stream_finished  (stream_finished),
-    .packetizer_idle  (packetizer_idle),
+    .trace_idle       (trace_idle),
     .host_out_drained (out_drained),
     .readout_finished (readout_finished)
   );
@@ -425,6 +434,7 @@ module trb
     .stream_ended     (stream_ended),
     .stream_finished  (stream_finished),
     .idle             (packetizer_idle),
+    .trace_idle       (trace_idle),
     .credit_return    (credit_return),
     .bank_write       (bank_write),
     .read_enable      (read_enable),
@@ -438,6 +448,7 @@ module trb
     .response_take    (response_take),
     .out_valid        (out_write_valid),
     .out_data         (out_write_data),
+    .out_trace        (out_trace),
     .out_ready        (out_write_ready)
   );
 

@@ -7,6 +7,7 @@ module trb_fifo_handshake (
   input  logic rst,
   input  logic partner_hold,
   input  logic partner_acknowledge,
+  input  logic cleared,
   output logic hold,
   output logic acknowledge,
   output logic clear,
@@ -44,25 +45,28 @@ module trb_fifo_handshake (
   // own reset: a full four-phase exchange inside the reset
   // An unknown phase falls to the default item, so the exchange also starts
   // from an unknown state in a four-state simulation. A new request waits for
-  // the partner's acknowledge of the last hold to fall.
+  // the partner's acknowledge of the last hold to fall. After an exchange the
+  // own pointers stay at their cleared values until the reset ends, so a side
+  // that finds them otherwise in RELEASE or DONE has powered up there and
+  // makes its exchange from DONE.
   always_comb begin
     phase_next = phase;
     case (phase)
-      IDLE:    if (rst & !peer_acknowledge) phase_next = REQUEST;
-      REQUEST: if (peer_acknowledge)        phase_next = RELEASE;
-      RELEASE: if (!peer_acknowledge)       phase_next = DONE;
-      DONE:    if (!rst)                    phase_next = IDLE;
-      default:                              phase_next = REQUEST;
+      IDLE:    if (rst & !peer_acknowledge)            phase_next = REQUEST;
+      REQUEST: if (peer_acknowledge)                   phase_next = RELEASE;
+      RELEASE: if (!peer_acknowledge)                  phase_next = DONE;
+      DONE:    if (!rst)                               phase_next = IDLE;
+               else if (!cleared & !peer_acknowledge)  phase_next = REQUEST;
+      default:                                         phase_next = REQUEST;
     endcase
   end
 
   // The hold trails the phase by one cycle, so the pointer cleared on leaving
-  // REQUEST has settled before the partner sees the hold fall. It is raised
-  // again in DONE until the reset ends. A side that powers up in RELEASE or
-  // DONE skips its own exchange, and this hold still clears the partner.
+  // REQUEST has settled before the partner sees the hold fall. The partner
+  // opens again while the own reset lasts.
   always_ff @(posedge clk) begin
     phase <= phase_next;
-    hold  <= phase == REQUEST | (phase == DONE & rst);
+    hold  <= phase == REQUEST;
   end
 
   // partner reset: stop, clear the own pointer, then acknowledge

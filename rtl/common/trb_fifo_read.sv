@@ -23,10 +23,12 @@ module trb_fifo_read
   output logic                         acknowledge,
   input  logic                         partner_hold,
   input  logic                         partner_acknowledge,
-  output logic                         pointer_clear
+  output logic                         pointer_clear,
+  input  logic                         count_cleared
 );
 
   logic                         clear;
+  logic                         cleared;
   logic                         open;
   logic [FIFO_POINTER_BITS-1:0] write_gray_sync;
   logic [FIFO_POINTER_BITS-1:0] write_pointer;
@@ -42,6 +44,7 @@ module trb_fifo_read
     .rst                 (rst),
     .partner_hold        (partner_hold),
     .partner_acknowledge (partner_acknowledge),
+    .cleared             (cleared),
     .hold                (hold),
     .acknowledge         (acknowledge),
     .clear               (clear),
@@ -98,6 +101,10 @@ module trb_fifo_read
       out_valid <= (out_valid & !pop) | load;
     end
   end
+
+  // Counts kept outside, and cleared with the pointer, are part of the check
+  assign cleared = read_pointer == '0 & read_pointer_plus == FIFO_POINTER_BITS'(1)
+                 & read_gray == '0 & read_count == '0 & count_cleared;
 
   // words taken by the consumer
   always_ff @(posedge clk) begin

@@ -25,6 +25,7 @@ module trb_fifo_write
 );
 
   logic                         clear;
+  logic                         cleared;
   logic                         open;
   logic [FIFO_POINTER_BITS-1:0] write_pointer;
   logic [FIFO_POINTER_BITS-1:0] write_pointer_plus;
@@ -39,6 +40,7 @@ module trb_fifo_write
     .rst                 (rst),
     .partner_hold        (partner_hold),
     .partner_acknowledge (partner_acknowledge),
+    .cleared             (cleared),
     .hold                (hold),
     .acknowledge         (acknowledge),
     .clear               (clear),
@@ -85,5 +87,7 @@ module trb_fifo_write
   end
 
   assign write_count = write_pointer;
+  assign cleared     = write_pointer == '0 & write_pointer_plus == FIFO_POINTER_BITS'(1)
+                     & write_gray == '0;
 
 endmodule

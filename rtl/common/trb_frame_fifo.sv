@@ -155,7 +155,8 @@ module trb_frame_fifo
     .acknowledge         (read_acknowledge),
     .partner_hold        (write_hold),
     .partner_acknowledge (write_acknowledge),
-    .pointer_clear       ()
+    .pointer_clear       (),
+    .count_cleared       (1'b1)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -19,6 +19,7 @@ module trb_link_fifo
   output logic [WORD_BITS-1:0]         read_data,
   output logic                         read_busy,
   output logic                         read_clear,
+  input  logic                         read_count_cleared,
   output logic [FIFO_POINTER_BITS-1:0] write_count
 );
 
@@ -87,7 +88,8 @@ module trb_link_fifo
     .acknowledge         (read_acknowledge),
     .partner_hold        (write_hold),
     .partner_acknowledge (write_acknowledge),
-    .pointer_clear       (read_clear)
+    .pointer_clear       (read_clear),
+    .count_cleared       (read_count_cleared)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

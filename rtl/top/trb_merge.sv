@@ -33,7 +33,7 @@ module trb_merge
   output logic                                               stream_ended,
   input  logic                                               credit_return,
   input  logic                                               stream_finished,
-  input  logic                                               packetizer_idle,
+  input  logic                                               trace_idle,
   input  logic                                               host_out_drained,
   output logic                                               readout_finished
 );
@@ -126,10 +126,11 @@ module trb_merge
             end
           end
         end
-        // The readout lasts until the host has taken its last word, so a
-        // host reset before then restarts it.
+        // The readout lasts until the host has taken its last trace word, so
+        // a host reset before then restarts it. Read responses behind that
+        // word do not hold it.
         default: begin
-          readout_finished <= packetizer_idle & host_out_drained;
+          readout_finished <= trace_idle & host_out_drained;
         end
       endcase
     end

@@ -17,6 +17,7 @@ module trb_packetizer
   input  logic                                stream_ended,
   output logic                                stream_finished,
   output logic                                idle,
+  output logic                                trace_idle,
   output logic                                credit_return,
 
   input  logic [STAGE_BANKS-1:0]              bank_write,
@@ -33,6 +34,7 @@ module trb_packetizer
 
   output logic                                out_valid,
   output logic [WORD_BITS-1:0]                out_data,
+  output logic                                out_trace,
   input  logic                                out_ready
 );
 
@@ -184,6 +186,7 @@ module trb_packetizer
   // Headers travel beside the staging read, so words reach the queue in
   // the order they were issued.
   logic                 stage_from_ram;
+  logic                 stage_trace;
   logic [WORD_BITS-1:0] stage_word;
 
   always_ff @(posedge clk) begin
@@ -193,6 +196,7 @@ module trb_packetizer
       stage_valid <= send_response_header | send_response_data | send_trace_header | send_read;
     end
     stage_from_ram <= send_read;
+    stage_trace    <= send_trace_header | send_read;
     if (send_response_header) begin
       stage_word <= response_header;
     end else if (send_response_data) begin
@@ -207,6 +211,8 @@ module trb_packetizer
   // ==========================================================================
 
   logic [OUT_QUEUE_DEPTH-1:0][WORD_BITS-1:0] queue;
+  logic [OUT_QUEUE_DEPTH-1:0]                queue_trace;
+  logic [QUEUE_BITS:0]                       trace_count;
   logic [QUEUE_BITS-1:0]                     queue_head;
   logic [QUEUE_BITS-1:0]                     queue_tail;
   logic                                      dequeue;
@@ -214,10 +220,12 @@ module trb_packetizer
   assign out_valid = (queue_count != '0);
   assign out_data  = queue[queue_head];
   assign dequeue   = out_valid & out_ready;
+  assign out_trace = dequeue & queue_trace[queue_head];
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin
-      queue[queue_tail] <= stage_from_ram ? read_data : stage_word;
+      queue[queue_tail]       <= stage_from_ram ? read_data : stage_word;
+      queue_trace[queue_tail] <= stage_trace;
     end
   end
 
@@ -237,6 +245,17 @@ module trb_packetizer
     end
   end
 
-  assign idle = (phase == BETWEEN) & !stage_valid & (queue_count == '0);
+  // trace words in the queue, so that read responses behind the last trace
+  // word do not hold the readout
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trace_count <= '0;
+    end else begin
+      trace_count <= trace_count + (QUEUE_BITS+1)'(stage_valid & stage_trace) - (QUEUE_BITS+1)'(out_trace);
+    end
+  end
+
+  assign idle       = (phase == BETWEEN) & !stage_valid & (queue_count == '0);
+  assign trace_idle = (phase != PACKET) & !(stage_valid & stage_trace) & (trace_count == '0);
 
 endmodule
