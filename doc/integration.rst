@@ -305,7 +305,8 @@ reset               minimum length               rule
                     core, host and each probe    that ends at least 32 host cycles
                     clock                        after ``core_rst_n`` rises,
                                                  because the host link stays
-                                                 closed until then
+                                                 closed until a host reset
+                                                 opens it
 ``host_rst_n``      32 cycles of the slower of   may be applied alone, and reopens
                     host and core                a link closed by a core reset
 ``probeK_rst_n``    32 cycles of the slower of   may be applied alone, and keeps

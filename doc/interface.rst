@@ -392,10 +392,11 @@ Header bits not listed are ignored. Accesses are carried out in arrival
 order. A read's response is queued before the next inbound packet is
 decoded. When no trace packet is in progress and ``host_out_ready`` is 1,
 the response header is presented on ``host_out`` at most 23 host cycles
-after the host edge that takes the read header. During readout the response
-waits at most for the trace packet in progress, and with ``host_out_ready``
-at 1 it is presented at most 220 host cycles after the host edge that takes
-the read header.
+after the host edge that takes the read header. During readout each read waits
+at most for one trace packet, after the reads ahead of it. With
+``host_out_ready`` at 1 the response header is presented at most 220 host
+cycles after the host edge that takes the read header, plus 135 host cycles
+for each read taken before it and not yet answered at that edge.
 
 6.3 Outbound packets
 --------------------
@@ -623,7 +624,8 @@ completes whether or not the unit behind the gate is enabled.
 Host link framing after a core reset. The host cannot see that the core
 side has restarted in mid-packet, so after a core reset both host ports stay
 closed (``host_in_ready`` and ``host_out_valid`` at 0) until a host reset
-that ends at least 32 host cycles after ``core_rst_n`` rises. The host must
+ends. One that ends at least 32 host cycles after ``core_rst_n`` rises opens
+them, and one that ends sooner may leave them closed. The host must
 therefore follow each core reset with a host reset. The power-on sequence
 is: assert all resets, release ``core_rst_n`` and the probe resets, then
 release ``host_rst_n`` at least 32 host cycles later. Whatever state the
