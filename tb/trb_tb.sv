@@ -63,6 +63,17 @@ module trb_tb;
     end
   end
 
+  // core edge log
+  localparam int CORE_EDGE_LOG = 16384;
+
+  realtime core_edge_time [CORE_EDGE_LOG];
+  int      core_edges = 0;
+
+  always @(posedge core_clk) begin
+    core_edge_time[core_edges % CORE_EDGE_LOG] = $realtime;
+    core_edges = core_edges + 1;
+  end
+
   initial begin
     host_clk = 1'b0;
     #0.311;
@@ -2907,7 +2918,7 @@ module trb_tb;
   task automatic test_reset_host();
     logic [63:0] data;
     realtime     released;
-    $display("reset_host: inside an inbound packet, in a channel access, inside an outbound packet, first access after release");
+    $display("reset_host: inside an inbound packet, in a channel access, inside an outbound packet, first access after release, end of readout");
     power_on();
 
     $display("  host reset between a write header and its data word");
@@ -3040,6 +3051,13 @@ module trb_tb;
     if (int'(data[2:0]) != UNIT_READOUT)
       fail($sformatf("STATUS %h read while the window's words wait on host_out, expected unit READOUT", data));
     finish_capture("window held on host_out", 10000.0);
+
+    $display("  arm or host reset after the last trace word, read responses still queued");
+    set_post_count(200);
+    readout_end_case(8, 1, 1'b0);
+    readout_end_case(23, 3, 1'b0);
+    readout_end_case(13, 1, 1'b1);
+    readout_end_case(19, 3, 1'b1);
   endtask
 
   // host_out_ready falls at the edge that takes the first trace header
@@ -3052,6 +3070,89 @@ module trb_tb;
     #0.1;
     if (!u_monitor.window_open || u_monitor.slot_words[u_monitor.current_channel] != 0)
       fail("host_out_ready did not stop the readout after the first trace header");
+  endtask
+
+  // Channel 0's window is one packet. Reads sent after its header wait
+  // behind it, and host_out_ready is low again from the edge after the one
+  // that takes the last data word, so their responses stay queued. The
+  // readout has ended with that word, so an arm 30 host cycles later is
+  // carried out and a host reset sends nothing again.
+  task automatic readout_end_case(int length, int reads, bit host_reset);
+    logic [63:0] data;
+    logic [63:0] expected [3];
+    int          target   [3];
+    int          address  [3];
+    int          headers;
+    realtime     arm_time;
+    string       queued;
+    string       what;
+    queued = (reads == 1) ? "one read response" : $sformatf("%0d read responses", reads);
+    if (host_reset)
+      what = $sformatf("host reset 30 host cycles after the last trace word, %s queued behind it", queued);
+    else
+      what = $sformatf("arm 30 host cycles after the last trace word, %s queued behind it", queued);
+    target   = '{0, TARGET_TOP, TARGET_TOP};
+    address  = '{REG_WINDOW, REG_POST_COUNT, REG_ID};
+    expected[0] = {37'h0, 11'(length), 16'h0};
+    expected[1] = 64'(shadow_post);
+    expected[2] = id_value();
+    set_window(0, 0, length);
+    clear_flags();
+    arm(4'h1);
+    #(300.0 * probe_period_ns[0]);
+    force_fire();
+    stall_after_first_header();
+    for (int i = 0; i < reads; i++)
+      send_read(target[i], address[i]);
+    repeat (200)
+      @(posedge host_clk);
+    ready_percent = 100;
+
+    // host_out_ready falls after the edge that takes the last data word
+    while (!(host_out_valid === 1'b1 && host_out_ready === 1'b1 && u_monitor.in_trace &&
+             u_monitor.last_packet && u_monitor.words_left == 1))
+      @(negedge host_clk);
+    ready_percent = 0;
+    @(posedge host_clk);
+    #0.1;
+    if (u_monitor.window_open || u_monitor.slot_packets[0] != 1 || u_monitor.slot_words[0] >= 64)
+      fail($sformatf("%s: channel 0 window of %0d words in %0d packets, expected one packet of under 64",
+                     what, u_monitor.slot_words[0], u_monitor.slot_packets[0]));
+    repeat (29)
+      @(posedge host_clk);
+
+    if (host_reset) begin
+      headers = u_monitor.trace_headers;
+      pulse_host_reset_minimum();
+      ready_percent = 100;
+      forget_reads();
+      #500.0;
+      if (u_monitor.trace_headers != headers)
+        fail($sformatf("%s: the window was sent again, but the readout ended when the host took the last trace word", what));
+      expect_status(UNIT_DONE, -1, '0, what);
+      return;
+    end
+
+    reg_write(TARGET_TOP, REG_CONTROL, 64'h1 | CONTROL_ARM);
+    arm_time = last_accept_time;
+    repeat (60)
+      @(posedge host_clk);
+    ready_percent = 100;
+    send_read(TARGET_TOP, REG_STATUS);
+    for (int i = 0; i < reads; i++) begin
+      take_response(data);
+      if (data !== expected[i])
+        fail($sformatf("%s: target %0d address %02h reads %h, expected %h", what, target[i], address[i], data, expected[i]));
+    end
+    take_response(data);
+    if (int'(data[2:0]) != UNIT_ARMED || (data & STATUS_ARM_IGNORED) != 0)
+      fail($sformatf("%s: STATUS %h, expected unit ARMED without ARM_IGNORED, because the unit is DONE once the host has taken the last trace word",
+                     what, data));
+    shadow_enable    = 4'h1;
+    last_accept_time = arm_time;
+    start_capture(4'h1);
+    force_fire();
+    finish_capture("capture armed after the last trace word", 10000.0);
   endtask
 
   // ==========================================================================
@@ -3178,6 +3279,151 @@ module trb_tb;
   localparam real RESTART_HOLD_NS = 40.0;
   localparam int  RESTART_FRAMES  = 48;
 
+  // A synchronizer is taken to resolve late only where the core edge comes
+  // this soon after the probe edge. The specification gives no window.
+  localparam real SYNC_WINDOW_NS = 0.1;
+  localparam int  LATENCY_CASES  = 6;
+
+  // first core edge at or after a time
+  function automatic int core_edge_at(realtime moment);
+    int low;
+    int high;
+    int middle;
+    low  = (core_edges > CORE_EDGE_LOG) ? core_edges - CORE_EDGE_LOG : 0;
+    high = core_edges;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (core_edge_time[middle % CORE_EDGE_LOG] < moment)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    if (low >= core_edges)
+      fail($sformatf("no core edge logged after %0.3f ns", moment));
+    return low;
+  endfunction
+
+  // Core cycle, numbered by its first edge, in which a frame reaches the
+  // compare stage: the fifth core edge after the second probe edge that
+  // follows the frame's own, or the sixth inside SYNC_WINDOW_NS.
+  function automatic int stage_cycle_first(int k, int index);
+    return core_edge_at(sent_time(k, index + 2)) + 4;
+  endfunction
+
+  function automatic int stage_cycle_last(int k, int index);
+    realtime second;
+    int      edge_index;
+    second     = sent_time(k, index + 2);
+    edge_index = core_edge_at(second);
+    if (core_edge_time[edge_index % CORE_EDGE_LOG] - second < SYNC_WINDOW_NS)
+      return edge_index + 5;
+    return edge_index + 4;
+  endfunction
+
+  // One fire cycle X must fit every channel. T is the first frame to reach
+  // the compare stage in X or later, in the trigger channel exactly in X,
+  // and the P frames from T are those that reach it up to X + POST_COUNT + 4.
+  task automatic check_trigger_cycle(string what);
+    int    base;
+    int    low;
+    int    high;
+    int    first;
+    int    last;
+    int    t;
+    int    written;
+    string fits;
+    base = core_edge_at(cap_arm_time);
+    low  = 0;
+    high = core_edges + 1000000;
+    fits = "";
+    for (int k = 0; k < 4; k++) begin
+      if (!cap_enable[k])
+        continue;
+      t = trigger_frame[k];
+      if (t < 1 || frames_before[k] < 0)
+        fail($sformatf("%s: channel %0d trigger frame was not found in its window", what, k));
+      written = int'(capture_frames[k]) - frames_before[k];
+      if (k == cap_trigger_channel)
+        first = stage_cycle_first(k, t);
+      else
+        first = stage_cycle_first(k, t - 1) + 1;
+      last = stage_cycle_last(k, t);
+      if (written > 0) begin
+        if (stage_cycle_first(k, t + written - 1) - cap_post - 4 > first)
+          first = stage_cycle_first(k, t + written - 1) - cap_post - 4;
+        if (stage_cycle_last(k, t + written) - cap_post - 5 < last)
+          last = stage_cycle_last(k, t + written) - cap_post - 5;
+      end
+      fits = {fits, $sformatf(" channel %0d T %0d P %0d cycles %0d to %0d,", k, t, written, first - base, last - base)};
+      if (first > low)
+        low = first;
+      if (last < high)
+        high = last;
+    end
+    if (low > high)
+      fail($sformatf("%s: no common fire cycle for the trigger frames and P, so a frame missed the compare stage at the fifth core edge after the second probe edge that follows (core cycles after the arm:%s)",
+                     what, fits.substr(0, fits.len() - 2)));
+  endtask
+
+  // Channel j is reset 100 to 200 frames after the arm, and its one frame
+  // that matches comparator c comes 1 to 3 frames after the release. The
+  // release is kept 0.2 ns or more ahead of the next probe edge.
+  task automatic reset_then_fire(int j, int case_index);
+    int          c;
+    bit          upper;
+    logic [14:0] identity;
+    int          post;
+    int          offset;
+    int          first;
+    real         extra;
+    realtime     asserted;
+    realtime     released;
+    string       what;
+    c        = random_range(0, comparators - 1);
+    upper    = 1'(random_range(0, 1));
+    identity = 15'(15'h0700 + case_index);
+    post     = random_range(0, 11);
+    offset   = random_range(1, 3);
+    extra    = real'(random_range(0, 1)) + 0.01 * random_range(0, 70);
+    what     = $sformatf("channel %0d reset %0.2f ns over the minimum, comparator %0d fires on frame %0d after the release, POST_COUNT %0d",
+                         j, extra, c, offset, post);
+    set_post_count(post);
+    set_marker_comparator(j, c, identity, upper);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(j, c));
+    arm(4'hF);
+    first = frame_at(j, cap_arm_time) + random_range(100, 200);
+    while (sent_count(j) < first)
+      #1.0;
+
+    // The probe clock runs at its period, so the first frame sampled after
+    // the release is known when the reset starts.
+    @(posedge probe_clk[j]);
+    #0.1;
+    probe_rst_n[j] = 1'b0;
+    asserted       = $realtime;
+    first          = sent_count(j) - 2 + int'($ceil((0.1 + probe_reset_minimum(j) + extra) / probe_period_ns[j]));
+
+    marker_halves[j]    = upper ? 2'b10 : 2'b01;
+    marker_identity[j]  = identity;
+    marker_count[j]     = 1;
+    marker_stride[j]    = 1;
+    marker_first[j]     = first + offset - 1;
+    cap_trigger_channel = j;
+    cap_trigger_index   = first + offset - 1;
+    #(probe_reset_minimum(j) + extra);
+    probe_rst_n[j] = 1'b1;
+    released       = $realtime;
+    add_zone(j, asserted - 12.0 * probe_period_ns[j], asserted + 3.0 * probe_period_ns[j], FRAME_MAYBE);
+    add_zone(j, asserted + 3.0 * probe_period_ns[j], released, FRAME_NEVER);
+    while (sent_count(j) <= cap_trigger_index + 2)
+      #1.0;
+    if (frame_at(j, released) != first)
+      fail($sformatf("%s: frame %0d is the first sampled after the release, the bench expected %0d",
+                     what, frame_at(j, released), first));
+    finish_capture(what, 30000.0);
+    check_trigger_cycle(what);
+  endtask
+
   task automatic test_reset_probe();
     realtime     stop_time;
     realtime     restart_time;
@@ -3188,7 +3434,7 @@ module trb_tb;
     int          lost;
     int          first_frame;
     logic [63:0] data;
-    $display("reset_probe: each channel alone, release swept over the core phase, idle channels armed at the release, stopped partner clocks, frame FIFOs held full");
+    $display("reset_probe: each channel alone, release swept over the core phase, idle channels armed at the release, stopped partner clocks, frame FIFOs held full, trigger frames after a release");
     power_on();
     for (int k = 0; k < 4; k++) begin
       set_traffic(k, PATTERN_QUIET, 100);
@@ -3423,6 +3669,16 @@ module trb_tb;
       fail($sformatf("%0d frames captured ahead of the sweep leave the frame FIFO outside the swept case", capture_frames[0]));
     for (int cycles = RESET_SWEEP_FIRST; cycles <= RESET_SWEEP_LAST; cycles++)
       probe_reset_after_arm(0, cycles);
+
+    $display("  trigger frames of every channel against the compare-stage latency, a frame after a probe reset firing");
+    random_state = seed_state(seed, 37);
+    for (int k = 0; k < 4; k++) begin
+      set_traffic(k, PATTERN_QUIET, 100);
+      set_window(k, 40, 80);
+    end
+    clear_states();
+    for (int i = 0; i < LATENCY_CASES; i++)
+      reset_then_fire(i % 4, i);
   endtask
 
   // ==========================================================================
