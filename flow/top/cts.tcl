@@ -133,6 +133,7 @@ balance_subtrees $readout_net core_clk $subtree_tolerance core_clk_readout
 # flops' latency range meets the middle of the partitions' range at the
 # slow corner. The route stage tunes them again on the global routes.
 tune_chains [partition_target] [list core_clk_top_delay $ungated_net core_clk_readout_delay $readout_net]
+fix_chains
 
 report_stage cts_tree
 report_routing_stage cts_tree

@@ -477,6 +477,22 @@ proc chains_from_db {} {
     }
 }
 
+# Once tuned, the chains' buffers are fixed on free sites beside the centre
+# tap. Left to the legalizer, the top chain's first buffer went 23 um north to
+# the band's edge, and the trunk's wide-rule net followed it there: in run
+# R10 it took a gcell beside the buffer to a usage of 99 against 22 tracks,
+# which global routing could not clear.
+proc fix_chains {} {
+    set box [$::trunk_centre getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [dbu]}]
+    set y [expr {[$box yMin] / double([dbu])}]
+    dict for {name chain} $::trunk_chains {
+        foreach inst $chain {
+            place_fixed $inst $x $y
+        }
+    }
+}
+
 proc chain_last_net {name} {
     set chain [dict get $::trunk_chains $name]
     if {![llength $chain]} {
