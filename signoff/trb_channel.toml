@@ -83,8 +83,9 @@ load_ff   = 4
 scheme = "synchroniser"
 from   = ["capture", "u_capture.lost_count[15]", "u_capture.lost_gray", "u_fifo.arm_acknowledge", "u_fifo.arm_toggle",
           "u_fifo.u_read.read_gray", "u_fifo.u_read.u_handshake.acknowledge", "u_fifo.u_read.u_handshake.hold",
-          "u_fifo.u_write.u_handshake.acknowledge", "u_fifo.u_write.u_handshake.hold", "u_fifo.u_write.write_gray"]
-reason = "Gray pointers, lost-frame count, capture enable and FIFO handshakes, each into a trb_sync"
+          "u_fifo.u_write.u_handshake.acknowledge", "u_fifo.u_write.u_handshake.hold", "u_fifo.u_write.write_gray",
+          "u_fifo.u_write.write_count[6]", "u_fifo.u_write.write_pointer_plus[1]"]
+reason = "Gray pointers, lost-frame count, capture enable and FIFO handshakes, each into a trb_sync. Synthesis merges equal registers, so two bits of the write side's Gray pointer can carry the names of their equals: bit 6 that of the binary pointer's bit 6, and bit 0 that of bit 1 of the next pointer (p[1] ^ p[0] in both)"
 
 [[crossing]]
 scheme = "reset"
