@@ -140,8 +140,10 @@ from   = ["u_host_in_fifo.u_read.read_gray", "u_host_in_fifo.u_read.u_handshake.
           "u_host_out_fifo.u_read.read_gray", "u_host_out_fifo.u_read.u_handshake.acknowledge",
           "u_host_out_fifo.u_read.u_handshake.hold", "u_host_out_fifo.u_write.u_handshake.acknowledge",
           "u_host_out_fifo.u_write.u_handshake.hold", "u_host_out_fifo.u_write.write_gray",
-          "u_host_out_drain.taken_gray"]
-reason = "Gray pointers, the outbound count of words taken by the host, and reset handshakes of the two host FIFOs between core_clk and host_clk, each into a trb_sync"
+          "u_host_out_drain.taken_gray", "u_host_in_fifo.u_write.write_count[6]",
+          "u_host_in_fifo.u_write.write_pointer_plus[1]", "u_host_out_fifo.u_write.write_count[6]",
+          "u_host_out_fifo.u_write.write_pointer_plus[1]", "u_host_out_drain.taken_count[6]"]
+reason = "Gray pointers, the outbound count of words taken by the host, and reset handshakes of the two host FIFOs between core_clk and host_clk, each into a trb_sync. Synthesis merges equal registers, so some Gray bits carry the names of their equals: bit 6 that of the binary count's bit 6, and the write side's bit 0 that of bit 1 of the next pointer (p[1] ^ p[0] in both)"
 
 [[crossing]]
 scheme = "reset"
