@@ -33,16 +33,19 @@ through an SRAM carry a 10% derate and are estimates (Llanberis-TRB
 specification, section 2). The worst slack of the known-risk paths of
 each level is written by ``make risk-paths`` (section 11).
 
-The channel partition is signed off. Its figures below come from its final
-layout (run R6) and the sign-off runs on it (runs SR6 and SR6R). The top is
-not signed off, and its figures come from its final layout (run T7, built
-by ``make`` from a clean clone) and the sign-off run on it (run ST7d). The
-partition's sign-off run on the same files is SR7e. The top's LEF and its
-Liberty at SS, TT and FF are committed in ``views/``. These are the layouts
-of release 1.1. The RTL has since been mended in six places (the run record
-``r9_fault_mends``), which change no port, pin or clock; the layouts of
-both levels are being rebuilt from it, and the figures here are replaced
-once the top's rebuild is signed off.
+Both levels were laid out again from the final RTL by ``make`` in a clean
+clone (run R10). The channel partition is signed off on that layout (run
+SR10), and its figures below come from R10 and SR10, except the known-risk
+paths of section 11, which were last measured on the partition of run R6.
+The top of R10 is still in its ECO rounds and is not signed off. Of its own
+checks only the count of gated flops has been made on it (run C10). The
+top's other figures below are therefore those of release 1.1's top (run T7,
+laid out from the RTL before the last mends, with its own checks C7b and its
+sign-off run ST7d), and each section names them. The die, the pins and the
+scan chains are those of R10, because its floorplan and scan stages are
+final. The top's LEF and its Liberty at SS, TT and FF committed in
+``views/`` are still those of T7. In that LEF the die is 475.632 um wide,
+and the pins stand 0 to 1.008 um further east than in R10.
 
 2. Pins
 =======
@@ -50,9 +53,8 @@ once the top's rebuild is signed off.
 Every signal pin is on the south edge, on M5, 0.024 um wide and 0.300 um
 deep from the edge, and faces the processor array. The host link is on the
 same edge, because it reaches the block through the array's hub. The die
-is 475.632 x 246.240 um (run T7, as measured by the geometry check of run
-C7b). The groups are listed from west to east in the following table, with
-the centres of their first and last pins.
+is 475.200 x 246.240 um (run R10). The groups are listed from west to east
+in the following table, with the centres of their first and last pins.
 
 .. list-table::
    :header-rows: 1
@@ -63,31 +65,31 @@ the centres of their first and last pins.
    * - ``probe0_data[0:63]``, ``probe0_valid``, ``probe0_clk``,
        ``probe0_rst_n``, ``probe0_data[64:127]``
      - 131
-     - 35.052 to 99.084
+     - 35.052 to 98.988
    * - probe 1, in the same order
      - 131
-     - 148.668 to 212.700
+     - 148.668 to 212.604
    * - ``core_clk``, ``core_rst_n``
      - 2
-     - 222.732 to 222.924
+     - 222.684 to 222.876
    * - ``host_in_valid``, ``host_in_ready``, ``host_in_data[0:63]``
      - 66
-     - 223.116 to 235.596
+     - 223.068 to 235.548
    * - ``host_out_valid``, ``host_out_ready``, ``host_out_data[0:63]``
      - 66
-     - 235.788 to 248.268
+     - 235.740 to 248.220
    * - ``host_clk``, ``host_rst_n``
      - 2
-     - 248.460 to 248.652
+     - 248.412 to 248.604
    * - ``scan_en``, ``scan_in[0:9]``, ``scan_out[0:9]``
      - 21
-     - 248.844 to 252.684
+     - 248.796 to 252.636
    * - probe 2, in the same order
      - 131
-     - 262.716 to 326.748
+     - 262.716 to 326.652
    * - probe 3, in the same order
      - 131
-     - 376.764 to 440.796
+     - 376.332 to 440.268
    * - total
      - 681
      -
@@ -96,9 +98,8 @@ The 157 pins of the middle group stand at a pitch of 0.192 um, centred on the
 channel between partitions 1 and 2. Each probe pin stands on the free M5
 track nearest below the partition pin that it feeds, so the probe bus drops
 straight into its partition. The probe pins are therefore not on a fixed
-pitch (0.240 um for most of them). Every pin of run T7 stands where it stood
-in runs T6 and T6m. The order and pitch are set in
-the top's flow settings (``middle_order``, ``middle_pitch``, ``pin_layer``)
+pitch (0.240 um for most of them). The order and pitch are set in the top's
+flow settings (``middle_order``, ``middle_pitch``, ``pin_layer``)
 and the pins are placed by the floorplan stage.
 
 Every host link port has a register slice behind it. The outputs
@@ -144,7 +145,7 @@ SS, skew 29.9 ps, run C7b on T7). The chip must deliver each probe clock and
 its bus to the die pins with the window of section 4, measured at the pins.
 The host clock reaches its 510 flops at 213.1 to 256.0 ps at SS (mean
 236.8 ps, skew 42.9 ps) and its one register-file clock pin at 262.2 ps
-(run C7b).
+(run C7b on T7).
 
 4. Port timing budgets
 ======================
@@ -236,8 +237,8 @@ reaches each regional gate through an H-tree (Llanberis-TRB specification,
 section 5.1).
 
 The partition brings its own leaf tree behind its ``core_clk`` pin. Its
-latency at each corner is given in the following table (run R6, sign-off
-run SR6). The figures are the mean and the latest clock arrival at the
+latency at each corner is given in the following table (run R10, sign-off
+run SR10). The figures are the mean and the latest clock arrival at the
 partition's port registers, measured from the pin behind the SDC's
 ``BUFx4_ASAP7_75t_L`` driver, which adds about 23 ps over the top's own
 drive.
@@ -245,15 +246,15 @@ drive.
 ======  ================  ==================
 corner  mean (ps)         latest (ps)
 ======  ================  ==================
-SS      200.1             212.8
-TT      149.7             160.4
-FF      120.6             130.2
+SS      197.1             211.8
+TT      147.2             158.8
+FF      118.4             128.1
 ======  ================  ==================
 
 The figure that the owner balances against is the insertion delay from the
 ``core_clk`` pin to the core flops and SRAM clock pins of the whole block at
 each corner, with its earliest and latest sink. It comes from the trunk
-report of the final top (``make trunk-report``, run C7b on T7), which reads
+report (``make trunk-report``, run C7b on T7), which reads
 both levels flat with their extracted parasitics and is handed off with the
 views. The figures cover 20,566 flops and 29 SRAM clock pins and are the
 same in ``func`` and ``shift`` mode.
@@ -332,26 +333,27 @@ nothing, until that clock runs again.
 
 The block has full scan in ten chains, one for each clock domain of each
 partition and of the top, so that each chain shifts on one clock tree. The
-chains are listed in the following table, with their lengths as counted by
-the scan shift check of run C7b, which shifts a pattern through every chain
-of T7's final netlists.
+chains are listed in the following table, with their lengths as the scan
+stages of run R10 link them. The scan shift check, which shifts a pattern
+through every chain, was last run on the netlists of T7 (run C7b), and has
+not yet been run on R10.
 
 =============  ==========  ===============  =========================  =========
 chain          level       clock tree       partition pins             flops
 =============  ==========  ===============  =========================  =========
-2K             channel K   ``core_clk``     ``scan_in[0]``, north      4,402
+2K             channel K   ``core_clk``     ``scan_in[0]``, north      4,401
                            behind gate K    edge
 2K + 1         channel K   ``probeK_clk``   ``scan_in[1]``, south      360
                                             edge
-8              top         ``core_clk``                                2,958
-9              top         ``host_clk``                                510
-total                                                                  22,516
+8              top         ``core_clk``                                2,996
+9              top         ``host_clk``                                523
+total                                                                  22,563
 =============  ==========  ===============  =========================  =========
 
 For shift, ``scan_en`` is set to 1 and the tester drives every clock port
 with the one scan clock at 100 MHz, so all domains shift together.
 ``scan_en`` opens all five regional gates through their test enables. A
-load or unload takes 4,402 shift cycles (44.0 us), set by the partition's
+load or unload takes 4,401 shift cycles (44.0 us), set by the partition's
 core chain, and the tester pads the shorter chains at their inputs. ``scan_en``
 is static and 0 in functional use. Only functional operation and scan shift
 are signed off, so capture timing is not given. After a scan test the block
@@ -366,10 +368,10 @@ rail, which run over the full height of the die. Under them, M8 straps
 2 um wide run east to west at a pitch of 20 um for each rail. The static
 IR-drop analysis assumes one bump over each crossing of an M9 strap with an
 M8 strap of its own rail, as the following table gives (bumps chosen by
-``flow/top/bumps.tcl`` on the floorplan of the final top, run T7, the same
-84 bumps per rail as on the grid of run T6m). Of the
-regular arrays that the full-length straps allow, the one whose outer bumps
-stand nearest the die's edges is taken: the VSS rows stand from 26.08 um,
+``flow/top/bumps.tcl`` on the floorplan of run T7, whose M8 and M9 straps
+stand in R10 in the same places). Of the regular arrays that the
+full-length straps allow, the one whose outer bumps stand nearest the die's
+edges is taken: the VSS rows stand from 26.08 um,
 not from 6.08 um, so that the host FIFOs at the north edge are nearer a
 VSS row. One more row of each rail stands beyond the array by the north
 edge, over the host FIFOs' register files (VDD at 236.08 um, VSS at
@@ -390,18 +392,17 @@ drop is counted from them, and any drop ahead of them belongs to the chip. The
 specification's limit of 3% per rail is shared as 0.5% inside each
 partition, counted from its M5 supply pins, and 2.5% in the top
 (Llanberis-TRB specification, section 8.2). The partition's share is met
-at 0.477% on VDD and 0.488% on VSS (3.34 and 3.41 mV, run SR6). The top's
+at 0.466% on VDD and 0.479% on VSS (3.26 and 3.35 mV, run SR10). The top's
 own drop check, which spreads each partition's current over its M5 straps,
-reads 1.137% on VDD and 1.285% on VSS on the final top (7.96 and 9.00 mV,
-run C7b on T7). Given the sign-off command's power of each instance, the
-same check read 2.38% and 2.34% on run T6m. That form of the check has not
-been run on T7, because run C7b runs the check with its default inputs
-only. The sign-off
-command draws each partition's whole power at one node at its centre and
-reads over the share there and beside those nodes, so its ir check stays
-open (section 12). The analysis takes 6 mW for each 256x128 RAM,
-4 mW for each 256x64 RAM and 3 mW for each 64x64 register file, which are
-estimates.
+reads 1.137% on VDD and 1.285% on VSS on T7 (7.96 and 9.00 mV, run C7b),
+and has not yet been run on R10. Given the sign-off command's power of each
+instance, the same check read 2.38% and 2.34% on run T6m. That form of the
+check has not been run on T7, because run C7b runs the check with its
+default inputs only. The sign-off command draws each partition's whole
+power at one node at its centre and reads over the share there and beside
+those nodes, so its ir check stays open (section 12). The analysis takes
+6 mW for each 256x128 RAM, 4 mW for each 256x64 RAM and 3 mW for each 64x64
+register file, which are estimates.
 
 9. Regional clock gates
 =======================
@@ -434,36 +435,40 @@ gives what opens each gate.
 
 The decoder opens a channel's gate and waits two cycles before any access
 to it. In ``shift`` mode ``scan_en`` opens every gate. The count of core
-flops behind the gates is 94.9% (19,507 of 20,566, with 1,059 ungated)
-against the specification's 90% (run C7b on T7).
+flops behind the gates is 94.9% (19,541 of 20,600, with 1,059 ungated)
+against the specification's 90%, counted in the synthesized netlists of
+R10 (run C10).
 
 10. Power
 =========
 
 The power of each level at the sign-off workload is given in the following
-table. The workload is the testbench's sustained run (16,637.8 ns), and the
+table. The workload is the testbench's sustained run (16,639.5 ns), and the
 activity comes from its simulation without cell delays, so glitch power is
 left out.
 
-==========  ================  =========  ======  ==========  ===
+==========  ================  =========  ======  ==========  ====
 scenario    level             instances  corner  power (mW)  run
-==========  ================  =========  ======  ==========  ===
-workload    ``trb_channel``   1          TT      64.37       SR6
+==========  ================  =========  ======  ==========  ====
+workload    ``trb_channel``   1          TT      64.52       SR10
 workload    ``trb``           1          TT      309.05      ST7d
-==========  ================  =========  ======  ==========  ===
+==========  ================  =========  ======  ==========  ====
 
-Of the partition's 64.37 mW, 52.89 mW is SRAM power from the typical
+Of the partition's 64.52 mW, 53.00 mW is SRAM power from the typical
 Liberty views and the specification's estimates, so the figure is an
 estimate. The top's figure includes its four partitions at their own
-sign-off figure each.
+sign-off figure each. It is that of release 1.1's top (run T7, on the RTL
+before the last mends, over 16,637.8 ns of workload), because the top of
+R10 has not been signed off.
 
 The regional gates' effect is given in the following table, from register
 activity of the RTL testbench mapped onto the final netlists (``make
-power-modes``, run W5, on the partition of run R7 and the final top of run
-T7), in Liberty power at TT without the SRAM estimates. In the idle
-scenario the unit is armed with no trigger and the readout gate is closed.
-In the gated scenario all five gates are closed. Run W4, on the top of run
-T6m, gave the same figures within 0.3 mW.
+power-modes``), in Liberty power at TT without the SRAM estimates. The
+figures come from run W5 on the earlier layouts of both levels (the
+partition of run R7 and the top of run T7) and were not measured again on
+R10. In the idle scenario the unit is armed with no trigger and the
+readout gate is closed. In the gated scenario all five gates are closed.
+Run W4, on the top of run T6m, gave the same figures within 0.3 mW.
 
 =========================  ========  ================
 scenario                   trb (mW)  trb_channel (mW)
@@ -476,7 +481,7 @@ same, gates held open      167.9     34.7
 
 The workload figures with the specification's SRAM estimates added (142 mW
 at the top, 30 mW in the partition) are within 0.04% of the sign-off
-figures.
+figures of the same layouts.
 
 11. Known-risk paths
 ====================
@@ -486,7 +491,9 @@ The paths that the specification names as risks are timed by
 FF, on the extracted parasitics with propagated clocks. Each row is a path
 set, and its worst setup and hold slack are given with their start and end.
 The figures of the partition alone, under its own constraints, are listed in
-the following table (run R6, the layout signed off in run SR6).
+the following table. They are those of the partition of run R6, because
+``make risk-paths`` runs with the top's own checks, which have not yet been
+made on R10.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +580,7 @@ in every partition instance, and adds the following sets, each at SS and FF:
 * the five gate enables, from ``u_gate_control`` to each gate's enable pin,
 * the host link ports, to and from their slice registers.
 
-The top's figures, read flat on the final top (run C7b on T7, ``make
+The top's figures, read flat on release 1.1's top (run C7b on T7, ``make
 risk-paths``), are listed in the following table. Each row is the worst of
 its sets over the four partitions where a set repeats for each. Every set
 meets setup at SS and hold at FF.
@@ -702,9 +709,11 @@ partition's figures above within 0.1 ps at SS.
 12. Open items
 ==============
 
-The top is not signed off. Its open items stand in ``signoff/pending`` with
-their figures and are listed in the following table (final top: run T7,
-sign-off run ST7d).
+The top is not signed off. The top of R10 is still in its ECO rounds, and
+neither its own checks (apart from the gated flops) nor its sign-off run
+have been made on it. The open items, which stand in ``signoff/pending``
+with their figures, are therefore those of release 1.1's top (run T7,
+sign-off run ST7d), as listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -729,6 +738,7 @@ sign-off run ST7d).
 
 Setup and hold in both modes at SS, TT and FF (setup +16.2 ps at SS, hold
 +10.0 ps at FF), routing, clock slew, electrical limits, DRC, LVS and the
-partitions' own items pass at sign-off (ST7d; the partition: SR7e). The
-core clock's latest insertion (532.2 ps against 595 ps) and the flat
-reads of both modes at SS and FF pass on T7 (C7b).
+partitions' own items passed at the sign-off of T7 (ST7d), and the
+partition of R10 passes its own (SR10). The core clock's latest insertion
+(532.2 ps against 595 ps) and the flat reads of both modes at SS and FF
+pass on T7 (C7b).

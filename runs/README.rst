@@ -116,6 +116,16 @@ column.
    R9     trb          e6a5979      route        +31.4       0          -12.5  0         0      3,015           `r9_fault_mends`_
    R9     trb          e6a5979      eco          +41.0       0          +8.6   0         0      3,041           `r9_fault_mends`_
    R9     trb          e6a5979      eco2         +40.9       0          +9.9   0         0      3,042           `r9_fault_mends`_
+   R9     trb          e6a5979      final        +40.7       0          +8.8   0         0      n/a             `r10_readout_end`_
+   M10    trb          72db709      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
+   R10    trb_channel  3fceafe      final        +44.1       0          +14.0  0         0      4,177           `r10_readout_end`_
+   SR10a  trb_channel  3fceafe      sign-off     +44.1       0          +12.3  n/a       0      4,177           `r10_readout_end`_
+   SR10   trb_channel  28c0c80      sign-off     +44.1       0          +12.3  n/a       0      4,177           `r10_readout_end`_
+   R10a   trb          3fceafe      route        n/r         n/r        n/r    147       n/r    n/a             `r10_readout_end`_
+   R10    trb          663936e      route        +23.0       0          -10.5  0         0      n/a             `r10_readout_end`_
+   R10    trb          663936e      eco          +19.0       0          -7.0   0         0      n/a             `r10_readout_end`_
+   R10    trb          663936e      eco2         +19.0       0          +10.0  0         0      n/a             `r10_readout_end`_
+   C10    both         663936e      checks       n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -144,3 +154,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _t7_clean_rebuild: t7_clean_rebuild.rst
 .. _r8_release: r8_release.rst
 .. _r9_fault_mends: r9_fault_mends.rst
+.. _r10_readout_end: r10_readout_end.rst

@@ -22,26 +22,44 @@ Test command: `make -j3 ci`
 
 ## Status
 
-Six RTL faults against the interface specification were mended after
-release 1.1 (commits 7a1e967, 1674905 and 2947d24; record
-`runs/r9_fault_mends.rst`): the trace window when the capture count passes
-a multiple of 4,096, the FIFO reset handshake from its power-up phase, a
-probe reset right after an arm, a host reset after the last packet but
-before the host had it, a read right behind a `CONTROL` write, and an arm
-after a core reset with the probe clock stopped. Each has a test that fails
-on the RTL before its mend: five in the testbench and the FIFO power-on
-check (`make fifo-power-on`, in CI). On the mended RTL the bench passes its
-twelve runs, coverage reads 99.39% of lines and 98.57% of branches, and
-26 of 30 mutants (18 of 20 in control logic) are caught.
+The RTL holds eight mends of faults against the interface specification
+made after release 1.1. Six came with run R9 (commits 7a1e967, 1674905 and
+2947d24; record `runs/r9_fault_mends.rst`): the trace window when the
+capture count passes a multiple of 4,096, the FIFO reset handshake from its
+power-up phase, a probe reset right after an arm, a host reset after the
+last packet but before the host had it, a read right behind a `CONTROL`
+write, and an arm after a core reset with the probe clock stopped. Two mend
+faults of those (commit 3fceafe; record `runs/r10_readout_end.rst`): read
+responses that follow the last trace packet no longer hold the unit in
+`READOUT`, and a FIFO side in reset no longer holds its partner until its
+reset ends, so frames after a probe reset reach the compare stage with the
+latency of section 4.4. Each mend has a test that fails on the RTL before
+it, in the testbench or in the FIFO power-on check (`make fifo-power-on`,
+in CI). On the final RTL the bench passes its twelve runs, coverage reads
+99.30% of lines and 98.36% of branches, and 26 of 30 mutants (18 of 20 in
+control logic) are caught (run M10).
 
-Both levels are being rebuilt from the mended RTL (run R9, `make` in a
-clean clone of e6a5979). The rebuilt channel partition is signed off:
-`SIGNOFF PASS trb_channel: 27 passed` (run SR9). The top's rebuild had
-finished two of its five ECO rounds when this was written (setup +40.9 ps
-at SS, hold +9.9 ps at FF, flow reports). Until it is finished and signed
-off, the top's figures below are those of release 1.1's top (run T7,
-commit 3763cc2), whose layout holds the RTL before the mends, and `views/`
-holds T7's views.
+Both levels are being laid out again from the final RTL by `make` in a
+clean clone (run R10). The channel partition is rebuilt and signed off:
+`SIGNOFF PASS trb_channel: 27 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record` (run SR10: setup +44.1 ps at SS,
+hold +12.3 ps at FF, 64.52 mW at TT). The top's rebuild had finished two of its ECO rounds when this was written
+(setup +19.0 ps at SS, hold +10.0 ps at FF, flow reports) and goes on from
+the stage that make last wrote. The top's sign-off and
+its own checks have not run on R10. Until they have, the top's figures
+below are those of release 1.1's top (run T7, commit 3763cc2), whose layout
+holds the RTL before the mends, and `views/` holds T7's views. R9's top,
+on the RTL of 513370a, reached its views (setup +40.7 ps at SS, hold
++8.8 ps at FF) but was never signed off.
+
+R10 met two stops, each now handled in the committed files. The top's
+first global routing kept 147 overflow where the first buffer of the top's
+delay chain had been legalized 23 um from the centre tap that feeds it
+over the trunk's wide-rule net, so the clock-tree stage now fixes the
+chains' buffers beside that tap (commit 663936e). The partition's first
+sign-off run failed crossings because synthesis had merged two Gray pointer
+bits into equal registers under other names, which the crossing lists of
+both levels now name (commits 28c0c80 and fe1d54a).
 
 The rest of this section describes release 1.1 (commit 3763cc2,
 `doc/release_1.1.rst`), whose levels were rebuilt by `make` from a clean
@@ -90,14 +108,14 @@ found no partition power and was stopped).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| cells per channel (plan) | 8 to 16 comparators, about 24,000 cells | 8 comparators, 26,690 at synthesis (mended RTL; 27,031 before) | SR9 |
+| cells per channel (plan) | 8 to 16 comparators, about 24,000 cells | 8 comparators, 26,635 at synthesis (final RTL; 27,031 in release 1.1) | SR10 |
 | top cells (plan) | about 15,000 | 18,866 at synthesis; the plan's figure was an estimate (specification, section 2) | T6 |
 | whole design | about 111,000 placed cells | 123,557 placed (4 x 26,058 + 19,325, as counted by the place stages); 126,990 at synthesis | R7, T7 |
-| channel outline at 53% start | about 100 x 175 um; goal 18,963.1 um2 | 103.8 x 182.3 um, 18,915 um2 (mended RTL) | SR9 |
+| channel outline at 53% start | about 100 x 175 um; goal 18,963.1 um2 | 103.8 x 182.3 um, 18,915 um2 (final RTL) | SR10 |
 | die outline | near 2:1, long side south; goal 117,120 um2 | 475.6 x 246.2 um (1.93:1), 117,119.6 um2 | T7, ST7d |
 | plain channels between partitions | at most 12 um, only wiring, repeaters and trunk | 9.7 to 10.2 um; 236 repeaters in the middle channel and no other cell | C7b |
-| channel setup and hold, both modes, SS and FF | met | +39.2 ps setup, +11.9 ps hold, sign-off (mended RTL) | SR9 |
-| channel IR drop, DRC, LVS, equivalence, gate-level bench | pass | pass (mended RTL) | SR9 |
+| channel setup and hold, both modes, SS and FF | met | +44.1 ps setup, +12.3 ps hold, sign-off (final RTL) | SR10 |
+| channel IR drop, DRC, LVS, equivalence, gate-level bench | pass | pass, IR drop 0.48% (final RTL) | SR10 |
 | top setup and hold, both modes, SS, TT and FF | met | setup +16.2 ps at SS, hold +10.0 ps at FF (worst of both modes and three corners) | ST7d |
 | top LVS, equivalence, crossings, gate-level bench | pass | pass | ST7d |
 | top routing check (router's checker afresh) | no marker | no marker (ST6j: 10 M6 spacing markers beside the trunk's wide wire, mended by routing the trunk afresh with its neighbours) | ST7d |
@@ -109,7 +127,7 @@ found no partition power and was stopped).
 | clock slew at register pins (sign-off) | 60 ps at TT | pass in both modes (T6g: 18 pins over on four leaves, split by the third ECO round) | ST7d |
 | electrical slew and capacitance (sign-off) | Liberty and SDC limits | pass in both modes at SS, TT and FF (ST7: one pin at 0.351 ns, mended by the last stage's buffer) | ST7d |
 | gate enable setup and hold, SS and FF | met | met at both corners; smallest setup +263.7 ps at SS | C7b |
-| core flops behind the five gates | at least 90% | 94.9% (1,059 ungated, budget 1,400) | C7b |
+| core flops behind the five gates | at least 90% | 94.9% (19,541 of 20,600; 1,059 ungated, budget 1,400), final RTL's netlists | C10 |
 | SLVT share of cells | at most 32% | 99 of 146,066 cells (0.1%), final top with four final partitions | C7b |
 | top static IR drop | 2.5% (top share) | sign-off 5.185% VDD / 6.2844% VSS at the partitions' single nodes (open, 'tool:' row; ST6m: 3.26% VSS beside them, at most 1.94% / 2.15% elsewhere); own check 1.137% / 1.285%, and 2.38% / 2.34% on T6m with the command's per-instance power | ST7d, C7b, T6m |
 | power at TT, workload | estimate | 309.05 mW (four partitions at 64.37 mW each) | ST7d |
@@ -117,8 +135,8 @@ found no partition power and was stopped).
 | captured frames, workload | at least 4,096 | 6,038 | ST7d |
 | lost frames, workload | 0 | 0 | ST7d |
 | compress rate while staging has room | 100% | 100% | ST7d |
-| testbench coverage, lines / branches | 90% / 90% | 99.39% / 98.57% (top); 99.56% / 98.90% (partition), mended RTL and bench | M9, SR9 |
-| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20; partition 27 of 30 / 16 of 20, mended RTL and bench | M9, SR9 |
+| testbench coverage, lines / branches | 90% / 90% | 99.30% / 98.36% (top); 99.35% / 98.35% (partition), final RTL and bench | M10, SR10 |
+| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20; partition 28 of 30 / 17 of 20, final RTL and bench | M10, SR10 |
 
 All figures above come from the runs listed in [runs/](runs/README.rst),
 at the commit that the runs table gives for each run. Figures that pass
@@ -152,20 +170,34 @@ each with its reason from a report or a failing test: run ST5 missed setup
 by 52.3 ps from the input port `host_out_ready` through eight gates into the
 host-out register file's read enable, so every host link port now has a
 register slice (commit f4a6a84, interface specification, section 6.1); and
-the six mends of faults against the interface specification after release
-1.1 (commits 7a1e967, 1674905, 2947d24; record `runs/r9_fault_mends.rst`).
-Any further RTL change needs a reason from a report, a review or a failing
-test. At the partitions' 53%
-starting utilization the die is 475.6 x 246.2 um, 0.1171 mm2.
+the eight mends of faults against the interface specification after
+release 1.1 (commits 7a1e967, 1674905, 2947d24 and 3fceafe; records
+`runs/r9_fault_mends.rst` and `runs/r10_readout_end.rst`), each with a test
+that fails on the RTL before it. Any further RTL change needs a reason from
+a report, a review or a failing test. At the partitions' 53% starting
+utilization the die is 475.2 x 246.2 um, 0.1170 mm2 (runs R9 and R10).
 
 ## What is open
 
-The top's layout on the mended RTL is not finished (run R9, record
-`runs/r9_fault_mends.rst`), so the top's sign-off, its own checks, the
-integration notes' figures and the committed views still describe release
-1.1's top T7. The partition's mutant survivor 98 (the probe side's
-handshake acknowledge stuck at 1) has no test yet; by reading it shows at
-no port.
+The top's layout on the final RTL is not finished (run R10, record
+`runs/r10_readout_end.rst`), so the top's sign-off, its own checks, the
+integration notes' top figures and the committed views still describe
+release 1.1's top T7, and no release has been cut from the final RTL. Also
+open on the final RTL:
+
+- The partition's mutant survivor 98 (the probe side's handshake
+  acknowledge stuck at 1) has no test; by reading it shows at no port, and
+  it was not simulated.
+- The testbench's test of the probe-reset latency aims the matching frame
+  at the first to third frame after the release and runs 1 GHz probe
+  clocks only; it allows a late synchronizer within 0.1 ns of a probe
+  edge, an allowance of its own, since the specification gives none.
+- The FIFO power-on check covers each FIFO alone, so the host-out drain's
+  taken count, which the host side's reset check also reads, is tied to
+  cleared there and is not in that check.
+- `make signoff` has not run in one call on the final RTL. R10's steps ran
+  one at a time in a clean clone, and two of them again after the commits
+  named above.
 
 The open items stand in `signoff/pending` with their figures; the record
 `runs/t7_clean_rebuild.rst` gives release 1.1's top figures and
