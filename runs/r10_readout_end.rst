@@ -194,8 +194,10 @@ placement):
    ==============  ===========  ========  =========  ===================  ======================================
 
 The third ECO round (its leaf split, shift-mode repair and functional
-repair) was in its second routing session when this record was written,
-after DRT-1231 at ``u_decoder/cfg_wdata[35]``. The rounds after it, the
+repair) was in its third routing session when this record was written. Its
+first stopped on DRT-1231 at ``u_decoder/cfg_wdata[35]``, and its second
+left the trunk's nets partially annotated in the extraction, so the third
+routes the ten trunk nets afresh. The rounds after it, the
 last stage, the final and view stages, the top's sign-off and its own
 checks have not run on R10. Of the own checks only the count of gated
 flops ran (run C10, on the synthesized netlists of both levels)::
@@ -207,7 +209,7 @@ flops ran (run C10, on the synthesized netlists of both levels)::
 The core clock's skew at the flow's own reading stays above 100 ps in every
 stage from the route on (104.4 to 104.7 ps), as on R9 and T7.
 
-CI (``.ci/run`` in a clean clone of fe1d54a with an empty HOME) passed.
+CI (``.ci/run`` in a clean clone with an empty HOME) passed on fe1d54a and on ab3d838.
 
 What was not run
 ================
