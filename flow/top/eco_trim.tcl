@@ -19,6 +19,8 @@
 #     markers on M6 and M7 from the fourth pass on). A session that still
 #     ends with markers records their nets for the next session to route
 #     afresh, as the ECO rounds do (run_eco.sh);
+#   - moves any cell other than a repeater out of the plain channels
+#     between the partitions, and routes its nets with the rest;
 #   - then, on the extraction of that routing, chooses threshold-voltage
 #     swaps for setup, which eco_swap.tcl applies. A swap keeps the cell's
 #     footprint and pins, so no wire changes and the repair is timed on the
@@ -233,11 +235,95 @@ foreach pin_name $slew_pins {
     incr buffers
 }
 
+# ----------------------------------------------------------------------------
+# Plain channels: logic moved out
+# ----------------------------------------------------------------------------
+
+# The middle channel keeps rows for the trunk and repeaters under a soft
+# blockage, which global placement does not keep logic out of (run R10:
+# the host link's output registers and their enable gates, ten cells, stood
+# in its south end beside the pins). Each such cell is put under its
+# channel and legalized with the channels held by hard blockages, so it
+# lands in the south strip beside the channel's mouth.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $channel_master} {
+        lappend partitions [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set partitions [lsort -integer -index 0 $partitions]
+set channel_blockages {}
+set evicted {}
+foreach west_item [lrange $partitions 0 end-1] east_item [lrange $partitions 1 end] {
+    set west_box [[lindex $west_item 1] getBBox]
+    set east_box [[lindex $east_item 1] getBBox]
+    set west [$west_box xMax]
+    set east [$east_box xMin]
+    set north [$west_box yMax]
+    lappend channel_blockages [odb::dbBlockage_create $block $west 0 $east $north]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [is_repeater $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x <= $west || $x >= $east || $y >= $north} {
+            continue
+        }
+        lassign [$inst getLocation] x0 y0
+        $inst setLocation $x0 [expr {[$west_box yMin] - [$master getHeight]}]
+        $inst setPlacementStatus PLACED
+        lappend evicted $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+
+# Up to 100 um along the strip: the placer's default of 500 sites left one
+# register without a site.
+if {[llength $evicted]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $evicted} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {100 20}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
+set kept $before
+foreach inst $evicted {
+    dict set kept [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 if {$buffers} {
-    legalize_changed_cells $before
+    legalize_changed_cells $kept
+} elseif {[llength $evicted]} {
+    check_placement -verbose
+}
+foreach inst $evicted {
+    lassign [dict get $before [$inst getName]] from_location
+    lappend changes [format "moved %s out of a plain channel, (%.2f, %.2f) to (%.2f, %.2f) um" [$inst getName] \
+        [expr {[lindex $from_location 0] / [dbu]}] [expr {[lindex $from_location 1] / [dbu]}] \
+        [expr {[lindex [$inst getLocation] 0] / [dbu]}] [expr {[lindex [$inst getLocation] 1] / [dbu]}]]
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {$inst in $evicted} {
+        continue
+    }
     if {[dict exists $before $name] && [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
         error "legalization moved instance $name"
     }
@@ -266,8 +352,8 @@ dict for {name net} $touched {
     }
 }
 end_incremental_routing
-puts [format "eco_trim: %d slew pins before, %d buffers, %d nets routed" \
-    $slew_before $buffers [dict size $touched]]
+puts [format "eco_trim: %d slew pins before, %d buffers, %d cells moved out of plain channels, %d nets routed" \
+    $slew_before $buffers [llength $evicted] [dict size $touched]]
 
 if {[info exists trunk_ndr]} {
     apply_trunk_rule
@@ -361,6 +447,7 @@ foreach {label value} [list \
     "setup violations after routing" $setup_before \
     "slew pins before" $slew_before \
     "slew buffers" $buffers \
+    "cells moved out of plain channels" [llength $evicted] \
     "nets rerouted" [dict size $touched] \
     "routing DRC markers" $markers \
     "threshold swaps chosen" [llength $swaps]] {
