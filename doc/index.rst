@@ -18,3 +18,4 @@ processor die, in ASAP7 at 1.06 GHz. Its documents are listed below.
    integration
    release_1.0
    release_1.1
+   release_1.2

@@ -191,34 +191,125 @@ placement):
                                                                           ``u_host_port/in_port_data[40]``)
    eco2            18:48        +19.0     +10.0      407.1 to 511.7 ps    two sessions (routing markers: the
                                                                           ten trunk nets routed afresh)
+   eco3            19:56        +19.0     +9.4       407.2 to 512.6 ps    three sessions (DRT-1231 at
+                                                                          ``u_decoder/cfg_wdata[35]``, then
+                                                                          partially annotated trunk nets)
+   eco4            21:15        +19.0     +10.0      427.4 to 531.7 ps    one session, 12 nets routed
+   eco5            21:34        +18.7     +9.9       418.0 to 523.7 ps    one session, trunk routed afresh
+                                                                          (no leaf over 60 ps to split)
+   eco6 (a)        21:36        +18.7     +9.9       418.0 to 523.7 ps    nothing to trim, no swap
+   eco6            22:12        +18.7     +9.9       407.4 to 511.8 ps    ten cells moved out of the middle
+                                                                          channel, 37 nets routed, no marker
    ==============  ===========  ========  =========  ===================  ======================================
 
-The third ECO round (its leaf split, shift-mode repair and functional
-repair) was in its third routing session when this record was written. Its
-first stopped on DRT-1231 at ``u_decoder/cfg_wdata[35]``, and its second
-left the trunk's nets partially annotated in the extraction, so the third
-routes the ten trunk nets afresh. The rounds after it, the
-last stage, the final and view stages, the top's sign-off and its own
-checks have not run on R10. Of the own checks only the count of gated
-flops ran (run C10, on the synthesized netlists of both levels)::
+The stages from the clock tree on ran at eleven threads, the floorplan,
+scan and placement (R10a) at twelve. The fourth round was first started
+at the end of one working session and ended at its stop; ``make`` ran it
+again from the third round's database in the next.
 
-    behind gates        19541 (94.9%, at least 90%)
-    ungated              1059 (at most 1400)
-    GATED FLOPS PASS
+The own geometry check on the first final database (eco6 (a)) failed::
 
-The core clock's skew at the flow's own reading stays above 100 ps in every
-stage from the route on (104.4 to 104.7 ps), as on R9 and T7.
+    u_channel1 to u_channel2       10.260        220         10
+    FAIL channel u_channel1 to u_channel2 holds 10 cells other than repeaters,
+      such as u_host_port/_2078_ (OA21x2_ASAP7_75t_L), ...
 
-CI (``.ci/run`` in a clean clone with an empty HOME) passed on fe1d54a and on ab3d838.
+Global placement had put four of the host link's output registers
+(``host_out_data[1]``, ``[27]``, ``[41]``, ``[63]``) and six gates of their
+enables in the south end of the middle channel, 5.8 to 17.7 um up, beside
+the host pins. The channel keeps rows for the trunk and repeaters under a
+soft blockage, which the global placer does not keep logic out of; on T7
+it had happened to stay clear. The placement database has them there
+already, and no later stage moved them. Commit ac129a4 adds a step to the
+last ECO stage (``eco_trim.tcl``): each cell other than a repeater in a
+plain channel is put below the channel and legalized with hard blockages
+over the channels, up to 100 um along the south strip (the placer's
+default of 500 sites left one register without a site in a scratch
+session). On R10 the ten cells moved into the strip, the farthest,
+``host_out_data[27]``, by about 46 um; their 37 nets were routed with the
+trunk afresh in one session, with no marker and no change of slack at the
+flow's reading. The stage's list of moves prints the coordinates
+truncated to whole microns. The sign-off run and the own checks that had
+started on eco6 (a) were stopped, and the final, view, sign-off and check
+steps ran again on the new final database.
+
+Sign-off of the top (ST10)
+==========================
+
+``make views-commit`` and ``make signoff-top SIGNOFF_J=12`` ran in the
+clone on R10's final top, with SR10's partition report in place::
+
+    SIGNOFF OPEN trb (not signed off): 28 passed; open: ir; not applicable:
+      lock, frozen, antenna, faults, record
+
+.. table:: The top's sign-off, ST10 against release 1.1's ST7d
+
+   ========================  ==============  ==============
+   figure                    ST7d (T7)       ST10 (R10)
+   ========================  ==============  ==============
+   setup at SS               +16.2 ps        +18.7 ps
+   hold at FF                +10.0 ps        +9.9 ps
+   synthesis cells           18,866          19,297
+   wire length               406,764 um      365,142 um
+   power at TT               309.05 mW       309.85 mW
+   captured frames           6,038           6,061
+   IR, VDD / VSS             5.185/6.2844%   5.1661/6.2979%
+   ========================  ==============  ==============
+
+DRC ran on 240 of the die's 1,200 windows and passed; the router's
+checker afresh found no marker. The IR items stand open under the row
+with the 'tool:' reason, at the partitions' single nodes as before.
+Coverage reads 99.30% of lines and 98.36% of branches, and 26 of 30
+mutants (18 of 20 in control logic) are caught, as in M10. The run took about 20 minutes at twelve threads.
+
+The project's own checks (C10, ``make -k -j3 checks`` with the final
+databases of both levels) read:
+
+.. table:: The project's own checks on R10 (C10)
+
+   ======================  ======  ==============================================
+   check                   result  figure
+   ======================  ======  ==============================================
+   scan shift              pass    2 chain sets (partition and top)
+   four-state reset        pass    3 sequences
+   FIFO power-on           pass    768 cases
+   SLVT share              pass    44 of 146,573 cells
+   geometry                pass    channels 9.828 / 10.260 / 9.828 um, 220
+                                   repeaters and no other cell in the middle
+   gated flops             pass    19,541 of 20,600 (94.9%)
+   flat timing             pass    func and shift, SS and FF
+   clock report, SS        fail    core 407.4 to 511.8 ps, skew 104.4 ps
+   clock report, FF        pass
+   gate enables            pass    smallest setup +256.0 ps at SS
+   top grid drop           fail    VDD 1.182%, VSS 3.678% (limit 2.5%)
+   risk paths              pass    both levels
+   ======================  ======  ==============================================
+
+The drop check's 61 VSS nodes over 2.5% lie on the top row's rail
+(y 243.54 um) from x 250.1 um, where the row starts beside the host-in
+FIFO's register file, to x 266 um. The node voltages fall about 0.8 mV
+per um eastward, from 25.7 mV at the repair buffer ``wire3500``
+(BUFx12f) to 4.4 mV at x 276.9 um, so that rail piece is fed from its
+east end only, and its loads (mostly hold buffers of staging bank 2)
+draw through it. On T7 the same check read 1.285% on VSS. The grid's
+lack of a via stack further west was not traced, and no repair was made.
+The core skew misses as on every top since T6 (T7: 111.5 ps).
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed on fe1d54a, on
+ab3d838 and on the content of f1f603b.
 
 What was not run
 ================
 
-* The top's rounds from the third on, its sign-off and its own checks, as
-  above; the top's committed views are still T7's.
 * ``make signoff`` in one call. R10's steps ran one at a time in the clone:
-  ``make channel-backend``, ``make top-synth``, ``make top-backend`` (twice,
-  the second after commit 663936e) and ``make signoff-channel`` (twice, the
-  second after commit 28c0c80).
-* A test for the partition's mutant survivor 98, and a simulation of it.
+  ``make channel-backend``, ``make top-synth``, ``make top-backend`` (four
+  times: after commit 663936e, across two working sessions, and after
+  commit ac129a4), ``make signoff-channel`` (twice, the second after commit
+  28c0c80) and ``make signoff-top``.
+* A test that catches the partition's mutant survivor 98. One attempt
+  (twelve core resets in capture, then a capture whose windows must start
+  together in every channel) passed on the RTL, and the mutant still
+  survived it in a mutants run of the partition (``--only
+  coverage,mutants``), so it was not added.
 * The power-mode scenarios (``make power-modes``) on R10's netlists.
+* A rebuild of the top from its placement with the plain channels closed
+  to logic at placement. The last ECO stage moves such cells instead.

@@ -1,20 +1,20 @@
 name,figure,value
-trb,bench_capture_frames,6038
+trb,bench_capture_frames,6061
 trb,bench_capture_lost_frames,0
 trb,bench_compress_rate_pct,100
-trb,cell_area_um2,3104.46
-trb,core_area_um2,115565
-trb,die_area_um2,117120
-trb,excepted_endpoints,118
+trb,cell_area_um2,3152.87
+trb,core_area_um2,115460
+trb,die_area_um2,117013
+trb,excepted_endpoints,132
 trb,exceptions,10
-trb,hold_slack_ns,0.010035
+trb,hold_slack_ns,0.009924
 trb,max_delays_ns,1.743
 trb,period_ns,0.943
-trb,power_mw,309.054
-trb,setup_slack_ns,0.016205
-trb,synth_cells,18866
-trb,timed_endpoints,16642
-trb,wire_length_um,406764
+trb,power_mw,309.85
+trb,setup_slack_ns,0.018733
+trb,synth_cells,19297
+trb,timed_endpoints,16846
+trb,wire_length_um,365142
 trb_channel,bench_capture_frames,6061
 trb_channel,bench_capture_lost_frames,0
 trb_channel,bench_compress_rate_pct,100
