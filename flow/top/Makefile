@@ -227,7 +227,9 @@ $(BUILD_DIR)/eco5.odb: $(BUILD_DIR)/eco4.odb $(TOP_FLOW_DIR)/eco_leaves.tcl $(TO
 # round (run T7: setup -4.4 ps at the slow corner on three endpoints, one
 # pin over the slew limit): one buffer on each net over the slew limit,
 # any logic that placement left in a plain channel moved out (run R10: ten
-# cells of the host port), routed with the trunk afresh, then threshold swaps for setup, which change
+# cells of the host port), the grid's missing via stacks over the staging
+# banks added (run R10: 3.678% of VSS drop in the own check), routed with
+# the trunk afresh, then threshold swaps for setup, which change
 # no wire, chosen on the extraction of the stage's own routing
 # (eco_trim.tcl) and applied in a session of their own (eco_swap.tcl).
 $(BUILD_DIR)/eco6.odb: $(BUILD_DIR)/eco5.odb $(TOP_FLOW_DIR)/eco_trim.tcl $(TOP_FLOW_DIR)/eco_swap.tcl \

@@ -21,6 +21,8 @@
 #     afresh, as the ECO rounds do (run_eco.sh);
 #   - moves any cell other than a repeater out of the plain channels
 #     between the partitions, and routes its nets with the rest;
+#   - adds the grid's missing via stacks from rails to M5 straps over the
+#     staging banks' halos;
 #   - then, on the extraction of that routing, chooses threshold-voltage
 #     swaps for setup, which eco_swap.tcl applies. A swap keeps the cell's
 #     footprint and pins, so no wire changes and the repair is timed on the
@@ -328,6 +330,130 @@ foreach inst [$block getInsts] {
         error "legalization moved instance $name"
     }
 }
+# ----------------------------------------------------------------------------
+# Grid: via stacks on rails that begin at a macro's halo
+# ----------------------------------------------------------------------------
+
+# The floorplan's grid left the first row above each staging bank's halo
+# without via stacks from its rails to the M5 straps, so the rail piece
+# over a bank is fed from the bank's ends alone (run R10: 3.678% of drop on
+# VSS at the top row over staging bank 2, own drop check). Each crossing of
+# an M5 strap with a rail of its net that has no stack gets one, copied
+# from a stack of that net, and the signal nets near it are routed again.
+proc grid_rails {net} {
+    set rails {}
+    set straps {}
+    set stacks {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    continue
+                }
+                set name [$via getName]
+                if {[string match via1_2_* $name]} {
+                    lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                } elseif {[string match VIA45_* $name]} {
+                    lappend stacks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax] $swire]
+            }
+        }
+    }
+    return [list $rails $straps $stacks]
+}
+
+# Via stack of a net around one existing VIA45: each box's via or layer,
+# offset from the stack's centre
+proc stack_template {net} {
+    foreach swire [$net getSWires] {
+        set boxes [$swire getWires]
+        foreach box $boxes {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match VIA45_* [[$box getBlockVia] getName]]} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set template {}
+            foreach other $boxes {
+                set ox [expr {([$other xMin] + [$other xMax]) / 2}]
+                set oy [expr {([$other yMin] + [$other yMax]) / 2}]
+                if {$ox != $x || $oy != $y} {
+                    continue
+                }
+                if {[$other isVia]} {
+                    if {[$other getBlockVia] eq "NULL"} {
+                        continue
+                    }
+                    set name [[$other getBlockVia] getName]
+                    if {[regexp {^VIA(23|34|45)_} $name]} {
+                        lappend template [list via [$other getBlockVia]]
+                    }
+                } elseif {[[$other getTechLayer] getName] in {M3 M4}} {
+                    lappend template [list rect [$other getTechLayer] \
+                        [expr {[$other xMin] - $x}] [expr {[$other yMin] - $y}] \
+                        [expr {[$other xMax] - $x}] [expr {[$other yMax] - $y}]]
+                }
+            }
+            set kinds [lmap item $template {expr {[lindex $item 0] eq "via" ? [[lindex $item 1] getName] : "rect"}}]
+            if {[llength [lsearch -all -regexp $kinds {^VIA(23|34|45)_}]] == 3} {
+                return $template
+            }
+        }
+    }
+    error "stack_template: no complete VIA23-VIA34-VIA45 stack on [$net getName]"
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set new_stacks {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    lassign [grid_rails $net] rails straps stacks
+    set template [stack_template $net]
+    set present [dict create]
+    foreach stack $stacks {
+        dict set present $stack 1
+    }
+    foreach strap $straps {
+        lassign $strap x bottom top swire
+        foreach rail $rails {
+            lassign $rail west east y
+            if {$x <= $west || $x >= $east || $y <= $bottom || $y >= $top || [dict exists $present [list $x $y]]} {
+                continue
+            }
+            set inside 0
+            foreach box $macro_boxes {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} {
+                continue
+            }
+            foreach item $template {
+                if {[lindex $item 0] eq "via"} {
+                    odb::dbSBox_create $swire [lindex $item 1] $x $y STRIPE
+                } else {
+                    lassign $item kind layer x0 y0 x1 y1
+                    odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] STRIPE
+                }
+            }
+            dict set present [list $x $y] 1
+            lappend new_stacks [list $net_name $x $y]
+            lappend changes [format "via stack on %s at (%.3f, %.3f) um" $net_name [expr {$x / double([dbu])}] [expr {$y / double([dbu])}]]
+        }
+    }
+}
+
+
 # The buffered nets, and the nets that an earlier session of this stage
 # named, lose their wires. So do the trunk's nets when anything is routed:
 # the detailed router's later passes took up pieces of trunk wires that
@@ -352,8 +478,8 @@ dict for {name net} $touched {
     }
 }
 end_incremental_routing
-puts [format "eco_trim: %d slew pins before, %d buffers, %d cells moved out of plain channels, %d nets routed" \
-    $slew_before $buffers [llength $evicted] [dict size $touched]]
+puts [format "eco_trim: %d slew pins before, %d buffers, %d cells moved out of plain channels, %d via stacks, %d nets routed" \
+    $slew_before $buffers [llength $evicted] [llength $new_stacks] [dict size $touched]]
 
 if {[info exists trunk_ndr]} {
     apply_trunk_rule
@@ -448,6 +574,7 @@ foreach {label value} [list \
     "slew pins before" $slew_before \
     "slew buffers" $buffers \
     "cells moved out of plain channels" [llength $evicted] \
+    "via stacks added" [llength $new_stacks] \
     "nets rerouted" [dict size $touched] \
     "routing DRC markers" $markers \
     "threshold swaps chosen" [llength $swaps]] {
