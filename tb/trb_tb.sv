@@ -894,6 +894,7 @@ module trb_tb;
   bit      cap_check_post;
   bit      cap_backlog;
   realtime cap_release     [4];
+  realtime cap_restart     [4];
   int      release_frames  [4];
 
   // frames of one channel whose capture is uncertain or forbidden
@@ -947,6 +948,7 @@ module trb_tb;
       cap_length[k]      = shadow_length[k];
       cap_expect_lost[k] = 0;
       cap_release[k]     = -1.0;
+      cap_restart[k]     = -1.0;
       zone_count[k]      = 0;
       add_zone(k, -1.0, cap_arm_time, FRAME_NEVER);
       add_zone(k, cap_arm_time, armed_by + 4.0 * probe_period_ns[k] + 4.0 * core_period_ns, FRAME_MAYBE);
@@ -1169,6 +1171,20 @@ module trb_tb;
     release_frames[k] = length - position;
   endtask
 
+  // A probe clock that restarts after the arm gets the capture enable within
+  // four of its cycles, so a window that reaches back to ring address 0 must
+  // start at a frame sampled by the fifth probe edge after the restart.
+  task automatic check_restart(int k, int length, int offset, int trigger_address);
+    realtime first;
+    if (length == 0 || offset != -trigger_address)
+      fail($sformatf("channel %0d window of %0d frames at offset %0d, trigger frame address %0d, expected a window from ring address 0",
+                     k, length, offset, trigger_address));
+    first = sent_time(k, window_index[k][0]);
+    if (first > cap_restart[k] + 5.0 * probe_period_ns[k])
+      fail($sformatf("channel %0d captured first the frame sampled at %0.3f ns, %0.1f probe cycles after its clock restarted behind the arm; capture must start within four probe cycles",
+                     k, first, (first - cap_restart[k]) / probe_period_ns[k]));
+  endtask
+
   // Checks one channel's window against its log and its registers.
   task automatic check_channel(int k);
     int      length;
@@ -1225,6 +1241,8 @@ module trb_tb;
     if (cap_release[k] >= 0.0)
       check_release(k, length, offset, total, trigger_address);
     locate_window(k, length);
+    if (cap_restart[k] >= 0.0)
+      check_restart(k, length, offset, trigger_address);
     window_frames[k] = length;
 
     // trigger frame
@@ -2825,8 +2843,10 @@ module trb_tb;
   // Test: core reset
   // ==========================================================================
 
+  localparam int CAPTURE_RESETS = 12;
+
   task automatic test_reset_core();
-    $display("reset_core: alone in capture and in readout, minimum length, held access, link closed until a host reset");
+    $display("reset_core: alone in capture and in readout, minimum length, held access, link closed until a host reset, repeated in capture");
     probe_period_ns[3] = 2.0;
     power_on();
 
@@ -2867,6 +2887,43 @@ module trb_tb;
     core_reset_with_held_read("core reset with readout stalled");
     expect_core_reset_values("after a core reset with readout stalled");
     full_capture("capture after a stalled readout", 4'hA, 1);
+
+    // A core reset that leaves a frame FIFO's pointers one frame apart from
+    // its counts makes that channel start its next capture a frame late. The
+    // resets are repeated so that such offsets add up, and the probe clocks
+    // stop over the arm so that the start is timed from their restart.
+    $display("  %0d core resets in capture, then a capture with the probe clocks restarted after the arm", CAPTURE_RESETS);
+    for (int i = 0; i < CAPTURE_RESETS; i++) begin
+      reg_write(TARGET_TOP, REG_CONTROL, 64'hF | CONTROL_ARM);
+      #150.0;
+      fork
+        pulse_core_reset_minimum();
+        begin
+          wait (core_rst_n === 1'b0);
+          wait (core_rst_n === 1'b1);
+          pulse_host_reset_minimum();
+        end
+      join
+    end
+    clear_shadows();
+    for (int k = 0; k < 4; k++)
+      set_window(k, 1023, 1024);
+    set_post_count(25);
+    set_marker_comparator(1, 2, 15'h0555, 1'b1);
+    set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(1, 2));
+
+    // probe clocks stopped until the STATUS read behind the arm is answered
+    for (int k = 0; k < 4; k++)
+      probe_running[k] = 1'b0;
+    arm(4'hF);
+    for (int k = 0; k < 4; k++) begin
+      probe_running[k] = 1'b1;
+      cap_restart[k]   = $realtime;
+      add_zone(k, cap_restart[k], cap_restart[k] + 5.0 * probe_period_ns[k], FRAME_MAYBE);
+    end
+    #250.0;
+    trigger_marker(1, 2'b10, 15'h0555);
+    finish_capture("capture after repeated core resets", 30000.0);
   endtask
 
   // ==========================================================================
