@@ -35,17 +35,14 @@ each level is written by ``make risk-paths`` (section 11).
 
 Both levels were laid out again from the final RTL by ``make`` in a clean
 clone (run R10). The channel partition is signed off on that layout (run
-SR10), and its figures below come from R10 and SR10, except the known-risk
-paths of section 11, which were last measured on the partition of run R6.
-The top of R10 is still in its ECO rounds and is not signed off. Of its own
-checks only the count of gated flops has been made on it (run C10). The
-top's other figures below are therefore those of release 1.1's top (run T7,
-laid out from the RTL before the last mends, with its own checks C7b and its
-sign-off run ST7d), and each section names them. The die, the pins and the
-scan chains are those of R10, because its floorplan and scan stages are
-final. The top's LEF and its Liberty at SS, TT and FF committed in
-``views/`` are still those of T7. In that LEF the die is 475.632 um wide,
-and the pins stand 0 to 1.008 um further east than in R10.
+SR10). The top's sign-off run on R10 (run ST10) leaves one item open
+(section 12), and the project's own checks were run on both levels of R10
+(run C10). The figures below come from these runs, and each names its run.
+Two were not made again on R10: the bump places of section 8, chosen on the
+floorplan of release 1.1, whose straps R10 keeps, and the power of the
+regional gates in section 10, measured on release 1.1's layout. The top's
+LEF and its Liberty at SS, TT and FF committed in ``views/`` are those of
+R10.
 
 2. Pins
 =======
@@ -140,12 +137,12 @@ assumed anywhere in the block.
 Each probe clock is forwarded with its probe bus, and the bus launches on
 the clock's rising edge. The probe clock runs from its die pin straight up
 to the partition's ``probe_clk`` pin, where the capture registers stand in
-one cluster, so the block adds a short tree of its own (126.8 to 156.8 ps at
-SS, skew 29.9 ps, run C7b on T7). The chip must deliver each probe clock and
+one cluster, so the block adds a short tree of its own (126.7 to 160.8 ps at
+SS, skew 34.0 ps, run C10). The chip must deliver each probe clock and
 its bus to the die pins with the window of section 4, measured at the pins.
-The host clock reaches its 510 flops at 213.1 to 256.0 ps at SS (mean
-236.8 ps, skew 42.9 ps) and its one register-file clock pin at 262.2 ps
-(run C7b on T7).
+The host clock reaches its 523 flops at 200.6 to 262.9 ps at SS (mean
+230.3 ps, skew 62.4 ps) and its one register-file clock pin at 240.1 ps
+(run C10).
 
 4. Port timing budgets
 ======================
@@ -254,25 +251,25 @@ FF      118.4             128.1
 The figure that the owner balances against is the insertion delay from the
 ``core_clk`` pin to the core flops and SRAM clock pins of the whole block at
 each corner, with its earliest and latest sink. It comes from the trunk
-report (``make trunk-report``, run C7b on T7), which reads
+report (``make trunk-report``, run C10), which reads
 both levels flat with their extracted parasitics and is handed off with the
-views. The figures cover 20,566 flops and 29 SRAM clock pins and are the
+views. The figures cover 20,600 flops and 29 SRAM clock pins and are the
 same in ``func`` and ``shift`` mode.
 
 ======  ==========  ==========  ==========  ==========
 corner  min (ps)    mean (ps)   max (ps)    skew (ps)
 ======  ==========  ==========  ==========  ==========
-SS      420.7       446.2       532.2       111.5
-TT      313.4       340.5       410.0       96.6
-FF      251.8       280.1       339.0       87.2
+SS      407.4       442.9       511.8       104.4
+TT      301.0       337.6       383.5       82.6
+FF      240.0       277.4       312.2       72.2
 ======  ==========  ==========  ==========  ==========
 
-The owner balances against the mean, which is 446.2 ps at SS, 340.5 ps at
-TT and 280.1 ps at FF, a spread of 166.1 ps across corners. The latest sink
-at SS, 532.2 ps, meets the specification's 595 ps. The skew at SS, 111.5
-ps, misses its 100 ps (section 12). The partitions' flops lie at 427.2 to
-460.0 ps at SS, the top's readout tree starts at 420.7 ps, and its ungated
-tree ends at 532.2 ps.
+The owner balances against the mean, which is 442.9 ps at SS, 337.6 ps at
+TT and 277.4 ps at FF, a spread of 165.5 ps across corners. The latest sink
+at SS, 511.8 ps, meets the specification's 595 ps. The skew at SS, 104.4
+ps, misses its 100 ps (section 12). The partitions' flops lie at 425.4 to
+466.2 ps at SS, the top's ungated tree starts at 407.4 ps, and its readout
+tree ends at 511.8 ps.
 
 The trunk's delay from the ``core_clk`` pin to the clock pin of each
 regional gate and to the first buffer of the ungated top tree, behind the
@@ -282,12 +279,12 @@ mode).
 =============================  ========  ========  ========
 trunk end                      SS (ps)   TT (ps)   FF (ps)
 =============================  ========  ========  ========
-``u_gate_channel0``            211.1     165.6     139.9
-``u_gate_channel1``            211.6     166.1     140.3
-``u_gate_channel2``            211.0     165.6     139.8
-``u_gate_channel3``            209.4     164.1     138.4
-``u_gate_readout``             151.9     113.9     92.5
-ungated top tree               227.6     172.2     140.7
+``u_gate_channel0``            213.7     167.9     141.8
+``u_gate_channel1``            213.0     167.3     141.1
+``u_gate_channel2``            212.0     166.4     140.5
+``u_gate_channel3``            210.9     165.4     139.6
+``u_gate_readout``             153.2     114.9     93.2
+ungated top tree               194.9     145.3     117.0
 =============================  ========  ========  ========
 
 6. Resets
@@ -333,10 +330,9 @@ nothing, until that clock runs again.
 
 The block has full scan in ten chains, one for each clock domain of each
 partition and of the top, so that each chain shifts on one clock tree. The
-chains are listed in the following table, with their lengths as the scan
-stages of run R10 link them. The scan shift check, which shifts a pattern
-through every chain, was last run on the netlists of T7 (run C7b), and has
-not yet been run on R10.
+chains are listed in the following table, with their lengths in the final
+netlists of R10. The scan shift check, which shifts a pattern through every
+chain of those netlists, passes on all ten (run C10).
 
 =============  ==========  ===============  =========================  =========
 chain          level       clock tree       partition pins             flops
@@ -368,15 +364,15 @@ rail, which run over the full height of the die. Under them, M8 straps
 2 um wide run east to west at a pitch of 20 um for each rail. The static
 IR-drop analysis assumes one bump over each crossing of an M9 strap with an
 M8 strap of its own rail, as the following table gives (bumps chosen by
-``flow/top/bumps.tcl`` on the floorplan of run T7, whose M8 and M9 straps
-stand in R10 in the same places). Of the regular arrays that the
-full-length straps allow, the one whose outer bumps stand nearest the die's
-edges is taken: the VSS rows stand from 26.08 um,
-not from 6.08 um, so that the host FIFOs at the north edge are nearer a
-VSS row. One more row of each rail stands beyond the array by the north
-edge, over the host FIFOs' register files (VDD at 236.08 um, VSS at
-241.08 um, on the full-width M8 row of ``flow/top/grid_eco.tcl``), within
-the specification's bump pitch of 40 um or less. That script, which the
+``flow/top/bumps.tcl`` on the floorplan of release 1.1's top, run T7, and
+not chosen again on R10, whose M8 and M9 straps stand in the same places).
+Of the regular arrays that the full-length straps allow, the one whose
+outer bumps stand nearest the die's edges is taken: the VSS rows stand from
+26.08 um, not from 6.08 um, so that the host FIFOs at the north edge are
+nearer a VSS row. One more row of each rail stands beyond the array by
+the north edge, over the host FIFOs' register files (VDD at 236.08 um, VSS
+at 241.08 um, on the full-width M8 row of ``flow/top/grid_eco.tcl``),
+within the specification's bump pitch of 40 um or less. That script, which the
 floorplan stage runs after the regular grid, also adds M8 and M9 straps over
 the band's centre and M5 and M7 straps over both register files.
 
@@ -394,10 +390,10 @@ partition, counted from its M5 supply pins, and 2.5% in the top
 (Llanberis-TRB specification, section 8.2). The partition's share is met
 at 0.466% on VDD and 0.479% on VSS (3.26 and 3.35 mV, run SR10). The top's
 own drop check, which spreads each partition's current over its M5 straps,
-reads 1.137% on VDD and 1.285% on VSS on T7 (7.96 and 9.00 mV, run C7b),
-and has not yet been run on R10. Given the sign-off command's power of each
-instance, the same check read 2.38% and 2.34% on run T6m. That form of the
-check has not been run on T7, because run C7b runs the check with its
+reads 1.182% on VDD and 1.280% on VSS (8.27 and 8.96 mV, run C10), within
+the top's share. Given the sign-off command's power of each instance,
+the same check read 2.38% and 2.34% on the earlier top of run T6m. That form
+of the check was not run on R10, because run C10 runs the check with its
 default inputs only. The sign-off command draws each partition's whole
 power at one node at its centre and reads over the share there and beside
 those nodes, so its ir check stays open (section 12). The analysis takes
@@ -451,24 +447,22 @@ left out.
 scenario    level             instances  corner  power (mW)  run
 ==========  ================  =========  ======  ==========  ====
 workload    ``trb_channel``   1          TT      64.52       SR10
-workload    ``trb``           1          TT      309.05      ST7d
+workload    ``trb``           1          TT      309.85      ST10
 ==========  ================  =========  ======  ==========  ====
 
 Of the partition's 64.52 mW, 53.00 mW is SRAM power from the typical
 Liberty views and the specification's estimates, so the figure is an
 estimate. The top's figure includes its four partitions at their own
-sign-off figure each. It is that of release 1.1's top (run T7, on the RTL
-before the last mends, over 16,637.8 ns of workload), because the top of
-R10 has not been signed off.
+sign-off figure each.
 
 The regional gates' effect is given in the following table, from register
-activity of the RTL testbench mapped onto the final netlists (``make
-power-modes``), in Liberty power at TT without the SRAM estimates. The
-figures come from run W5 on the earlier layouts of both levels (the
-partition of run R7 and the top of run T7) and were not measured again on
-R10. In the idle scenario the unit is armed with no trigger and the
-readout gate is closed. In the gated scenario all five gates are closed.
-Run W4, on the top of run T6m, gave the same figures within 0.3 mW.
+activity of the RTL testbench mapped onto the final netlists of both levels
+(``make power-modes``), in Liberty power at TT without the SRAM estimates.
+The figures were measured on release 1.1's layout (run W5, on the partition
+of run R7 and the top of run T7) and not again on R10. In the idle scenario
+the unit is armed with no trigger and the readout gate is closed. In the
+gated scenario all five gates are closed. Run W4, on the earlier top of run
+T6m, gave the same figures within 0.3 mW.
 
 =========================  ========  ================
 scenario                   trb (mW)  trb_channel (mW)
@@ -491,9 +485,7 @@ The paths that the specification names as risks are timed by
 FF, on the extracted parasitics with propagated clocks. Each row is a path
 set, and its worst setup and hold slack are given with their start and end.
 The figures of the partition alone, under its own constraints, are listed in
-the following table. They are those of the partition of run R6, because
-``make risk-paths`` runs with the top's own checks, which have not yet been
-made on R10.
+the following table (run C10).
 
 .. list-table::
    :header-rows: 1
@@ -507,63 +499,63 @@ made on R10.
    * - match register to the partition pin
      - SS
      - setup
-     - +95.0
+     - +95.3
      - ``u_comparators/match[2]``
      - ``trig_match[2]``
    * -
      - FF
      - hold
-     - +57.5
-     - ``u_comparators/match[7]``
-     - ``trig_match[7]``
+     - +57.3
+     - ``u_comparators/match[6]``
+     - ``trig_match[6]``
    * - freeze and fire pins to the boundary register
      - SS
      - setup
-     - +236.7
+     - +232.6
      - ``trig_fire``
      - ``fire``
    * -
      - FF
      - hold
-     - +15.4
-     - ``trig_freeze``
-     - ``freeze``
+     - +20.5
+     - ``trig_fire``
+     - ``fire``
    * - freeze boundary to ring write enable
      - SS
      - setup
-     - +492.6
+     - +466.6
      - ``freeze``
      - ``u_ring/ram_enable[3]``
    * -
      - FF
      - hold
-     - +112.5
+     - +89.8
      - ``freeze``
      - ``u_ring/ram_write``
    * - window-start arithmetic
      - SS
      - setup
-     - +360.3
-     - ``u_ring/trigger_count[1]``
-     - ``u_reader/start_address[9]``
+     - +215.2
+     - ``rst``
+     - ``u_reader/window_length[2]``
    * -
      - FF
      - hold
-     - +21.6
-     - ``u_reader/trailing[0]``
-     - ``u_reader/ring_low[0]``
+     - +20.7
+     - ``u_reader/trailing[8]``
+     - ``u_reader/ring_low[8]``
    * - window read address to the bank enables and row
      - SS
      - setup
-     - +621.5
+     - +668.2
      - ``u_reader/read_address[0]``
      - ``u_ring/ram_enable[0]``
    * -
      - FF
      - hold
-     - +48.8
-     - ``u_reader/read_address[3]``
-     - ``u_ring/ram_row[1]``
+     - +48.0
+     - ``u_reader/read_address[9]``
+     - ``u_ring/ram_row[7]``
 
 Each set's worst setup slack is at SS and its worst hold slack at FF. The
 partition's port budget (566 ps of the period outside) is the share of the
@@ -580,10 +572,10 @@ in every partition instance, and adds the following sets, each at SS and FF:
 * the five gate enables, from ``u_gate_control`` to each gate's enable pin,
 * the host link ports, to and from their slice registers.
 
-The top's figures, read flat on release 1.1's top (run C7b on T7, ``make
-risk-paths``), are listed in the following table. Each row is the worst of
-its sets over the four partitions where a set repeats for each. Every set
-meets setup at SS and hold at FF.
+The top's figures, read flat (run C10, ``make risk-paths``), are listed in
+the following table. Each row is the worst of its sets over the four
+partitions where a set repeats for each. Every set meets setup at SS and
+hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -597,123 +589,122 @@ meets setup at SS and hold at FF.
    * - sequencer next-state decision
      - SS
      - setup
-     - +16.2
-     - ``u_trigger/match_boundary[6]``
-     - ``u_trigger/gen_counter[0].pending_clear``
+     - +18.7
+     - ``u_trigger/match_boundary[28]``
+     - ``u_trigger/state_onehot[0]``
    * -
      - FF
      - hold
-     - +18.5
-     - ``u_merge/readout_finished``
-     - ``u_trigger/unit_state[2]``
+     - +46.2
+     - ``u_trigger/state_onehot[4]``
+     - ``u_trigger/state_onehot[4]``
    * - match crossing, worst channel
      - SS
      - setup
-     - +389.2
-     - ``u_channel0/u_comparators/match[1]``
-     - ``u_trigger/match_boundary[1]``
+     - +374.5
+     - ``u_channel3/u_comparators/match[2]``
+     - ``u_trigger/match_boundary[26]``
    * -
      - FF
      - hold
-     - +10.0
+     - +25.0
      - ``u_channel2/u_comparators/match[7]``
      - ``u_trigger/match_boundary[23]``
    * - freeze and fire crossing, worst channel
      - SS
      - setup
-     - +262.3
+     - +376.2
      - ``u_trigger/trig_freeze``
-     - ``u_channel0/freeze``
+     - ``u_channel3/freeze``
    * -
      - FF
      - hold
-     - +80.3
-     - ``u_trigger/trig_freeze``
-     - ``u_channel2/freeze``
+     - +33.5
+     - ``u_trigger/trig_fire``
+     - ``u_channel0/fire``
    * - partition gate enables
      - SS
      - setup
-     - +263.7
+     - +256.0
      - ``u_gate_control/channel_gate_enable[0]``
      - ``u_gate_channel0/u_gate/ENA``
    * -
      - FF
      - hold
-     - +192.4
+     - +174.0
      - ``u_gate_control/channel_gate_enable[2]``
      - ``u_gate_channel2/u_gate/ENA``
    * - readout gate enable
      - SS
      - setup
-     - +331.6
+     - +386.5
      - ``u_gate_control/readout_gate_enable``
      - ``u_gate_readout/u_gate/ENA``
    * -
      - FF
      - hold
-     - +269.6
+     - +241.7
      - ``u_gate_control/readout_gate_enable``
      - ``u_gate_readout/u_gate/ENA``
    * - host link inputs
      - SS
      - setup
-     - +396.3
-     - ``host_in_data[35]``
-     - ``u_host_port/in_port_data[35]``
+     - +418.8
+     - ``host_in_data[51]``
+     - ``u_host_port/in_port_data[51]``
    * -
      - FF
      - hold
-     - +12.6
-     - ``host_in_valid``
-     - ``u_host_port/in_port_valid``
+     - +21.2
+     - ``host_in_data[21]``
+     - ``u_host_port/in_port_data[21]``
    * - host_out_ready
      - SS
      - setup
-     - +168.0
+     - +95.2
      - ``host_out_ready``
-     - ``u_host_port/host_out_data[42]``
+     - ``u_host_port/host_out_data[7]``
    * -
      - FF
      - hold
-     - +166.6
+     - +121.7
      - ``host_out_ready``
-     - ``u_host_port/skid_valid``
+     - ``u_host_port/host_out_data[52]``
    * - host link outputs
      - SS
      - setup
-     - +300.6
-     - ``u_host_port/host_out_valid``
-     - ``host_out_valid``
+     - +313.2
+     - ``u_host_port/host_out_data[27]``
+     - ``host_out_data[27]``
    * -
      - FF
      - hold
-     - +115.0
-     - ``u_host_port/host_out_data[5]``
-     - ``host_out_data[5]``
+     - +121.2
+     - ``u_host_port/host_out_data[23]``
+     - ``host_out_data[23]``
    * - window-start arithmetic, in every partition
      - SS
      - setup
-     - +360.3
-     - ``u_channel0/u_ring/trigger_count[1]``
-     - ``u_channel0/u_reader/start_address[9]``
+     - +215.2
+     - ``u_channel0/rst``
+     - ``u_channel0/u_reader/window_length[2]``
    * -
      - FF
      - hold
-     - +21.6
-     - ``u_channel0/u_reader/trailing[0]``
-     - ``u_channel0/u_reader/ring_low[0]``
+     - +20.7
+     - ``u_channel0/u_reader/trailing[8]``
+     - ``u_channel0/u_reader/ring_low[8]``
 
-The partition's own sets read flat in each instance at the top match the
-partition's figures above within 0.1 ps at SS.
+The partition's own sets read flat in each instance at the top give the
+partition's figures above, at SS and at FF.
 
 12. Open items
 ==============
 
-The top is not signed off. The top of R10 is still in its ECO rounds, and
-neither its own checks (apart from the gated flops) nor its sign-off run
-have been made on it. The open items, which stand in ``signoff/pending``
-with their figures, are therefore those of release 1.1's top (run T7,
-sign-off run ST7d), as listed in the following table.
+The top is not signed off. Its sign-off run on R10 (ST10) reads OPEN, with
+the static IR drop as its one open item. The open items stand in
+``signoff/pending`` with their figures and are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -723,22 +714,18 @@ sign-off run ST7d), as listed in the following table.
      - run
    * - top static IR drop at sign-off (2.5% share); the pending row gives
        a 'tool:' reason
-     - 5.185% on VDD and 6.2844% on VSS at the nodes where the command draws
-       a whole partition's power (ST7d, as ST6m). On T6m's grid, which T7's
-       floorplan has, VSS read over 2.5% at 2,305 nodes beside them in the
-       middle channel (worst 3.26%), which the own check with the command's
-       power read at 1.09% at most, and elsewhere at most 1.94% and 2.15%
-       (ST6m). The own check reads 1.137% and 1.285% on T7 (C7b), and read
-       2.38% and 2.34% on T6m with the command's power
-     - ST7d, C7b, ST6m
+     - 5.1661% on VDD and 6.2979% on VSS (36.2 and 44.1 mV) at the nodes
+       where the command draws a whole partition's power (ST10). The own
+       check reads 1.182% on VDD and 1.280% on VSS (C10), within the share
+       (section 8)
+     - ST10, C10
    * - core clock skew across partitions and top (100 ps at SS)
-     - 111.5 ps: partitions 427.2 to 460.0 ps, the top's readout tree from
-       420.7 ps, its ungated tree to 532.2 ps (T6m: 139.9 ps)
-     - C7b
+     - 104.4 ps: partitions 425.4 to 466.2 ps, the top's ungated tree from
+       407.4 ps, its readout tree to 511.8 ps
+     - C10
 
-Setup and hold in both modes at SS, TT and FF (setup +16.2 ps at SS, hold
-+10.0 ps at FF), routing, clock slew, electrical limits, DRC, LVS and the
-partitions' own items passed at the sign-off of T7 (ST7d), and the
-partition of R10 passes its own (SR10). The core clock's latest insertion
-(532.2 ps against 595 ps) and the flat reads of both modes at SS and FF
-pass on T7 (C7b).
+Setup and hold in both modes at SS, TT and FF (setup +18.7 ps at SS, hold
++9.9 ps at FF), routing, clock slew, electrical limits, DRC, LVS and the
+partitions' own items pass at the top's sign-off (ST10), and the partition
+passes its own (SR10). The core clock's latest insertion (511.8 ps against
+595 ps) and the flat reads of both modes at SS and FF pass (C10).

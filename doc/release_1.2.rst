@@ -46,13 +46,15 @@ drop, whose pending row has a 'tool:' reason.
        nets that its shift-mode repair changes from placement; the top's
        clock-tree stage fixes the delay chains' buffers beside the centre
        tap; the last ECO stage moves any logic that placement left in a
-       plain channel out to the south strip. ``make top-backend`` runs
+       plain channel out to the south strip and adds the grid's missing
+       via stacks over the staging banks' halos. ``make top-backend`` runs
        both levels from synthesis to views.
    * - committed views
      - ``views/``: the top's LEF and its Liberty at SS, TT and FF, from
        run R10 (``make views-commit``).
    * - verification
-     - ``tb/`` (twelve runs, with a test for each fault above),
+     - ``tb/`` (twelve runs, with a test for each fault above and one
+       that catches the partition's mutant 98),
        ``model/``, ``signoff/`` (configurations; the locked limits),
        ``checks/`` (the project's own checks, with the FIFO power-on
        check).
@@ -107,21 +109,11 @@ the integration notes' list of open items.
        ``u_channel2``'s, against the top's 2.5% (ST10, version 1.6d). The
        command draws each partition's whole power at one node at its
        centre. The pending row's reason starts with 'tool:'.
-   * - top grid drop (own check)
-     - 1.182% on VDD and 3.678% on VSS against 2.5% (C10). The 61 VSS
-       nodes over the limit lie on the top row's rail from x 250.1 um,
-       beside the host-in FIFO's register file, to x 266 um, a rail piece
-       fed from its east end only (first via stack near x 277 um) with
-       hold buffers of staging bank 2 on it. On release 1.1's top the
-       check read 1.285%. Not repaired.
    * - core clock skew (own clock report)
      - 104.4 ps against 100 ps at SS across partitions and top (C10:
        407.4 to 511.8 ps), because the top's trees are balanced on the
        placement estimate and the ECO rounds' routing moves them again.
        The latest insertion meets 595 ps.
-   * - mutant survivor 98 of the partition
-     - the probe side's handshake acknowledge stuck at 1; no test catches
-       it, and one attempt left it surviving.
 
 Every other figure of the sign-off command and of the project's own checks
 passes on the release's layouts (runs SR10, ST10, C10).
@@ -138,6 +130,10 @@ passes on the release's layouts (runs SR10, ST10, C10).
   record ``r10_readout_end`` gives each stage with its time and slack.
 * ``make signoff`` in one call was not run on this release, and neither
   was ``signoff run --release``.
+* SR10, ST10 and the mutants run M10 used the testbench before commit
+  4a60291, which adds the case that catches the partition's mutant 98.
+  That bench ran in CI and in the partition's mutants run M10b (28 of 30,
+  18 of 20 in control logic), not in a whole sign-off run.
 * The power-mode scenarios (``make power-modes``) were not run on R10's
   netlists. The integration notes give release 1.1's figures and say so.
 * CI (``.ci/run`` in a clean clone with an empty HOME) runs the model

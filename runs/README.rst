@@ -129,9 +129,13 @@ column.
    R10    trb          f1f603b      eco4         +19.0       0          +10.0  0         0      n/a             `r10_readout_end`_
    R10    trb          f1f603b      eco5         +18.7       0          +9.9   0         0      n/a             `r10_readout_end`_
    R10    trb          f1f603b      eco6 (a)     +18.7       0          +9.9   0         0      n/a             `r10_readout_end`_
-   R10    trb          ac129a4      eco6         +18.7       0          +9.9   0         0      n/a             `r10_readout_end`_
-   ST10   trb          ac129a4      sign-off     +18.7       0          +9.9   n/a       0      n/a             `r10_readout_end`_
-   C10    both         ac129a4      checks       n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
+   R10    trb          ac129a4      eco6 (b)     +18.7       0          +9.9   0         0      n/a             `r10_readout_end`_
+   ST10a  trb          ac129a4      sign-off     +18.7       0          +9.9   n/a       0      n/a             `r10_readout_end`_
+   C10a   both         ac129a4      checks       n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
+   R10    trb          5c91c3d      eco6         +18.7       0          +9.9   0         0      n/a             `r10_readout_end`_
+   ST10   trb          5c91c3d      sign-off     +18.7       0          +9.9   n/a       0      n/a             `r10_readout_end`_
+   C10    both         5c91c3d      checks       n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
+   M10b   trb_channel  4a60291      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

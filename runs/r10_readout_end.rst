@@ -198,8 +198,10 @@ placement):
    eco5            21:34        +18.7     +9.9       418.0 to 523.7 ps    one session, trunk routed afresh
                                                                           (no leaf over 60 ps to split)
    eco6 (a)        21:36        +18.7     +9.9       418.0 to 523.7 ps    nothing to trim, no swap
-   eco6            22:12        +18.7     +9.9       407.4 to 511.8 ps    ten cells moved out of the middle
+   eco6 (b)        22:12        +18.7     +9.9       407.4 to 511.8 ps    ten cells moved out of the middle
                                                                           channel, 37 nets routed, no marker
+   eco6            01:03        +18.7     +9.9       407.4 to 511.8 ps    the same and 16 via stacks, one
+                                                                          session, no marker
    ==============  ===========  ========  =========  ===================  ======================================
 
 The stages from the clock tree on ran at eleven threads, the floorplan,
@@ -230,13 +232,34 @@ trunk afresh in one session, with no marker and no change of slack at the
 flow's reading. The stage's list of moves prints the coordinates
 truncated to whole microns. The sign-off run and the own checks that had
 started on eco6 (a) were stopped, and the final, view, sign-off and check
-steps ran again on the new final database.
+steps ran again on the new final database (runs ST10a and C10a).
+
+C10a's drop check, with the partitions' current spread over their straps,
+then failed on VSS::
+
+    VSS: worst drop 25.74 mV (3.678% of 0.70 V, at most 2.50%) at wire3500 M1 (250.6680, 243.5400 um)
+
+Its 61 nodes over 2.5% lay on the top row's VSS rail (y 243.54 um) from
+x 250.1 to 266 um, east of the host-out FIFO's register file and over
+staging bank 2, mostly at that bank's hold buffers. The node voltages fall
+about 0.8 mV per um towards x 276.9 um (4.4 mV), where the first via stack
+from that rail to the M5 straps stands: the floorplan's grid has no stack
+on the first row above each staging bank's halo (the rows from y 244.08 um
+up have them at every strap). On T7 the check read 1.285%, with fewer
+cells on that rail. Commit 5c91c3d adds to the last ECO stage a
+VIA23-VIA34-VIA45 stack, copied from the net's own stacks, at every
+crossing of an M5 strap with a rail of its net that has none outside the
+macros: 16 on VSS at y 243.54 um over the four banks. The stage's routing
+left 41 violations after its first pass and none after the fifth, in one
+session, and the slack at the flow's reading did not change. The final,
+view, sign-off and check steps ran once more (ST10, C10).
 
 Sign-off of the top (ST10)
 ==========================
 
 ``make views-commit`` and ``make signoff-top SIGNOFF_J=12`` ran in the
-clone on R10's final top, with SR10's partition report in place::
+clone on R10's final top, with SR10's partition report in place. ST10a,
+on eco6 (b), and ST10, on the final eco6, read the same::
 
     SIGNOFF OPEN trb (not signed off): 28 passed; open: ir; not applicable:
       lock, frozen, antenna, faults, record
@@ -249,7 +272,7 @@ clone on R10's final top, with SR10's partition report in place::
    setup at SS               +16.2 ps        +18.7 ps
    hold at FF                +10.0 ps        +9.9 ps
    synthesis cells           18,866          19,297
-   wire length               406,764 um      365,142 um
+   wire length               406,764 um      365,145 um
    power at TT               309.05 mW       309.85 mW
    captured frames           6,038           6,061
    IR, VDD / VSS             5.185/6.2844%   5.1661/6.2979%
@@ -262,7 +285,8 @@ Coverage reads 99.30% of lines and 98.36% of branches, and 26 of 30
 mutants (18 of 20 in control logic) are caught, as in M10. The run took about 20 minutes at twelve threads.
 
 The project's own checks (C10, ``make -k -j3 checks`` with the final
-databases of both levels) read:
+databases of both levels) read as follows. C10a, on eco6 (b), read the
+same but for the drop check's 3.678% on VSS.
 
 .. table:: The project's own checks on R10 (C10)
 
@@ -280,18 +304,10 @@ databases of both levels) read:
    clock report, SS        fail    core 407.4 to 511.8 ps, skew 104.4 ps
    clock report, FF        pass
    gate enables            pass    smallest setup +256.0 ps at SS
-   top grid drop           fail    VDD 1.182%, VSS 3.678% (limit 2.5%)
+   top grid drop           pass    VDD 1.182%, VSS 1.280% (limit 2.5%)
    risk paths              pass    both levels
    ======================  ======  ==============================================
 
-The drop check's 61 VSS nodes over 2.5% lie on the top row's rail
-(y 243.54 um) from x 250.1 um, where the row starts beside the host-in
-FIFO's register file, to x 266 um. The node voltages fall about 0.8 mV
-per um eastward, from 25.7 mV at the repair buffer ``wire3500``
-(BUFx12f) to 4.4 mV at x 276.9 um, so that rail piece is fed from its
-east end only, and its loads (mostly hold buffers of staging bank 2)
-draw through it. On T7 the same check read 1.285% on VSS. The grid's
-lack of a via stack further west was not traced, and no repair was made.
 The core skew misses as on every top since T6 (T7: 111.5 ps).
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed on fe1d54a, on
@@ -301,15 +317,21 @@ What was not run
 ================
 
 * ``make signoff`` in one call. R10's steps ran one at a time in the clone:
-  ``make channel-backend``, ``make top-synth``, ``make top-backend`` (four
-  times: after commit 663936e, across two working sessions, and after
-  commit ac129a4), ``make signoff-channel`` (twice, the second after commit
-  28c0c80) and ``make signoff-top``.
-* A test that catches the partition's mutant survivor 98. One attempt
-  (twelve core resets in capture, then a capture whose windows must start
-  together in every channel) passed on the RTL, and the mutant still
-  survived it in a mutants run of the partition (``--only
-  coverage,mutants``), so it was not added.
+  ``make channel-backend``, ``make top-synth``, ``make top-backend`` (five
+  times: after commit 663936e, twice across two working sessions, after
+  commit ac129a4 and with the ``eco_trim.tcl`` of commit 5c91c3d), ``make
+  signoff-channel`` (twice, the second after commit 28c0c80) and ``make
+  signoff-top`` (twice: ST10a and ST10).
+* A whole sign-off run with the testbench of commit 4a60291, whose new
+  case in ``test=reset_core`` catches the partition's mutant 98 (first
+  captured frame 14.1 probe cycles after the clocks' restart against at
+  most five). SR10, ST10 and M10 ran the bench before it. With it, the
+  partition's mutants run M10b (``signoff run signoff/trb_channel.toml
+  --only coverage,mutants -j 2``) read 28 of 30, 18 of 20 in control
+  logic (survivors 15, 16, 99, 103), coverage 99.35% / 98.35%; CI ran the
+  top's bench, coverage and mutants with it. A first version of that case,
+  which compared the channels' capture starts with each other, had left
+  the mutant surviving, since the mutant sits in every channel.
 * The power-mode scenarios (``make power-modes``) on R10's netlists.
 * A rebuild of the top from its placement with the plain channels closed
   to logic at placement. The last ECO stage moves such cells instead.

@@ -14,7 +14,7 @@ trb,power_mw,309.85
 trb,setup_slack_ns,0.018733
 trb,synth_cells,19297
 trb,timed_endpoints,16846
-trb,wire_length_um,365142
+trb,wire_length_um,365145
 trb_channel,bench_capture_frames,6061
 trb_channel,bench_capture_lost_frames,0
 trb_channel,bench_compress_rate_pct,100

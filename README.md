@@ -47,11 +47,9 @@ and power. Only the sign-off IR drop stays open, with a 'tool:' reason
 (see "What is open").
 
 The project's own checks on the final databases of both levels (run C10)
-pass but two: the core clock's skew, 104.4 ps against 100 ps at SS, and
-the top grid's drop with the partitions' current spread over their
-straps, 3.678% on VSS against the top's 2.5%, on the top row's VSS rail
-beside the host-in FIFO's register file (61 nodes over 2.5%, x 250 to
-266 um, y 243.54 um, under the staging banks' hold buffers).
+pass but one: the core clock's skew, 104.4 ps against 100 ps at SS. The
+top grid's drop with the partitions' current spread over their straps
+reads 1.182% on VDD and 1.280% on VSS, within the top's 2.5%.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -76,14 +74,14 @@ beside the host-in FIFO's register file (61 nodes over 2.5%, x 250 to
 | gate enable setup and hold, SS and FF | met | met at both corners; smallest setup +256.0 ps at SS | C10 |
 | core flops behind the five gates | at least 90% | 94.9% (19,541 of 20,600; 1,059 ungated, budget 1,400), synthesized netlists | C10 |
 | SLVT share of cells | at most 32% | 44 of 146,573 cells (0.03%), final top with four final partitions | C10 |
-| top static IR drop | 2.5% (top share) | sign-off 5.1661% VDD / 6.2979% VSS at the partitions' single nodes (open, 'tool:' row); own check 1.182% VDD, 3.678% VSS (fails, on the top row's VSS rail beside the host-in FIFO's register file) | ST10, C10 |
+| top static IR drop | 2.5% (top share) | sign-off 5.1661% VDD / 6.2979% VSS at the partitions' single nodes (open, 'tool:' row); own check 1.182% VDD / 1.280% VSS | ST10, C10 |
 | power at TT, workload | estimate | 309.85 mW (four partitions at 64.52 mW each) | ST10 |
 | power at TT: workload / armed idle / all gates closed | what the gates save | 167.0 / 153.1 / 39.7 mW, 167.9 mW with the gates held open (Liberty power without SRAM estimates; release 1.1's netlists, not run on R10) | W5 |
 | captured frames, workload | at least 4,096 | 6,061 | ST10 |
 | lost frames, workload | 0 | 0 | ST10 |
 | compress rate while staging has room | 100% | 100% | ST10 |
-| testbench coverage, lines / branches | 90% / 90% | 99.30% / 98.36% (top); 99.35% / 98.35% (partition) | ST10, SR10 |
-| mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20 (top); partition 28 of 30 / 17 of 20 | ST10, SR10 |
+| testbench coverage, lines / branches | 90% / 90% | 99.30% / 98.36% (top); 99.35% / 98.35% (partition) | ST10, M10b |
+| mutants caught, all modules / control | 85% / 70% | 26 of 30 / 18 of 20 (top); 28 of 30 / 18 of 20 (partition) | ST10, M10b |
 
 All figures above come from the runs listed in [runs/](runs/README.rst),
 at the commit that the runs table gives for each run. Figures that pass
@@ -124,30 +122,12 @@ figures:
   VDD and 6.2979% on VSS there (run ST10, version 1.6d), as on release
   1.1's top (5.185% / 6.2844%, run ST7d). Since the command is the
   sign-off, the top is not signed off while this row stands.
-- The own check of the top grid's drop, which spreads the partitions'
-  power over their straps and stood in for the top's share on release 1.1
-  (1.137% / 1.285%, run C7b), fails on R10's top: 1.182% on VDD and
-  3.678% on VSS against 2.5% (run C10). The 61 nodes over 2.5% lie on the
-  VSS rail of the top row (y 243.54 um) from x 250.1 um, where the row
-  starts beside the host-in FIFO's register file, to x 266 um; the worst is
-  the repair buffer `wire3500` (BUFx12f), and most of the rest are hold
-  buffers of staging bank 2. The check's node voltages show the rail piece
-  fed from its east end only: the drop falls about 0.8 mV per um eastward,
-  from 25.7 mV at x 250.1 um to 4.4 mV at x 276.9 um, so the first via
-  stack to the straps stands near x 277 um. Why the grid has none further
-  west there was not traced, and no repair was made.
 - Core clock skew 104.4 ps against 100 ps at SS (own clock report, run
   C10). The latest insertion, 511.8 ps, meets 595 ps. The row lists the
   attempts of earlier layouts.
 
 Also open:
 
-- The partition's mutant survivor 98 (the probe side's handshake
-  acknowledge stuck at 1) has no test that catches it. By reading, a core
-  reset then leaves the frame FIFO's pointers uncleared and the arm's flush
-  discards what it held, so no port shows it; one attempted test
-  (repeated core resets in capture, then a capture whose windows must
-  start together) left it surviving.
 - The testbench's test of the probe-reset latency aims the matching frame
   at the first to third frame after the release and runs 1 GHz probe
   clocks only; it allows a late synchronizer within 0.1 ns of a probe
@@ -155,6 +135,14 @@ Also open:
 - The FIFO power-on check covers each FIFO alone, so the host-out drain's
   taken count, which the host side's reset check also reads, is tied to
   cleared there and is not in that check.
+- The floorplan's grid has no via stack from the first row above each
+  staging bank's halo to the M5 straps. The last ECO stage adds the 16
+  missing stacks on R10 (commit 5c91c3d); the grid script itself does
+  not.
+- The sign-off runs SR10 and ST10 and the mutants run M10 used the
+  testbench before commit 4a60291, which adds the test that catches the
+  partition's mutant 98. The new bench ran in CI and in a mutants run of
+  the partition (M10b), not in a whole sign-off run.
 - Global placement can leave logic in the middle plain channel, whose rows
   are kept for the trunk and repeaters under a soft blockage (run R10: ten
   cells of the host port). The last ECO stage moves such cells out to the
