@@ -3339,7 +3339,7 @@ module trb_tb;
   // A synchronizer is taken to resolve late only where the core edge comes
   // this soon after the probe edge. The specification gives no window.
   localparam real SYNC_WINDOW_NS = 0.1;
-  localparam int  LATENCY_CASES  = 6;
+  localparam int  LATENCY_CASES  = 12;
 
   // first core edge at or after a time
   function automatic int core_edge_at(realtime moment);
@@ -3423,8 +3423,9 @@ module trb_tb;
   endtask
 
   // Channel j is reset 100 to 200 frames after the arm, and its one frame
-  // that matches comparator c comes 1 to 3 frames after the release. The
-  // release is kept 0.2 ns or more ahead of the next probe edge.
+  // that matches comparator c comes 1 to 3 frames after the release in even
+  // cases and 4 to 60 in odd ones. The release is kept 0.2 ns or more ahead
+  // of the next probe edge.
   task automatic reset_then_fire(int j, int case_index);
     int          c;
     bit          upper;
@@ -3440,7 +3441,7 @@ module trb_tb;
     upper    = 1'(random_range(0, 1));
     identity = 15'(15'h0700 + case_index);
     post     = random_range(0, 11);
-    offset   = random_range(1, 3);
+    offset   = case_index % 2 == 0 ? random_range(1, 3) : random_range(4, 60);
     extra    = real'(random_range(0, 1)) + 0.01 * random_range(0, 70);
     what     = $sformatf("channel %0d reset %0.2f ns over the minimum, comparator %0d fires on frame %0d after the release, POST_COUNT %0d",
                          j, extra, c, offset, post);
