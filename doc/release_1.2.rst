@@ -130,10 +130,12 @@ passes on the release's layouts (runs SR10, ST10, C10).
   record ``r10_readout_end`` gives each stage with its time and slack.
 * ``make signoff`` in one call was not run on this release, and neither
   was ``signoff run --release``.
-* SR10, ST10 and the mutants run M10 used the testbench before commit
-  4a60291, which adds the case that catches the partition's mutant 98.
-  That bench ran in CI and in the partition's mutants run M10b (28 of 30,
-  18 of 20 in control logic), not in a whole sign-off run.
+* SR10 and ST10 used the testbench before commits 4a60291, which adds
+  the case that catches the partition's mutant 98, and f756190, which
+  aims the probe-reset latency cases at later frames too. The present
+  bench ran in CI and in the coverage and mutants runs M10c of both
+  levels (top 26 of 30, 18 of 20 in control logic; partition 28 of 30,
+  18 of 20), not in a whole sign-off run.
 * The power-mode scenarios (``make power-modes``) were not run on R10's
   netlists. The integration notes give release 1.1's figures and say so.
 * CI (``.ci/run`` in a clean clone with an empty HOME) runs the model

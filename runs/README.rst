@@ -136,6 +136,8 @@ column.
    ST10   trb          5c91c3d      sign-off     +18.7       0          +9.9   n/a       0      n/a             `r10_readout_end`_
    C10    both         5c91c3d      checks       n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    M10b   trb_channel  4a60291      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
+   M10c   trb_channel  f756190      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
+   M10c   trb          f756190      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

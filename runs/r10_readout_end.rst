@@ -55,9 +55,11 @@ cycles that section 4.4 allows, and all channels must share one. The
 specification gives no window for a late synchronizer; the bench allows the
 sixth core edge only where the core edge comes within 0.1 ns of the probe
 edge, an allowance of its own. The matching frame is the first to third
-after the release, where 513370a fails in about 85% of cases; frames 4 to
-60, which the issue's rule also covers, are not aimed at, and only 1 GHz
-probe clocks are run.
+after the release in six cases, where 513370a fails in about 85% of cases,
+and the fourth to sixtieth in six more (commit f756190). On
+513370a's RTL, a scratch bench whose twelve cases aimed at frames 4 to 15
+failed one (frame 8), so those cases add the rule's later frames but
+little power to find this fault. Only 1 GHz probe clocks are run.
 
 Checks of the final RTL
 =======================
@@ -322,16 +324,21 @@ What was not run
   commit ac129a4 and with the ``eco_trim.tcl`` of commit 5c91c3d), ``make
   signoff-channel`` (twice, the second after commit 28c0c80) and ``make
   signoff-top`` (twice: ST10a and ST10).
-* A whole sign-off run with the testbench of commit 4a60291, whose new
-  case in ``test=reset_core`` catches the partition's mutant 98 (first
-  captured frame 14.1 probe cycles after the clocks' restart against at
-  most five). SR10, ST10 and M10 ran the bench before it. With it, the
-  partition's mutants run M10b (``signoff run signoff/trb_channel.toml
-  --only coverage,mutants -j 2``) read 28 of 30, 18 of 20 in control
-  logic (survivors 15, 16, 99, 103), coverage 99.35% / 98.35%; CI ran the
-  top's bench, coverage and mutants with it. A first version of that case,
-  which compared the channels' capture starts with each other, had left
-  the mutant surviving, since the mutant sits in every channel.
+* A whole sign-off run with the testbench of commit 4a60291 or later.
+  That commit's new case in ``test=reset_core`` catches the partition's
+  mutant 98 (first captured frame 14.1 probe cycles after the clocks'
+  restart against at most five). A first version of that case, which
+  compared the channels' capture starts with each other, had left the
+  mutant surviving, since the mutant sits in every channel. SR10, ST10 and
+  M10 ran the bench before it. With it, the partition's mutants run M10b
+  (``signoff run signoff/trb_channel.toml --only coverage,mutants -j 2``)
+  read 28 of 30, 18 of 20 in control logic (survivors 15, 16, 99, 103),
+  coverage 99.35% / 98.35%, and CI ran the top's bench, coverage and
+  mutants with it (26 of 30, 18 of 20). The same runs on the bench of
+  commit f756190 (M10c, ``-j 2`` for the partition, ``-j 3`` for the top)
+  read the same: partition 28 of 30, 18 of 20, coverage 99.35% / 98.35%;
+  top 26 of 30, 18 of 20 (survivors 8, 24, 26, 29, 92, 106), coverage
+  99.30% / 98.36%.
 * The power-mode scenarios (``make power-modes``) on R10's netlists.
 * A rebuild of the top from its placement with the plain channels closed
   to logic at placement. The last ECO stage moves such cells instead.

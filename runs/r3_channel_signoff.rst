@@ -51,5 +51,5 @@ one or two pairs cross the 8.36 um wide macro. The next run puts the straps
 at 2.7 um, which keeps every strap of this run, so the top's connections to
 them stay where they are.
 
-Five mutants survived. A helper run of the testbench is adding stimulus that
-shows them at the ports; the record of the bench lists the outcome.
+Five mutants survived. Stimulus that shows them at the ports was added to
+the testbench afterwards; the record of the bench lists the outcome.

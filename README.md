@@ -80,8 +80,8 @@ reads 1.182% on VDD and 1.280% on VSS, within the top's 2.5%.
 | captured frames, workload | at least 4,096 | 6,061 | ST10 |
 | lost frames, workload | 0 | 0 | ST10 |
 | compress rate while staging has room | 100% | 100% | ST10 |
-| testbench coverage, lines / branches | 90% / 90% | 99.30% / 98.36% (top); 99.35% / 98.35% (partition) | ST10, M10b |
-| mutants caught, all modules / control | 85% / 70% | 26 of 30 / 18 of 20 (top); 28 of 30 / 18 of 20 (partition) | ST10, M10b |
+| testbench coverage, lines / branches | 90% / 90% | 99.30% / 98.36% (top); 99.35% / 98.35% (partition) | M10c |
+| mutants caught, all modules / control | 85% / 70% | 26 of 30 / 18 of 20 (top); 28 of 30 / 18 of 20 (partition) | M10c |
 
 All figures above come from the runs listed in [runs/](runs/README.rst),
 at the commit that the runs table gives for each run. Figures that pass
@@ -128,9 +128,11 @@ figures:
 
 Also open:
 
-- The testbench's test of the probe-reset latency aims the matching frame
-  at the first to third frame after the release and runs 1 GHz probe
-  clocks only; it allows a late synchronizer within 0.1 ns of a probe
+- The testbench's test of the probe-reset latency runs 1 GHz probe clocks
+  only. Its cases that aim the matching frame at the fourth to sixtieth
+  frame after the release seldom fail on the RTL before the mend (one of
+  twelve cases at frames 4 to 15 in a scratch run), so the first to third
+  frame carry the test. It allows a late synchronizer within 0.1 ns of a probe
   edge, an allowance of its own, since the specification gives none.
 - The FIFO power-on check covers each FIFO alone, so the host-out drain's
   taken count, which the host side's reset check also reads, is tied to
@@ -139,10 +141,11 @@ Also open:
   staging bank's halo to the M5 straps. The last ECO stage adds the 16
   missing stacks on R10 (commit 5c91c3d); the grid script itself does
   not.
-- The sign-off runs SR10 and ST10 and the mutants run M10 used the
-  testbench before commit 4a60291, which adds the test that catches the
-  partition's mutant 98. The new bench ran in CI and in a mutants run of
-  the partition (M10b), not in a whole sign-off run.
+- The sign-off runs SR10 and ST10 used the testbench before commits
+  4a60291 (the test that catches the partition's mutant 98) and f756190
+  (probe-reset latency cases at later frames). The present bench ran in
+  the coverage and mutants runs M10c of both levels and in CI, not in a
+  whole sign-off run.
 - Global placement can leave logic in the middle plain channel, whose rows
   are kept for the trunk and repeaters under a soft blockage (run R10: ten
   cells of the host port). The last ECO stage moves such cells out to the
