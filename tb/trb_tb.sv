@@ -2745,7 +2745,7 @@ module trb_tb;
 
   task automatic test_rearm();
     int index;
-    $display("rearm: traffic and a marker while idle, arm during readout and while armed, re-arm from DONE");
+    $display("rearm: traffic and a marker while idle, arm during readout and while armed, re-arm from DONE, probe clock stopped across a re-arm");
     power_on();
     for (int k = 0; k < 4; k++) begin
       set_traffic(k, PATTERN_MISS, 100);
@@ -2781,6 +2781,25 @@ module trb_tb;
     #60.0;
     trigger_marker(0, 2'b10, 15'h0ABC);
     finish_capture("re-armed capture", 30000.0);
+
+    // Probe clock 0 stops while capture is enabled and restarts behind the
+    // next arm. Its probe side still holds the old capture enable then, so
+    // frames enter the frame FIFO ahead of the arm's flush and wait there
+    // until the flush completes.
+    $display("  probe clock 0 stopped in capture and restarted behind the next arm");
+    arm(4'h1);
+    #100.0;
+    probe_running[0] = 1'b0;
+    #50.0;
+    force_fire();
+    finish_capture("capture with probe clock 0 stopped", 30000.0);
+    arm(4'h1);
+    probe_running[0] = 1'b1;
+    cap_restart[0]   = $realtime;
+    add_zone(0, cap_restart[0], cap_restart[0] + 5.0 * probe_period_ns[0], FRAME_MAYBE);
+    #150.0;
+    force_fire();
+    finish_capture("capture after probe clock 0 restarted", 30000.0);
   endtask
 
   // ==========================================================================
@@ -2975,7 +2994,7 @@ module trb_tb;
   task automatic test_reset_host();
     logic [63:0] data;
     realtime     released;
-    $display("reset_host: inside an inbound packet, in a channel access, inside an outbound packet, first access after release, end of readout");
+    $display("reset_host: inside an inbound packet, in a channel access, inside an outbound packet, first access after release, end of readout, end of a window's compression");
     power_on();
 
     $display("  host reset between a write header and its data word");
@@ -3115,6 +3134,14 @@ module trb_tb;
     readout_end_case(23, 3, 1'b0);
     readout_end_case(13, 1, 1'b1);
     readout_end_case(19, 3, 1'b1);
+
+    $display("  host reset released in each core cycle around the end of a window's compression");
+    clear_states();
+    set_traffic(0, PATTERN_MIXED, 100);
+    set_window(0, WINDOW_END_LENGTH, WINDOW_END_LENGTH);
+    set_post_count(0);
+    for (int step = 0; step < WINDOW_END_STEPS; step++)
+      host_reset_at_window_end(step);
   endtask
 
   // host_out_ready falls at the edge that takes the first trace header
@@ -3210,6 +3237,29 @@ module trb_tb;
     start_capture(4'h1);
     force_fire();
     finish_capture("capture armed after the last trace word", 10000.0);
+  endtask
+
+  // A host reset restarts channel 0's readout while its first pass still
+  // compresses the window, one core cycle later in each step. The steps
+  // span the first pass's last frames, so that some restart meets the last
+  // frame in each stage of the compressor.
+  localparam int  WINDOW_END_LENGTH  = 80;
+  localparam int  WINDOW_END_STEPS   = 20;
+
+  // from the forced fire to the host reset of the first step
+  localparam real WINDOW_END_LEAD_NS = 27.5;
+
+  task automatic host_reset_at_window_end(int step);
+    arm(4'h1);
+    #(200.0 * probe_period_ns[0]);
+    force_fire();
+    #(cap_force_time + WINDOW_END_LEAD_NS + step * core_period_ns - $realtime);
+    cap_window_base = u_monitor.window_count;
+    host_rst_n = 1'b0;
+    #(host_reset_minimum());
+    host_rst_n = 1'b1;
+    forget_reads();
+    finish_capture($sformatf("readout restarted at step %0d of the window end sweep", step), 10000.0);
   endtask
 
   // ==========================================================================
