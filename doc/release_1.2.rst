@@ -54,7 +54,7 @@ drop, whose pending row has a 'tool:' reason.
        run R10 (``make views-commit``).
    * - verification
      - ``tb/`` (twelve runs, with a test for each fault above and one
-       that catches the partition's mutant 98),
+       that catches each of the partition's mutants 98, 99 and 103),
        ``model/``, ``signoff/`` (configurations; the locked limits),
        ``checks/`` (the project's own checks, with the FIFO power-on
        check).
@@ -130,12 +130,12 @@ passes on the release's layouts (runs SR10, ST10, C10).
   record ``r10_readout_end`` gives each stage with its time and slack.
 * ``make signoff`` in one call was not run on this release, and neither
   was ``signoff run --release``.
-* SR10 and ST10 used the testbench before commits 4a60291, which adds
-  the case that catches the partition's mutant 98, and f756190, which
-  aims the probe-reset latency cases at later frames too. The present
-  bench ran in CI and in the coverage and mutants runs M10c of both
-  levels (top 26 of 30, 18 of 20 in control logic; partition 28 of 30,
-  18 of 20), not in a whole sign-off run.
+* SR10 and ST10 used the testbench before commits 4a60291, f756190 and
+  44dbca9, which add the cases that catch the partition's mutants 98, 99
+  and 103 and aim the probe-reset latency cases at later frames. The
+  present bench ran in CI and in the coverage and mutants runs M10d of
+  both levels (top 26 of 30, 18 of 20 in control logic; partition 28 of
+  30, 20 of 20).
 * The power-mode scenarios (``make power-modes``) were not run on R10's
   netlists. The integration notes give release 1.1's figures and say so.
 * CI (``.ci/run`` in a clean clone with an empty HOME) runs the model

@@ -138,6 +138,8 @@ column.
    M10b   trb_channel  4a60291      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    M10c   trb_channel  f756190      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    M10c   trb          f756190      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
+   M10d   trb_channel  44dbca9      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
+   M10d   trb          44dbca9      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the

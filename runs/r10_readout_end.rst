@@ -315,6 +315,42 @@ The core skew misses as on every top since T6 (T7: 111.5 ps).
 CI (``.ci/run`` in a clean clone with an empty HOME) passed on fe1d54a, on
 ab3d838 and on the content of f1f603b.
 
+Survivors after M10c
+====================
+
+Commit 44dbca9 adds two cases. ``test=reset_host`` releases a host reset
+in each of 20 core cycles around the end of channel 0's first compression
+pass, and every restarted window must pass the stream checks. The first
+step's lead from the forced fire (27.5 ns) was placed from the present
+RTL's latency, so a pipeline that changes by several cycles needs it
+moved. ``test=rearm`` stops probe clock 0 in capture and restarts it behind
+the next arm, so frames wait in the frame FIFO through the arm's flush.
+Partition mutant 103 now fails the first::
+
+    BENCH FAIL channel 0 frame 0 group 3 hits empty entry 5 (at 41932.698 ns)
+
+and mutant 99 the second::
+
+    BENCH FAIL channel 0 captured first the frame sampled at 8893.637 ns, 6.0 probe
+    cycles after its clock restarted behind the arm; capture must start within four
+    probe cycles (at 9922.174 ns)
+
+The mutants runs M10d on 44dbca9 (``-j 3``) read:
+
+   =========  ======  ========  ===================  ======================
+   level      lines   branches  mutants (control)    survivors
+   =========  ======  ========  ===================  ======================
+   partition  99.78%  98.90%    28 of 30 (20 of 20)  15, 16
+   top        99.50%  98.60%    26 of 30 (18 of 20)  8, 24, 26, 29, 92, 106
+   =========  ======  ========  ===================  ======================
+
+Top mutant 106 shortens channel 2's configuration hold count to 6, 4, 2,
+0. The hold still keeps the channel's gate open for three cycles after an
+access and the gate adds two of its own, which covers an access that a
+host reset cuts off. A scratch copy of the mutant, with host resets in
+0.25 ns steps across a channel 2 read and a channel 2 write, read back the
+same data as the unchanged RTL. That scratch run is not part of the bench.
+
 What was not run
 ================
 
@@ -339,6 +375,7 @@ What was not run
   read the same: partition 28 of 30, 18 of 20, coverage 99.35% / 98.35%;
   top 26 of 30, 18 of 20 (survivors 8, 24, 26, 29, 92, 106), coverage
   99.30% / 98.36%.
+
 * The power-mode scenarios (``make power-modes``) on R10's netlists.
 * A rebuild of the top from its placement with the plain channels closed
   to logic at placement. The last ECO stage moves such cells instead.

@@ -80,8 +80,8 @@ reads 1.182% on VDD and 1.280% on VSS, within the top's 2.5%.
 | captured frames, workload | at least 4,096 | 6,061 | ST10 |
 | lost frames, workload | 0 | 0 | ST10 |
 | compress rate while staging has room | 100% | 100% | ST10 |
-| testbench coverage, lines / branches | 90% / 90% | 99.30% / 98.36% (top); 99.35% / 98.35% (partition) | M10c |
-| mutants caught, all modules / control | 85% / 70% | 26 of 30 / 18 of 20 (top); 28 of 30 / 18 of 20 (partition) | M10c |
+| testbench coverage, lines / branches | 90% / 90% | 99.50% / 98.60% (top); 99.78% / 98.90% (partition) | M10d |
+| mutants caught, all modules / control | 85% / 70% | 26 of 30 / 18 of 20 (top); 28 of 30 / 20 of 20 (partition) | M10d |
 
 All figures above come from the runs listed in [runs/](runs/README.rst),
 at the commit that the runs table gives for each run. Figures that pass
@@ -142,10 +142,10 @@ Also open:
   missing stacks on R10 (commit 5c91c3d); the grid script itself does
   not.
 - The sign-off runs SR10 and ST10 used the testbench before commits
-  4a60291 (the test that catches the partition's mutant 98) and f756190
-  (probe-reset latency cases at later frames). The present bench ran in
-  the coverage and mutants runs M10c of both levels and in CI, not in a
-  whole sign-off run.
+  4a60291, f756190 and 44dbca9, which add the cases that catch the
+  partition's mutants 98, 99 and 103 and aim the probe-reset latency
+  cases at later frames. The present bench ran in the coverage and
+  mutants runs M10d of both levels and in CI.
 - Global placement can leave logic in the middle plain channel, whose rows
   are kept for the trunk and repeaters under a soft blockage (run R10: ten
   cells of the host port). The last ECO stage moves such cells out to the
