@@ -53,8 +53,8 @@ drop, whose pending row has a 'tool:' reason.
      - ``views/``: the top's LEF and its Liberty at SS, TT and FF, from
        run R10 (``make views-commit``).
    * - verification
-     - ``tb/`` (twelve runs, with a test for each fault above and one
-       that catches each of the partition's mutants 98, 99 and 103),
+     - ``tb/`` (twelve runs, with a test for each fault above and cases
+       that catch the partition's mutants 98, 99 and 103),
        ``model/``, ``signoff/`` (configurations; the locked limits),
        ``checks/`` (the project's own checks, with the FIFO power-on
        check).
@@ -123,13 +123,19 @@ passes on the release's layouts (runs SR10, ST10, C10).
 
 * Both levels were built by ``make`` in one clean clone, stage by
   stage: ``make channel-backend``, ``make top-synth`` and ``make
-  top-backend``, the last four times (after commit 663936e, across two
-  working sessions, and after commit ac129a4), then ``make views-commit``,
+  top-backend``, the last five times (after commit 663936e, twice across
+  two working sessions, after commit ac129a4 and with the last ECO stage
+  of commit 5c91c3d), then ``make views-commit``,
   ``make signoff-channel`` (twice, the second after commit 28c0c80), ``make
-  signoff-top`` and ``make -k -j3 checks`` on the final databases. The
+  signoff-top`` (twice) and ``make -k -j3 checks`` on the final databases. The
   record ``r10_readout_end`` gives each stage with its time and slack.
-* ``make signoff`` in one call was not run on this release, and neither
-  was ``signoff run --release``.
+* ``make signoff`` in one call was not run on this release. The release
+  bars (``signoff run --release``) pass on the partition as rebuilt on a
+  new machine (runs R11 and SR11r, the same figures as R10 and SR10) and
+  were not run on the top. The rebuild R11 repeated R10's top figures up
+  to its first ECO round, where it ended (record ``r11_rebuild``), and the
+  sign-off command's ir check, tried again there (run IRP11), read the
+  same figures at the partitions' centre nodes.
 * SR10 and ST10 used the testbench before commits 4a60291, f756190 and
   44dbca9, which add the cases that catch the partition's mutants 98, 99
   and 103 and aim the probe-reset latency cases at later frames. The

@@ -140,6 +140,12 @@ column.
    M10c   trb          f756190      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    M10d   trb_channel  44dbca9      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    M10d   trb          44dbca9      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
+   R11    trb_channel  a12869f      final        +44.1       0          +14.0  0         0      4,177           `r11_rebuild`_
+   SR11   trb_channel  6520005      sign-off     +44.1       0          +12.3  n/a       0      4,177           `r11_rebuild`_
+   SR11r  trb_channel  6520005      release      +44.1       0          +12.3  n/a       0      4,177           `r11_rebuild`_
+   R11    trb          a12869f      route        +23.0       0          -10.5  0         0      n/a             `r11_rebuild`_
+   R11    trb          a12869f      eco          +19.0       0          -7.0   0         0      n/a             `r11_rebuild`_
+   IRP11  trb          44dbca9      ir           n/a         n/a        n/a    n/a       n/a    n/a             `r11_rebuild`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -169,3 +175,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _r8_release: r8_release.rst
 .. _r9_fault_mends: r9_fault_mends.rst
 .. _r10_readout_end: r10_readout_end.rst
+.. _r11_rebuild: r11_rebuild.rst

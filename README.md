@@ -92,7 +92,9 @@ through an SRAM rest on its typical-only Liberty view and are estimates.
 Release 1.2 is the commit that holds run R10's views and
 `doc/release_1.2.rst` (tag `v1.2`): the final RTL, with both levels laid
 out by `make` in a clean clone and signed off as above. The release bars
-(`signoff run --release`) were not run on it.
+(`signoff run --release`) pass on the partition as rebuilt by `make` on
+a new machine (runs R11 and SR11r, with R10's figures) and were not run
+on the top, whose ir row is open.
 
 Release 1.1 is commit 3763cc2 (tag `v1.1`, `doc/release_1.1.rst`), whose
 top is run T7, on the RTL before the eight mends. Release 1.0 is commit
@@ -120,8 +122,10 @@ figures:
 - IR drop at sign-off (row with a 'tool:' reason). The command draws each
   partition's whole power at one node at its centre and reads 5.1661% on
   VDD and 6.2979% on VSS there (run ST10, version 1.6d), as on release
-  1.1's top (5.185% / 6.2844%, run ST7d). Since the command is the
-  sign-off, the top is not signed off while this row stands.
+  1.1's top (5.185% / 6.2844%, run ST7d). Tried again on the rebuilt
+  top's first ECO round (run IRP11), it read the same figures at the same
+  nodes. Since the command is the sign-off, the top is not signed off
+  while this row stands.
 - Core clock skew 104.4 ps against 100 ps at SS (own clock report, run
   C10). The latest insertion, 511.8 ps, meets 595 ps. The row lists the
   attempts of earlier layouts.
@@ -151,8 +155,9 @@ Also open:
   cells of the host port). The last ECO stage moves such cells out to the
   south strip; placement itself does not keep them out.
 - `make signoff` has not run in one call on the final RTL. R10's steps
-  ran one at a time in a clean clone (record `runs/r10_readout_end.rst`),
-  and the release bars (`signoff run --release`) were not run on R10.
+  ran one at a time in a clean clone (record `runs/r10_readout_end.rst`).
+  The rebuild R11 (record `runs/r11_rebuild.rst`) repeated R10's figures
+  at every stage that it reached, up to the top's first ECO round.
 - The power-mode scenarios (`make power-modes`, run W5) were measured on
   release 1.1's netlists and not run on R10's.
 
