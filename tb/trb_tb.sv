@@ -3390,6 +3390,7 @@ module trb_tb;
   // this soon after the probe edge. The specification gives no window.
   localparam real SYNC_WINDOW_NS = 0.1;
   localparam int  LATENCY_CASES  = 12;
+  localparam int  RATE_ROUNDS    = 2;
 
   // first core edge at or after a time
   function automatic int core_edge_at(realtime moment);
@@ -3473,10 +3474,10 @@ module trb_tb;
   endtask
 
   // Channel j is reset 100 to 200 frames after the arm, and its one frame
-  // that matches comparator c comes 1 to 3 frames after the release in even
-  // cases and 4 to 60 in odd ones. The release is kept 0.2 ns or more ahead
-  // of the next probe edge.
-  task automatic reset_then_fire(int j, int case_index);
+  // that matches comparator c comes near_low to near_high frames after the
+  // release in even cases and 4 to 60 in odd ones. The release falls 0.1 ns
+  // or more after a probe edge and 0.2 ns or more ahead of the next.
+  task automatic reset_then_fire(int j, int case_index, int near_low, int near_high);
     int          c;
     bit          upper;
     logic [14:0] identity;
@@ -3491,10 +3492,11 @@ module trb_tb;
     upper    = 1'(random_range(0, 1));
     identity = 15'(15'h0700 + case_index);
     post     = random_range(0, 11);
-    offset   = case_index % 2 == 0 ? random_range(1, 3) : random_range(4, 60);
-    extra    = real'(random_range(0, 1)) + 0.01 * random_range(0, 70);
-    what     = $sformatf("channel %0d reset %0.2f ns over the minimum, comparator %0d fires on frame %0d after the release, POST_COUNT %0d",
-                         j, extra, c, offset, post);
+    offset   = case_index % 2 == 0 ? random_range(near_low, near_high) : random_range(4, 60);
+    extra    = probe_period_ns[j] * random_range(0, 1) + 0.01 * random_range(0, int'(100.0 * probe_period_ns[j]) - 30);
+    what     = $sformatf("channel %0d reset %0.2f ns over the minimum, comparator %0d fires on frame %0d after the release, POST_COUNT %0d, probe periods %0.2f %0.2f %0.2f %0.2f ns",
+                         j, extra, c, offset, post,
+                         probe_period_ns[0], probe_period_ns[1], probe_period_ns[2], probe_period_ns[3]);
     set_post_count(post);
     set_marker_comparator(j, c, identity, upper);
     set_state(0, state_control(1, 0, 0, MODE_PLAIN, 1'b0, 1'b1, 1'b0), match_bit(j, c));
@@ -3786,7 +3788,21 @@ module trb_tb;
     end
     clear_states();
     for (int i = 0; i < LATENCY_CASES; i++)
-      reset_then_fire(i % 4, i);
+      reset_then_fire(i % 4, i, 1, 3);
+
+    // Each round resets every channel once with a near and once with a far
+    // aim. At slow probe clocks a late opening of the frame FIFO delays only
+    // the first frame after the release, so the first round aims at it.
+    // Periods change while the unit is DONE, and no probe cycle across a
+    // change is shorter than 1.0 ns.
+    $display("  the same with each probe period drawn from 1.0 to 2.2 ns for every case");
+    for (int round = 0; round < RATE_ROUNDS; round++)
+      for (int j = 0; j < 4; j++)
+        for (int aim = 0; aim < 2; aim++) begin
+          for (int k = 0; k < 4; k++)
+            probe_period_ns[k] = 1.0 + 0.01 * random_range(0, 120);
+          reset_then_fire(j, LATENCY_CASES + 8 * round + 2 * j + aim, (round == 0) ? 1 : 2, (round == 0) ? 1 : 3);
+        end
   endtask
 
   // ==========================================================================
