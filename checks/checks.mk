@@ -32,7 +32,8 @@ four-state:
 	python3 checks/reset_four_state.py --out $(CHECKS_OUT)/four_state
 
 # Both handshake phases of each FIFO from all four values, with every other
-# flop and RAM word random, through the power-on sequence
+# flop and RAM word random, through the power-on sequence. The host-out FIFO
+# runs with its drain's taken count.
 fifo-power-on:
 	python3 checks/fifo_power_on.py --out $(CHECKS_OUT)/fifo_power_on
 

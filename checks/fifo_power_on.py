@@ -21,11 +21,17 @@ PHASES      = ["IDLE", "REQUEST", "RELEASE", "DONE"]
 
 # label, build, write and read clocks
 KINDS = [
-    ("trb_link_fifo host->core",   "link",  "host_to_core"),
-    ("trb_link_fifo core->host",   "link",  "core_to_host"),
-    ("trb_frame_fifo probe->core", "frame", "probe_to_core"),
+    ("trb_link_fifo host->core",                    "link",  "host_to_core"),
+    ("trb_link_fifo and trb_fifo_drain core->host", "drain", "core_to_host"),
+    ("trb_frame_fifo probe->core",                  "frame", "probe_to_core"),
 ]
-DEFINES = {"link": [], "frame": ["-DFRAME_FIFO"]}
+
+# build, units under test and defines
+BUILDS = {
+    "link":  ("link FIFO",           []),
+    "drain": ("link FIFO and drain", ["-DHOST_OUT_DRAIN"]),
+    "frame": ("frame FIFO",          ["-DFRAME_FIFO"]),
+}
 
 VERDICT = re.compile(r"FIFO-CASE (PASS|FAIL) .*symptoms (\S+)$")
 
@@ -147,13 +153,14 @@ def main():
 
     # one build for each FIFO kind
     executables = {}
-    for build, defines in DEFINES.items():
+    for build, (_, defines) in BUILDS.items():
         executables[build] = out / f"{build}.vvp"
         run(["iverilog", "-g2012", *defines, "-o", str(executables[build]), "-s", "fifo_power_on_tb",
              *map(str, sources)], out / f"compile_{build}.log", options.timeout, root)
 
     # start state
     for build, executable in executables.items():
+        units = BUILDS[build][0]
         dump = out / f"start_{build}.vcd"
         dump.unlink(missing_ok=True)
         run(["vvp", "-n", str(executable), f"+start_dump={dump}"], out / f"start_{build}.log", options.timeout, root)
@@ -161,8 +168,8 @@ def main():
             raise CheckError(f"no start dump from the {build} build, see {out / f'start_{build}.log'}")
         count, unknown = unknown_at_start(dump)
         if unknown:
-            raise CheckError(f"{len(unknown)} variables of the {build} FIFO start unknown: {', '.join(unknown[:8])}")
-        print(f"start state, {build} FIFO: {count} variables, every one two-state before the first edge")
+            raise CheckError(f"{len(unknown)} variables of the {units} start unknown: {', '.join(unknown[:8])}")
+        print(f"start state, {units}: {count} variables, every one two-state before the first edge")
 
     # sweep
     failed_kinds = []

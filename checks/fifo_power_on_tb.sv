@@ -38,6 +38,9 @@ module fifo_power_on_tb;
 `ifdef FRAME_FIFO
   localparam int    DATA_BITS = FRAME_BITS;
   localparam string KIND      = "frame";
+`elsif HOST_OUT_DRAIN
+  localparam int    DATA_BITS = WORD_BITS;
+  localparam string KIND      = "link and drain";
 `else
   localparam int    DATA_BITS = WORD_BITS;
   localparam string KIND      = "link";
@@ -147,11 +150,22 @@ module fifo_power_on_tb;
   logic [DATA_BITS-1:0]         read_data;
   logic                         read_busy;
 
-  // link FIFO ports for the drain count, not checked here: the count
-  // outside the FIFO reads as cleared
+  // link FIFO ports for the drain count
   logic                         read_clear;
-  logic                         read_count_cleared = 1'b1;
   logic [FIFO_POINTER_BITS-1:0] write_count;
+`ifdef HOST_OUT_DRAIN
+  logic                         read_count_cleared;
+`else
+  // The host-in FIFO has no drain, so its count input reads as cleared.
+  logic                         read_count_cleared = 1'b1;
+`endif
+
+  // host-out drain
+  logic                         readout     = 1'b0;
+  logic                         write_trace = 1'b0;
+  logic                         trace_mark;
+  logic                         host_taken;
+  logic                         drained;
 
   // frame FIFO arm flush
   logic                         arm         = 1'b0;
@@ -172,6 +186,26 @@ module fifo_power_on_tb;
   assign write_mark = flush_delay[1];
 `else
   trb_link_fifo dut (.*);
+`endif
+
+`ifdef HOST_OUT_DRAIN
+  // The bench takes words at the FIFO's read port, so its take stands in
+  // for the host port's out_taken, which counts the same words later.
+  assign host_taken = read_valid & read_ready;
+  assign trace_mark = write_valid & write_ready & write_trace;
+
+  trb_fifo_drain drain (
+    .read_clk      (read_clk),
+    .read_clear    (read_clear),
+    .read_taken    (host_taken),
+    .read_cleared  (read_count_cleared),
+    .write_clk     (write_clk),
+    .write_busy    (write_busy),
+    .write_count   (write_count),
+    .write_mark    (trace_mark),
+    .write_forget  (!readout),
+    .write_drained (drained)
+  );
 `endif
 
   // ==========================================================================
@@ -217,6 +251,8 @@ module fifo_power_on_tb;
     read_phase  = read_phase % 4;
 `ifdef FRAME_FIFO
     direction = "probe_to_core";
+`elsif HOST_OUT_DRAIN
+    direction = "core_to_host";
 `endif
     case_name = $sformatf("%s %s write %s read %s seed %0d", KIND, direction,
                           phase_names[write_phase], phase_names[read_phase], seed);
@@ -296,6 +332,33 @@ module fifo_power_on_tb;
     `START_RAM(dut.u_ram.u_ram)
 `endif
 
+`ifdef HOST_OUT_DRAIN
+    // drain
+    drain.taken_count              = start_value();
+    drain.taken_gray               = start_value();
+    drain.taken_pointer            = start_value();
+    drain.mark_load                = start_value();
+    drain.marked                   = start_value();
+    drain.mark                     = start_value();
+
+    // Every fourth seed starts both sides' pointers cleared, with no core
+    // side hold on its way to the host side. Only the taken count can then
+    // make a host side in RELEASE or DONE start its own exchange, because a
+    // random hold would clear the count through the partner's exchange.
+    if (seed % 4 == 0) begin
+      dut.u_write.write_pointer                 = '0;
+      dut.u_write.write_pointer_plus            = FIFO_POINTER_BITS'(1);
+      dut.u_write.write_gray                    = '0;
+      dut.u_write.u_handshake.hold              = 1'b0;
+      dut.u_read.read_pointer                   = '0;
+      dut.u_read.read_pointer_plus              = FIFO_POINTER_BITS'(1);
+      dut.u_read.read_gray                      = '0;
+      dut.u_read.read_count                     = '0;
+      dut.u_read.u_handshake.u_sync_hold.meta   = 1'b0;
+      dut.u_read.u_handshake.u_sync_hold.q      = 1'b0;
+    end
+`endif
+
     // The reset pipelines start asserted, so each side sees its reset from
     // the first edge. One that powered up released would pass the handshake
     // through IDLE and hide a start in RELEASE or DONE.
@@ -313,6 +376,10 @@ module fifo_power_on_tb;
       dut.u_write.g_sync[i].u_sync.q    = random_word(STREAM_SYNC, 4 * i + 1);
       dut.u_read.g_sync[i].u_sync.meta  = random_word(STREAM_SYNC, 4 * i + 2);
       dut.u_read.g_sync[i].u_sync.q     = random_word(STREAM_SYNC, 4 * i + 3);
+`ifdef HOST_OUT_DRAIN
+      drain.g_sync[i].u_sync.meta       = random_word(STREAM_SYNC, 'h100 + 2 * i);
+      drain.g_sync[i].u_sync.q          = random_word(STREAM_SYNC, 'h100 + 2 * i + 1);
+`endif
     end
   end
 
@@ -324,6 +391,9 @@ module fifo_power_on_tb;
     if (start_dump != "") begin
       $dumpfile(start_dump);
       $dumpvars(0, dut);
+`ifdef HOST_OUT_DRAIN
+      $dumpvars(0, drain);
+`endif
       #0.01;
       $display("FIFO-START dumped %s", start_dump);
       $finish;
@@ -343,6 +413,10 @@ module fifo_power_on_tb;
   logic                 arm_sent       = 1'b0;
   logic                 flush_marked   = 1'b0;
   int                   flush_sequence = 0;
+  int                   traces         = 0;
+  int                   last_trace     = 0;
+  int                   taken          = 0;
+  int                   drained_early  = 0;
 
   // word n: tag, sequence number, random filler
   function automatic logic [DATA_BITS-1:0] make_word(input int sequence_number);
@@ -363,8 +437,20 @@ module fifo_power_on_tb;
       flush_sequence = written;
     end
 
+`ifdef HOST_OUT_DRAIN
+    // no drained flag while a trace word waits for the host
+    if (readout & drained === 1'b1 & traces != 0 & last_trace >= taken) begin
+      drained_early++;
+      note($sformatf("drained with trace word %0d written and %0d words taken", last_trace, taken));
+    end
+`endif
+
     if (write_valid & write_ready === 1'b1) begin
       expected.push_back(write_data);
+      if (write_trace) begin
+        traces++;
+        last_trace = written;
+      end
       written++;
     end
 
@@ -373,6 +459,7 @@ module fifo_power_on_tb;
       if (offered < write_limit & random_word(STREAM_WRITE, write_draws) % 4 != 0) begin
         write_valid <= 1'b1;
         write_data  <= make_word(offered);
+        write_trace <= offered == WORDS - 1 | random_word(STREAM_WRITE, offered + 'h20000) % 4 != 0;
         offered++;
       end else begin
         write_valid <= 1'b0;
@@ -394,6 +481,8 @@ module fifo_power_on_tb;
   int                   skipped       = 0;
   int                   unknown       = 0;
   int                   early         = 0;
+  int                   uncleared     = 0;
+  logic                 undrained     = 1'b0;
   int unsigned          read_draws    = 0;
   logic                 read_released = 1'b0;
   logic                 arm_request   = 1'b0;
@@ -471,8 +560,19 @@ module fifo_power_on_tb;
   endtask
 
   always @(posedge read_clk) begin
-    if (!read_released & $realtime > read_release_ns & !read_rst)
+    if (!read_released & $realtime > read_release_ns & !read_rst) begin
       read_released = 1'b1;
+`ifdef HOST_OUT_DRAIN
+      if (read_count_cleared !== 1'b1) begin
+        uncleared++;
+        note($sformatf("drain taken count %0d, Gray %h, at the host side's release",
+                       drain.taken_count, drain.taken_gray));
+      end
+`endif
+    end
+
+    if (read_valid === 1'b1 & read_ready)
+      taken++;
 
     if (read_released) begin
       if (read_valid !== 1'b0 & read_valid !== 1'b1) begin
@@ -568,6 +668,7 @@ module fifo_power_on_tb;
     #(IDLE_NS);
 
     // words after the release, past the FIFO depth
+    readout     = 1'b1;
     write_limit = WORDS;
     wait (written == WORDS);
 
@@ -585,6 +686,15 @@ module fifo_power_on_tb;
     while (expected.size() != 0 & $realtime < drain_start_ns + DRAIN_NS)
       @(posedge read_clk);
     #(QUIET_NS);
+
+`ifdef HOST_OUT_DRAIN
+    // the last word is a trace word
+    if (drained !== 1'b1) begin
+      undrained = 1'b1;
+      note($sformatf("not drained with all %0d words taken, taken count %0d, write count %0d",
+                     taken, drain.taken_count, write_count));
+    end
+`endif
     report("");
   end
 
@@ -621,6 +731,12 @@ module fifo_power_on_tb;
       symptoms = {symptoms, ",early"};
     if (unknown != 0)
       symptoms = {symptoms, ",unknown"};
+    if (uncleared != 0)
+      symptoms = {symptoms, ",uncleared"};
+    if (drained_early != 0)
+      symptoms = {symptoms, ",drained_early"};
+    if (undrained)
+      symptoms = {symptoms, ",undrained"};
 `ifdef FRAME_FIFO
     if (timeout == "" & !flush_applied) begin
       symptoms = {symptoms, ",arm_stalled"};

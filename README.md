@@ -138,9 +138,10 @@ Also open:
   twelve cases at frames 4 to 15 in a scratch run), so the first to third
   frame carry the test. It allows a late synchronizer within 0.1 ns of a probe
   edge, an allowance of its own, since the specification gives none.
-- The FIFO power-on check covers each FIFO alone, so the host-out drain's
-  taken count, which the host side's reset check also reads, is tied to
-  cleared there and is not in that check.
+- The FIFO power-on check connects the host-out FIFO and its drain in its
+  own bench as the top does, and takes words at the FIFO's read port in
+  place of the host port. A fault in the top's own wiring of the drain is
+  not in that check.
 - The floorplan's grid has no via stack from the first row above each
   staging bank's halo to the M5 straps. The last ECO stage adds the 16
   missing stacks on R10 (commit 5c91c3d); the grid script itself does
@@ -215,7 +216,7 @@ Debian packages that the scripts call besides them.
 | `make signoff` | both levels to GDS, then `signoff run --record` on each level and every own check; fails if any step fails |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF (one, for the kit's one extraction corner) and SDC of both levels and the clock and trunk reports in `build/handoff`; commits the top's views to `views/` |
 | `make checks` | the project's own checks: flat timing, clock report, gate enables, top grid drop, scan shift through every chain, four-state reset simulation, FIFO power-on check, SLVT share, geometry, flops behind gates, trunk report, risk paths |
-| `make fifo-power-on` | each two-clock FIFO through the power-on sequence from all 16 pairs of handshake phases, the rest of its state random (Icarus, about 15 s) |
+| `make fifo-power-on` | each two-clock FIFO, the host-out one with its drain, through the power-on sequence from all 16 pairs of handshake phases, the rest of its state random (Icarus, about 15 s) |
 | `make power-modes` | power at TT in the workload, armed-idle and all-gates-closed scenarios, on the final netlists (about 20 minutes) |
 | `make risk-paths` | worst setup and hold slack of the known-risk paths at SS and FF (also in `make checks`) |
 | `make pictures` | copies the placed and routed layouts, scaled, to `doc/images/` |
