@@ -351,6 +351,36 @@ host reset cuts off. A scratch copy of the mutant, with host resets in
 0.25 ns steps across a channel 2 read and a channel 2 write, read back the
 same data as the unchanged RTL. That scratch run is not part of the bench.
 
+Probe periods and the drain count
+=================================
+
+Commit a8e3d26 adds sixteen probe-reset latency cases in which each
+channel's probe period is drawn from 1.0 to 2.2 ns for every case, each
+channel reset once with the matching frame near the release (frame 1 in
+the first round, 2 or 3 in the second) and once at frames 4 to 60. The
+reset's extra length now follows the reset channel's period. On 513370a's
+RTL the new cases alone (a scratch bench that goes on after a failed
+case) fail 6 of 16, all four frame-1 cases among them. A scratch sweep
+there, 24 cases aimed at frames 1 to 3 for each period of the reset
+channel, gave:
+
+   ===========  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   period (ns)  1.00  1.03  1.06  1.10  1.15  1.25  1.40  1.60  2.00  2.20
+   failing      17    21    19    19    14    12    12    6     5     5
+   ===========  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+At 2.0 and 2.2 ns only frame-1 cases failed, and each of them did. The
+present RTL passes the bench, 20 of 20.
+
+Commit 1f80766 builds the FIFO power-on check's host-out case with the
+drain as the top wires it, the drain's count, Gray copy, synchronizers and
+marks starting random, and every fourth seed starting both pointers
+cleared. It passes 768 of 768 cases on the present RTL. A scratch drain
+that never clears its count fails 256 of 256 host-out cases (symptoms
+uncleared 256, drained_early 203, undrained 209), which the earlier check
+passed. The check takes words at the FIFO's read port in place of the
+host port, so a fault in the top's own wiring of the drain is not in it.
+
 What was not run
 ================
 

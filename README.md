@@ -132,12 +132,12 @@ figures:
 
 Also open:
 
-- The testbench's test of the probe-reset latency runs 1 GHz probe clocks
-  only. Its cases that aim the matching frame at the fourth to sixtieth
-  frame after the release seldom fail on the RTL before the mend (one of
-  twelve cases at frames 4 to 15 in a scratch run), so the first to third
-  frame carry the test. It allows a late synchronizer within 0.1 ns of a probe
-  edge, an allowance of its own, since the specification gives none.
+- The testbench's test of the probe-reset latency allows a late
+  synchronizer within 0.1 ns of a probe edge, an allowance of its own,
+  since the specification gives none. Its cases that aim the matching
+  frame at the fourth to sixtieth frame after the release seldom fail on
+  the RTL before the mend, so the cases near the release carry the test
+  (record `runs/r10_readout_end.rst`).
 - The FIFO power-on check connects the host-out FIFO and its drain in its
   own bench as the top does, and takes words at the FIFO's read port in
   place of the host port. A fault in the top's own wiring of the drain is
