@@ -136,12 +136,13 @@ passes on the release's layouts (runs SR10, ST10, C10).
   to its first ECO round, where it ended (record ``r11_rebuild``), and the
   sign-off command's ir check, tried again there (run IRP11), read the
   same figures at the partitions' centre nodes.
-* SR10 and ST10 used the testbench before commits 4a60291, f756190 and
-  44dbca9, which add the cases that catch the partition's mutants 98, 99
-  and 103 and aim the probe-reset latency cases at later frames. The
-  present bench ran in CI and in the coverage and mutants runs M10d of
-  both levels (top 26 of 30, 18 of 20 in control logic; partition 28 of
-  30, 20 of 20).
+* SR10 and ST10 used the testbench before commits 4a60291, f756190,
+  44dbca9 and a8e3d26, which add the cases that catch the partition's
+  mutants 98, 99 and 103 and aim the probe-reset latency cases at later
+  frames and other probe periods. The present bench ran in CI and in the
+  coverage and mutants runs M10e of both levels (top 26 of 30, 18 of 20
+  in control logic; partition 28 of 30, 20 of 20), not in a whole
+  sign-off run.
 * The power-mode scenarios (``make power-modes``) were not run on R10's
   netlists. The integration notes give release 1.1's figures and say so.
 * CI (``.ci/run`` in a clean clone with an empty HOME) runs the model

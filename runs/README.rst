@@ -140,6 +140,8 @@ column.
    M10c   trb          f756190      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    M10d   trb_channel  44dbca9      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    M10d   trb          44dbca9      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
+   M10e   trb_channel  1f80766      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
+   M10e   trb          1f80766      mutants      n/a         n/a        n/a    n/a       n/a    n/a             `r10_readout_end`_
    R11    trb_channel  a12869f      final        +44.1       0          +14.0  0         0      4,177           `r11_rebuild`_
    SR11   trb_channel  6520005      sign-off     +44.1       0          +12.3  n/a       0      4,177           `r11_rebuild`_
    SR11r  trb_channel  6520005      release      +44.1       0          +12.3  n/a       0      4,177           `r11_rebuild`_

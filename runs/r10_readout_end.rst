@@ -370,7 +370,8 @@ channel, gave:
    ===========  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 At 2.0 and 2.2 ns only frame-1 cases failed, and each of them did. The
-present RTL passes the bench, 20 of 20.
+present RTL passes the bench, 20 of 20, and the bench, coverage and
+mutants runs M10e on 1f80766 read as M10d on both levels.
 
 Commit 1f80766 builds the FIFO power-on check's host-out case with the
 drain as the top wires it, the drain's count, Gray copy, synchronizers and

@@ -80,8 +80,8 @@ reads 1.182% on VDD and 1.280% on VSS, within the top's 2.5%.
 | captured frames, workload | at least 4,096 | 6,061 | ST10 |
 | lost frames, workload | 0 | 0 | ST10 |
 | compress rate while staging has room | 100% | 100% | ST10 |
-| testbench coverage, lines / branches | 90% / 90% | 99.50% / 98.60% (top); 99.78% / 98.90% (partition) | M10d |
-| mutants caught, all modules / control | 85% / 70% | 26 of 30 / 18 of 20 (top); 28 of 30 / 20 of 20 (partition) | M10d |
+| testbench coverage, lines / branches | 90% / 90% | 99.50% / 98.60% (top); 99.78% / 98.90% (partition) | M10e |
+| mutants caught, all modules / control | 85% / 70% | 26 of 30 / 18 of 20 (top); 28 of 30 / 20 of 20 (partition) | M10e |
 
 All figures above come from the runs listed in [runs/](runs/README.rst),
 at the commit that the runs table gives for each run. Figures that pass
@@ -147,10 +147,12 @@ Also open:
   missing stacks on R10 (commit 5c91c3d); the grid script itself does
   not.
 - The sign-off runs SR10 and ST10 used the testbench before commits
-  4a60291, f756190 and 44dbca9, which add the cases that catch the
-  partition's mutants 98, 99 and 103 and aim the probe-reset latency
-  cases at later frames. The present bench ran in the coverage and
-  mutants runs M10d of both levels and in CI.
+  4a60291, f756190, 44dbca9 and a8e3d26, which add the cases that catch
+  the partition's mutants 98, 99 and 103 and aim the probe-reset latency
+  cases at later frames and other probe periods (SR11 and SR11r ran the
+  bench of f756190). The present bench ran in the bench, coverage and
+  mutants runs M10e of both levels and in CI, not in a whole sign-off
+  run.
 - Global placement can leave logic in the middle plain channel, whose rows
   are kept for the trunk and repeaters under a soft blockage (run R10: ten
   cells of the host port). The last ECO stage moves such cells out to the
