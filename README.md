@@ -44,7 +44,9 @@ both modes at SS, TT and FF (setup +18.7 ps at SS, hold +9.9 ps at FF),
 and so do routing, clock slew, electrical limits, DRC, LVS, parasitics,
 equivalence, crossings, gate-level simulation, bench, coverage, mutants
 and power. Only the sign-off IR drop stays open, with a 'tool:' reason
-(see "What is open").
+(see "What is open"). Rebuilt by `make` on a new machine (run R11), the
+partition repeated its figures and passed its sign-off with the release
+bars as well (`SIGNOFF PASS trb_channel: 28 passed`, run SR11r).
 
 The project's own checks on the final databases of both levels (run C10)
 pass but one: the core clock's skew, 104.4 ps against 100 ps at SS. The
