@@ -313,7 +313,9 @@ same but for the drop check's 3.678% on VSS.
 The core skew misses as on every top since T6 (T7: 111.5 ps).
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed on fe1d54a, on
-ab3d838 and on the content of f1f603b.
+ab3d838 and on the content of f1f603b, and on the new machine on a12869f
+(about 8 minutes) and 69ea7c2 (about 7 minutes, with the bench and FIFO
+power-on check of a8e3d26 and 1f80766).
 
 Survivors after M10c
 ====================
