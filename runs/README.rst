@@ -147,6 +147,8 @@ column.
    SR11r  trb_channel  6520005      release      +44.1       0          +12.3  n/a       0      4,177           `r11_rebuild`_
    R11    trb          a12869f      route        +23.0       0          -10.5  0         0      n/a             `r11_rebuild`_
    R11    trb          a12869f      eco          +19.0       0          -7.0   0         0      n/a             `r11_rebuild`_
+   R11    trb          a12869f      eco2         +19.0       0          +10.0  0         0      n/a             `r11_rebuild`_
+   R11    trb          a12869f      eco3         +19.0       0          +9.4   0         0      n/a             `r11_rebuild`_
    IRP11  trb          44dbca9      ir           n/a         n/a        n/a    n/a       n/a    n/a             `r11_rebuild`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 

@@ -45,7 +45,15 @@ The top's stages repeated R10's figures as far as they ran:
    cts        02:40  +62.5     -2.0       445.8 to 503.3 ps
    route      03:15  +23.0     -10.5      406.3 to 510.8 ps
    eco        03:40  +19.0     -7.0       407.5 to 511.9 ps
+   eco2       04:32  +19.0     +10.0      407.1 to 511.7 ps
+   eco3       05:36  +19.0     +9.4       407.2 to 512.6 ps
+   eco4       06:10
    =========  =====  ========  =========  ====================
+
+The second ECO round took two sessions of the router and the third took
+three, as on R10. The fourth round ended at about 06:10; its report was
+not read before the machine was shut down, during the fifth round's
+detailed routing.
 
 The sign-off command's IR check tried again
 ===========================================
@@ -64,6 +72,7 @@ pending row's 'tool:' reason stands.
 What was not run
 ================
 
-* The top's stages after the first ECO round, its sign-off and the own
-  checks on R11. Those runs ended with the working session; R10's
-  figures stand for the release.
+* The top's fifth and sixth ECO rounds, its final stage and views, its
+  sign-off and the own checks on R11. The machine was shut down during
+  the fifth round, and R11's build folders went with it; R10's figures
+  stand for the release.
