@@ -131,18 +131,20 @@ passes on the release's layouts (runs SR10, ST10, C10).
   record ``r10_readout_end`` gives each stage with its time and slack.
 * ``make signoff`` in one call was not run on this release. The release
   bars (``signoff run --release``) pass on the partition as rebuilt on a
-  new machine (runs R11 and SR11r, the same figures as R10 and SR10) and
-  were not run on the top. The rebuild R11 repeated R10's top figures up
-  to its first ECO round, where it ended (record ``r11_rebuild``), and the
-  sign-off command's ir check, tried again there (run IRP11), read the
-  same figures at the partitions' centre nodes.
+  new machine, on the present testbench with the lock compared (runs R12
+  and SR12r, the same figures as R10 and SR10), and were not run on the
+  top. The rebuilds R11 and R12 repeated R10's top figures as far as
+  they ran (records ``r11_rebuild`` and ``r12_rebuild``), and the
+  sign-off command's ir check, tried again on them (runs IRP11 and
+  IRP12), read the same figures at the partitions' centre nodes.
 * SR10 and ST10 used the testbench before commits 4a60291, f756190,
   44dbca9 and a8e3d26, which add the cases that catch the partition's
   mutants 98, 99 and 103 and aim the probe-reset latency cases at later
-  frames and other probe periods. The present bench ran in CI and in the
+  frames and other probe periods. The present bench ran in CI, in the
   coverage and mutants runs M10e of both levels (top 26 of 30, 18 of 20
-  in control logic; partition 28 of 30, 20 of 20), not in a whole
-  sign-off run.
+  in control logic; partition 28 of 30, 20 of 20) and in the partition's
+  whole sign-off runs SR12 and SR12r, not in a whole sign-off run of the
+  top.
 * The power-mode scenarios (``make power-modes``) were not run on R10's
   netlists. The integration notes give release 1.1's figures and say so.
 * CI (``.ci/run`` in a clean clone with an empty HOME) runs the model

@@ -150,6 +150,11 @@ column.
    R11    trb          a12869f      eco2         +19.0       0          +10.0  0         0      n/a             `r11_rebuild`_
    R11    trb          a12869f      eco3         +19.0       0          +9.4   0         0      n/a             `r11_rebuild`_
    IRP11  trb          44dbca9      ir           n/a         n/a        n/a    n/a       n/a    n/a             `r11_rebuild`_
+   R12    trb_channel  3b7bfcc      final        +44.1       0          +14.0  0         0      4,177           `r12_rebuild`_
+   SR12   trb_channel  3907bbf      sign-off     +44.1       0          +12.3  n/a       0      4,177           `r12_rebuild`_
+   SR12r  trb_channel  3907bbf      release      +44.1       0          +12.3  n/a       0      4,177           `r12_rebuild`_
+   R12    trb          3b7bfcc      route        +23.0       0          -10.5  0         0      n/a             `r12_rebuild`_
+   IRP12  trb          3907bbf      ir           n/a         n/a        n/a    n/a       n/a    n/a             `r12_rebuild`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 
 n/r: not reached at that stage. n/a: the run has no such figure. Hold is the
@@ -180,3 +185,4 @@ on global routes after repair, since its detailed routing was stopped.
 .. _r9_fault_mends: r9_fault_mends.rst
 .. _r10_readout_end: r10_readout_end.rst
 .. _r11_rebuild: r11_rebuild.rst
+.. _r12_rebuild: r12_rebuild.rst

@@ -44,9 +44,11 @@ both modes at SS, TT and FF (setup +18.7 ps at SS, hold +9.9 ps at FF),
 and so do routing, clock slew, electrical limits, DRC, LVS, parasitics,
 equivalence, crossings, gate-level simulation, bench, coverage, mutants
 and power. Only the sign-off IR drop stays open, with a 'tool:' reason
-(see "What is open"). Rebuilt by `make` on a new machine (run R11), the
-partition repeated its figures and passed its sign-off with the release
-bars as well (`SIGNOFF PASS trb_channel: 28 passed`, run SR11r).
+(see "What is open"). Rebuilt by `make` on new machines (runs R11 and
+R12), the partition repeated its figures and passed its sign-off on the
+present testbench with the release bars as well (`SIGNOFF PASS
+trb_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, run SR12r, the lock compared).
 
 The project's own checks on the final databases of both levels (run C10)
 pass but one: the core clock's skew, 104.4 ps against 100 ps at SS. The
@@ -95,8 +97,8 @@ Release 1.2 is the commit that holds run R10's views and
 `doc/release_1.2.rst` (tag `v1.2`): the final RTL, with both levels laid
 out by `make` in a clean clone and signed off as above. The release bars
 (`signoff run --release`) pass on the partition as rebuilt by `make` on
-a new machine (runs R11 and SR11r, with R10's figures) and were not run
-on the top, whose ir row is open.
+a new machine (runs R12 and SR12r, with R10's figures and the present
+testbench) and were not run on the top, whose ir row is open.
 
 Release 1.1 is commit 3763cc2 (tag `v1.1`, `doc/release_1.1.rst`), whose
 top is run T7, on the RTL before the eight mends. Release 1.0 is commit
@@ -125,8 +127,8 @@ figures:
   partition's whole power at one node at its centre and reads 5.1661% on
   VDD and 6.2979% on VSS there (run ST10, version 1.6d), as on release
   1.1's top (5.185% / 6.2844%, run ST7d). Tried again on the rebuilt
-  top's first ECO round (run IRP11), it read the same figures at the same
-  nodes. Since the command is the sign-off, the top is not signed off
+  tops' first ECO round (run IRP11) and route stage (run IRP12), it read
+  the same figures at the same nodes. Since the command is the sign-off, the top is not signed off
   while this row stands.
 - Core clock skew 104.4 ps against 100 ps at SS (own clock report, run
   C10). The latest insertion, 511.8 ps, meets 595 ps. The row lists the
@@ -148,21 +150,23 @@ Also open:
   staging bank's halo to the M5 straps. The last ECO stage adds the 16
   missing stacks on R10 (commit 5c91c3d); the grid script itself does
   not.
-- The sign-off runs SR10 and ST10 used the testbench before commits
+- The top's sign-off run ST10 used the testbench before commits
   4a60291, f756190, 44dbca9 and a8e3d26, which add the cases that catch
   the partition's mutants 98, 99 and 103 and aim the probe-reset latency
-  cases at later frames and other probe periods (SR11 and SR11r ran the
-  bench of f756190). The present bench ran in the bench, coverage and
-  mutants runs M10e of both levels and in CI, not in a whole sign-off
-  run.
+  cases at later frames and other probe periods. On the top the present
+  bench ran in the bench, coverage and mutants run M10e and in CI, not
+  in a whole sign-off run. The partition's whole sign-off ran on it (runs
+  SR12 and SR12r).
 - Global placement can leave logic in the middle plain channel, whose rows
   are kept for the trunk and repeaters under a soft blockage (run R10: ten
   cells of the host port). The last ECO stage moves such cells out to the
   south strip; placement itself does not keep them out.
 - `make signoff` has not run in one call on the final RTL. R10's steps
   ran one at a time in a clean clone (record `runs/r10_readout_end.rst`).
-  The rebuild R11 (record `runs/r11_rebuild.rst`) repeated R10's figures
-  at every stage that it reached, up to the top's first ECO round.
+  The rebuilds R11 and R12 (records `runs/r11_rebuild.rst` and
+  `runs/r12_rebuild.rst`) repeated R10's figures at every stage that they
+  reached: R11 up to the top's third ECO round, R12 up to its route
+  stage.
 - The power-mode scenarios (`make power-modes`, run W5) were measured on
   release 1.1's netlists and not run on R10's.
 
