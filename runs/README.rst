@@ -154,6 +154,7 @@ column.
    SR12   trb_channel  3907bbf      sign-off     +44.1       0          +12.3  n/a       0      4,177           `r12_rebuild`_
    SR12r  trb_channel  3907bbf      release      +44.1       0          +12.3  n/a       0      4,177           `r12_rebuild`_
    R12    trb          3b7bfcc      route        +23.0       0          -10.5  0         0      n/a             `r12_rebuild`_
+   R12    trb          3b7bfcc      eco          +19.0       0          -7.0   0         0      n/a             `r12_rebuild`_
    IRP12  trb          3907bbf      ir           n/a         n/a        n/a    n/a       n/a    n/a             `r12_rebuild`_
    =====  ===========  ===========  ===========  ==========  =========  =====  ========  =====  ==============  =============================
 

@@ -19,9 +19,9 @@ The partition
 The partition ran from 14:06 to 15:27 and repeated R10's figures: setup
 +44.1 ps at SS and hold +14.0 ps at FF at the final stage, core clock
 196.2 to 234.2 ps and probe clock 125.3 to 159.3 ps at SS. Its sign-off
-ran on the present testbench (that of a8e3d26, which adds the cases of
-4a60291, f756190, 44dbca9 and a8e3d26 to SR10's), at ``-j 3`` beside the
-top's stages::
+ran on the present testbench (a8e3d26's, with the cases that commits
+4a60291, f756190, 44dbca9 and a8e3d26 added after SR10), at ``-j 3``
+beside the top's stages::
 
     SR12   (make signoff-channel) SIGNOFF PASS trb_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SR12r  (--release)            SIGNOFF PASS trb_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -47,7 +47,14 @@ The top's stages repeated R10's figures as far as they ran:
    place      15:39
    cts        15:49  +62.5     -2.0       445.8 to 503.3 ps
    route      17:03  +23.0     -10.5      406.3 to 510.8 ps
+   eco        18:02  +19.0     -7.0       407.5 to 511.9 ps
    =========  =====  ========  =========  ====================
+
+The first ECO round took two sessions of the router: the first stopped
+with DRT-1231 (a pin without access point, on the scan enable of a host
+port register), and ``run_eco.sh`` ran the second, which passed. The run
+was stopped at 18:05, in the second ECO round, to leave the working
+session's time for the records and CI.
 
 The sign-off command's IR check tried again
 ===========================================
@@ -65,6 +72,6 @@ Power read 309.8 mW. The pending row's 'tool:' reason stands.
 What was not run
 ================
 
-* The top's stages after its route stage, its sign-off and the own
-  checks on R12, which the working session's time did not hold; R10's
-  figures stand for the release.
+* The top's second to sixth ECO rounds, its final stage and views, its
+  sign-off and the own checks on R12, which the working session's time
+  did not hold; R10's figures stand for the release.

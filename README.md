@@ -165,8 +165,7 @@ Also open:
   ran one at a time in a clean clone (record `runs/r10_readout_end.rst`).
   The rebuilds R11 and R12 (records `runs/r11_rebuild.rst` and
   `runs/r12_rebuild.rst`) repeated R10's figures at every stage that they
-  reached: R11 up to the top's third ECO round, R12 up to its route
-  stage.
+  reached: R11 up to the top's third ECO round, R12 up to its first.
 - The power-mode scenarios (`make power-modes`, run W5) were measured on
   release 1.1's netlists and not run on R10's.
 
