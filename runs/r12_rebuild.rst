@@ -75,3 +75,9 @@ What was not run
 * The top's second to sixth ECO rounds, its final stage and views, its
   sign-off and the own checks on R12, which the working session's time
   did not hold; R10's figures stand for the release.
+
+CI
+==
+
+``.ci/run`` in a clean clone of 8c32a81 with an empty HOME passed in 620
+seconds on this machine.
